@@ -1,0 +1,369 @@
+Quartzite-SGM specification
+===========================
+
+Quartzite-SGM is the semi-global disparity aggregator of a stereo event
+vision processor, which carries two of them, one for each sensor pair. It
+takes coincidences from the matcher, builds a cost volume for each region
+of 32 by 8 pixels, aggregates the costs along four paths, picks the
+disparity of every pixel with a left-right check, and streams the results
+out. It is one flat block on ASAP7 with 14 SRAM macros. The base revision
+is signed off at 960 MHz at the slow corner (SS, 0.63 V, 100 C), and a
+timing ECO raises it to 1.0 GHz.
+
+The pins, beat layouts, register map and reset behaviour are given in the
+interface description. This page gives the function, the units and their
+timing, the floorplan and the clocking.
+
+Function
+--------
+
+Sizes
+~~~~~
+
+``DISPARITIES`` (D) is a parameter of the top, 32 or 24. Costs are 4 bits,
+path costs 6 bits and the sum of the four paths 8 bits. The penalties P1
+and P2 are 5-bit register fields.
+
+Cost volume
+~~~~~~~~~~~
+
+Each open region owns a slot, a volume C(x, y, d) for columns x = 0 to 31,
+rows y = 0 to 7 and disparities d = 0 to D-1. A slot starts with every
+cost at 15. Each present pair (d, code) of an event beat for pixel (x, y)
+with d < D sets
+
+    C(x, y, d) = min(C(x, y, d), table[code])
+
+where table is the 16-entry cost table of the register map. Pairs with
+d >= D are ignored.
+
+Aggregation
+~~~~~~~~~~~
+
+Four paths run over the region: left to right (r = (-1, 0)), and three
+from the row above, top-left (r = (-1, -1)), top (r = (0, -1)) and
+top-right (r = (+1, -1)). For a pixel p whose predecessor p + r lies
+inside the region,
+
+    L(p, d) = C(p, d) + min(L(q, d), L(q, d-1) + P1, L(q, d+1) + P1,
+    M(q) + P2) - M(q)
+
+where q = p + r and M(q) is the minimum of L(q, d) over all d. The terms
+L(q, d-1) at d = 0 and L(q, d+1) at d = D-1 are left out. Where q lies
+outside the region (column 0 for the left-to-right and top-left paths,
+row 0 for all downward paths, column 31 for the top-right path),
+L(p, d) = C(p, d). A path cost never exceeds 15 + 31 = 46, so 6 bits hold
+it without saturation. The candidates before the minimum reach 46 + 31 =
+77 and are 7 bits wide.
+
+Winner and check
+~~~~~~~~~~~~~~~~
+
+The sum S(p, d) is the sum of the four path costs, at most 184. The left
+winner of pixel p is the d with the smallest S(p, d), the lowest d on a
+tie, and its cost is that S.
+
+The right view is checked along diagonals. For a right pixel xr of a row,
+the diagonal holds the points (xr + d', d') for d' = 0 to D-1. The right
+winner of xr is the d' with the smallest S(xr + d', d'), the lowest d' on
+a tie. The diagonal stays inside the region only for 0 <= xr <= 32 - D.
+
+A pixel at column x with left winner d has xr = x - d. It is checked when
+0 <= xr <= 32 - D, and otherwise flagged unchecked, because its diagonal
+leaves the region. A checked pixel is consistent when its left winner and
+the right winner of xr differ by at most 1. An unchecked pixel is never
+consistent. At D = 32 only xr = 0 is checked, and at D = 24 the right
+pixels 0 to 8.
+
+The Python model in ``model/sgm_model.py`` is the reference for all of
+the above, bit for bit.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Module
+     - Job
+   * - ``sgm_fill``
+     - Skid buffer on ``cin_*``, region lookup, cost table (eight lookups a
+       beat), read-modify-write min-merge of one pixel word, one beat every
+       two cycles
+   * - ``sgm_region``
+     - Slot table (five slots), open and close, error counters, row-round
+       scheduling and output credit
+   * - ``sgm_volume``
+     - Five slot wrappers, clear after reset, the array's read and clear
+       write, the read mux to the array
+   * - ``sgm_path_lr``
+     - Left-to-right recursion over D lanes in a four-stage loop
+   * - ``sgm_path_down``
+     - One downward path (top-left, top or top-right by parameter) with
+       its three row-buffer SRAMs, three instances
+   * - ``sgm_wta``
+     - Four-path sum, argmin, right-view diagonal minima, consistency
+       check, double row buffer
+   * - ``sgm_out``
+     - Result beat staging and skid buffer on ``res_*``
+   * - ``sgm_regs``
+     - Register port, four-phase crossing to the core, configuration and
+       status registers in the core domain
+   * - ``sgm_sram_volume``, ``sgm_sram_row``
+     - Wrappers of ``fakeram_256x128`` and ``fakeregfile_128x64``
+   * - ``sgm_clock_gate``, ``sgm_sync``, ``sgm_reset_sync``
+     - Wrappers of the ICG cell, two-flop synchronizers, reset
+       synchronizers
+
+Interleave and row rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The array takes one pixel a cycle from four lanes in turn. Lane k holds one
+aggregating region. A row round is 128 consecutive cycles. Cycle i of a
+round carries column i / 4 of lane i mod 4, so each lane advances one
+pixel every four cycles and all four lanes are at the same column. A
+region takes eight row rounds, one for each row, 1024 cycles.
+
+Rounds are issued back to back while any lane has a region. A lane that
+has none carries bubbles. Issue pauses only between rounds, so nothing
+inside the array ever stalls, and a row round is always complete. Regions
+start only at a round boundary.
+
+The left-to-right loop has exactly four cycles for each pixel. The next
+pixel of a lane needs all D path costs of the previous one and their
+minimum. The loop is four pipeline stages (candidate minimum, add the cost,
+subtract the minimum, D-way minimum), and no stage may be added.
+
+Row buffers
+~~~~~~~~~~~
+
+Each downward path keeps the previous row of each lane in three
+``fakeregfile_128x64`` SRAMs, together 128 entries of 192 bits. Entry
+32k + x holds the D path costs of lane k, column x, at 6 bits a lane. Pixel
+x reads entry x-1 (top-left), x (top) or x+1 (top-right) of its own lane
+and writes entry x later. The top-left path does not read at x = 0, nor
+the top-right path at x = 31, since those entries belong to another lane,
+and the first row reads nothing.
+
+The write of a pixel must trail its read by more than 4 and less than 124
+cycles. Then the top-left read of x-1 still sees the row above, and the
+next row sees the new one. The window holds because rounds are never cut.
+The write trails the read by the same number of cycles in every path, so
+no cycle reads and writes one entry.
+
+Volume slots
+~~~~~~~~~~~~
+
+A slot is one ``fakeram_256x128``. Word 32y + x holds pixel (x, y), lane d
+at bits [4d+3:4d]. Fill reads a word, merges up to eight lane costs by
+minimum and writes it back, one beat every two cycles. The SRAM's inputs
+and outputs are registered, so a write lands after the next beat's read.
+A beat whose slot and pixel match the previous beat's therefore merges
+into the previous merged word instead of the word just read.
+
+The array reads each word of an aggregating slot once, in its lane's
+cycle, and writes 15 to every lane of it two cycles later, so a slot is
+clean when its region ends. After the core reset all five slots are
+cleared together in 256 cycles before ``cin_ready`` rises.
+
+Slot life
+~~~~~~~~~
+
+A slot is free, filling, queued or aggregating.
+
+* An open takes the lowest free slot, which becomes filling. While none is
+  free, the open stalls the input, unless all five slots are filling. Then
+  it is rejected and counted, since that stall could never end.
+* An open for a region that already has a queued or aggregating slot
+  stalls the input until that slot is free, and then opens a new pass. An
+  open for a region that is filling is dropped and counted as repeated.
+* A close turns the filling slot of its region into queued, after every
+  earlier event of that region has been written. A close for a region that
+  is not filling is dropped and counted.
+* At each round boundary every lane without a region takes the oldest
+  queued slot, in lane order, and the slot becomes aggregating. The region
+  samples P1 and P2 then.
+* A slot is freed by its last clear write. The region's coordinates and
+  penalties travel down the array with its pixels, so no slot waits for
+  its results to leave.
+
+Throughput
+~~~~~~~~~~
+
+The block sustains one region every 256 cycles, since four lanes each
+finish a region every 1024 cycles. Five slots cover the 1024 cycles of
+aggregation and about 250 cycles of fill with no spare. A region therefore
+keeps the rate only when the matcher sends it with at most 112 event beats
+between its open and its close, and sends the next open as soon as
+``cin_ready`` allows.
+
+``cycles_per_region`` is measured as the spacing of end-of-region beats in
+the steady state: the cycles from the fifth end-of-region beat to the last
+one, divided by the number of regions in between. The first four regions
+are left out because they start into an empty array.
+
+Output queue
+~~~~~~~~~~~~
+
+No result can leave before its row's check, which needs column 31. The
+winner-take-all unit therefore keeps two row buffers of 128 pixels. One
+fills from the array while the other drains to ``sgm_out``. A row round is
+issued only when the round before the previous one has left the drain
+buffer. Back-pressure on ``res_ready`` thus stalls issue only between
+rounds and can never deadlock the array. Rows of a region leave in order.
+
+Unit interfaces
+---------------
+
+All units run on ``core_clk`` except the reg side of ``sgm_regs``. The core
+domain has two synchronous resets, both active high: ``port_reset`` for
+the flip-flops that drive ``cin_ready`` and ``res_valid``, and
+``logic_reset`` for the rest, one cycle later.
+
+Pixel bus
+~~~~~~~~~
+
+``sgm_volume`` drives the pixel bus into the four paths and
+``sgm_wta``. All fields are registered and belong to the same cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Signal
+     - Meaning
+   * - ``pixel_round``
+     - This cycle belongs to an issued row round. High for 128 cycles in a
+       row for each round.
+   * - ``pixel_valid``
+     - The lane of this cycle holds a region. Never high without
+       ``pixel_round``.
+   * - ``pixel_lane[1:0]``
+     - Lane k, the cycle number in the round mod 4
+   * - ``pixel_column[4:0]``
+     - Column x
+   * - ``pixel_row[2:0]``
+     - Row y of the lane's region
+   * - ``pixel_region[11:0]``
+     - Region row and column, {y[9:3], x[9:5]}
+   * - ``pixel_p1[4:0]``, ``pixel_p2[4:0]``
+     - The region's penalties
+   * - ``pixel_cost[4D-1:0]``
+     - C(x, y, d) of the lane's region, lane d at [4d+3:4d]
+
+Path outputs
+~~~~~~~~~~~~
+
+Each path module takes the pixel bus and gives ``path_cost[6D-1:0]`` (lane
+d at [6d+5:6d]) exactly ``PATH_LATENCY`` cycles after the pixel. All four
+paths have the same latency, which ``sgm_wta`` matches on the pixel bus
+fields that it needs.
+
+Round credit
+~~~~~~~~~~~~
+
+``sgm_wta`` pulses ``round_drained`` for one cycle when the last pixel of a
+row round has left its drain buffer. ``sgm_region`` counts rounds issued and
+drained, and starts a round only while fewer than two are outstanding.
+
+Resets and clocks
+-----------------
+
+Clocks
+~~~~~~
+
+``core_clk`` runs at 960 MHz (1041.6 ps) in the base revision and at
+1.0 GHz after the ECO. ``reg_clk`` runs at 100 MHz and is asynchronous to
+it. In scan shift both run at 100 MHz. Setup uncertainty is 3% of the
+period and hold uncertainty 8 ps.
+
+Clock gates, each an ``ICGx*`` cell behind ``sgm_clock_gate``, stop the
+clocks of idle units. Each gate's enable is ORed with its domain's
+``logic_reset``, because a synchronous reset could otherwise never reach
+the flip-flops behind a closed gate. ``scan_en`` drives the test enable of
+every gate.
+
+Crossing
+~~~~~~~~
+
+The configuration lives in the core domain and is reached from
+``sgm_regs`` over a four-phase request and acknowledge crossing. The reg
+side captures the address, write flag and data, then raises its request,
+which a two-flop synchronizer brings to the core. The core makes the access,
+holds the read data, and raises its acknowledge, which a synchronizer
+brings back. The reg side drives ``reg_ack`` and ``reg_rdata`` from its own
+flip-flops, drops the request, and starts the next access only when the
+acknowledge has fallen again. The data held on either side is stable
+whenever the synchronized handshake signal that qualifies it is high.
+
+Each side of the handshake resets with its own domain. A request still
+raised when the core leaves reset is served again, so every access is
+idempotent.
+
+Resets
+~~~~~~
+
+Each reset pin enters a two-flop synchronizer of its own clock.
+``port_reset`` is the synchronizer's output, and ``logic_reset`` follows it
+by one flip-flop. Assertion and release are both synchronous, so every
+handshake output changes only at an edge of its own clock, and no flip-flop
+of the design has an asynchronous reset. All flip-flops can then be scan
+flip-flops, which ASAP7 offers only without a reset. Flip-flops without a
+reset (wide data) are never read before a valid flag that has one marks
+them.
+
+The minimum reset length is 8 rising edges of the domain's clock. Two
+clear the synchronizer, one passes to ``logic_reset``, one resets the
+logic, and the rest are margin for the clock gates, which pass their
+first edge one cycle after their enable rises.
+
+In ``scan_mode`` both synchronizers are bypassed, and each pin drives
+``port_reset`` and ``logic_reset`` of its domain directly.
+
+Floorplan
+---------
+
+The die is about 2:1 with the long edge north. The first estimate was
+9,550 um2 of macros and about 7,500 um2 of cells at 52% utilization (cells,
+taps and macros over the core), a core near 256 by 128 um. The outline is
+fixed at RTL freeze from the placed cell area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Area
+     - Contents
+   * - North band, west half
+     - Fill decode under the ``cin_*`` pins
+   * - North band, east half
+     - Output staging under the ``res_*`` pins
+   * - Middle, west of centre
+     - The five volume SRAMs in a row, pins facing shared channels (R0
+       and MY pairs), merge and clear logic in the channels
+   * - East of centre
+     - The paths with their nine row-buffer SRAMs, and the
+       winner-take-all unit
+   * - West edge
+     - Register port, crossing, region manager, clock and scan pins
+
+Macros are placed by script on the placement grid, R0 or MY only, with
+halos that leave room for about five hold buffers on every SRAM input.
+SRAM inputs are driven from flip-flops placed at the macro, and SRAM
+outputs are registered at once. Signals route on M2 to M7. The grid has
+M1 and M2 rails and a mesh up to M9, with the block's supply pins on the
+M9 straps, and it must meet 3% static drop per rail with 4 mW per volume
+SRAM and 2 mW per row-buffer SRAM.
+
+The clock tree is built with M5 wires, as one tree for the flip-flops and
+the SRAM clock pins together, because a separate macro tree spreads the
+arrivals of 14 SRAMs and exhausts hold repair.
+
+Test
+----
+
+Eight scan chains are stitched at layout: seven balanced chains on
+``core_clk`` and one on ``reg_clk``. Chains never mix clocks and never end
+on the first flip-flop of a synchronizer. ``scan_en`` reaches the chains
+through a buffer tree.
