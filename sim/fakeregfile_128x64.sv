@@ -1,0 +1,37 @@
+// Simulation model of the 128 x 64 register file
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // Write the bits that the mask selects
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Register the read data, which holds while no read is made
+  // A read of the entry written at the same edge gives X, because the macro does not
+  // define which word it returns.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      if (wen_in && waddr_in == raddr_in) begin
+        rdata_out <= 'x;
+      end else begin
+        rdata_out <= memory[raddr_in];
+      end
+    end
+  end
+
+endmodule
