@@ -1,0 +1,945 @@
+// Quartzite-SGM top-level testbench
+`timescale 1ns/1ps
+
+module sgm_tb;
+
+  localparam int STIM_DEPTH = 4096;
+  localparam int PASS_LIMIT = 64;
+  localparam int INFO_WORDS = 8;
+  localparam int RESULT_DEPTH = PASS_LIMIT * 32;
+  localparam longint RUN_LIMIT_CYCLES = 400000;
+  localparam longint STALL_LIMIT_CYCLES = 60000;
+  localparam longint ACCESS_LIMIT_CYCLES = 400;
+  localparam int READY_RISE_LIMIT = 270;
+
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_BEAT = 8'h01;
+  localparam logic [7:0] OP_WRITE = 8'h02;
+  localparam logic [7:0] OP_READ = 8'h03;
+  localparam logic [7:0] OP_DRAIN = 8'h04;
+  localparam logic [7:0] OP_READY = 8'h05;
+  localparam logic [7:0] OP_WAIT = 8'h06;
+  localparam logic [7:0] OP_SEGMENT = 8'h07;
+  localparam logic [7:0] OP_GAP = 8'h08;
+  localparam logic [7:0] OP_REGIONS = 8'h09;
+  localparam logic [7:0] OP_READY_LOW = 8'h0A;
+  localparam logic [7:0] OP_NOTE = 8'h0B;
+  localparam logic [7:0] OP_WAIT_RESULTS = 8'h0C;
+  localparam logic [7:0] OP_HOOK = 8'h0D;
+  localparam logic [7:0] OP_TRIGGER = 8'h0E;
+  localparam logic [7:0] FLAG_NO_WAIT = 8'h01;
+
+  localparam logic [7:0] ADDRESS_ID = 8'h00;
+  localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
+  localparam logic [7:0] ADDRESS_PENALTY = 8'h08;
+  localparam logic [7:0] ADDRESS_STATUS = 8'h14;
+  localparam logic [7:0] ADDRESS_ERRORS = 8'h18;
+  localparam logic [7:0] ADDRESS_REGIONS = 8'h1C;
+  localparam logic [7:0] ADDRESS_UNUSED = 8'h20;
+  localparam logic [31:0] RESET_PENALTY = 32'h0000_1004;
+
+  // Ports
+  logic core_clk = 1'b0;
+  logic reg_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic reg_rst_n = 1'b0;
+  logic cin_valid = 1'b0;
+  logic cin_ready;
+  logic [111:0] cin_data = '0;
+  logic res_valid;
+  logic res_ready = 1'b0;
+  logic [143:0] res_data;
+  logic reg_req = 1'b0;
+  logic reg_write = 1'b0;
+  logic [7:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic reg_ack;
+  logic [31:0] reg_rdata;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  quartzite_sgm dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .reg_clk(reg_clk),
+    .reg_rst_n(reg_rst_n),
+    .cin_valid(cin_valid),
+    .cin_ready(cin_ready),
+    .cin_data(cin_data),
+    .res_valid(res_valid),
+    .res_ready(res_ready),
+    .res_data(res_data),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Run settings
+  string test_name = "traffic";
+  int seed = 1;
+  bit verbose = 1'b0;
+  real core_period = 1.0416;
+  real reg_period = 10.0;
+  real reg_phase;
+  int disparities = 0;
+  logic [31:0] id_value;
+
+  // Case data
+  logic [127:0] stim [STIM_DEPTH];
+  logic [143:0] expected [RESULT_DEPTH];
+  logic [31:0] info [INFO_WORDS + 2 * PASS_LIMIT];
+  int stim_count = 0;
+  int pass_count = 0;
+  int pass_region [PASS_LIMIT];
+  int pass_segment [PASS_LIMIT];
+  int pass_close_op [PASS_LIMIT];
+  int pass_next [PASS_LIMIT];
+  int pass_received [PASS_LIMIT];
+  bit pass_done [PASS_LIMIT];
+  int region_head [4096];
+
+  // Shared state
+  logic [31:0] random_state [4];
+  longint core_cycle = 0;
+  longint reg_cycle = 0;
+  int core_reset_count = 1;
+  int reg_reset_count = 0;
+  int flush_count = 0;
+  int segment = 0;
+  int interpreter_resets = 1;
+  int pc = 0;
+  longint last_progress_cycle = 0;
+  bit armed = 1'b0;
+  bit finished = 1'b0;
+
+  // Stream state
+  logic [111:0] beat_queue [$];
+  int beat_op_queue [$];
+  int cin_gap_percent = 0;
+  int cin_gap_longest = 1;
+  int cin_gap_left = 0;
+  int cin_current_op = -1;
+  int last_accepted_op = -1;
+  longint cin_accepted = 0;
+  int driver_reset_edges = 0;
+  int ready_percent = 100;
+  longint ready_low_until = 0;
+  int results_taken = 0;
+  int eor_count = 0;
+  longint eor_cycles [$];
+  int active_passes = 0;
+  int trigger_queue [$];
+
+  // Register master state
+  typedef struct {
+    bit write;
+    logic [7:0] address;
+    logic [31:0] data;
+    bit at_release;
+  } access_t;
+  typedef struct {
+    logic [31:0] data;
+    bit completed;
+    longint done_cycle;
+  } outcome_t;
+  access_t access_queue [$];
+  outcome_t outcome_queue [$];
+  bit reg_active = 1'b0;
+  bit reg_active_write = 1'b0;
+  longint reg_issue_cycle = 0;
+  longint reg_issued_count = 0;
+  bit reg_lock = 1'b0;
+  int access_latency = 10;
+  bit reg_priority = 1'b0;
+
+  // Finish a run
+  task automatic fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("BENCH FAIL: %s", reason);
+      $error("%s", reason);
+      $finish;
+    end
+  endtask
+
+  function automatic logic [31:0] next_random(input int stream);
+    logic [31:0] x;
+    x = random_state[stream];
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    random_state[stream] = x;
+    return x;
+  endfunction
+
+  function automatic int random_range(input int stream, input int low, input int high);
+    return low + int'(next_random(stream) % (high - low + 1));
+  endfunction
+
+  function automatic real random_fraction(input int stream);
+    return 0.05 + 0.9 * real'(next_random(stream) % 1000) / 1000.0;
+  endfunction
+
+  function automatic bit aborted();
+    return interpreter_resets != core_reset_count;
+  endfunction
+
+  // Clocks
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("period_ns=%f", core_period));
+    for (int stream = 0; stream < 4; stream++) begin
+      random_state[stream] = 32'h9E37_79B9 * (seed + 1) + 32'h0101_0101 * (stream + 1);
+    end
+    reg_phase = 3.337 + 0.731 * (seed % 7);
+    fork
+      forever #(core_period / 2.0) core_clk = ~core_clk;
+      begin
+        #(reg_phase);
+        forever #(reg_period / 2.0) reg_clk = ~reg_clk;
+      end
+    join_none
+  end
+
+  // Core reset assertion and release
+  task automatic assert_core_reset();
+    core_rst_n = 1'b0;
+    core_reset_count++;
+  endtask
+
+  task automatic hold_core_reset(input int edges);
+    repeat (edges) @(posedge core_clk);
+    #(core_period * random_fraction(3));
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic assert_reg_reset();
+    reg_rst_n = 1'b0;
+    reg_reset_count++;
+  endtask
+
+  // Core monitor
+  int core_reset_edges = 0;
+  int ready_wait = -1;
+  bit previous_moved = 1'b0;
+  bit previous_stalled = 1'b0;
+  logic [143:0] previous_data = '0;
+  logic [143:0] last_result = '0;
+
+  always @(posedge core_clk) begin
+    bit moved;
+    core_cycle++;
+    moved = cin_valid && cin_ready;
+
+    if (!core_rst_n) begin
+      core_reset_edges++;
+      ready_wait = -1;
+      if (core_reset_edges >= 4) begin
+        if (cin_ready !== 1'b0) fail($sformatf("cin_ready is %b three edges after core reset assertion", cin_ready));
+        if (res_valid !== 1'b0) fail($sformatf("res_valid is %b three edges after core reset assertion", res_valid));
+      end
+      if (core_reset_edges == 4) begin
+        cancel_passes();
+        last_result = '0;
+        eor_count = 0;
+        results_taken = 0;
+      end
+      previous_stalled = 1'b0;
+    end else begin
+      if (core_reset_edges > 0) begin
+        ready_wait = 0;
+        armed = 1'b1;
+      end
+      core_reset_edges = 0;
+    end
+
+    if (armed && core_rst_n) begin
+      if ($isunknown({cin_ready, res_valid})) fail("cin_ready or res_valid unknown after reset");
+      if (previous_moved && cin_ready) fail("cin_ready high in the cycle after an accepted beat");
+      if (previous_stalled && !res_valid) fail("res_valid fell while res_ready was low");
+      if (previous_stalled && res_data !== previous_data) fail("res_data changed while res_ready was low");
+      if (!res_valid && res_data !== last_result) begin
+        fail($sformatf("res_data %036x while idle, expected the last beat %036x", res_data, last_result));
+      end
+      if (ready_wait >= 0) begin
+        if (cin_ready) begin
+          ready_wait = -1;
+        end else begin
+          ready_wait++;
+          if (ready_wait > READY_RISE_LIMIT) fail("cin_ready did not rise within 270 cycles of core reset release");
+        end
+      end
+    end
+
+    if (res_valid && res_ready && armed) take_result(res_data);
+    previous_moved = moved;
+    previous_stalled = core_rst_n && res_valid && !res_ready;
+    previous_data = res_data;
+    if (core_cycle > RUN_LIMIT_CYCLES) fail($sformatf("watchdog: run longer than %0d core cycles", RUN_LIMIT_CYCLES));
+    if (core_cycle - last_progress_cycle > STALL_LIMIT_CYCLES) begin
+      fail($sformatf("watchdog: op %0d (%02x) made no progress for %0d cycles, %0d beats queued",
+                     pc, stim[pc][127:120], STALL_LIMIT_CYCLES, beat_queue.size()));
+    end
+  end
+
+  // Result checks
+  task automatic cancel_passes();
+    for (int p = 0; p < pass_count; p++) begin
+      if (pass_segment[p] <= segment && !pass_done[p]) begin
+        if (pass_received[p] > 0) $display("[%0t] pass %0d of region %03x cut by core reset after %0d beats",
+                                           $time, p, pass_region[p], pass_received[p]);
+        pass_done[p] = 1'b1;
+      end
+    end
+    for (int r = 0; r < 4096; r++) begin
+      while (region_head[r] >= 0 && pass_done[region_head[r]]) region_head[r] = pass_next[region_head[r]];
+    end
+    active_passes = 0;
+  endtask
+
+  task automatic report_mismatch(input int p, input int index, input logic [143:0] got, input logic [143:0] want);
+    $display("  pass %0d region %03x row %0d group %0d", p, pass_region[p], index / 4, index % 4);
+    $display("  got      %036x", got);
+    $display("  expected %036x", want);
+    if (got[143:120] !== want[143:120]) $display("  header got %06x expected %06x", got[143:120], want[143:120]);
+    for (int i = 0; i < 8; i++) begin
+      if (got[15 * i +: 15] !== want[15 * i +: 15]) begin
+        $display("  column %0d: got d %0d cost %0d checked %b consistent %b, expected d %0d cost %0d checked %b consistent %b",
+                 8 * (index % 4) + i,
+                 got[15 * i +: 5], got[15 * i + 5 +: 8], got[15 * i + 13], got[15 * i + 14],
+                 want[15 * i +: 5], want[15 * i + 5 +: 8], want[15 * i + 13], want[15 * i + 14]);
+      end
+    end
+  endtask
+
+  task automatic take_result(input logic [143:0] beat);
+    int region;
+    int index;
+    int p;
+    last_result = beat;
+    results_taken++;
+    if (verbose) $display("[%0t] result beat %036x", $time, beat);
+    if ($isunknown(beat)) fail($sformatf("result beat with unknown bits %036x", beat));
+    region = int'(beat[131:120]);
+    index = int'(beat[134:132]) * 4 + int'(beat[136:135]);
+    p = region_head[region];
+    if (p < 0) begin
+      fail($sformatf("result beat of region %03x with no pass expected: %036x", region, beat));
+      return;
+    end
+    if (pass_segment[p] != segment || last_accepted_op < pass_close_op[p]) begin
+      fail($sformatf("result beat of region %03x before its close was accepted", region));
+      return;
+    end
+    if (index != pass_received[p]) begin
+      fail($sformatf("pass %0d of region %03x: row %0d group %0d arrived, expected row %0d group %0d",
+                     p, region, index / 4, index % 4, pass_received[p] / 4, pass_received[p] % 4));
+      return;
+    end
+    if (beat !== expected[p * 32 + index]) begin
+      report_mismatch(p, index, beat, expected[p * 32 + index]);
+      fail($sformatf("result mismatch in pass %0d of region %03x, row %0d group %0d", p, region, index / 4, index % 4));
+      return;
+    end
+    if (pass_received[p] == 0) begin
+      active_passes++;
+      if (active_passes > 4) fail("beats of more than four regions interleaved");
+    end
+    pass_received[p]++;
+    if (beat[137]) begin
+      eor_count++;
+      eor_cycles.push_back(core_cycle);
+    end
+    if (pass_received[p] == 32) begin
+      pass_done[p] = 1'b1;
+      active_passes--;
+      region_head[region] = pass_next[p];
+      $display("[%0t] pass %0d of region %03x complete at core cycle %0d", $time, p, region, core_cycle);
+    end
+  endtask
+
+  function automatic bit passes_done_below(input int count);
+    for (int p = 0; p < count; p++) begin
+      if (!pass_done[p]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Coincidence driver
+  always @(posedge core_clk) begin
+    bit moved;
+    moved = cin_valid && cin_ready;
+    if (moved) begin
+      cin_accepted++;
+      last_accepted_op = cin_current_op;
+      if (verbose) $display("[%0t] cin beat of op %0d: %028x", $time, cin_current_op, cin_data);
+      if (cin_gap_percent > 0 && random_range(0, 0, 99) < cin_gap_percent) begin
+        cin_gap_left = random_range(0, 1, cin_gap_longest);
+      end
+    end
+
+    if (!core_rst_n) begin
+      driver_reset_edges++;
+    end else begin
+      driver_reset_edges = 0;
+    end
+
+    // Drop queued beats once the reset has taken the port, since they belong to the cut segment.
+    if (driver_reset_edges == 4) begin
+      beat_queue.delete();
+      beat_op_queue.delete();
+      cin_valid <= 1'b0;
+      cin_gap_left = 0;
+      flush_count++;
+    end else if (!cin_valid || moved) begin
+      if (cin_gap_left > 0) begin
+        cin_gap_left--;
+        cin_valid <= 1'b0;
+      end else if (beat_queue.size() > 0) begin
+        cin_valid <= 1'b1;
+        cin_data <= beat_queue.pop_front();
+        cin_current_op = beat_op_queue.pop_front();
+      end else begin
+        cin_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Result ready driver
+  always @(posedge core_clk) begin
+    if (core_cycle < ready_low_until) begin
+      res_ready <= 1'b0;
+    end else begin
+      res_ready <= random_range(1, 0, 99) < ready_percent;
+    end
+  end
+
+  // Register master
+  always @(posedge reg_clk) begin
+    access_t access;
+    outcome_t outcome;
+    reg_cycle++;
+    if (reg_active) begin
+      if (reg_ack) begin
+        outcome.data = reg_rdata;
+        outcome.completed = 1'b1;
+        outcome.done_cycle = reg_cycle;
+        outcome_queue.push_back(outcome);
+        reg_active = 1'b0;
+        reg_req <= 1'b0;
+      end else if (!reg_rst_n) begin
+        outcome.data = '0;
+        outcome.completed = 1'b0;
+        outcome.done_cycle = reg_cycle;
+        outcome_queue.push_back(outcome);
+        reg_active = 1'b0;
+        reg_req <= 1'b0;
+      end else if (reg_cycle - reg_issue_cycle > ACCESS_LIMIT_CYCLES) begin
+        fail($sformatf("register access to %02x not served in %0d reg_clk cycles", reg_addr, ACCESS_LIMIT_CYCLES));
+      end
+    end
+    if (!reg_active && access_queue.size() > 0 && (reg_rst_n || access_queue[0].at_release)) begin
+      access = access_queue.pop_front();
+      reg_req <= 1'b1;
+      reg_write <= access.write;
+      reg_addr <= access.address;
+      reg_wdata <= access.write ? access.data : next_random(2);
+      reg_active = 1'b1;
+      reg_active_write = access.write;
+      reg_issue_cycle = reg_cycle;
+      reg_issued_count++;
+    end
+  end
+
+  // Register port monitor
+  int reg_reset_edges = 0;
+  int core_reset_reg_edges = 0;
+  bit previous_ack = 1'b0;
+
+  always @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      reg_reset_edges++;
+      if (reg_reset_edges >= 4 && reg_ack !== 1'b0) fail("reg_ack high three edges after reg reset assertion");
+    end else begin
+      reg_reset_edges = 0;
+    end
+    if (!core_rst_n) begin
+      core_reset_reg_edges++;
+      if (core_reset_reg_edges >= 4 && reg_ack === 1'b1) fail("register access served while the core is in reset");
+    end else begin
+      core_reset_reg_edges = 0;
+    end
+    if (armed && reg_rst_n) begin
+      if ($isunknown(reg_ack)) fail("reg_ack unknown after reset");
+      if (reg_ack && previous_ack) fail("reg_ack high for two cycles in a row");
+      if (reg_ack && !reg_req) fail("reg_ack without a request");
+      if (!reg_ack && reg_rdata !== '0) fail($sformatf("reg_rdata %08x outside reg_ack", reg_rdata));
+      if (reg_ack && reg_write && reg_rdata !== '0) fail($sformatf("reg_rdata %08x on a write", reg_rdata));
+    end
+    previous_ack = reg_ack && reg_rst_n;
+  end
+
+  // Register accesses
+  task automatic register_start(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                input bit at_release = 1'b0);
+    access_t access;
+    access.write = write;
+    access.address = address;
+    access.data = data;
+    access.at_release = at_release;
+    access_queue.push_back(access);
+  endtask
+
+  task automatic register_finish(output logic [31:0] data, output bit completed, output longint done_cycle);
+    outcome_t outcome;
+    while (outcome_queue.size() == 0) @(posedge reg_clk);
+    outcome = outcome_queue.pop_front();
+    data = outcome.data;
+    completed = outcome.completed;
+    done_cycle = outcome.done_cycle;
+  endtask
+
+  task automatic take_port(input bit priority_access);
+    while (reg_lock || (reg_priority && !priority_access)) @(posedge reg_clk);
+    reg_lock = 1'b1;
+  endtask
+
+  task automatic register_access(input bit write, input logic [7:0] address, input logic [31:0] data,
+                                 output logic [31:0] read_data, output bit completed);
+    longint done_cycle;
+    take_port(1'b0);
+    register_start(write, address, data);
+    register_finish(read_data, completed, done_cycle);
+    reg_lock = 1'b0;
+  endtask
+
+  task automatic read_expect(input logic [7:0] address, input logic [31:0] want, input logic [31:0] mask,
+                             input string what);
+    logic [31:0] data;
+    bit completed;
+    int resets;
+    resets = core_reset_count;
+    register_access(1'b0, address, '0, data, completed);
+    if (!completed || resets != core_reset_count) begin
+      $display("[%0t] read of %02x cut by a reset, not checked", $time, address);
+    end else if ((data & mask) !== (want & mask)) begin
+      fail($sformatf("%s: read %02x gave %08x, expected %08x under mask %08x", what, address, data, want, mask));
+    end
+  endtask
+
+  // First access after a reg reset: raise the request at the last edge in reset and release inside that cycle.
+  task automatic release_reg_reset_with_access(input int edges, input logic [7:0] address);
+    repeat (edges - 1) @(posedge reg_clk);
+    #0.5;
+    register_start(1'b0, address, '0, 1'b1);
+    @(posedge reg_clk);
+    #(reg_period * random_fraction(3));
+    reg_rst_n = 1'b1;
+  endtask
+
+  // Core reset with a read in flight
+  task automatic trigger_core_long();
+    logic [31:0] data;
+    bit completed;
+    longint done_cycle;
+    longint assert_cycle;
+    repeat (random_range(3, 0, 400)) @(posedge core_clk);
+    take_port(1'b1);
+    register_start(1'b0, ADDRESS_ID, '0);
+    repeat (random_range(3, 1, access_latency / 2)) @(posedge reg_clk);
+    #(reg_period * random_fraction(3));
+    if (!reg_active) fail("read meant to be in flight at core reset was served early");
+    $display("[%0t] core reset asserted with a read in flight", $time);
+    assert_core_reset();
+    assert_cycle = reg_cycle;
+    hold_core_reset(300);
+    $display("[%0t] core reset released", $time);
+    register_finish(data, completed, done_cycle);
+    reg_lock = 1'b0;
+    if (!completed) fail("read in flight at core reset was abandoned");
+    if (data !== id_value) fail($sformatf("read in flight at core reset gave %08x", data));
+    $display("[%0t] read in flight served %0d reg_clk cycles after the assertion", $time, done_cycle - assert_cycle);
+  endtask
+
+  // Core reset, then an access and a beat in the first cycle after it
+  task automatic trigger_core_short();
+    logic [31:0] data;
+    bit completed;
+    longint done_cycle;
+    repeat (random_range(3, 0, 300)) @(posedge core_clk);
+    take_port(1'b1);
+    #(core_period * random_fraction(3));
+    $display("[%0t] core reset asserted", $time);
+    assert_core_reset();
+    repeat (random_range(3, 8, 12)) @(posedge core_clk);
+    @(posedge reg_clk);
+    #0.5;
+    register_start(1'b0, ADDRESS_STATUS, '0, 1'b1);
+    @(posedge reg_clk);
+    #(reg_period * random_fraction(3));
+    core_rst_n = 1'b1;
+    $display("[%0t] core reset released, STATUS read and beat offered", $time);
+    register_finish(data, completed, done_cycle);
+    reg_lock = 1'b0;
+    if (!completed) fail("STATUS read after core reset was abandoned");
+    if (data !== 32'h0001_0000) fail($sformatf("first STATUS read after core reset gave %08x, expected 00010000", data));
+  endtask
+
+  // Reg reset in the middle of an access
+  task automatic trigger_reg();
+    logic [31:0] data;
+    bit completed;
+    longint done_cycle;
+    repeat (random_range(3, 0, 30)) @(posedge reg_clk);
+    reg_priority = 1'b1;
+    take_port(1'b1);
+    register_start(1'b0, ADDRESS_UNUSED, '0);
+    repeat (random_range(3, 1, access_latency)) @(posedge reg_clk);
+    #(reg_period * random_fraction(3));
+    $display("[%0t] reg reset asserted", $time);
+    assert_reg_reset();
+    release_reg_reset_with_access(random_range(3, 8, 11), ADDRESS_ID);
+    $display("[%0t] reg reset released, ID read offered", $time);
+    register_finish(data, completed, done_cycle);
+    if (completed && data !== '0) fail($sformatf("read of an unused address gave %08x", data));
+    register_finish(data, completed, done_cycle);
+    reg_priority = 1'b0;
+    reg_lock = 1'b0;
+    if (!completed) fail("first access after reg reset was abandoned");
+    if (data !== id_value) fail($sformatf("first read after reg reset gave %08x, expected %08x", data, id_value));
+  endtask
+
+  // Both resets at their minimum length
+  task automatic trigger_both();
+    logic [31:0] data;
+    bit completed;
+    longint done_cycle;
+    int order;
+    repeat (random_range(3, 0, 600)) @(posedge core_clk);
+    reg_priority = 1'b1;
+    take_port(1'b1);
+    #(core_period * random_fraction(3));
+    order = random_range(3, 0, 2);
+    $display("[%0t] both resets asserted (order %0d)", $time, order);
+    fork
+      begin
+        if (order == 1) #(core_period * random_fraction(3));
+        assert_core_reset();
+        hold_core_reset(8);
+      end
+      begin
+        if (order == 2) #(core_period * random_fraction(3));
+        assert_reg_reset();
+        release_reg_reset_with_access(8, ADDRESS_ID);
+      end
+    join
+    $display("[%0t] both resets released, ID read offered", $time);
+    register_finish(data, completed, done_cycle);
+    reg_priority = 1'b0;
+    reg_lock = 1'b0;
+    if (!completed) fail("first access after both resets was abandoned");
+    if (data !== id_value) fail($sformatf("first read after both resets gave %08x", data));
+  endtask
+
+  // Reg reset in each cycle of a write
+  task automatic sweep_reg_reset();
+    logic [31:0] data;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    bit completed;
+    bit write_completed;
+    logic [31:0] original;
+    longint done_cycle;
+    longint issue_count;
+    read_value(ADDRESS_PENALTY, original);
+    for (int k = 0; k <= access_latency + 1; k++) begin
+      read_value(ADDRESS_PENALTY, old_value);
+      value = {19'd0, 5'(k + 1), 3'd0, 5'(k + 7)};
+      take_port(1'b1);
+      reg_priority = 1'b1;
+      issue_count = reg_issued_count;
+      register_start(1'b1, ADDRESS_PENALTY, value);
+      while (reg_issued_count == issue_count) @(posedge reg_clk);
+      repeat (k) @(posedge reg_clk);
+      #(reg_period * random_fraction(3));
+      assert_reg_reset();
+      release_reg_reset_with_access(8, ADDRESS_ID);
+      register_finish(data, write_completed, done_cycle);
+      register_finish(data, completed, done_cycle);
+      reg_priority = 1'b0;
+      reg_lock = 1'b0;
+      if (!completed) fail("first access after reg reset was abandoned");
+      if (data !== id_value) fail($sformatf("sweep %0d: first read after reg reset gave %08x", k, data));
+      read_value(ADDRESS_PENALTY, data);
+      if (write_completed ? data !== value : (data !== value && data !== old_value)) begin
+        fail($sformatf("sweep %0d: PENALTY %08x after reg reset, write %s, old %08x new %08x",
+                       k, data, write_completed ? "acknowledged" : "abandoned", old_value, value));
+      end
+      $display("[%0t] reg reset sweep %0d: write %s, PENALTY %08x", $time, k,
+               write_completed ? "acknowledged" : "abandoned", data);
+      last_progress_cycle = core_cycle;
+    end
+    write_value(ADDRESS_PENALTY, original);
+  endtask
+
+  // Core reset in each cycle of a write
+  task automatic sweep_core_reset();
+    logic [31:0] data;
+    logic [31:0] value;
+    bit completed;
+    longint done_cycle;
+    longint assert_cycle;
+    longint release_cycle;
+    longint issue_count;
+    for (int k = 0; k <= access_latency + 1; k++) begin
+      value = {19'd0, 5'(k + 3), 3'd0, 5'(k + 11)};
+      take_port(1'b1);
+      issue_count = reg_issued_count;
+      register_start(1'b1, ADDRESS_PENALTY, value);
+      while (reg_issued_count == issue_count) @(posedge reg_clk);
+      repeat (k) @(posedge reg_clk);
+      #(reg_period * random_fraction(3));
+      assert_core_reset();
+      assert_cycle = reg_cycle;
+      hold_core_reset(8);
+      release_cycle = reg_cycle;
+      register_finish(data, completed, done_cycle);
+      reg_lock = 1'b0;
+      if (!completed) fail("write at core reset was abandoned");
+      while (!cin_ready) @(posedge core_clk);
+      read_value(ADDRESS_PENALTY, data);
+      if (done_cycle <= assert_cycle && data !== RESET_PENALTY) begin
+        fail($sformatf("sweep %0d: write done before core reset, PENALTY %08x, expected the reset value", k, data));
+      end
+      if (done_cycle > release_cycle + 3 && data !== value) begin
+        fail($sformatf("sweep %0d: write served after core reset, PENALTY %08x, expected %08x", k, data, value));
+      end
+      if (data !== value && data !== RESET_PENALTY) fail($sformatf("sweep %0d: PENALTY %08x", k, data));
+      $display("[%0t] core reset sweep %0d: write acknowledged %0d reg_clk cycles after the assertion, PENALTY %08x",
+               $time, k, done_cycle - assert_cycle, data);
+      last_progress_cycle = core_cycle;
+    end
+    write_value(ADDRESS_PENALTY, RESET_PENALTY);
+  endtask
+
+  task automatic read_value(input logic [7:0] address, output logic [31:0] data);
+    bit completed;
+    register_access(1'b0, address, '0, data, completed);
+    if (!completed) fail($sformatf("read of %02x abandoned", address));
+  endtask
+
+  task automatic read_timed(input logic [7:0] address, output logic [31:0] data, output int cycles);
+    bit completed;
+    longint done_cycle;
+    longint start_cycle;
+    take_port(1'b0);
+    start_cycle = reg_cycle;
+    register_start(1'b0, address, '0);
+    register_finish(data, completed, done_cycle);
+    reg_lock = 1'b0;
+    cycles = int'(done_cycle - start_cycle);
+    if (!completed) fail($sformatf("read of %02x abandoned", address));
+  endtask
+
+  task automatic write_value(input logic [7:0] address, input logic [31:0] data);
+    logic [31:0] unused;
+    bit completed;
+    register_access(1'b1, address, data, unused, completed);
+    if (!completed) fail($sformatf("write of %02x abandoned", address));
+  endtask
+
+  // Op interpreter
+  task automatic wait_beats_accepted();
+    while ((beat_queue.size() > 0 || cin_valid) && !aborted()) @(posedge core_clk);
+  endtask
+
+  task automatic run_ops();
+    logic [7:0] op;
+    logic [7:0] flags;
+    logic [111:0] payload;
+    logic [31:0] data;
+    bit completed;
+    pc = 0;
+    forever begin
+      if (aborted()) begin
+        while (stim[pc][127:120] != OP_SEGMENT && stim[pc][127:120] != OP_END && pc < stim_count) pc++;
+        if (stim[pc][127:120] != OP_SEGMENT) fail("core reset with no segment to resume");
+      end
+      op = stim[pc][127:120];
+      flags = stim[pc][119:112];
+      payload = stim[pc][111:0];
+      last_progress_cycle = core_cycle;
+      case (op)
+        OP_END: return;
+        OP_BEAT: begin
+          while (beat_queue.size() >= 3 && !aborted()) @(posedge core_clk);
+          if (!aborted()) begin
+            beat_queue.push_back(payload);
+            beat_op_queue.push_back(pc);
+          end
+        end
+        OP_WRITE: begin
+          if ((flags & FLAG_NO_WAIT) == 0) wait_beats_accepted();
+          register_access(1'b1, payload[39:32], payload[31:0], data, completed);
+        end
+        OP_READ: begin
+          if ((flags & FLAG_NO_WAIT) == 0) wait_beats_accepted();
+          read_expect(payload[71:64], payload[31:0], payload[63:32], $sformatf("op %0d", pc));
+        end
+        OP_DRAIN: begin
+          wait_beats_accepted();
+          while (!passes_done_below(int'(payload[31:0])) && !aborted()) begin
+            @(posedge core_clk);
+            last_progress_cycle = core_cycle;
+          end
+        end
+        OP_READY: begin
+          ready_percent = int'(payload[7:0]);
+          ready_low_until = core_cycle + longint'(payload[47:16]);
+        end
+        OP_WAIT: begin
+          repeat (int'(payload[31:0])) if (!aborted()) @(posedge core_clk);
+        end
+        OP_SEGMENT: begin
+          while (core_reset_count == interpreter_resets) @(posedge core_clk);
+          while (flush_count < core_reset_count) @(posedge core_clk);
+          interpreter_resets = core_reset_count;
+          segment = int'(payload[7:0]);
+          $display("[%0t] segment %0d starts after core reset", $time, segment);
+        end
+        OP_GAP: begin
+          cin_gap_percent = int'(payload[7:0]);
+          cin_gap_longest = int'(payload[15:8]) > 0 ? int'(payload[15:8]) : 1;
+        end
+        OP_REGIONS: begin
+          read_expect(ADDRESS_REGIONS, eor_count & 32'hFFFF, 32'hFFFF_FFFF, "REGIONS");
+        end
+        OP_READY_LOW: begin
+          repeat (int'(payload[31:0])) begin
+            @(posedge core_clk);
+            if (cin_ready) fail("cin_ready high while CONTROL enable is 0");
+          end
+        end
+        OP_NOTE: begin
+          $display("[%0t] %s: step %0d, %0d beats accepted, %0d passes expected", $time, test_name,
+                   payload[31:0], cin_accepted, pass_count);
+        end
+        OP_WAIT_RESULTS: begin
+          while (results_taken < int'(payload[31:0]) && !aborted()) @(posedge core_clk);
+        end
+        OP_HOOK: begin
+          case (int'(payload[7:0]))
+            1: sweep_reg_reset();
+            2: sweep_core_reset();
+            default: fail("unknown hook");
+          endcase
+        end
+        OP_TRIGGER: trigger_queue.push_back(int'(payload[7:0]));
+        default: fail($sformatf("unknown op %02x at %0d", op, pc));
+      endcase
+      pc++;
+    end
+  endtask
+
+  // Reset triggers, run beside the ops
+  initial begin
+    int code;
+    forever begin
+      while (trigger_queue.size() == 0) @(posedge core_clk);
+      code = trigger_queue.pop_front();
+      case (code)
+        1: trigger_core_long();
+        2: trigger_core_short();
+        3: trigger_reg();
+        4: trigger_both();
+        default: fail("unknown trigger");
+      endcase
+    end
+  end
+
+  // Load the cases of this run
+  task automatic load_cases();
+    string stem;
+    stem = $sformatf("tests/cases/d%0d/%s_%0d", disparities, test_name, seed);
+    for (int i = 0; i < INFO_WORDS + 2 * PASS_LIMIT; i++) info[i] = '0;
+    $readmemh({stem, ".info"}, info);
+    $readmemh({stem, ".stim"}, stim);
+    $readmemh({stem, ".res"}, expected);
+    if (info[0] != disparities) fail($sformatf("no cases for %s at DISPARITIES %0d", stem, disparities));
+    stim_count = int'(info[1]);
+    pass_count = int'(info[2]);
+    if (pass_count > PASS_LIMIT || stim_count > STIM_DEPTH) fail("case files larger than the bench");
+    for (int r = 0; r < 4096; r++) region_head[r] = -1;
+    for (int p = pass_count - 1; p >= 0; p--) begin
+      pass_region[p] = int'(info[INFO_WORDS + 2 * p][11:0]);
+      pass_segment[p] = int'(info[INFO_WORDS + 2 * p][23:16]);
+      pass_close_op[p] = int'(info[INFO_WORDS + 2 * p + 1]);
+      pass_received[p] = 0;
+      pass_done[p] = 1'b0;
+      pass_next[p] = region_head[pass_region[p]];
+      region_head[pass_region[p]] = p;
+    end
+    $display("[%0t] %s: %0d ops, %0d region passes, %0d segments", $time, stem, stim_count, pass_count, info[4]);
+  endtask
+
+  // Main sequence
+  initial begin
+    logic [31:0] data;
+    real figure;
+    int regions;
+    #0.1;
+    $display("[%0t] %s, seed %0d, core_clk %0.4f ns, reg_clk %0.1f ns", $time, test_name, seed, core_period, reg_period);
+    repeat (10) @(posedge core_clk);
+    #(core_period * random_fraction(3));
+    core_rst_n = 1'b1;
+    repeat (10) @(posedge reg_clk);
+    #(reg_period * random_fraction(3));
+    reg_rst_n = 1'b1;
+
+    read_value(ADDRESS_STATUS, data);
+    if (data !== 32'h0001_0000) fail($sformatf("first STATUS read gave %08x, expected 00010000", data));
+    read_timed(ADDRESS_ID, id_value, access_latency);
+    if (id_value[31:8] !== 24'h5347_01) fail($sformatf("ID reads %08x", id_value));
+    $display("[%0t] a register access takes %0d reg_clk cycles", $time, access_latency);
+    disparities = int'(id_value[7:0]);
+    $display("[%0t] ID %08x, DISPARITIES %0d", $time, id_value, disparities);
+    load_cases();
+
+    run_ops();
+
+    for (int p = 0; p < pass_count; p++) begin
+      if (!pass_done[p]) fail($sformatf("pass %0d of region %03x missing, %0d of 32 beats", p, pass_region[p],
+                                        pass_received[p]));
+    end
+    repeat (1500) @(posedge core_clk);
+    last_progress_cycle = core_cycle;
+    read_expect(ADDRESS_ERRORS, info[3], 32'hFFFF_FFFF, "final ERRORS");
+    read_expect(ADDRESS_REGIONS, eor_count & 32'hFFFF, 32'hFFFF_FFFF, "final REGIONS");
+    if (beat_queue.size() > 0 || cin_valid) fail("beats left unsent");
+
+    if (test_name == "workload") begin
+      regions = eor_cycles.size();
+      if (regions < 6) fail("workload gave too few regions to measure");
+      figure = real'(eor_cycles[regions - 1] - eor_cycles[4]) / real'(regions - 5);
+      $display("FIGURE cycles_per_region %0.1f", figure);
+      if (figure > 256.0) fail($sformatf("cycles_per_region %0.1f is above 256", figure));
+    end
+    $display("[%0t] %0d region passes checked, %0d beats accepted, %0d result beats in the last segment",
+             $time, pass_count, cin_accepted, results_taken);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
