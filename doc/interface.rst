@@ -111,10 +111,12 @@ holds valid and the data stable until the beat moves, and ready may fall
 while valid is low. ``cin_ready`` may be high before ``cin_valid`` rises.
 ``res_valid`` never falls while ``res_ready`` is low. While ``res_valid``
 is low, ``res_data`` holds the last beat that left, and it is 0 from the
-core reset until the first beat.
+release of the core reset until the first beat.
 
 The coincidence stream takes at most one beat every two cycles.
-``cin_ready`` is low for at least one cycle after each accepted beat.
+``cin_ready`` is low for at least one cycle after each accepted beat. A beat
+offered as soon as ``cin_ready`` allows is taken two cycles after the
+previous one, unless an open stalls.
 
 Coincidence beat
 ~~~~~~~~~~~~~~~~
@@ -275,7 +277,8 @@ ignore writes, and so do writes to read-only registers.
      - 0x0001_0000
      - [9:0] state of slot s at [2s+1:2s] (0 free, 1 filling, 2 queued,
        3 aggregating), [16] volume clear after reset in progress,
-       [17] a row round is in the array
+       [17] a row round has been issued and has not yet left the
+       output queue
    * - 0x18
      - ``ERRORS``
      - RO, W1C
@@ -291,8 +294,9 @@ ignore writes, and so do writes to read-only registers.
        wrapping at 65536
 
 Unused bits read as 0. The reset value of ``ID`` shows ``DISPARITIES`` =
-32; at 24 its low byte is 0x18. ``STATUS`` bit 16 is set at the first read
-that can follow a reset and clears 256 cycles after the core reset ends.
+32, and at 24 its low byte is 0x18. ``STATUS`` bit 16 is set from the core
+reset until 256 cycles after its release. An error is counted within 16
+``core_clk`` cycles of the beat's acceptance.
 
 Where requests meet
 -------------------
@@ -310,7 +314,8 @@ Where requests meet
      - The lane keeps the smaller cost.
    * - Register write to ``COST_LOW`` or ``COST_HIGH`` during traffic
      - Each event beat uses either the old or the new table as a whole.
-       Beats accepted after ``reg_ack`` use the new one.
+       Beats accepted before ``reg_req`` rises use the old one, and beats
+       accepted after ``reg_ack`` the new one.
    * - Register write to ``PENALTY`` during traffic
      - Each region samples P1 and P2 when it starts to aggregate and uses
        them for all its pixels. A region that starts after ``reg_ack``
@@ -331,6 +336,9 @@ Where requests meet
      - Stalls the input until that pass frees its slot, and then opens a
        new pass. All beats of the first pass leave before any beat of the
        second.
+   * - Event for a region after its close
+     - The close marks the slot queued as it is taken, so the event is
+       dropped and counted.
    * - Open while no slot is free
      - Stalls the input until a slot is freed, unless all five slots are
        filling. Then the open is dropped and counted as rejected.
@@ -371,8 +379,10 @@ logic behind the port is in reset.
        slots are cleared in 256 cycles, and ``cin_ready`` rises at most
        270 ``core_clk`` cycles after the release. Register accesses wait
        while the core is in reset. An access whose request was raised
-       when the core reset arrived is served after the release, and a write
-       that had already taken effect is made again.
+       when the core reset arrived is served after the release. A write
+       acknowledged within 3 ``reg_clk`` cycles after the core reset is
+       asserted may already have been served and then undone by the reset,
+       so write the configuration again after every core reset.
    * - ``reg_rst_n``
      - The register side is reset. ``reg_ack`` falls within 3 ``reg_clk``
        edges of the assertion, and an access in progress is abandoned. The

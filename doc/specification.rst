@@ -178,9 +178,10 @@ A slot is free, filling, queued or aggregating.
 * An open for a region that already has a queued or aggregating slot
   stalls the input until that slot is free, and then opens a new pass. An
   open for a region that is filling is dropped and counted as repeated.
-* A close turns the filling slot of its region into queued, after every
-  earlier event of that region has been written. A close for a region that
-  is not filling is dropped and counted.
+* A close turns the filling slot of its region into queued as it is taken,
+  so later events of the region are dropped. The slot joins the order of
+  queued slots once every earlier event of the region has been written. A
+  close for a region that is not filling is dropped and counted.
 * At each round boundary every lane without a region takes the oldest
   queued slot, in lane order, and the slot becomes aggregating. The region
   samples P1 and P2 then.
@@ -200,8 +201,10 @@ between its open and its close, and sends the next open as soon as
 
 ``cycles_per_region`` is measured as the spacing of end-of-region beats in
 the steady state: the cycles from the fifth end-of-region beat to the last
-one, divided by the number of regions in between. The first four regions
-are left out because they start into an empty array.
+one, divided by the number of regions after the fifth. The first four
+regions are left out because they start into an empty array. The four
+lanes drain in a fixed order a few cycles apart, so the workload sends
+4n + 5 regions and both beats of the measurement come from one lane.
 
 Output queue
 ~~~~~~~~~~~~

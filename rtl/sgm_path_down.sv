@@ -192,6 +192,6 @@ module sgm_path_down
   end
 
   // Check the round that the row buffer timing relies on
-  assert property (@(posedge clk) disable iff (reset) pixel_valid |-> pixel_round);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pixel_valid |-> pixel_round);
 
 endmodule

@@ -141,8 +141,8 @@ module sgm_path_lr
   end
 
   // Check the interleave that the loop relies on
-  assert property (@(posedge clk) disable iff (reset) pixel_valid |-> pixel_round);
-  assert property (@(posedge clk) disable iff (reset)
+  assert property (@(posedge clk) disable iff (reset !== 1'b0) pixel_valid |-> pixel_round);
+  assert property (@(posedge clk) disable iff (reset !== 1'b0)
                    pixel_valid && pixel_column != 5'd0 |->
                    $past(pixel_valid, 4) && $past(pixel_lane, 4) == pixel_lane &&
                    $past(pixel_column, 4) == pixel_column - 5'd1 && $past(pixel_row, 4) == pixel_row);

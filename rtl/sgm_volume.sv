@@ -144,11 +144,11 @@ module sgm_volume #(
     end
 
     // Check that the fill and the array never share a slot in one cycle
-    assert property (@(posedge clk) disable iff (reset)
+    assert property (@(posedge clk) disable iff (reset !== 1'b0)
         ((({5{fill_read}} & fill_read_select) | ({5{fill_write}} & fill_write_select))
          & (({5{issue_valid}} & issue_select) | ({5{macro_meta.valid}} & macro_meta.select))) == 5'd0);
 
-    assert property (@(posedge clk) disable iff (reset) ~(fill_read & fill_write));
+    assert property (@(posedge clk) disable iff (reset !== 1'b0) ~(fill_read & fill_write));
 
     // Free a slot with its last clear write
     assign slot_release = (macro_meta.valid & (macro_meta.row == 3'd7) & (macro_meta.column == 5'd31))

@@ -107,7 +107,7 @@ module sgm_tb;
   bit pass_done [PASS_LIMIT];
   int region_head [4096];
 
-  // Shared state
+  // Run state
   logic [31:0] random_state [4];
   longint core_cycle = 0;
   longint reg_cycle = 0;
@@ -154,7 +154,6 @@ module sgm_tb;
   access_t access_queue [$];
   outcome_t outcome_queue [$];
   bit reg_active = 1'b0;
-  bit reg_active_write = 1'b0;
   longint reg_issue_cycle = 0;
   longint reg_issued_count = 0;
   bit reg_lock = 1'b0;
@@ -456,7 +455,6 @@ module sgm_tb;
       reg_addr <= access.address;
       reg_wdata <= access.write ? access.data : next_random(2);
       reg_active = 1'b1;
-      reg_active_write = access.write;
       reg_issue_cycle = reg_cycle;
       reg_issued_count++;
     end
@@ -538,7 +536,7 @@ module sgm_tb;
     end
   endtask
 
-  // First access after a reg reset: raise the request at the last edge in reset and release inside that cycle.
+  // Raise the first request at the last edge in reset, then release the reset inside that cycle
   task automatic release_reg_reset_with_access(input int edges, input logic [7:0] address);
     repeat (edges - 1) @(posedge reg_clk);
     #0.5;
@@ -554,11 +552,15 @@ module sgm_tb;
     bit completed;
     longint done_cycle;
     longint assert_cycle;
+    longint issue_count;
     repeat (random_range(3, 0, 400)) @(posedge core_clk);
     take_port(1'b1);
+    issue_count = reg_issued_count;
     register_start(1'b0, ADDRESS_ID, '0);
-    repeat (random_range(3, 1, access_latency / 2)) @(posedge reg_clk);
-    #(reg_period * random_fraction(3));
+
+    // Assert the reset within two core cycles of the request, so that the core has not yet served it.
+    while (reg_issued_count == issue_count) @(posedge reg_clk);
+    #(core_period * 2.0 * random_fraction(3));
     if (!reg_active) fail("read meant to be in flight at core reset was served early");
     $display("[%0t] core reset asserted with a read in flight", $time);
     assert_core_reset();
@@ -569,6 +571,7 @@ module sgm_tb;
     reg_lock = 1'b0;
     if (!completed) fail("read in flight at core reset was abandoned");
     if (data !== id_value) fail($sformatf("read in flight at core reset gave %08x", data));
+    if (done_cycle - assert_cycle < 30) fail("read in flight at core reset was served before the release");
     $display("[%0t] read in flight served %0d reg_clk cycles after the assertion", $time, done_cycle - assert_cycle);
   endtask
 
