@@ -36,6 +36,8 @@ TRIGGER_REG = 3
 TRIGGER_BOTH = 4
 HOOK_REG_SWEEP = 1
 HOOK_CORE_SWEEP = 2
+HOOK_BACK_TO_BACK = 3
+HOOK_SCAN_RESET = 4
 
 INFO_WORDS = 8
 
@@ -388,6 +390,8 @@ def registers(seed, disparities):
     case.read(model.ADDRESS_ERRORS)
     case.write(model.ADDRESS_ERRORS, 0xFFFF_FFFF)
     case.read(model.ADDRESS_ERRORS, 0)
+    case.drain()
+    case.hook(HOOK_BACK_TO_BACK)
 
     case.note()
     case.beat(model.close_beat(7, 6))
@@ -482,6 +486,12 @@ def both_resets(seed, disparities):
                         model.ADDRESS_COST_HIGH, model.ADDRESS_ERRORS, model.ADDRESS_REGIONS):
             case.read(address)
     case.mixed_traffic(3, events_high=40)
+    case.drain()
+    case.note()
+    case.hook(HOOK_SCAN_RESET)
+    case.new_segment()
+    case.read(model.ADDRESS_PENALTY, model.RESET_PENALTY)
+    case.mixed_traffic(1, events_high=30)
     case.idle_checks()
     return case
 

@@ -32,6 +32,7 @@ module sgm_tb;
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
   localparam logic [7:0] ADDRESS_PENALTY = 8'h08;
+  localparam logic [7:0] ADDRESS_COST_LOW = 8'h0C;
   localparam logic [7:0] ADDRESS_STATUS = 8'h14;
   localparam logic [7:0] ADDRESS_ERRORS = 8'h18;
   localparam logic [7:0] ADDRESS_REGIONS = 8'h1C;
@@ -736,6 +737,59 @@ module sgm_tb;
     write_value(ADDRESS_PENALTY, RESET_PENALTY);
   endtask
 
+  // Accesses back to back, each raised in the cycle after the previous acknowledge
+  task automatic back_to_back();
+    logic [31:0] original;
+    logic [31:0] penalty;
+    logic [31:0] cost_low;
+    logic [31:0] want [5];
+    logic [31:0] data;
+    bit completed;
+    longint done_cycle;
+    longint previous_done;
+    read_value(ADDRESS_PENALTY, original);
+    read_value(ADDRESS_COST_LOW, cost_low);
+    penalty = 32'h0000_0B07;
+    take_port(1'b1);
+    register_start(1'b1, ADDRESS_PENALTY, penalty);
+    register_start(1'b0, ADDRESS_ID, '0);
+    register_start(1'b0, ADDRESS_PENALTY, '0);
+    register_start(1'b0, ADDRESS_COST_LOW, '0);
+    register_start(1'b0, ADDRESS_ID, '0);
+    want = '{32'h0, id_value, penalty, cost_low, id_value};
+    previous_done = 0;
+    for (int k = 0; k < 5; k++) begin
+      register_finish(data, completed, done_cycle);
+      if (!completed) fail($sformatf("back-to-back access %0d abandoned", k));
+      if (data !== want[k]) fail($sformatf("back-to-back access %0d gave %08x, expected %08x", k, data, want[k]));
+      if (k > 0 && done_cycle <= previous_done) fail("back-to-back accesses completed out of order");
+      previous_done = done_cycle;
+    end
+    reg_lock = 1'b0;
+    write_value(ADDRESS_PENALTY, original);
+    $display("[%0t] five back-to-back accesses checked", $time);
+  endtask
+
+  // Core reset in scan mode, where the synchronizer is bypassed
+  task automatic scan_mode_reset();
+    logic [31:0] data;
+    write_value(ADDRESS_PENALTY, 32'h0000_0B07);
+    read_value(ADDRESS_PENALTY, data);
+    if (data !== 32'h0000_0B07) fail($sformatf("PENALTY %08x before the scan-mode reset", data));
+    @(posedge core_clk);
+    scan_mode <= 1'b1;
+    @(posedge core_clk);
+    #(core_period * random_fraction(3));
+    assert_core_reset();
+    @(posedge core_clk);
+    #(core_period / 4.0);
+    if (cin_ready !== 1'b0) fail("cin_ready high one edge into a scan-mode core reset");
+    hold_core_reset(7);
+    repeat (6) @(posedge core_clk);
+    scan_mode <= 1'b0;
+    $display("[%0t] core reset in scan mode done", $time);
+  endtask
+
   task automatic read_value(input logic [7:0] address, output logic [31:0] data);
     bit completed;
     register_access(1'b0, address, '0, data, completed);
@@ -845,6 +899,8 @@ module sgm_tb;
           case (int'(payload[7:0]))
             1: sweep_reg_reset();
             2: sweep_core_reset();
+            3: back_to_back();
+            4: scan_mode_reset();
             default: fail("unknown hook");
           endcase
         end
