@@ -1,0 +1,374 @@
+# Floorplan of quartzite_sgm
+
+set previous_stage ""
+source [file join [file dirname [info script]] setup.tcl]
+
+proc microns {value} {
+    return [expr {$value / double($::dbu)}]
+}
+
+proc master_area {master} {
+    return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+
+proc snap_up {value origin step} {
+    return [expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step}]
+}
+
+proc snap_down {value origin step} {
+    return [expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step}]
+}
+
+proc unit_of {name} {
+    if {[regexp {^([^./]+)[./]} $name -> unit]} {
+        return $unit
+    }
+    return ""
+}
+
+# Measure the netlist
+# Every DFFHQN becomes an SDFH of the same drive, so the core is sized for the scan flops.
+set cell_area 0.0
+set macro_area 0.0
+set scan_growth 0.0
+array set unit_area {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [master_area $master]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set cell_area [expr {$cell_area + $area}]
+    if {[regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
+        set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+        set scan_growth [expr {$scan_growth + [master_area $twin] - $area}]
+        set area [master_area $twin]
+    }
+    set unit [unit_of [$inst getName]]
+    if {![info exists unit_area($unit)]} {
+        set unit_area($unit) 0.0
+    }
+    set unit_area($unit) [expr {$unit_area($unit) + $area}]
+}
+puts [format "Netlist: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
+
+# Size the core from the utilization and aspect settings
+# Taps are estimated at two end caps a row and one tap every tap distance.
+foreach lib [$db getLibs] {
+    if {[$lib findSite $site] ne "NULL"} {
+        set site_master [$lib findSite $site]
+    }
+}
+set site_width [microns [$site_master getWidth]]
+set row_height [microns [$site_master getHeight]]
+set tap_area [master_area [$db findMaster $tap_cell]]
+set macro_step [expr {$row_height * 8}]
+set fixed_area [expr {$cell_area + $scan_growth + $macro_area}]
+set core_width [expr {sqrt($fixed_area / ($core_utilization / 100.0) / $core_aspect)}]
+foreach pass {1 2 3} {
+    set rows [expr {$core_aspect * $core_width / $row_height}]
+    set tap_estimate [expr {$rows * (2 + $core_width / $tap_distance) * $tap_area}]
+    set core_width [expr {sqrt(($fixed_area + $tap_estimate) / ($core_utilization / 100.0) / $core_aspect)}]
+}
+set core_height [snap_up [expr {$core_aspect * $core_width}] 0 $macro_step]
+set core_width [snap_up [expr {($fixed_area + $tap_estimate) / ($core_utilization / 100.0) / $core_height}] 0 $site_width]
+set core_llx $core_margin
+set core_lly $core_margin
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+set die_urx [expr {$core_urx + $core_margin}]
+set die_ury [expr {$core_ury + $core_margin}]
+puts [format "Core: %.3f x %.3f um (%.0f um2) for %.1f%% of cells, taps and macros, die %.3f x %.3f um" \
+    $core_width $core_height [expr {$core_width * $core_height}] $core_utilization $die_urx $die_ury]
+
+initialize_floorplan -site $site \
+    -die_area [list 0 0 $die_urx $die_ury] \
+    -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place pins in the stream and port order along their edges
+proc place_edge_pins {names layer edge from to} {
+    set count [llength $names]
+    set step [expr {$count > 1 ? ($to - $from) / ($count - 1) : 0.0}]
+    set position $from
+    foreach name $names {
+        if {$edge eq "north"} {
+            set location [list $position $::die_ury]
+        } else {
+            set location [list 0 $position]
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+set die_middle [expr {$die_urx / 2.0}]
+place_edge_pins $north_west_half $north_pin_layer north $pin_edge_margin [expr {$die_middle - $pin_edge_margin}]
+place_edge_pins $north_east_half $north_pin_layer north [expr {$die_middle + $pin_edge_margin}] [expr {$die_urx - $pin_edge_margin}]
+place_edge_pins $west_pins $west_pin_layer west [expr {$die_ury - $pin_edge_margin}] $pin_edge_margin
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0} {
+        lappend unplaced [$bterm getName]
+    }
+}
+if {[llength $unplaced] > 0} {
+    error "Ports without a pin side: $unplaced"
+}
+
+# Find the clock pins of the macros
+set macro_clock_pins {}
+foreach master $macro_masters {
+    foreach lib_pin [get_lib_pins */$master/*] {
+        if {[get_property $lib_pin is_clock]} {
+            lappend macro_clock_pins $master/[get_property $lib_pin name]
+        }
+    }
+}
+
+# Work out the logic that each SRAM pin pulls to its channel
+# A pin on a tie cell needs nothing; an input needs its flop and hold buffers, an output its flop.
+set input_pin_area [expr {[master_area [$db findMaster $pin_flop_cell]] \
+    + $hold_buffers_per_input * [master_area [$db findMaster $hold_buffer_cell]]}]
+set output_pin_area [master_area [$db findMaster $pin_flop_cell]]
+
+proc constant_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [string match TIE* [[[$iterm getInst] getMaster] getName]]
+        }
+    }
+    return [expr {[llength [$net getBTerms]] == 0}]
+}
+
+proc pin_logic_area {inst} {
+    set master [[$inst getMaster] getName]
+    set area 0.0
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        set net [$iterm getNet]
+        if {[$mterm getSigType] ne "SIGNAL" || $net eq "NULL"} continue
+        if {"$master/[$mterm getName]" in $::macro_clock_pins || [constant_net $net]} continue
+        if {[$mterm getIoType] eq "INPUT"} {
+            set area [expr {$area + $::input_pin_area}]
+        } else {
+            set area [expr {$area + $::output_pin_area}]
+        }
+    }
+    return $area
+}
+
+proc channel_width {area height} {
+    return [expr {$area / ($height * $::channel_density) + 2 * $::macro_halo}]
+}
+
+# Lay out a row of macros from west to east
+# Pins alternate east and west from the first macro's side, so that each pair faces one
+# shared channel and turns its back on the next pair. Backs stay two halos apart, because
+# the obstructions of abutting SRAMs break the metal spacing rules.
+proc macro_row {macros first_facing} {
+    set layout {}
+    set x 0.0
+    set facing $first_facing
+    set previous ""
+    foreach inst $macros {
+        set master [$inst getMaster]
+        if {$previous ne "" && $previous_facing eq "east" && $facing eq "west"} {
+            set area [expr {[pin_logic_area $previous] + [pin_logic_area $inst]}]
+            set x [expr {$x + [channel_width $area [microns [$master getHeight]]]}]
+        } elseif {$previous ne ""} {
+            set x [expr {$x + 2 * $::macro_halo}]
+        }
+        lappend layout $inst $x [expr {$facing eq "west" ? "R0" : "MY"}]
+        set x [expr {$x + [microns [$master getWidth]]}]
+        set previous $inst
+        set previous_facing $facing
+        set facing [expr {$facing eq "west" ? "east" : "west"}]
+    }
+    return [list $layout $x]
+}
+
+proc place_row {layout x_origin y} {
+    set halo [expr {round($::macro_halo * $::dbu)}]
+    foreach {inst x orient} $layout {
+        set x [snap_up [expr {$x_origin + $x}] $::core_llx $::site_width]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
+        odb::dbBox_create $inst $halo $halo $halo $halo
+        set box [$inst getBBox]
+        puts [format "Macro %-44s %-4s at %8.3f %8.3f" [$inst getName] $orient [microns [$box xMin]] [microns [$box yMin]]]
+    }
+}
+
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found [list [$inst getName] $inst]
+        }
+    }
+    return [lmap item [lsort -dictionary -index 0 $found] {lindex $item 1}]
+}
+
+# Size the bands of logic beside the macros
+proc units_area {units} {
+    set area 0.0
+    foreach unit $units {
+        if {[info exists ::unit_area($unit)]} {
+            set area [expr {$area + $::unit_area($unit)}]
+        }
+    }
+    return $area
+}
+
+set north_band $north_band_minimum
+foreach unit $north_band_units {
+    set height [expr {[units_area $unit] / ($core_width / 2.0) / $band_density}]
+    set north_band [expr {max($north_band, $height)}]
+}
+set north_band [snap_up $north_band 0 $macro_step]
+set west_strip [expr {max($west_strip_minimum, [units_area $west_strip_units] / $core_height / $band_density)}]
+set west_strip [snap_up $west_strip 0 $site_width]
+puts [format "North band %.2f um, west strip %.2f um" $north_band $west_strip]
+
+# Place the volume SRAMs in a row under the north band
+# The last slot faces east, toward the array that reads the volume.
+set volume_macros [macros_of fakeram_256x128]
+set volume_height [microns [[[lindex $volume_macros 0] getMaster] getHeight]]
+set volume_y [snap_down [expr {$core_ury - $north_band - $volume_height}] 0 $macro_step]
+if {$volume_y < $core_lly} {
+    error "The volume SRAMs don't fit under the north band"
+}
+lassign [macro_row $volume_macros [expr {[llength $volume_macros] % 2 ? "east" : "west"}]] volume_layout volume_width
+place_row $volume_layout [expr {$core_llx + $west_strip}] $volume_y
+set last_volume [lindex $volume_macros end]
+set volume_east [expr {$core_llx + $west_strip + $volume_width \
+    + [channel_width [pin_logic_area $last_volume] $volume_height]}]
+
+# Place the row buffers of each downward path as one row against the east edge
+# The first macro of a path faces west, toward the path's logic, and the other two share a
+# channel; the paths stack from the south edge.
+set path_rows [dict create]
+foreach inst [macros_of fakeregfile_128x64] {
+    dict lappend path_rows [unit_of [$inst getName]] $inst
+}
+set row_buffer_west $core_urx
+set row_y $core_lly
+foreach path [lsort [dict keys $path_rows]] {
+    set macros [dict get $path_rows $path]
+    lassign [macro_row $macros west] layout width
+    set x_origin [snap_down [expr {$core_urx - $width}] $core_llx $site_width]
+    set y [snap_up $row_y 0 $macro_step]
+    place_row $layout $x_origin $y
+    set row_buffer_west [expr {min($row_buffer_west, $x_origin)}]
+    set row_y [expr {$y + [microns [[[lindex $macros 0] getMaster] getHeight]]}]
+}
+if {$row_y > $core_ury - $north_band} {
+    puts [format "Warning: the row buffers reach %.2f um into the north band" [expr {$row_y - $core_ury + $north_band}]]
+}
+
+# Report the room left for the array
+set array_width [expr {$row_buffer_west - $volume_east - $macro_halo}]
+if {$array_width <= 0} {
+    error "The volume row and the row buffers overlap"
+}
+set array_room [expr {$array_width * $core_height}]
+puts [format "Array: %.2f um wide between the volume row and the row buffers, units %.1f um2 in %.1f um2" \
+    $array_width [units_area $array_units] $array_room]
+
+# Insert taps and end caps
+# Rows are cut a halo away from every macro, and row pieces left without a tap are dropped.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+set tap_count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tap_cell} {
+        incr tap_count
+    }
+}
+puts [format "Taps: %d cells, %.1f um2 against %.1f estimated" $tap_count [expr {$tap_count * $tap_area}] $tap_estimate]
+
+# Connect the supplies
+add_global_connection -net $power_net -pin_pattern {^VDD$} -power
+add_global_connection -net $ground_net -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power $power_net -ground $ground_net
+
+# Build the core grid
+define_pdn_grid -name core_grid -starts_with POWER -pins $grid_pin_layer
+add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
+foreach {layer width pitch offset} $grid_straps {
+    add_pdn_stripe -grid core_grid -layer $layer -width $width -pitch $pitch -offset $offset
+}
+add_pdn_connect -grid core_grid -layers {M1 M2}
+set lower M2
+foreach {layer width pitch offset} $grid_straps {
+    if {[info exists grid_cut_pitch($lower,$layer)]} {
+        add_pdn_connect -grid core_grid -layers [list $lower $layer] -cut_pitch $grid_cut_pitch($lower,$layer)
+    } else {
+        add_pdn_connect -grid core_grid -layers [list $lower $layer]
+    }
+    set lower $layer
+}
+
+# Build the SRAM grids
+lassign $macro_grid_strap layer width pitch offset
+define_pdn_grid -name sram_grid -macro -cells $macro_masters -grid_over_boundary -halo $macro_grid_halo
+add_pdn_stripe -grid sram_grid -layer $layer -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid sram_grid -layers [list M4 $layer]
+add_pdn_connect -grid sram_grid -layers [list $layer M6]
+pdngen
+
+# Swap every flop for its scan twin
+# DFFHQN and SDFH both drive only QN with the same polarity, so D, CLK and QN move over as
+# they are; SE and SI are joined when the chains are stitched after placement.
+set swapped 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![regexp {^DFFHQNx(\d+)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} continue
+    set twin [$db findMaster SDFHx${drive}_ASAP7_75t_$vt]
+    set name [$inst getName]
+    if {$twin eq "NULL"} {
+        error "No scan twin for $name ([$master getName])"
+    }
+    set connections {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            lappend connections [[$iterm getMTerm] getName] $net
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan_flop [odb::dbInst_create $block $twin $name]
+    foreach {pin net} $connections {
+        [$scan_flop findITerm $pin] connect $net
+    }
+    if {[[$scan_flop findITerm CLK] getNet] eq "NULL"} {
+        error "Scan flop $name lost its clock"
+    }
+    incr swapped
+}
+global_connect
+set plain_flops {}
+foreach inst [$block getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[regexp {^(DFF|DHL|DLL|SDFL)} $name]} {
+        lappend plain_flops "[$inst getName] ($name)"
+    }
+}
+if {[llength $plain_flops] > 0} {
+    error "Flops without a scan twin: [lrange $plain_flops 0 9]"
+}
+puts "Scan: $swapped flops swapped for SDFH"
+
+# Report and save
+set used_area 0.0
+foreach inst [$block getInsts] {
+    set used_area [expr {$used_area + [master_area [$inst getMaster]]}]
+}
+puts [format "Utilization: %.1f%% of the core" [expr {100.0 * $used_area / ($core_width * $core_height)}]]
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -1,0 +1,276 @@
+# Placement of quartzite_sgm
+
+set previous_stage floorplan
+source [file join [file dirname [info script]] setup.tcl]
+set reports $build/reports
+file mkdir $reports
+
+# Place globally, driven by timing
+set_dont_use $place_dont_use
+global_placement -timing_driven -density $place_density
+
+# Buffer the data ports
+# Scan ports are buffered with their chains below, and the scan enables under case analysis
+# get their own trees.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
+# Find the clock port behind each scan flop
+# The walk passes buffers, inverters and clock gates, so a gated flop joins its master clock.
+proc clock_port {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            set net [[$cell findITerm CLK] getNet]
+            continue
+        }
+        set inputs [signal_inputs $cell]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
+}
+
+set scan_flops [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock [clock_port $inst]
+    if {![dict exists $chain_clocks $clock]} {
+        error "Scan flop [$inst getName] is clocked from '$clock', which has no chains"
+    }
+    dict lappend scan_flops $clock $inst
+}
+
+# Mark the first stage of every synchronizer
+# A synchronizer flop whose output reaches, within three gates, the D pin of another flop of
+# the same wrapper is a first stage, and no chain may end on it.
+proc wrapper_of {name} {
+    return [string range $name 0 [expr {max([string last . $name], [string last / $name]) - 1}]]
+}
+
+proc is_synchronizer {name} {
+    foreach pattern $::synchronizer_patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc feeds_own_wrapper {flop} {
+    set wrapper [wrapper_of [$flop getName]]
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match SDFH* [[$load getMaster] getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "D" && $load ne $flop \
+                        && [wrapper_of [$load getName]] eq $wrapper} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+set first_stages {}
+dict for {clock flops} $scan_flops {
+    foreach flop $flops {
+        if {[is_synchronizer [$flop getName]] && [feeds_own_wrapper $flop]} {
+            lappend first_stages $flop
+        }
+    }
+}
+puts "Scan: [llength $first_stages] synchronizer first stages"
+
+# Cut each clock's flops into stripes of equal count from south to north
+# A chain runs east along the upper half of its stripe and back west along the lower half,
+# so both of its ends lie near the scan pins on the west edge. It never ends on a
+# synchronizer's first stage.
+proc sort_by {flops axis order} {
+    set keyed [lmap flop $flops {list [lindex [$flop getLocation] $axis] $flop}]
+    return [lmap item [lsort -integer -index 0 -$order $keyed] {lindex $item 1}]
+}
+
+set chains {}
+dict for {clock count} $chain_clocks {
+    set flops [sort_by [dict get $scan_flops $clock] 1 increasing]
+    set total [llength $flops]
+    set start 0
+    for {set index 0} {$index < $count} {incr index} {
+        set length [expr {$total / $count + ($index < $total % $count ? 1 : 0)}]
+        set stripe [lrange $flops $start [expr {$start + $length - 1}]]
+        set start [expr {$start + $length}]
+        set half [expr {$length / 2}]
+        set chain [concat [sort_by [lrange $stripe $half end] 0 increasing] \
+                          [sort_by [lrange $stripe 0 [expr {$half - 1}]] 0 decreasing]]
+        set last [llength $chain]
+        while {[lindex $chain [incr last -1]] in $first_stages} {}
+        if {$last < [llength $chain] - 1} {
+            set chain [concat [lreplace $chain $last $last] [list [lindex $chain $last]]]
+        }
+        lappend chains $clock $chain
+    }
+}
+
+# Stitch the chains
+# Chains take scan_in and scan_out bits in the order of chain_clocks. SDFH shifts through QN,
+# so every flop inverts the shifted data.
+proc port_net {name} {
+    set bterm [$::block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $::block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+# Remove a cell that drives nothing, then the cells that fed only it
+proc remove_dead {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential]} return
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+    }
+    set nets [lmap iterm [signal_inputs $inst] {$iterm getNet}]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        if {[llength [$net getBTerms]] > 0} continue
+        set driver [driver_of $net]
+        if {[llength [$net getITerms]] == ($driver ne "NULL")} {
+            odb::dbNet_destroy $net
+            if {$driver ne "NULL"} {
+                remove_dead [$driver getInst]
+            }
+        }
+    }
+}
+
+set scan_enable [port_net scan_en]
+set buffer_master [$db findMaster $scan_out_buffer]
+set bit 0
+foreach {clock chain} $chains {
+    set scan_in [port_net "scan_in\[$bit\]"]
+    set scan_out [port_net "scan_out\[$bit\]"]
+
+    set input_buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$bit"]
+    set chain_head [odb::dbNet_create $block "scan_chain_${bit}_head"]
+    [$input_buffer findITerm A] connect $scan_in
+    [$input_buffer findITerm Y] connect $chain_head
+
+    set previous $chain_head
+    foreach flop $chain {
+        [$flop findITerm SE] connect $scan_enable
+        [$flop findITerm SI] connect $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+
+    set old_driver [driver_of $scan_out]
+    while {$old_driver ne "NULL"} {
+        $old_driver disconnect
+        remove_dead [$old_driver getInst]
+        set old_driver [driver_of $scan_out]
+    }
+    set output_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$bit"]
+    [$output_buffer findITerm A] connect $previous
+    [$output_buffer findITerm Y] connect $scan_out
+
+    foreach {buffer port} [list $input_buffer "scan_in\[$bit\]" $output_buffer "scan_out\[$bit\]"] {
+        set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+        $buffer setLocation [expr {max([$box xMin], [[$block getCoreArea] xMin])}] \
+            [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - [$buffer_master getHeight])}]
+        $buffer setPlacementStatus PLACED
+    }
+    puts [format "Scan chain %d on %s: %d flops, from %s to %s" $bit $clock [llength $chain] \
+        [[lindex $chain 0] getName] [[lindex $chain end] getName]]
+    incr bit
+}
+
+# Build buffer trees for the scan enables
+# Both ports sit under case analysis in the functional constraints, where port buffering and
+# repair would otherwise leave them alone.
+foreach port {scan_en scan_mode} {
+    insert_buffer -buffer_cell $scan_enable_buffer -net $port -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
+# Repair slew, capacitance and fanout
+repair_design -case_ports
+
+# Report the depth of the enable trees
+foreach port {scan_en scan_mode} {
+    set nets [list [[$block findBTerm $port] getNet]]
+    set buffers 0
+    set sinks 0
+    set levels 0
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                if {[[$cell getMaster] isSequential] || [llength [signal_inputs $cell]] != 1} {
+                    incr sinks
+                    continue
+                }
+                incr buffers
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+        incr levels
+    }
+    puts "Scan: $port reaches $sinks pins through $buffers buffers in [expr {$levels - 1}] levels"
+}
+
+# Legalize
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 > $reports/place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+puts "Timing after placement, SS corner, func mode:"
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_checks -path_delay max -group_path_count 1 -format end
+report_design_area
+
+write_db $build/place.odb
+write_def $build/place.def
+write_verilog $build/place.v
+
+# Estimate congestion by a global route
+# The routes are thrown away; only the report is kept.
+if {$place_congestion_report} {
+    global_route -allow_congestion -verbose -congestion_report_file $reports/place_congestion.rpt
+}

@@ -1,0 +1,154 @@
+# Layout settings of quartzite_sgm
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavors {R L SL}
+set cell_lefs {}
+foreach vt $vt_flavors {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeram_256x128 fakeregfile_128x64}
+set macro_lefs {}
+set macro_liberty {}
+foreach master $macro_masters {
+    lappend macro_lefs $platform_dir/lef/$master.lef
+    lappend macro_liberty $platform_dir/lib/NLDM/$master.lib
+}
+
+# Liberty by corner
+# The first file read sets the units (ps, fF), so the macros' own views, in ns, come last.
+array set corner_tag {ss SS ff FF tt TT}
+foreach corner {ss ff tt} {
+    set liberty($corner) {}
+    set tag $corner_tag($corner)
+    foreach vt $vt_flavors {
+        foreach name [list INVBUF_${vt}VT_${tag}_nldm_220122.lib.gz SIMPLE_${vt}VT_${tag}_nldm_211120.lib.gz \
+                          AO_${vt}VT_${tag}_nldm_211120.lib.gz OA_${vt}VT_${tag}_nldm_211120.lib.gz \
+                          SEQ_${vt}VT_${tag}_nldm_220123.lib] {
+            lappend liberty($corner) $platform_dir/lib/NLDM/asap7sc7p5t_$name
+        }
+    }
+    lappend liberty($corner) {*}$macro_liberty
+}
+
+# Cells that repair may not pick
+# Flops without a scan twin, latches and clock gates come only from the RTL; scan flops
+# come only from the swap after the floorplan.
+set dont_use_cells {
+    DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFLQNx*_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t_*
+    SDFLx*_ASAP7_75t_* DHLx*_ASAP7_75t_* DLLx*_ASAP7_75t_* ICGx*_ASAP7_75t_*
+    *x1p*_ASAP7* *xp33_ASAP7*
+}
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Floorplan
+set site asap7sc7p5t
+set core_utilization 52.0
+set core_aspect 0.5
+set core_margin 2.16
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25.0
+
+# Macro channels
+# Each SRAM input gets its flop and room for this many hold buffers, each output its flop,
+# at the channel density below.
+set hold_buffers_per_input 5
+set hold_buffer_cell BUFx2_ASAP7_75t_R
+set pin_flop_cell SDFHx1_ASAP7_75t_R
+set channel_density 0.5
+set macro_halo 1.08
+
+# Bands of logic around the macros, sized from their units at this density
+set band_density 0.5
+set north_band_units {u_fill u_out}
+set north_band_minimum 10.8
+set west_strip_units {u_regs u_region u_core_reset u_reg_reset}
+set west_strip_minimum 8.64
+set array_units {u_path_lr u_path_tl u_path_t u_path_tr u_wta}
+
+# Pins, north edge from west to east and west edge from north to south
+set north_pin_layer M5
+set west_pin_layer M4
+set pin_edge_margin 4.32
+set north_west_half {cin_valid cin_ready}
+for {set bit 0} {$bit < 112} {incr bit} {
+    lappend north_west_half "cin_data\[$bit\]"
+}
+set north_east_half {res_valid res_ready}
+for {set bit 0} {$bit < 144} {incr bit} {
+    lappend north_east_half "res_data\[$bit\]"
+}
+set west_pins {reg_clk reg_rst_n reg_req reg_write}
+foreach {bus high} {reg_addr 7 reg_wdata 31} {
+    for {set bit $high} {$bit >= 0} {incr bit -1} {
+        lappend west_pins "$bus\[$bit\]"
+    }
+}
+lappend west_pins reg_ack
+for {set bit 31} {$bit >= 0} {incr bit -1} {
+    lappend west_pins "reg_rdata\[$bit\]"
+}
+lappend west_pins core_clk core_rst_n scan_en scan_mode
+foreach bus {scan_in scan_out} {
+    for {set bit 7} {$bit >= 0} {incr bit -1} {
+        lappend west_pins "$bus\[$bit\]"
+    }
+}
+
+# Power grid
+# Rails on M1 and M2, a mesh up to M9 with the block pins on the M9 straps, and M5 straps
+# over every SRAM, whose supply pins run on M4. M8 and M9 carry no signals, so their straps
+# are as dense as M7's; at twice the pitch the corner under the row buffers dropped 2.9%.
+set power_net VDD
+set ground_net VSS
+set grid_straps {
+    M5 0.12  5.4  0.6
+    M6 0.288 5.4  0.6
+    M7 0.544 10.8 1.2
+    M8 1.6   10.8 2.4
+    M9 1.6   10.8 2.4
+}
+set grid_pin_layer M9
+set macro_grid_strap {M5 0.12 2.16 0.54}
+# The core straps stop this far from a macro, inside the row halo, so that the rails at the
+# halo's edge still get vias.
+set macro_grid_halo 0.54
+# The default via arrays of the grid break the cut spacing above M6.
+set grid_cut_pitch(M6,M7) 0.078
+set grid_cut_pitch(M8,M9) 0.114
+
+# Placement
+# The delay cells are kept for hold repair after the clock tree; placement's own repair
+# would otherwise pick them as slow buffers.
+set place_density 0.62
+set place_dont_use {HB*_ASAP7_75t_*}
+set chain_clocks {core_clk 7 reg_clk 1}
+set synchronizer_patterns {*u_core_reset* *u_reg_reset* *sync*}
+set port_buffer BUFx2_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_out_buffer BUFx2_ASAP7_75t_R
+set place_congestion_report 1
+
+# Clock tree
+# The tree is priced on M5, where it is routed, rather than at the platform's average.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+# Setup repair keeps the margin that the 1.0 GHz revision needs, so that its timing ECO
+# stays small; hold keeps a few ps for the difference between estimated and extracted wires.
+set setup_margin 40.0
+set hold_margin 10.0
+
+# Routing
+# Global routing keeps room on the lower layers for the detailed router's pin access.
+set routing_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
+# Final views
+# The platform gives M8 and M9 no resistance, which stops the drop analysis; these are the
+# extraction rules' values.
+set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}

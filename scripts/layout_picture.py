@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+"""Layout pictures from a DEF."""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+if "FLOW_HOME" not in os.environ:
+    sys.exit("error: FLOW_HOME is not set, so the kit's LEF files can't be found")
+PLATFORM = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7"
+LEFS = [
+    PLATFORM / "lef" / "asap7_tech_1x_201209.lef",
+    *(PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")),
+    PLATFORM / "lef" / "fakeram_256x128.lef",
+    PLATFORM / "lef" / "fakeregfile_128x64.lef",
+]
+
+# Supply straps would hide the cells
+HIDDEN = ["Nets/Power", "Nets/Ground"]
+
+# Units of the map and their colours; cells of no unit are grey
+UNIT_COLOURS = {
+    "u_fill": 0xe41a1c,
+    "u_out": 0xff7f00,
+    "u_volume": 0x4daf4a,
+    "u_path_lr": 0x377eb8,
+    "u_path_tl": 0x984ea3,
+    "u_path_t": 0xf781bf,
+    "u_path_tr": 0xa65628,
+    "u_wta": 0xffff33,
+    "u_region": 0x00ced1,
+    "u_regs": 0x1e90ff,
+}
+OTHER_COLOUR = 0x808080
+MACRO_COLOUR = 0xd0d0d0
+
+
+def draw_layout(def_file, png_file, width):
+    """Draw cells, macros, pins and wires as the place and route tool shows them."""
+    commands = [f"read_lef {lef}" for lef in LEFS]
+    commands.append(f"read_def {def_file.resolve()}")
+    hidden = " ".join(f"-display_option {{{{{control}}} false}}" for control in HIDDEN)
+    commands.append(f"save_image -width {width} {hidden} {png_file.resolve()}")
+
+    environment = dict(os.environ, QT_QPA_PLATFORM="offscreen")
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as script:
+        script.write("\n".join(commands) + "\n")
+    try:
+        if png_file.exists():
+            png_file.unlink()
+        result = subprocess.run(["openroad", "-no_init", "-exit", script.name], env=environment,
+                                capture_output=True, text=True, timeout=900)
+    finally:
+        os.unlink(script.name)
+    errors = [line for line in (result.stdout + result.stderr).splitlines() if "ERROR" in line]
+    if result.returncode != 0 or errors or not png_file.is_file():
+        sys.stderr.write(result.stdout[-4000:] + result.stderr[-4000:])
+        sys.exit(f"error: no picture written to {png_file} (exit {result.returncode})")
+
+
+def read_sizes():
+    """Read the width and height of every LEF macro, in microns."""
+    sizes = {}
+    for lef in LEFS[1:]:
+        name = None
+        for line in lef.read_text().splitlines():
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+            elif len(words) >= 4 and words[0] == "SIZE" and name:
+                sizes[name] = (float(words[1]), float(words[3]))
+    return sizes
+
+
+def read_components(def_file):
+    """Read the die and the placed components of a DEF, in database units."""
+    text = def_file.read_text()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = [int(value) for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+    if section is None:
+        sys.exit(f"error: {def_file} has no COMPONENTS section")
+    components = []
+    for statement in section.group(1).split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+        if match:
+            name, master, x, y, orient = match.groups()
+            components.append((name, master, int(x), int(y), orient))
+    return units, die, components
+
+
+def unit_of(name):
+    first = re.split(r"[./]", name.replace("\\", ""), maxsplit=1)[0]
+    return first if first in UNIT_COLOURS else None
+
+
+def draw_units(def_file, png_file, width):
+    """Draw each cell as a box coloured by the unit that its name starts with."""
+    import klayout.db as kdb
+    import klayout.lay as klay
+
+    sizes = read_sizes()
+    units, die, components = read_components(def_file)
+    layout = kdb.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("units")
+    layers = {}
+    for index, name in enumerate(["die", "macro", "other", *UNIT_COLOURS]):
+        layers[name] = layout.layer(index + 1, 0)
+    top.shapes(layers["die"]).insert(kdb.Box(*die))
+
+    counts = {}
+    for name, master, x, y, orient in components:
+        if master not in sizes or master.startswith("TAPCELL"):
+            continue
+        w, h = (round(value * units) for value in sizes[master])
+        if orient in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        is_macro = master.startswith("fake")
+        kind = "macro" if is_macro else (unit_of(name) or "other")
+        counts[kind] = counts.get(kind, 0) + 1
+        top.shapes(layers[kind]).insert(kdb.Box(x, y, x + w, y + h))
+
+    with tempfile.TemporaryDirectory() as folder:
+        layout_file = Path(folder) / "units.oas"
+        layout.write(str(layout_file))
+        view = klay.LayoutView()
+        view.load_layout(str(layout_file), True)
+        view.set_config("background-color", "#ffffff")
+        view.max_hier()
+        colours = {"die": 0x000000, "macro": MACRO_COLOUR, "other": OTHER_COLOUR, **UNIT_COLOURS}
+        node = view.begin_layers()
+        while not node.at_end():
+            properties = node.current()
+            kind = list(layers)[properties.source_layer - 1]
+            properties.fill_color = colours[kind]
+            properties.frame_color = colours[kind]
+            properties.dither_pattern = 1 if kind == "die" else 0
+            node.next()
+        view.zoom_fit()
+        height = int(width * (die[3] - die[1]) / (die[2] - die[0]))
+        view.save_image(str(png_file), width, height)
+    if not png_file.is_file():
+        sys.exit(f"error: no picture written to {png_file}")
+    print("Cells by unit: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file", type=Path)
+    parser.add_argument("png_file", type=Path)
+    parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
+    parser.add_argument("--units", action="store_true",
+                        help="also draw a map of the units beside the picture, as NAME_units.png")
+    args = parser.parse_args()
+
+    if not args.def_file.is_file():
+        sys.exit(f"error: no DEF at {args.def_file}")
+    missing = [str(lef) for lef in LEFS if not lef.is_file()]
+    if missing:
+        sys.exit(f"error: missing LEF files: {' '.join(missing)}")
+    args.png_file.parent.mkdir(parents=True, exist_ok=True)
+
+    print(f"Drawing {args.def_file} into {args.png_file}", flush=True)
+    draw_layout(args.def_file, args.png_file, args.width)
+    print(f"Wrote {args.png_file}")
+    if args.units:
+        unit_file = args.png_file.with_name(args.png_file.stem + "_units.png")
+        print(f"Drawing the units into {unit_file}", flush=True)
+        draw_units(args.def_file, unit_file, args.width)
+        print(f"Wrote {unit_file}")
+
+
+if __name__ == "__main__":
+    main()
