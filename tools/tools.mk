@@ -1,0 +1,36 @@
+# Tool command lines
+
+# Versions, part of every content stamp
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null; laypnr --version 2>/dev/null; eqcheck --version 2>/dev/null; poppy --version 2>/dev/null)
+
+# Slow-corner libraries in every flavour, macros last
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
+    AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+    SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
+MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+
+# Synthesis: gatesyn runs tools/synth.tcl
+define run_synthesis
+SYNTH_TOP='$(TOP)' SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_SDC='$(FUNC_SDC)' \
+SYNTH_DIR='$(SYNTH_DIR)' SYNTH_THREADS='$(THREADS)' gatesyn tools/synth.tcl
+endef
+
+# Place and route: laypnr runs one stage script
+RUN_PNR = laypnr -exit -no_splash -threads $(THREADS)
+
+# Simulator: Poppy runs each testbench run of design.json
+run_bench = python3 tools/bench.py --design $(DESIGN_JSON) --out $(1) $(addprefix --model ,$(BENCH_MODELS)) -- poppy sim --seed 1 -nospecify
+
+# Equivalence: eqcheck against a flat reference of the RTL, in a real folder with the inputs one level down
+# $(1) job folder, $(2) netlist, $(3) synthesis stages
+EQ_PREPARE := tools/eqcheck/prepare.py
+define run_equivalence
+set -e; folder=$$(realpath -m $(1)); rm -rf "$$folder"; mkdir -p "$$folder/inputs"; \
+gatesyn ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+    $(addprefix -I ,$(RTL_INCLUDES)) --findings "$$folder/inputs/ref.findings" -o "$$folder/inputs/ref.v" $(RTL_FILES); \
+python3 $(EQ_PREPARE) --folder "$$folder" --netlist $(2) --top $(TOP) --stages $(3) \
+    --remove $(SCAN_OUTPUTS) --clock $(CLOCK_PORTS) --constant $(SCAN_HOLD) \
+    --lib $(CELL_LIBS) $(MACRO_LIBS) --ignore $(PHYSICAL_CELLS) --threads $(EQ_THREADS) --wall $(EQ_WALL_S); \
+cd "$$folder" && eqcheck --config job.yaml
+endef
