@@ -246,6 +246,9 @@ foreach port {scan_en scan_mode} {
     puts "Scan: $port reaches $sinks pins through $buffers buffers in [expr {$levels - 1}] levels"
 }
 
+# Tie the new buffers to the supplies
+global_connect
+
 # Legalize
 detailed_placement
 optimize_mirroring
@@ -264,6 +267,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay max -group_path_count 1 -format end
 report_design_area
+
+# Check constraints, macros and supplies
+source [file join [file dirname [info script]] checks.tcl]
 
 write_db $build/place.odb
 write_def $build/place.def
