@@ -248,7 +248,7 @@ ignore writes, and so do writes to read-only registers.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5347_0120
+     - 0x5347_0118
      - [31:16] 0x5347, [15:8] revision 0x01, [7:0] ``DISPARITIES``
    * - 0x04
      - ``CONTROL``
@@ -294,7 +294,7 @@ ignore writes, and so do writes to read-only registers.
        wrapping at 65536
 
 Unused bits read as 0. The reset value of ``ID`` shows ``DISPARITIES`` =
-32, and at 24 its low byte is 0x18. ``STATUS`` bit 16 is set from the core
+24, the size of this revision. A build at 32 reads 0x5347_0120. ``STATUS`` bit 16 is set from the core
 reset until 256 cycles after its release. An error is counted within 16
 ``core_clk`` cycles of the beat's acceptance.
 

@@ -20,8 +20,10 @@ Function
 Sizes
 ~~~~~
 
-``DISPARITIES`` (D) is a parameter of the top, 32 or 24. Costs are 4 bits,
-path costs 6 bits and the sum of the four paths 8 bits. The penalties P1
+``DISPARITIES`` (D) is a parameter of the top, 32 or 24. This revision is
+built at 24, which places about 51,000 cells, against 56,000 at 32, and so
+comes nearest the planned 50,000. Every macro keeps its size at 24. Costs
+are 4 bits, path costs 6 bits and the sum of the four paths 8 bits. The penalties P1
 and P2 are 5-bit register fields.
 
 Cost volume

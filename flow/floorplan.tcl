@@ -182,6 +182,7 @@ proc macro_row {macros first_facing} {
         } elseif {$previous ne ""} {
             set x [expr {$x + 2 * $::macro_halo}]
         }
+        set x [snap_up $x 0 $::site_width]
         lappend layout $inst $x [expr {$facing eq "west" ? "R0" : "MY"}]
         set x [expr {$x + [microns [$master getWidth]]}]
         set previous $inst

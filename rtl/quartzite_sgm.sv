@@ -1,7 +1,7 @@
 // Quartzite-SGM top
 
 module quartzite_sgm #(
-    parameter int DISPARITIES = 32
+    parameter int DISPARITIES = 24
 ) (
     input core_clk,
     input core_rst_n,
