@@ -1,0 +1,117 @@
+Verification
+============
+
+The block is verified against a bit-accurate reference model,
+``model/sgm_model.py``, written from the specification. The generator
+``tests/gen_cases.py`` drives the model with each run's beat stream and
+writes the stimulus and the expected result beats into ``tests/cases/``, one
+folder for each value of ``DISPARITIES``. The self-checking testbench
+``tests/sgm_tb.sv`` reads ``ID`` to learn the size, loads the matching cases,
+drives both streams and the register port, and checks every result beat,
+register value and port rule of the interface description. A run passes
+when its last line is ``BENCH PASS``.
+
+Run ``python3 model/sgm_model.py --self-test`` to check the model on
+hand-worked cases, and ``python3 tests/gen_cases.py`` to write the cases
+again after a change to the model or the generator.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it shows
+   * - ``traffic`` (seeds 1, 2)
+     - Random traffic with random gaps on ``cin_valid`` and random
+       back-pressure on ``res_ready``
+   * - ``errors``
+     - Event for a closed region, repeated open and close, open with all
+       five slots filling, kind 3, and the error counters
+   * - ``registers``
+     - Reset values, read-back, read-only and unused addresses, W1C,
+       ``STATUS`` and ``REGIONS``, and five accesses back to back, each
+       raised in the cycle after the previous ``reg_ack``
+   * - ``core_reset``
+     - Core reset alone in mid-traffic, then a beat and an access offered
+       in the first cycle after it ends
+   * - ``reg_reset``
+     - Register reset alone in mid-access, with traffic going on, then a
+       request in the first cycle after it ends
+   * - ``both_resets``
+     - Both resets together at their minimum length from a random
+       reachable state, in three orders, and a core reset in scan mode
+   * - ``reset_sweep``
+     - Each reset at its minimum length in each cycle of a register write
+   * - ``directed``
+     - Beats for one pixel back to back and with one beat between, long
+       ``res_ready`` stalls in mid-row and over several rounds, P1 = P2 =
+       31 with costs of 15, the diagonal edge cases, and a region opened
+       again while queued and while aggregating
+   * - ``workload``
+     - 25 regions of 112 event beats with the next open as soon as
+       ``cin_ready`` allows. Prints ``FIGURE cycles_per_region``, which
+       must be 256 or less, and gives the activity for power
+
+Every run at 24 disparities passes in about 0.5 s of simulation, and the
+workload measures 256 cycles a region.
+
+Four-state reset test
+---------------------
+
+``tests/reset_xcheck_tb.sv`` starts the block from unknown values, holds
+both resets for 8 edges, and checks that ``cin_ready``, ``res_valid`` and
+``reg_ack`` are never unknown afterwards, that ``res_data`` and
+``reg_rdata`` are 0, and that ``cin_ready`` rises within 270 cycles. It
+runs in the simulator's four-state mode. With ``logic_reset`` tied low in a
+scratch copy of the reset synchronizer it failed with 1,624 unknown or
+wrong outputs.
+
+Mutants and coverage
+--------------------
+
+The sign-off command draws mutants of the RTL and requires the runs to
+catch most of them. Two early survivors led to new tests: a register
+request raised while the previous acknowledge was still high (now caught by
+the back-to-back accesses) and a scan-mode reset that missed the logic (now
+caught in ``both_resets``). Four survivors remain, and no test can catch
+them, because none changes an output:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Mutant
+     - Why no output changes
+   * - Reset inverted in the enable of the array's clock gate
+     - The four path units hold no state that a reset must clear. Their
+       valid pipelines only enable row-buffer writes, and every entry is
+       written in a region's first row before it is read.
+   * - Row-buffer write enable of the top path stuck at 1
+     - Extra writes land on entries of idle lanes, or between rounds
+       rewrite the last pixel's entry with the same value, since the
+       pipeline's inputs hold.
+   * - Row-buffer read enable of the top path stuck at 1
+     - Extra reads are never used, and the write trails the read by five
+       cycles, so an extra read never meets the write of its entry.
+   * - The value of a released slot stuck at 0
+     - The free state is encoded as 0.
+
+Coverage of lines and branches by all runs passes the sign-off bar of 90%.
+
+Known weaknesses
+----------------
+
+* ``REGIONS`` wrapping at 65536 is not run, and only the dropped-events
+  counter is run to saturation.
+* The cases where the interface leaves the order free (a write to
+  ``ERRORS`` while an error is counted, a ``PENALTY`` write while a region
+  starts, ``CONTROL`` cleared while a beat arrives) are not exercised.
+* ``STATUS`` slot fields are checked only where the choice of slot is
+  fixed, and bit 17 only in mid-aggregation.
+* Each run other than ``traffic`` uses one seed, so few reset positions are
+  tried.
+* No test shows the reset term of a clock-gate enable at work, for the
+  reason given for the first mutant above.

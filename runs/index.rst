@@ -1,0 +1,57 @@
+Runs
+====
+
+Every layout run that decided something is listed here, failed ones too.
+WNS, TNS and hold are at the slow corner (SS) in the functional mode, in ps,
+with scan flip-flops, OCV derates and uncertainty in. Before the clock tree
+the clocks are ideal. Overflow is the global router's count of gcell edges
+short of tracks. Area is the standard-cell area, taps excluded, and cells
+are placed standard cells, taps and macros excluded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Cells
+     - Record
+   * - place-d32
+     - 0dcd59a
+     - placement
+     - +42.8
+     - 0
+     - +33.4
+     - 0
+     - not routed
+     - 8,554
+     - 56,342
+     - :doc:`r001-size`
+   * - place-gates
+     - c7dffcb
+     - placement
+     - +42.8
+     - 0
+     - +33.4
+     - 0
+     - not routed
+     - 8,554
+     - 56,342
+     - :doc:`r002-placement-gates`
+   * - place-d24
+     - c8f8951
+     - placement
+     - +41.3
+     - 0
+     - +33.0
+     - 0
+     - not routed
+     - 7,831
+     - 51,249
+     - :doc:`r001-size`
