@@ -76,8 +76,8 @@ The sign-off command draws mutants of the RTL and requires the runs to
 catch most of them. Two early survivors led to new tests: a register
 request raised while the previous acknowledge was still high (now caught by
 the back-to-back accesses) and a scan-mode reset that missed the logic (now
-caught in ``both_resets``). Four survivors remain, and no test can catch
-them, because none changes an output:
+caught in ``both_resets``). Six survivors remain in the draw at 24
+disparities, and no test can catch them, because none changes an output:
 
 .. list-table::
    :header-rows: 1
@@ -85,6 +85,12 @@ them, because none changes an output:
 
    * - Mutant
      - Why no output changes
+   * - Enable of the fill unit's clock gate stuck at 1, at the cell's pin
+       or through the reset term
+     - The gate then never closes, and the unit's flip-flops are clocked
+       while it is idle. They keep their values then, because the enable
+       covers every cycle in which one of them changes, so only power
+       changes.
    * - Reset inverted in the enable of the array's clock gate
      - The four path units hold no state that a reset must clear. Their
        valid pipelines only enable row-buffer writes, and every entry is
