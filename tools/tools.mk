@@ -16,8 +16,9 @@ SYNTH_TOP='$(TOP)' SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' S
 SYNTH_DIR='$(SYNTH_DIR)' SYNTH_THREADS='$(THREADS)' gatesyn tools/synth.tcl
 endef
 
-# Place and route: laypnr runs one stage script
-RUN_PNR = laypnr -exit -no_splash -threads $(THREADS)
+# Place and route: laypnr runs one stage script, with its own options from pnr_options.tcl
+PNR_FILES := tools/pnr_options.tcl
+RUN_PNR = PNR_OPTIONS=tools/pnr_options.tcl laypnr -exit -no_splash -threads $(THREADS)
 
 # Simulator: Poppy runs each testbench run of design.json
 run_bench = python3 tools/bench.py --design $(DESIGN_JSON) --out $(1) $(addprefix --model ,$(BENCH_MODELS)) -- poppy sim --seed 1 -nospecify
@@ -34,3 +35,7 @@ python3 $(EQ_PREPARE) --folder "$$folder" --netlist $(2) --top $(TOP) --stages $
     --lib $(CELL_LIBS) $(MACRO_LIBS) --ignore $(PHYSICAL_CELLS) --threads $(EQ_THREADS) --wall $(EQ_WALL_S); \
 cd "$$folder" && eqcheck --config job.yaml
 endef
+
+# Simulator: scan shift through a gate-level netlist, and the reset check from an unknown state
+SCAN_SIMULATOR = poppy sim --seed 1 -nospecify
+run_reset_xcheck = poppy sim --seed 1 -nospecify $(addprefix -v ,$(BENCH_MODELS)) $(RTL_FILES) tests/reset_xcheck_tb.sv --top reset_xcheck_tb
