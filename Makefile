@@ -24,6 +24,7 @@ BENCH_MODELS := $(wildcard sim/*.sv) $(FLOW_HOME)/platforms/asap7/verilog/stdcel
 
 FUNC_SDC := constraints/sgm_func.sdc
 FUNC_SDC_FILES := $(FUNC_SDC) constraints/sgm_common.sdc
+SHIFT_SDC := constraints/sgm_shift.sdc
 SCAN_OUTPUTS := scan_out
 SCAN_HOLD := scan_en=0
 PHYSICAL_CELLS := TAPCELL_ASAP7_75t_R TAPCELL_ASAP7_75t_L TAPCELL_ASAP7_75t_SL
@@ -41,6 +42,7 @@ PLACED_NETLIST := $(FLOW_BUILD)/place.v
 STAMPS := build/stamps
 
 include tools/tools.mk
+FLOW_COMMON += $(PNR_FILES)
 
 .PHONY: synth $(FLOW_STAGES) equivalence equivalence-synth equivalence-place bench early early-synth signoff test FORCE
 
@@ -72,11 +74,11 @@ $(STAMPS)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC
 	$(content_stamp)
 $(STAMPS)/place.sha: $(FLOW_BUILD)/floorplan.odb flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) FORCE
 	$(content_stamp)
-$(STAMPS)/cts.sha: $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) FORCE
+$(STAMPS)/cts.sha: $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(SHIFT_SDC) FORCE
 	$(content_stamp)
-$(STAMPS)/route.sha: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) FORCE
+$(STAMPS)/route.sha: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(SHIFT_SDC) FORCE
 	$(content_stamp)
-$(STAMPS)/final.sha: $(FLOW_BUILD)/route.odb flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) FORCE
+$(STAMPS)/final.sha: $(FLOW_BUILD)/route.odb flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
 	$(content_stamp)
 
 $(FLOW_BUILD)/%.odb: $(STAMPS)/%.sha
@@ -89,6 +91,10 @@ $(FLOW_STAGES): %: $(FLOW_BUILD)/%.odb
 
 $(PLACED_DEF) $(PLACED_NETLIST): $(FLOW_BUILD)/place.odb
 	@test -f $@ || { echo "flow: the placement stage wrote no $@"; exit 1; }
+
+FINAL_VIEWS := $(addprefix $(FLOW_BUILD)/,final.def final.v final.sdc final.gds scan_chains.txt)
+$(FINAL_VIEWS): $(FLOW_BUILD)/final.odb
+	@test -f $@ || { echo "flow: the final stage wrote no $@"; exit 1; }
 
 # Equivalence with the RTL, of the synthesized and of the placed netlist
 equivalence: equivalence-synth equivalence-place
@@ -121,9 +127,10 @@ early: $(PLACED_DEF)
 early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out build/signoff-early-synth
 
-# Whole sign-off
-signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff
+# Whole sign-off, its log kept beside the results
+signoff: $(FINAL_VIEWS)
+	@mkdir -p build/signoff-logs
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff 2>&1 | tee build/signoff-logs/signoff.log
 
 # Continuous integration
 test:
@@ -138,3 +145,106 @@ test:
 	@echo "test: floorplan and scan targets"
 	$(FLOORPLAN_CHECK) $(PLACED_DEF)
 	@echo "test: passed"
+
+# ---------------------------------------------------------------------------
+# Own checks after sign-off
+# ---------------------------------------------------------------------------
+
+.PHONY: own-checks scan-shift scan-shift-faults vt-share reset-xcheck
+
+FINAL_NETLIST := $(FLOW_BUILD)/final.v
+FINAL_DEF := $(FLOW_BUILD)/final.def
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAIN_LIST ?= $(FLOW_BUILD)/scan_chains.txt
+VT_LAYOUT ?= $(FINAL_NETLIST)
+SCAN_CHAINS := core_clk:7,reg_clk:1
+SLVT_LIMIT_PCT := 35
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
+# $(1) netlist, $(2) output folder, $(3) more options
+scan_shift = python3 scripts/scan_shift.py $(1) --design $(DESIGN_JSON) --chains $(SCAN_CHAINS) \
+    --cell-models $(KIT_CELL_MODELS) --macro-models $(wildcard sim/*.sv) --out $(2) $(3) -- $(SCAN_SIMULATOR)
+
+own-checks: scan-shift vt-share reset-xcheck
+	$(FLOORPLAN_CHECK) $(FINAL_DEF)
+	@echo "own-checks: passed"
+
+scan-shift:
+	$(call scan_shift,$(SCAN_NETLIST),build/scan-shift,$(addprefix --chain-list ,$(SCAN_CHAIN_LIST)))
+
+# Each fault must make the scan shift fail, and for the reason it was made for
+SCAN_FAULTS := swap-si:'scan flops are on no chain' tie-se:'scan: chain [0-9]+: [0-9]+ of [0-9]+ bits checked'
+
+scan-shift-faults:
+	@for entry in $(SCAN_FAULTS); do \
+	    fault=$${entry%%:*}; reason=$${entry#*:}; log=build/scan-shift-faults/$$fault.log; \
+	    mkdir -p build/scan-shift-faults; echo "scan-shift-faults: $$fault, log in $$log"; \
+	    if $(call scan_shift,$(SCAN_NETLIST),build/scan-shift-faults/$$fault,--mutate $$fault) > $$log 2>&1; then \
+	        echo "scan-shift-faults: FAILED, the $$fault fault passed"; exit 1; \
+	    fi; \
+	    grep -E "$$reason" $$log || { echo "scan-shift-faults: FAILED, $$fault failed for another reason"; tail -n 5 $$log; exit 1; }; \
+	done
+	@echo "scan-shift-faults: passed, every fault was caught"
+
+vt-share:
+	python3 scripts/vt_share.py $(VT_LAYOUT) --design $(DESIGN_JSON) --slvt-limit $(SLVT_LIMIT_PCT)
+
+reset-xcheck:
+	@mkdir -p build/reset-xcheck
+	@echo "reset-xcheck: log in build/reset-xcheck/simulation.log"
+	@timeout 600 $(run_reset_xcheck) > build/reset-xcheck/simulation.log 2>&1 \
+	    || { tail -n 20 build/reset-xcheck/simulation.log; echo "reset-xcheck: FAILED"; exit 1; }
+	@grep -v '^\s*$$' build/reset-xcheck/simulation.log | tail -n 6
+	@test "$$(grep -v '^\s*$$' build/reset-xcheck/simulation.log | tail -n 1)" = "BENCH PASS" \
+	    || { echo "reset-xcheck: FAILED, the last line is not BENCH PASS"; exit 1; }
+
+# ---------------------------------------------------------------------------
+# 1.0 GHz timing ECO
+# ---------------------------------------------------------------------------
+
+.PHONY: eco eco-changes signoff-ghz equivalence-eco
+
+ECO_BUILD := build/eco
+ECO_LAYOUT := $(ECO_BUILD)/ghz.odb
+ECO_VIEWS := $(addprefix $(ECO_BUILD)/,ghz.def ghz.v ghz.spef ghz.sdc ghz.gds ghz_changes.txt)
+ECO_CHANGE_LIMIT_PCT := 3
+
+# The ECO starts from the routed 960 MHz layout and rebuilds when it or its scripts change
+$(STAMPS)/eco.sha: $(FLOW_BUILD)/final.odb eco/ghz.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
+	$(content_stamp)
+
+$(ECO_LAYOUT): $(STAMPS)/eco.sha
+	@mkdir -p $(ECO_BUILD)/logs
+	@echo "eco: 1.0 GHz timing ECO of $(FLOW_BUILD)/final.odb, log in $(ECO_BUILD)/logs/ghz.log"
+	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	    $(RUN_PNR) eco/ghz.tcl 2>&1 | tee $(ECO_BUILD)/logs/ghz.log
+
+$(ECO_VIEWS): $(ECO_LAYOUT)
+	@test -f $@ || { echo "eco: the ECO stage wrote no $@"; exit 1; }
+
+eco: $(ECO_LAYOUT)
+
+# Changed standard cells against the base, as a share of its cells
+eco-changes: $(FLOW_BUILD)/final.def $(ECO_BUILD)/ghz.def
+	python3 scripts/eco_changes.py $(FLOW_BUILD)/final.def $(ECO_BUILD)/ghz.def \
+	    --limit $(ECO_CHANGE_LIMIT_PCT) --list $(ECO_BUILD)/changes.tsv
+
+# Sign-off of the 1.0 GHz revision
+signoff-ghz: $(ECO_VIEWS)
+	@mkdir -p build/signoff-logs
+	signoff run signoff/sgm_ghz.toml -j $(THREADS) --out build/signoff-ghz 2>&1 | tee build/signoff-logs/signoff-ghz.log
+	$(MAKE) --no-print-directory eco-changes
+
+# Equivalence of the ECO netlist with the RTL
+# The ECO netlist holds the fill cells, which carry no logic, as the taps do.
+equivalence-eco: $(EQ_DIR)/eco/passed
+
+$(STAMPS)/equivalence-eco.sha: $(ECO_BUILD)/ghz.v $(NETLIST) $(RTL_FILES) $(EQ_PREPARE) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(EQ_DIR)/eco/passed: PHYSICAL_CELLS += $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+$(EQ_DIR)/eco/passed: $(STAMPS)/equivalence-eco.sha
+	@echo "equivalence: $(ECO_BUILD)/ghz.v against the RTL"
+	$(call run_equivalence,$(@D),$(ECO_BUILD)/ghz.v,$(SYNTH_DIR)/stages)
+	@touch $@

@@ -326,6 +326,16 @@ first edge one cycle after their enable rises.
 In ``scan_mode`` both synchronizers are bypassed, and each pin drives
 ``port_reset`` and ``logic_reset`` of its domain directly.
 
+Timing plan
+~~~~~~~~~~~
+
+Every figure is taken at SS with 5% on-chip variation on cells and nets,
+31.25 ps of setup and 8 ps of hold uncertainty, and 10% more on the SRAMs,
+whose views are typical only. Placed timing must be within 5% of the period
+(52 ps) before routing starts. Synthesis maps to LVT and RVT cells, and
+SLVT cells come only from repair after placement. At most 35% of the
+standard cells may be SLVT.
+
 Floorplan
 ---------
 

@@ -196,6 +196,10 @@ proc place_row {layout x_origin y} {
     set halo [expr {round($::macro_halo * $::dbu)}]
     foreach {inst x orient} $layout {
         set x [snap_up [expr {$x_origin + $x}] $::core_llx $::site_width]
+        set width [microns [[$inst getMaster] getWidth]]
+        set pin_edge [expr {$orient eq "R0" ? $x : $x + $width}]
+        lassign $::macro_pin_track track_offset track_pitch
+        set x [expr {$x + [snap_down $pin_edge $track_offset $track_pitch] - $pin_edge}]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient
         odb::dbBox_create $inst $halo $halo $halo $halo
         set box [$inst getBBox]

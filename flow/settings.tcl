@@ -42,8 +42,9 @@ set dont_use_cells {
 }
 
 # Routing layers
+# Clock nets stay on M5 and the M4 below it, as the tree is priced on M5.
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M4-M5
 
 # Floorplan
 set site asap7sc7p5t
@@ -61,6 +62,12 @@ set hold_buffer_cell BUFx2_ASAP7_75t_R
 set pin_flop_cell SDFHx1_ASAP7_75t_R
 set channel_density 0.5
 set macro_halo 1.08
+
+# Pin edge of each macro on an M5 track (offset, pitch)
+# The SRAM pins on M4 are reached by vias from M5. With the track inside a pin rather than
+# on its outer edge, the via's M4 enclosure crowds the macro's own M4 supply rails, and the
+# densely pinned row buffers were left with 1,300 spacing violations.
+set macro_pin_track {0.012 0.048}
 
 # Bands of logic around the macros, sized from their units at this density
 set band_density 0.5
@@ -138,10 +145,22 @@ set place_congestion_report 1
 set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_max_skew 20.0
+
+# Timing repair
 # Setup repair keeps the margin that the 1.0 GHz revision needs, so that its timing ECO
-# stays small; hold keeps a few ps for the difference between estimated and extracted wires.
+# stays small. The hold margin lies just under zero, because at zero the repair also pads
+# ends that meet hold narrowly (1,825 buffers at global route on 1,690 such ends). An end
+# that misses is aimed 5 ps past zero, for the difference between estimated and
+# extracted wires.
 set setup_margin 40.0
-set hold_margin 10.0
+set hold_margin -0.1
+set hold_beyond 5.1
+
+# Hold margin on extracted wires after routing
+# On the same layout, sign-off read hold on register and SRAM inputs up to 4.4 ps below the
+# router's own extraction, so ends under this margin are padded once the routes stand.
+set routed_hold_margin 5.0
 
 # Routing
 # Global routing keeps room on the lower layers for the detailed router's pin access.

@@ -15,19 +15,22 @@ if {[info exists ::env(THREADS)]} {
 set_thread_count $threads
 
 # Read the libraries of the stage's corners
+# A stage with several corners or modes times each pair as a scene, MODE_CORNER.
 if {![info exists stage_corners]} {
     set stage_corners {ss}
 }
-if {[llength $stage_corners] > 1} {
-    define_corners {*}$stage_corners
-    foreach corner $stage_corners {
-        foreach file $liberty($corner) {
-            read_liberty -corner $corner $file
-        }
-    }
-} else {
-    foreach file $liberty([lindex $stage_corners 0]) {
+if {![info exists stage_modes]} {
+    set stage_modes {func}
+}
+foreach corner $stage_corners {
+    foreach file $liberty($corner) {
         read_liberty $file
+    }
+}
+set stage_scenes {}
+foreach mode $stage_modes {
+    foreach corner $stage_corners {
+        lappend stage_scenes ${mode}_$corner
     }
 }
 
@@ -45,17 +48,50 @@ if {$previous_stage eq ""} {
 
 # Read constraints and wire values
 # Behind the clock tree, port budgets count from the mean arrival at the registers.
+set mode_sdc(func) $::env(SDC)
+set mode_sdc(shift) [file join [file dirname $::env(SDC)] sgm_shift.sdc]
+
+proc read_constraints {} {
+    if {[llength $::stage_scenes] == 1} {
+        read_sdc $::mode_sdc([lindex $::stage_modes 0])
+        if {[info exists ::clock_tree_built]} {
+            set_propagated_clock [all_clocks]
+        }
+        return
+    }
+    foreach mode $::stage_modes {
+        set_mode $mode
+        read_sdc $::mode_sdc($mode)
+        if {[info exists ::clock_tree_built]} {
+            set_propagated_clock [all_clocks]
+        }
+    }
+    set_mode [lindex $::stage_modes 0]
+}
+
 if {[info exists stage_has_tree] && $stage_has_tree} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
-if {[info exists ::clock_tree_built]} {
-    set_propagated_clock [all_clocks]
+read_constraints
+if {[llength $stage_scenes] > 1} {
+    foreach mode $stage_modes {
+        foreach corner $stage_corners {
+            define_scene ${mode}_$corner -mode $mode -liberty $liberty($corner)
+        }
+    }
 }
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 if {$previous_stage ne ""} {
     set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+# Read the router's own options
+# PNR_OPTIONS names a file of the tool layer that fills pnr_options; without it the
+# stages run plain OpenROAD commands.
+array set pnr_options {clock_tree_synthesis {} repair_hold {} repair_routed_hold {}}
+if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
+    source $::env(PNR_OPTIONS)
 }
 
 set db [ord::get_db]

@@ -55,3 +55,14 @@ are placed standard cells, taps and macros excluded.
      - 7,831
      - 51,249
      - :doc:`r001-size`
+   * - route-d24
+     - c8f8951
+     - sign-off
+     - +133.4
+     - 0
+     - +19.2
+     - 0
+     - 0
+     - 8,047
+     - 53,863
+     - :doc:`r003-first-signoff`
