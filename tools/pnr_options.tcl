@@ -13,3 +13,8 @@ set pnr_options(repair_hold) [list -hold_beyond $::hold_beyond -hold_missed_only
 
 # Pad ends under the routed margin up to it and no further
 set pnr_options(repair_routed_hold) [list -hold_missed_only]
+
+# Buffer and repair the nets of ports under case analysis too
+# Both modes hold scan_en and scan_mode constant, and without this the repair leaves their
+# trees alone while sign-off still limits their slew.
+set pnr_options(repair_design) [list -case_ports]

@@ -65,6 +65,9 @@ set_timing_derate -late 1.10
 # Keep every clock gate, also one whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICGx*"]
 
+# Keep the reset bypass cells as the RTL instantiates them
+set_dont_touch [get_cells -hierarchical -filter "ref_name =~ INVx1_ASAP7_75t_R || ref_name =~ AND2x2_ASAP7_75t_R || ref_name =~ OR2x2_ASAP7_75t_R"]
+
 # Synthesize, with fresh stages for the equivalence check
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
