@@ -20,7 +20,9 @@ RTL_FILES := $(call json," ".join(d["files"]))
 RTL_INCLUDES := $(call json," ".join(d.get("inc") or []))
 CLOCK_PORTS := $(call json," ".join(c["port"] for c in d["clocks"]))
 $(if $(TOP),,$(error $(DESIGN_JSON) gives no top module))
-BENCH_MODELS := $(wildcard sim/*.sv) $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+CELL_MODEL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+BENCH_MODELS := $(wildcard sim/*.sv) $(addprefix $(CELL_MODEL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v \
+    asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_INVBUF_RVT_TT_201020.v)
 
 FUNC_SDC := constraints/sgm_func.sdc
 FUNC_SDC_FILES := $(FUNC_SDC) constraints/sgm_common.sdc
@@ -44,7 +46,7 @@ STAMPS := build/stamps
 include tools/tools.mk
 FLOW_COMMON += $(PNR_FILES)
 
-.PHONY: synth $(FLOW_STAGES) equivalence equivalence-synth equivalence-place bench early early-synth signoff test FORCE
+.PHONY: synth $(FLOW_STAGES) signoff-base equivalence equivalence-synth equivalence-place bench early early-synth signoff test FORCE
 
 # Content stamps
 # A stamp holds the sha256 of its prerequisites, the tool versions and the period variable
@@ -128,7 +130,11 @@ early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out build/signoff-early-synth
 
 # Whole sign-off, its log kept beside the results
-signoff: $(FINAL_VIEWS)
+signoff: signoff-base
+	$(MAKE) --no-print-directory own-checks
+	$(MAKE) --no-print-directory signoff-ghz
+
+signoff-base: $(FINAL_VIEWS)
 	@mkdir -p build/signoff-logs
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff 2>&1 | tee build/signoff-logs/signoff.log
 
