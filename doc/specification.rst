@@ -341,8 +341,15 @@ Floorplan
 
 The die is about 2:1 with the long edge north. The first estimate was
 9,550 um2 of macros and about 7,500 um2 of cells at 52% utilization (cells,
-taps and macros over the core), a core near 256 by 128 um. The outline is
-fixed at RTL freeze from the placed cell area.
+taps and macros over the core), a core near 256 by 128 um.
+
+The outline was fixed at RTL freeze from the first floorplan at 24
+disparities. That floorplan sized the core from the synthesized cell area,
+the growth from scan flip-flops, an estimate of the taps and the macro area
+at 52%, half as high as wide, rounded up to whole steps of eight rows and
+whole sites. The core is 256.014 by 129.600 um, 2.16 um inside a die of
+260.334 by 133.920 um. Placed, the block fills 53.0% of the core, and
+routed 53.5%.
 
 .. list-table::
    :header-rows: 1
@@ -374,6 +381,13 @@ SRAM and 2 mW per row-buffer SRAM.
 The clock tree is built with M5 wires, as one tree for the flip-flops and
 the SRAM clock pins together, because a separate macro tree spreads the
 arrivals of 14 SRAMs and exhausts hold repair.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass to GDS on. A change to it needs
+a reason from a sign-off report, a review or a failing test, and the reason
+goes into its commit message.
 
 Test
 ----

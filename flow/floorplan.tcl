@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
 }
 puts [format "Netlist: cells %.1f um2, scan growth %.1f um2, macros %.1f um2" $cell_area $scan_growth $macro_area]
 
-# Size the core from the utilization and aspect settings
+# Estimate the utilization of the fixed outline
 # Taps are estimated at two end caps a row and one tap every tap distance.
 foreach lib [$db getLibs] {
     if {[$lib findSite $site] ne "NULL"} {
@@ -65,22 +65,17 @@ set row_height [microns [$site_master getHeight]]
 set tap_area [master_area [$db findMaster $tap_cell]]
 set macro_step [expr {$row_height * 8}]
 set fixed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set core_width [expr {sqrt($fixed_area / ($core_utilization / 100.0) / $core_aspect)}]
-foreach pass {1 2 3} {
-    set rows [expr {$core_aspect * $core_width / $row_height}]
-    set tap_estimate [expr {$rows * (2 + $core_width / $tap_distance) * $tap_area}]
-    set core_width [expr {sqrt(($fixed_area + $tap_estimate) / ($core_utilization / 100.0) / $core_aspect)}]
-}
-set core_height [snap_up [expr {$core_aspect * $core_width}] 0 $macro_step]
-set core_width [snap_up [expr {($fixed_area + $tap_estimate) / ($core_utilization / 100.0) / $core_height}] 0 $site_width]
+set rows [expr {$core_height / $row_height}]
+set tap_estimate [expr {$rows * (2 + $core_width / $tap_distance) * $tap_area}]
+set utilization_estimate [expr {100.0 * ($fixed_area + $tap_estimate) / ($core_width * $core_height)}]
 set core_llx $core_margin
 set core_lly $core_margin
 set core_urx [expr {$core_llx + $core_width}]
 set core_ury [expr {$core_lly + $core_height}]
 set die_urx [expr {$core_urx + $core_margin}]
 set die_ury [expr {$core_ury + $core_margin}]
-puts [format "Core: %.3f x %.3f um (%.0f um2) for %.1f%% of cells, taps and macros, die %.3f x %.3f um" \
-    $core_width $core_height [expr {$core_width * $core_height}] $core_utilization $die_urx $die_ury]
+puts [format "Core: %.3f x %.3f um (%.0f um2), %.1f%% of it for cells, taps and macros, die %.3f x %.3f um" \
+    $core_width $core_height [expr {$core_width * $core_height}] $utilization_estimate $die_urx $die_ury]
 
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_urx $die_ury] \

@@ -214,7 +214,7 @@ foreach port {scan_en scan_mode} {
 }
 
 # Repair slew, capacitance and fanout
-repair_design -case_ports
+repair_design {*}$pnr_options(repair_design)
 
 # Report the depth of the enable trees
 foreach port {scan_en scan_mode} {

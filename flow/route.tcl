@@ -100,7 +100,7 @@ foreach inst [$block getInsts] {
     set old_cell([$inst getName]) 1
 }
 global_route -start_incremental
-repair_design
+repair_design {*}$pnr_options(repair_design)
 repair_timing -hold -hold_margin $routed_hold_margin {*}$pnr_options(repair_routed_hold)
 set new_cells {}
 foreach inst [$block getInsts] {

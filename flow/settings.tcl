@@ -49,7 +49,12 @@ set clock_layers M4-M5
 # Floorplan
 set site asap7sc7p5t
 set core_utilization 52.0
-set core_aspect 0.5
+
+# Outline, fixed at RTL freeze
+# The first placement at 24 disparities sized the core at 52% for its cells, taps and
+# macros, at half as high as wide, in whole macro steps of rows and whole sites.
+set core_width 256.014
+set core_height 129.600
 set core_margin 2.16
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25.0

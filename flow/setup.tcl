@@ -89,7 +89,7 @@ if {$previous_stage ne ""} {
 # Read the router's own options
 # PNR_OPTIONS names a file of the tool layer that fills pnr_options; without it the
 # stages run plain OpenROAD commands.
-array set pnr_options {clock_tree_synthesis {} repair_hold {} repair_routed_hold {}}
+array set pnr_options {clock_tree_synthesis {} repair_hold {} repair_routed_hold {} repair_design {}}
 if {[info exists ::env(PNR_OPTIONS)] && $::env(PNR_OPTIONS) ne ""} {
     source $::env(PNR_OPTIONS)
 }

@@ -57,9 +57,9 @@ def read_settings(path):
     settings = {}
     for name in ("core_utilization", "macro_halo", "site", "signal_layers",
                  "clock_layers", "north_pin_layer", "west_pin_layer", "chain_clocks", "tap_distance",
-                 "north_west_half", "north_east_half", "west_pins", "platform_dir"):
+                 "north_west_half", "north_east_half", "west_pins", "platform_dir", "macro_pin_track"):
         settings[name] = interpreter.eval(f"set {name}")
-    for name in ("north_west_half", "north_east_half", "west_pins", "chain_clocks"):
+    for name in ("north_west_half", "north_east_half", "west_pins", "chain_clocks", "macro_pin_track"):
         settings[name] = list(interpreter.splitlist(settings[name]))
     return settings
 
@@ -294,7 +294,11 @@ def main():
         problems = []
         if orient not in MACRO_ORIENTATIONS:
             problems.append(f"orientation {orient}")
-        if (x - core[0]) % site_width or (y - core[1]) % row_height:
+        # Rows in y, and the pin edge on its track in x, which a mirrored macro can't share
+        # with the site grid
+        track_offset, track_pitch = (round(float(v) * units) for v in settings["macro_pin_track"])
+        pin_edge = x + width if orient in ("FN", "MY") else x
+        if (y - core[1]) % row_height or (pin_edge - track_offset) % track_pitch:
             problems.append("off the placement grid")
         if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]:
             problems.append("outside the core")
