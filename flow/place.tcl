@@ -214,7 +214,9 @@ foreach port {scan_en scan_mode} {
 }
 
 # Repair slew, capacitance and fanout
+free_scan_ports
 repair_design {*}$pnr_options(repair_design)
+read_constraints
 
 # Report the depth of the enable trees
 foreach port {scan_en scan_mode} {

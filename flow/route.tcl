@@ -100,7 +100,9 @@ foreach inst [$block getInsts] {
     set old_cell([$inst getName]) 1
 }
 global_route -start_incremental
+free_scan_ports
 repair_design {*}$pnr_options(repair_design)
+read_constraints
 repair_timing -hold -hold_margin $routed_hold_margin {*}$pnr_options(repair_routed_hold)
 set new_cells {}
 foreach inst [$block getInsts] {

@@ -69,6 +69,21 @@ proc read_constraints {} {
     set_mode [lindex $::stage_modes 0]
 }
 
+# Free the scan ports of their case analysis in every mode
+# Both modes hold scan_en and scan_mode constant, which hides the slew of their buffer trees
+# from repair, while sign-off still limits it. read_constraints sets them again.
+proc free_scan_ports {} {
+    foreach mode $::stage_modes {
+        if {[llength $::stage_scenes] > 1} {
+            set_mode $mode
+        }
+        unset_case_analysis [get_ports {scan_en scan_mode}]
+    }
+    if {[llength $::stage_scenes] > 1} {
+        set_mode [lindex $::stage_modes 0]
+    }
+}
+
 if {[info exists stage_has_tree] && $stage_has_tree} {
     set ::clock_tree_built 1
 }
