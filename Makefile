@@ -8,6 +8,8 @@ SHELL := bash
 THREADS ?= 8
 DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/sgm.toml
+# Extra sign-off flags, such as --record after a change that moves the figures
+SIGNOFF_FLAGS ?=
 FLOORPLAN_CHECK ?= python3 scripts/floorplan_check.py
 
 # Make build/ where a fresh clone lacks it
@@ -136,7 +138,7 @@ signoff: signoff-base
 
 signoff-base: $(FINAL_VIEWS)
 	@mkdir -p build/signoff-logs
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out build/signoff 2>&1 | tee build/signoff-logs/signoff.log
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff 2>&1 | tee build/signoff-logs/signoff.log
 
 # Continuous integration
 test:
@@ -239,7 +241,7 @@ eco-changes: $(FLOW_BUILD)/final.def $(ECO_BUILD)/ghz.def
 # Sign-off of the 1.0 GHz revision
 signoff-ghz: $(ECO_VIEWS)
 	@mkdir -p build/signoff-logs
-	signoff run signoff/sgm_ghz.toml -j $(THREADS) --out build/signoff-ghz 2>&1 | tee build/signoff-logs/signoff-ghz.log
+	signoff run signoff/sgm_ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-ghz 2>&1 | tee build/signoff-logs/signoff-ghz.log
 	$(MAKE) --no-print-directory eco-changes
 
 # Equivalence of the ECO netlist with the RTL
