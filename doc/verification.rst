@@ -69,6 +69,41 @@ runs in the simulator's four-state mode. With ``logic_reset`` tied low in a
 scratch copy of the reset synchronizer it failed with 1,624 unknown or
 wrong outputs.
 
+Checks on the layout
+--------------------
+
+Sign-off does not trace scan chains or count threshold flavours, so four
+short checks of the project's own run after it in ``make signoff``
+(``make own-checks``). Each was seen to fail on a spoiled input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Check
+     - What it holds
+     - Seen to fail on
+   * - ``scripts/scan_shift.py``
+     - Traces every chain from ``scan_out`` to ``scan_in`` through the
+       final netlist, then shifts a pattern longer than the longest chain
+       through all eight chains at once at 100 MHz and checks each output
+       bit and its inversion. Chains must be single-clock and the seven
+       core chains within one flop of each other.
+     - Two SI nets swapped (607 flops on no chain), and the scan enable
+       tied low (every output bit unknown); ``make scan-shift-faults``
+   * - ``scripts/vt_share.py``
+     - SLVT cells at most 35% of the standard cells
+     - A limit of 0.5% against the measured 1.7%
+   * - ``scripts/floorplan_check.py``
+     - Utilization, halos and keep-outs, pin sides and order, macro
+       orientation and grid, routing layers, chain count, clocks, balance
+       and ends
+     - ``--inject`` with each kind of fault, for example an SRAM turned
+       to S
+   * - ``tests/reset_xcheck_tb.sv``
+     - The four-state reset test above
+     - ``logic_reset`` tied low
+
 Mutants and coverage
 --------------------
 
@@ -104,6 +139,10 @@ disparities, and no test can catch them, because none changes an output:
        cycles, so an extra read never meets the write of its entry.
    * - The value of a released slot stuck at 0
      - The free state is encoded as 0.
+   * - The register side's own acknowledge term in the request condition
+       stuck at 1 (drawn for the 1.0 GHz configuration only)
+     - In the cycle of ``reg_ack`` the synchronized acknowledge is still
+       high, so it alone holds the next request off.
 
 Coverage of lines and branches by all runs passes the sign-off bar of 90%.
 

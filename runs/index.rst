@@ -66,3 +66,36 @@ are placed standard cells, taps and macros excluded.
      - 8,047
      - 53,863
      - :doc:`r003-first-signoff`
+   * - signoff-3
+     - c777ff7
+     - sign-off
+     - +147.9
+     - 0
+     - not kept
+     - 0
+     - 0
+     - 8,019
+     - not kept
+     - :doc:`r004-reset-bypass-and-scan-slew`
+   * - signoff-4
+     - af96d5c
+     - sign-off, PASS
+     - +154.8
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 8,053
+     - 53,998
+     - :doc:`r004-reset-bypass-and-scan-slew`
+   * - eco-1 (1000 ps)
+     - af96d5c
+     - ECO, sign-off
+     - +113.4
+     - 0
+     - +23.4
+     - 0
+     - 0
+     - 8,069
+     - 54,262
+     - :doc:`r005-eco-ghz`

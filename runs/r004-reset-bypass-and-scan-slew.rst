@@ -47,17 +47,36 @@ new layout.
    * - Slew misses at SS
      - 0
      - 25
-     - see below
+     - 0
    * - Setup slack, func SS (ps)
      - +133.4
      - +147.9
-     - see below
+     - +154.8
    * - Hold slack, worst corner (ps)
      - +0.5
      - +1.8
-     - see below
+     - +2.4
+   * - Verdict
+     - OPEN
+     - FAIL
+     - PASS
 
 The slew misses of signoff-3 were not new: the earlier layouts held the
 same kind of tree, and their misses stayed under the limit by chance of
-placement. Not checked by these runs: the shift-mode timing of the reset
+placement. Run signoff-4 ends in SIGNOFF PASS, and its figures stand in
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  crossings    7 of 7 items passed, 73 s
+   PASS  electrical   13 of 13 items passed, 201 s
+   PASS  slack        36 of 36 items passed, 204 s
+   PASS  ir           2 of 2 items passed, 654 s
+   PASS  drc          3 of 3 items passed, 726 s
+   SIGNOFF PASS sgm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The project's own checks pass on the same layout: the scan shift through
+all eight chains (seven of 1,819 or 1,820 flip-flops on ``core_clk``, one
+of 78 on ``reg_clk``), the four-state reset test, the floorplan and scan
+targets, and an SLVT share of 1.7%. Not checked by these runs: the shift-mode timing of the reset
 bypass beyond sign-off's own slack check, which passed.

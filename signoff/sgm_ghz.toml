@@ -90,3 +90,9 @@ scheme = "reset"
 from = ["core_rst_n"]
 modes = ["func"]
 reason = "the core reset enters its own sgm_reset_sync two-flop synchronizer"
+
+# Power at the revision's own period
+# The bench runs the core clock at the period it is given first, ahead of the one that
+# sign-off adds from design.json.
+[power]
+workload = "test=workload,seed=1 +period_ns=1.0"
