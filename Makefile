@@ -256,3 +256,38 @@ $(EQ_DIR)/eco/passed: $(STAMPS)/equivalence-eco.sha
 	@echo "equivalence: $(ECO_BUILD)/ghz.v against the RTL"
 	$(call run_equivalence,$(@D),$(ECO_BUILD)/ghz.v,$(SYNTH_DIR)/stages)
 	@touch $@
+
+# Hand-off views of both revisions
+# GDS, netlist, parasitics and constraints come from the final stages; the LEF abstract and
+# one Liberty model a corner are written here, each corner in a session of its own.
+.PHONY: handoff handoff-base handoff-ghz
+HANDOFF_DIR := build/handoff
+VIEW_CORNERS := ss tt ff
+
+handoff: handoff-base handoff-ghz
+
+handoff-base: $(FINAL_VIEWS)
+	$(call write_views,base,$(FLOW_BUILD)/final,constraints/sgm_func.sdc)
+
+handoff-ghz: $(ECO_VIEWS)
+	$(call write_views,ghz,$(ECO_BUILD)/ghz,constraints/sgm_func.sdc)
+
+# $(1) revision, $(2) layout without its suffix, $(3) constraints
+define write_views
+@mkdir -p $(HANDOFF_DIR)/$(1)
+@echo "handoff: $(1) views from $(2) into $(HANDOFF_DIR)/$(1)"
+for corner in $(VIEW_CORNERS); do \
+    VIEW_CORNER=$$corner VIEW_REVISION=$(1) VIEW_LAYOUT=$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1) \
+    FLOW_BUILD=$(FLOW_BUILD) SDC=$(3) $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$(1)/views_$$corner.log 2>&1 \
+    || { echo "handoff: views at $$corner failed, see $(HANDOFF_DIR)/$(1)/views_$$corner.log"; exit 1; }; \
+done
+cp $(2).gds $(HANDOFF_DIR)/$(1)/quartzite_sgm.gds
+cp $(2).v $(HANDOFF_DIR)/$(1)/quartzite_sgm.v
+cp $(2).spef $(HANDOFF_DIR)/$(1)/quartzite_sgm.spef
+cp $(2).def $(HANDOFF_DIR)/$(1)/quartzite_sgm.def
+cp constraints/sgm_common.sdc constraints/sgm_func.sdc constraints/sgm_shift.sdc $(HANDOFF_DIR)/$(1)/
+@for view in quartzite_sgm.lef $(VIEW_CORNERS:%=quartzite_sgm_%.lib); do \
+    test -s $(HANDOFF_DIR)/$(1)/$$view || { echo "handoff: $$view is missing"; exit 1; }; \
+done
+@echo "handoff: $(1) views written"
+endef

@@ -20,7 +20,11 @@ foreach macro {fakeram_256x128 fakeregfile_128x64} {
 }
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views for the chip leave the drivers out, because a model written with them
+# counts the clock port's driver into every arc, and the chip brings its own.
+if {![info exists ::views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # Port budgets count from the mean clock arrival at the registers
