@@ -61,7 +61,13 @@ moved, and the clock tree, macros, pins and grid are untouched.
 The first whole sign-off of the revision failed power and IR drop only:
 the workload ran the core clock at the base's 1.042 ns. The configuration
 now passes the bench its own period (``+period_ns=1.0``) ahead of the one
-from ``design.json``, and both checks pass.
+from ``design.json``, and the next whole run ends in SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   SIGNOFF PASS sgm_ghz: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The scan shift simulation passes on the ECO netlist too, and all 12,813
 chain positions agree with the base's chain list. Sign-off's ``frozen``
