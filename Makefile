@@ -243,6 +243,8 @@ signoff-ghz: $(ECO_VIEWS)
 	@mkdir -p build/signoff-logs
 	signoff run signoff/sgm_ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-ghz 2>&1 | tee build/signoff-logs/signoff-ghz.log
 	$(MAKE) --no-print-directory eco-changes
+	$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(ECO_BUILD)/ghz.v VT_LAYOUT=$(ECO_BUILD)/ghz.v
+	$(FLOORPLAN_CHECK) $(ECO_BUILD)/ghz.def
 
 # Equivalence of the ECO netlist with the RTL
 # The ECO netlist holds the fill cells, which carry no logic, as the taps do.
