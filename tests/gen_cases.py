@@ -131,7 +131,7 @@ class Case:
         else:
             self.read(model.ADDRESS_STATUS, slots)
 
-    # Traffic helpers
+    # Traffic builders
 
     def pick_region(self, used=()):
         while True:
