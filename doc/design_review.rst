@@ -92,5 +92,6 @@ are named by their ``+test`` argument.
        output flops clear first and the logic one cycle later, so no
        output changes away from its clock edge and no timing exception is
        needed.
-     - ``core_reset``, ``reg_reset``, ``reset_sweep``, and the timing
-       sign-off of every output port
+     - ``core_reset``, ``reg_reset``, ``reset_sweep``, the timing
+       sign-off of every output port, and sign-off's crossing check of
+       both resets

@@ -324,7 +324,9 @@ logic, and the rest are margin for the clock gates, which pass their
 first edge one cycle after their enable rises.
 
 In ``scan_mode`` both synchronizers are bypassed, and each pin drives
-``port_reset`` and ``logic_reset`` of its domain directly.
+``port_reset`` and ``logic_reset`` of its domain directly. The bypass is
+built from kit gates, an AND of ``scan_mode`` and the pin, so that
+``scan_mode`` at 0 cuts the pin from the logic in every netlist.
 
 Timing plan
 ~~~~~~~~~~~
