@@ -99,3 +99,14 @@ are placed standard cells, taps and macros excluded.
      - 8,069
      - 54,262
      - :doc:`r005-eco-ghz`
+   * - clean-1
+     - 0257b49
+     - both sign-offs, PASS
+     - +154.8
+     - 0
+     - +15.7
+     - 0
+     - 0
+     - 8,053
+     - 53,998
+     - :doc:`r006-clean-rebuild`
