@@ -32,7 +32,7 @@ are placed standard cells, taps and macros excluded.
      - not routed
      - 8,554
      - 56,342
-     - :doc:`r001-size`
+     - `r001-size <r001-size.rst>`__
    * - place-gates
      - c7dffcb
      - placement
@@ -43,7 +43,7 @@ are placed standard cells, taps and macros excluded.
      - not routed
      - 8,554
      - 56,342
-     - :doc:`r002-placement-gates`
+     - `r002-placement-gates <r002-placement-gates.rst>`__
    * - place-d24
      - c8f8951
      - placement
@@ -54,7 +54,7 @@ are placed standard cells, taps and macros excluded.
      - not routed
      - 7,831
      - 51,249
-     - :doc:`r001-size`
+     - `r001-size <r001-size.rst>`__
    * - route-d24
      - c8f8951
      - sign-off
@@ -65,7 +65,7 @@ are placed standard cells, taps and macros excluded.
      - 0
      - 8,047
      - 53,863
-     - :doc:`r003-first-signoff`
+     - `r003-first-signoff <r003-first-signoff.rst>`__
    * - signoff-3
      - c777ff7
      - sign-off
@@ -76,7 +76,7 @@ are placed standard cells, taps and macros excluded.
      - 0
      - 8,019
      - not kept
-     - :doc:`r004-reset-bypass-and-scan-slew`
+     - `r004-reset-bypass-and-scan-slew <r004-reset-bypass-and-scan-slew.rst>`__
    * - signoff-4
      - af96d5c
      - sign-off, PASS
@@ -87,7 +87,7 @@ are placed standard cells, taps and macros excluded.
      - 0
      - 8,053
      - 53,998
-     - :doc:`r004-reset-bypass-and-scan-slew`
+     - `r004-reset-bypass-and-scan-slew <r004-reset-bypass-and-scan-slew.rst>`__
    * - eco-1 (1000 ps)
      - af96d5c
      - ECO, sign-off
@@ -98,7 +98,7 @@ are placed standard cells, taps and macros excluded.
      - 0
      - 8,069
      - 54,262
-     - :doc:`r005-eco-ghz`
+     - `r005-eco-ghz <r005-eco-ghz.rst>`__
    * - clean-1
      - 0257b49
      - both sign-offs, PASS
@@ -109,4 +109,4 @@ are placed standard cells, taps and macros excluded.
      - 0
      - 8,053
      - 53,998
-     - :doc:`r006-clean-rebuild`
+     - `r006-clean-rebuild <r006-clean-rebuild.rst>`__
