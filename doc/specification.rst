@@ -21,8 +21,8 @@ Sizes
 ~~~~~
 
 ``DISPARITIES`` (D) is a parameter of the top, 32 or 24. This revision is
-built at 24, which places about 51,000 cells, against 56,000 at 32, and so
-comes nearest the planned 50,000. Every macro keeps its size at 24. Costs
+built at 24, which placed 51,249 cells, against 56,342 at 32 (runs
+place-d24 and place-d32), and so comes nearest the planned 50,000. Every macro keeps its size at 24. Costs
 are 4 bits, path costs 6 bits and the sum of the four paths 8 bits. The penalties P1
 and P2 are 5-bit register fields.
 
@@ -350,8 +350,8 @@ disparities. That floorplan sized the core from the synthesized cell area,
 the growth from scan flip-flops, an estimate of the taps and the macro area
 at 52%, half as high as wide, rounded up to whole steps of eight rows and
 whole sites. The core is 256.014 by 129.600 um, 2.16 um inside a die of
-260.334 by 133.920 um. Placed, the block fills 53.0% of the core, and
-routed 53.5%.
+260.334 by 133.920 um. Placed, the block fills 53.0% of the core (run
+place-d24), and routed 53.5% (run signoff-4).
 
 .. list-table::
    :header-rows: 1
