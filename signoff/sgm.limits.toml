@@ -69,3 +69,9 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_cycles_per_region"
 max = 256
+
+# Outline, fixed at RTL freeze: a 260.334 x 133.920 um die, about 2:1, at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 34800
+max = 34900
