@@ -32,6 +32,41 @@ foreach corner {ss ff tt} {
     lappend liberty($corner) {*}$macro_liberty
 }
 
+# Clock gates without arc conditions
+# The kit's ICG cells give their clock arc a condition on ENA and SE, and the timer then
+# passes no edge through a gate whose SE is held at 1, as in the shift mode, which leaves
+# the registers behind it untimed. The stages read run-time copies of the SEQ files
+# without that condition, under build/liberty.
+proc liberty_without_gate_conditions {file folder} {
+    file mkdir $folder
+    set copy [file join $folder [file tail $file]]
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    set count [regsub -all {\n\s*when : "\(ENA\) \+ \(!ENA \* SE\)";} $text "" text]
+    if {$count == 0} {
+        error "no clock gate arc condition found in $file"
+    }
+    set temporary $copy.[pid]
+    set channel [open $temporary w]
+    puts -nonewline $channel $text
+    close $channel
+    file rename -force $temporary $copy
+    return $copy
+}
+
+set liberty_copies [file normalize build/liberty]
+foreach corner {ss ff tt} {
+    set files {}
+    foreach file $liberty($corner) {
+        if {[string match *_SEQ_* [file tail $file]]} {
+            set file [liberty_without_gate_conditions $file $liberty_copies]
+        }
+        lappend files $file
+    }
+    set liberty($corner) $files
+}
+
 # Cells that repair may not pick
 # Flops without a scan twin, latches and clock gates come only from the RTL; scan flops
 # come only from the swap after the floorplan.
