@@ -12,22 +12,10 @@ set reports $eco_build/reports
 file mkdir $reports
 
 # Hold target
-# Sign-off reads hold up to 4.7 ps worse than the flow's extraction, and the base left ends
-# within a picosecond of zero there, so the revision pads every end under 10 ps.
-set eco_hold_margin 10.0
-
-# Parasitics and port budgets
-# The port budgets count from the mean clock arrival, which the constraints can only find
-# once the wires are read, so they are read again between two reads of the parasitics.
-proc read_parasitics {spef} {
-    foreach scene $::stage_scenes {
-        read_spef -corner $scene $spef
-    }
-    read_constraints
-    foreach scene $::stage_scenes {
-        read_spef -corner $scene $spef
-    }
-}
+# The base's routed stage pads ends to its own margin with the same extraction as sign-off,
+# and the wires of the buffers added here are routed after their repair, so the revision
+# pads every end under this margin.
+set eco_hold_margin 3.0
 
 # Slack of every end below a bound, in bins of 10 ps
 proc report_slack_histogram {scene delay bound file} {
@@ -166,8 +154,8 @@ set fill_removed [clear_fill $repair_cells 5.4 0.81]
 puts "Fill removed: $fill_removed cells around [llength $repair_cells] cells on paths to repair"
 
 # Swap flavours in place for setup in SS
-# The aim lies 5 ps over zero, because slack on the flow's extraction and on sign-off's
-# may differ by a few ps either way. The swaps come ahead of the routing session, which
+# The aim lies 5 ps over zero, because the flow's timing and sign-off's still differed by
+# 1.7 ps of setup on one layout with the same extraction. The swaps come ahead of the routing session, which
 # would otherwise take the wires off every net of a swapped cell.
 if {[worst_slack -max -scene func_ss] < $setup_target} {
     repair_timing -setup -setup_margin $setup_target -sequence vt_swap -skip_last_gasp
@@ -423,16 +411,14 @@ if {[tcl::mathop::+ {*}[dict values $counts]] == 0} {
     puts "The ECO changed no cell, so the 1.0 GHz layout equals the base."
 }
 
-# Save the layout ahead of extraction, which drops the router's patches
+# Save the layout and its netlist
 write_db $eco_build/ghz.odb
 write_def $eco_build/ghz.def
 write_verilog $eco_build/ghz.v
 write_sdc -mode func $eco_build/ghz.sdc
 
 # Extract and time the ECO layout in every scene
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $eco_build/ghz.spef
-read_parasitics $eco_build/ghz.spef
+extract_layout $eco_build/ghz.spef
 foreach scene $stage_scenes {
     report_checks -path_delay max -scenes $scene -group_path_count 20 -digits 1 > $reports/ghz_setup_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 20 -digits 1 > $reports/ghz_hold_$scene.rpt

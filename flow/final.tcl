@@ -111,17 +111,14 @@ foreach {clock count} $chain_clocks {
 }
 close $chain_file
 
-# Save the layout ahead of extraction, which drops the router's patches
+# Save the layout and its netlist
 write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 write_sdc -mode func $build/final.sdc
 
 # Extract and read the parasitics into every scene
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/final.spef
-read_spef $build/final.spef
-read_constraints
+extract_layout $build/final.spef
 
 # Report timing in each scene
 foreach scene $stage_scenes {

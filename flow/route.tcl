@@ -88,10 +88,7 @@ route_in_detail
 # their reference register by its mean arrival, as sign-off does. Hold buffers that drive
 # SRAM pins across a channel can break the slew limit once routed. Ends under the routed
 # hold margin are padded here, and only the nets of new cells are routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/route.spef
-read_spef $build/route.spef
-read_constraints
+extract_layout $build/route.spef
 puts "Timing on extracted wires before the repair:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -149,10 +146,7 @@ global_connect
 check_placement -verbose
 
 # Report timing on the extracted routes in each scene
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/route.spef
-read_spef $build/route.spef
-read_constraints
+extract_layout $build/route.spef
 foreach scene $stage_scenes {
     report_checks -path_delay max -scenes $scene -group_path_count 20 -digits 1 > $reports/route_setup_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 20 -digits 1 > $reports/route_hold_$scene.rpt

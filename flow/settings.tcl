@@ -198,9 +198,10 @@ set hold_margin -0.1
 set hold_beyond 5.1
 
 # Hold margin on extracted wires after routing
-# On the same layout, sign-off read hold on register and SRAM inputs up to 4.4 ps below the
-# router's own extraction, so ends under this margin are padded once the routes stand.
-set routed_hold_margin 5.0
+# With sign-off's extraction the flow read the worst hold end 0.75 ps above sign-off on the
+# same layout, and the wires of the buffers added here are routed after their repair, so
+# ends under this margin are padded once the routes stand.
+set routed_hold_margin 2.0
 
 # Routing
 # Global routing keeps room on the lower layers for the detailed router's pin access.

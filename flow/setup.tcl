@@ -1,6 +1,7 @@
 # Views and design for one stage
 
-source [file join [file dirname [info script]] settings.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
+source [file join $flow_dir settings.tcl]
 
 set top quartzite_sgm
 set build $::env(FLOW_BUILD)
@@ -67,6 +68,40 @@ proc read_constraints {} {
         }
     }
     set_mode [lindex $::stage_modes 0]
+}
+
+# Extract a routed layout and read it into every scene
+# The router's own extraction gave 13% more capacitance than sign-off's on the same layout,
+# so the layout goes out as DEF to OpenROAD's extractor with the kit's rules and cut
+# resistances, as sign-off extracts it. The port budgets find their reference register
+# from the wires, so the constraints are read between two reads of the parasitics.
+proc extract_layout {spef} {
+    set name [file rootname [file tail $spef]]
+    set folder [file join [file dirname $spef] extract]
+    file mkdir $folder
+    set def [file join $folder $name.def]
+    write_def $def
+    set ::env(EXTRACT_DEF) $def
+    set ::env(EXTRACT_SPEF) $spef
+    exec openroad -no_splash -no_init -exit -threads $::threads [file join $::flow_dir extract.tcl] \
+        > [file join $folder $name.log] 2>@ stderr
+    read_parasitics $spef
+    return $spef
+}
+
+proc read_parasitics {spef} {
+    foreach pass {1 2} {
+        if {[llength $::stage_scenes] == 1} {
+            read_spef $spef
+        } else {
+            foreach scene $::stage_scenes {
+                read_spef -corner $scene $spef
+            }
+        }
+        if {$pass == 1} {
+            read_constraints
+        }
+    }
 }
 
 # Free the scan ports of their case analysis in every mode
