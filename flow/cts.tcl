@@ -62,8 +62,25 @@ proc tree_leaves {root} {
     return $leaves
 }
 
-set sram_clock_count 0
-set halo_distance [expr {round($macro_halo * $dbu)}]
+proc tree_buffer_driving {iterm} {
+    set driver [driver_of [$iterm getNet]]
+    if {$driver eq "NULL"} {
+        return "NULL"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $::clock_buffers} {
+        return "NULL"
+    }
+    return $inst
+}
+
+# Find the tap of each SRAM clock pin
+# The flip-flops that drive an SRAM's inputs sit on the nearest leaf, and the SRAM needs
+# 55 ps of hold at FF with its derate. Hung on a copy of the leaf's buffer, its pin came
+# 30 ps after theirs and cost 875 hold buffers. The pin is tapped this many levels above
+# the leaf instead, on a net that a tree buffer drives: on a clock gate's own output, the
+# long branches to the SRAMs slowed the whole gated tree by 200 ps.
+set taps {}
 foreach {iterm net} $sram_clocks {
     lassign [$iterm getAvgXY] found x y
     set best $net
@@ -81,31 +98,63 @@ foreach {iterm net} $sram_clocks {
         puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on [$net getName], which has no tree"
         continue
     }
+    set tap_buffer [[driver_of $best] getInst]
+    for {set level 1} {$level < $sram_clock_tap_levels} {incr level} {
+        set upper_buffer [tree_buffer_driving [lindex [signal_inputs $tap_buffer] 0]]
+        if {$upper_buffer eq "NULL" || [tree_buffer_driving [lindex [signal_inputs $upper_buffer] 0]] eq "NULL"} {
+            break
+        }
+        set tap_buffer $upper_buffer
+    }
+    set tap_net [[lindex [signal_inputs $tap_buffer] 0] getNet]
+    dict lappend taps [list [$tap_net getName] [[$iterm getInst] getName]] [list $iterm $tap_buffer]
+}
 
-    # Drive the pin from a copy of the leaf's buffer, beside the pin
-    # An SRAM clock pin loads 25 fF. Three of them on one leaf of 26 flops gave that leaf
-    # 105 ps of slew at TT after routing, against the 60 ps allowed.
-    set leaf_buffer [[driver_of $best] getInst]
-    set leaf_input [lindex [signal_inputs $leaf_buffer] 0]
-    set parent [$leaf_input getNet]
-    set name [format "sram_clock_%d" [incr sram_clock_count]]
-    set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] ${name}_buffer]
-    set clock_net [odb::dbNet_create $block $name]
-    $clock_net setSigType CLOCK
-    [$buffer findITerm [[$leaf_input getMTerm] getName]] connect $parent
-    foreach output [$leaf_buffer getITerms] {
-        if {[$output isOutputSignal]} {
-            [$buffer findITerm [[$output getMTerm] getName]] connect $clock_net
+# Branch to each SRAM from its tap
+# Each SRAM gets a trunk buffer beside the tap's driver and a buffer beside each of its
+# pins, so it sees as many stages below the tap as the registers do. With one trunk for the
+# nine row buffers, the far ones came 20 ps after the flip-flops; with the trunks midway
+# to the SRAMs, their input wires slowed the gated tree and the register skew grew from
+# 19 to 26 ps at FF.
+proc clock_buffer {master name input_net x y} {
+    set buffer [odb::dbInst_create $::block $master ${name}_buffer]
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    foreach iterm [$buffer getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm connect $input_net
+        } elseif {[$iterm isOutputSignal]} {
+            $iterm connect $net
         }
     }
-    $iterm connect $clock_net
-    set macro_box [[$iterm getInst] getBBox]
-    set buffer_x [expr {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 \
-        ? [$macro_box xMin] - $halo_distance - [[$buffer getMaster] getWidth] : [$macro_box xMax] + $halo_distance}]
-    $buffer setLocation $buffer_x $y
+    $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
-    puts [format "Clock tree: %s/%s on %s, a copy of %s under %s" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $name [$leaf_buffer getName] [$parent getName]]
+    return $net
+}
+
+set halo_distance [expr {round($macro_halo * $dbu)}]
+set trunk_count 0
+set sram_clock_count 0
+dict for {key pins} $taps {
+    set tap_name [lindex $key 0]
+    set tap_net [$block findNet $tap_name]
+    set tap_buffer [lindex $pins 0 1]
+    lassign [[[driver_of $tap_net] getInst] getLocation] trunk_x trunk_y
+    set trunk [clock_buffer [$tap_buffer getMaster] [format "sram_clock_trunk_%d" [incr trunk_count]] \
+        $tap_net $trunk_x $trunk_y]
+    foreach entry $pins {
+        lassign $entry iterm
+        lassign [$iterm getAvgXY] found x y
+        set macro_box [[$iterm getInst] getBBox]
+        set pin_master [$db findMaster $sram_pin_buffer]
+        set width [$pin_master getWidth]
+        set buffer_x [expr {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 \
+            ? [$macro_box xMin] - $halo_distance - $width : [$macro_box xMax] + $halo_distance}]
+        set name [format "sram_clock_%d" [incr sram_clock_count]]
+        $iterm connect [clock_buffer $pin_master $name $trunk $buffer_x $y]
+        puts [format "Clock tree: %s/%s on %s, below %s on %s" [[$iterm getInst] getName] \
+            [[$iterm getMTerm] getName] $name [$trunk getName] $tap_name]
+    }
 }
 global_connect
 detailed_placement

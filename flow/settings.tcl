@@ -187,6 +187,13 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_max_skew 20.0
 
+# SRAM clock taps, in tree levels above the leaves
+# One level puts the SRAM pins on the leaves' parent net, two on the net above it. The
+# buffer beside each pin is the largest clock buffer, because with the leaves' BUFx8 the
+# far row buffers came 2 ps after the latest flip-flop at FF.
+set sram_clock_tap_levels 2
+set sram_pin_buffer BUFx12_ASAP7_75t_L
+
 # Timing repair
 # Setup repair keeps the margin that the 1.0 GHz revision needs, so that its timing ECO
 # stays small. The hold margin lies just under zero, because at zero the repair also pads
