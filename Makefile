@@ -207,6 +207,22 @@ reset-xcheck:
 	@test "$$(grep -v '^\s*$$' build/reset-xcheck/simulation.log | tail -n 1)" = "BENCH PASS" \
 	    || { echo "reset-xcheck: FAILED, the last line is not BENCH PASS"; exit 1; }
 
+# Long bench runs, outside the 40 s that sign-off allows the bench
+# REGIONS wraps only after 65,536 regions. The run takes the rest of the bench from design.json.
+BENCH_LONG_RUN := +test=regions_wrap +seed=1
+BENCH_LONG_DIR := build/bench-long
+BENCH_LONG_SOURCE := $(DESIGN_JSON)
+
+.PHONY: bench-long
+own-checks: bench-long
+
+bench-long: DESIGN_JSON = $(BENCH_LONG_DIR)/design.json
+bench-long:
+	@mkdir -p $(BENCH_LONG_DIR)
+	@python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); design["bench"]["plusargs"] = [sys.argv[2]]; \
+	    json.dump(design, open(sys.argv[3], "w"), indent=2)' $(BENCH_LONG_SOURCE) '$(BENCH_LONG_RUN)' $(DESIGN_JSON)
+	$(call run_bench,$(BENCH_LONG_DIR))
+
 # ---------------------------------------------------------------------------
 # 1.0 GHz timing ECO
 # ---------------------------------------------------------------------------

@@ -48,6 +48,9 @@
       "tests/sgm_tb.sv"
     ],
     "inc": [],
+    "defines": [
+      "SGM_MACRO_CHECKS"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -62,7 +65,8 @@
       "+test=reg_reset +seed=1",
       "+test=both_resets +seed=1",
       "+test=reset_sweep +seed=1",
-      "+test=directed +seed=1"
+      "+test=directed +seed=1",
+      "+test=order_free +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,8 +8,9 @@ writes the stimulus and the expected result beats into ``tests/cases/``, one
 folder for each value of ``DISPARITIES``. The self-checking testbench
 ``tests/sgm_tb.sv`` reads ``ID`` to learn the size, loads the matching cases,
 drives both streams and the register port, and checks every result beat,
-register value and port rule of the interface description. A run passes
-when its last line is ``BENCH PASS``.
+register value and port rule of the interface description. The row-buffer
+model in ``sim/`` adds checks at the macro pins, described below. A run
+passes when its last line is ``BENCH PASS``.
 
 Run ``python3 model/sgm_model.py --self-test`` to check the model on
 hand-worked cases, and ``python3 tests/gen_cases.py`` to write the cases
@@ -29,34 +30,181 @@ Runs
        back-pressure on ``res_ready``
    * - ``errors``
      - Event for a closed region, repeated open and close, open with all
-       five slots filling, kind 3, and the error counters
+       five slots filling, kind 3, and every error counter run to 255 and
+       cleared field by field
    * - ``registers``
      - Reset values, read-back, read-only and unused addresses, W1C,
        ``STATUS`` and ``REGIONS``, and five accesses back to back, each
        raised in the cycle after the previous ``reg_ack``
    * - ``core_reset``
-     - Core reset alone in mid-traffic, then a beat and an access offered
-       in the first cycle after it ends
+     - Four rounds of a core reset in mid-traffic with a read in flight, and
+       of a core reset followed by a beat and an access offered in the first
+       cycle after it ends
    * - ``reg_reset``
-     - Register reset alone in mid-access, with traffic going on, then a
-       request in the first cycle after it ends
+     - Twelve register resets in mid-access, with traffic going on, each
+       followed by a request in the first cycle after it ends
    * - ``both_resets``
-     - Both resets together at their minimum length from a random
-       reachable state, in three orders, and a core reset in scan mode
+     - Twelve times both resets together at their minimum length from a
+       random reachable state, in three orders, and a core reset in scan
+       mode
    * - ``reset_sweep``
-     - Each reset at its minimum length in each cycle of a register write
+     - Four rounds of each reset at its minimum length in each cycle of a
+       register write
    * - ``directed``
      - Beats for one pixel back to back and with one beat between, long
-       ``res_ready`` stalls in mid-row and over several rounds, P1 = P2 =
-       31 with costs of 15, the diagonal edge cases, and a region opened
-       again while queued and while aggregating
+       ``res_ready`` stalls in mid-row and over several rounds, with
+       ``STATUS`` bit 17 read inside a stall, P1 = P2 = 31 with costs of 15,
+       the diagonal edge cases, and a region opened again while queued and
+       while aggregating
+   * - ``order_free``
+     - The three cases where the interface leaves the order free, each swept
+       over the cycles where the two requests meet
    * - ``workload``
      - 25 regions of 112 event beats with the next open as soon as
        ``cin_ready`` allows. Prints ``FIGURE cycles_per_region``, which
        must be 256 or less, and gives the activity for power
 
-Every run at 24 disparities passes in about 0.5 s of simulation, and the
-workload measures 256 cycles a region.
+Each reset run draws a new random position for every reset it makes, so
+the four reset runs together try 96 reset positions and a scan-mode reset
+in one seed each. ``make bench`` runs all eleven runs at 24 disparities in
+the simulator in 4.5 s. In sign-off's bench check they take 1.17 s of
+simulation together (figure ``rtl_simulation_s``), against the 40 s that
+sign-off allows, and the workload measures 256 cycles a region.
+
+Where a result depends on the slot that a region took, ``STATUS`` is checked
+in full only where the model knows the slot. After a drain the testbench
+then checks that the number of filling slots is right and that no slot is
+queued or aggregating.
+
+Long run
+~~~~~~~~
+
+``REGIONS`` wraps only after 65,536 regions, which takes about 16.8 million
+cycles at one region every 256 cycles and so cannot fit the 40 s budget. The
+run ``regions_wrap`` is therefore kept out of ``design.json``. It sends eight
+regions of four events each, and then sends them again and again while the
+testbench checks every result beat against the first pass of its region.
+It reads ``REGIONS`` after 65,535, 65,536 and 65,537 regions and expects
+0xFFFF, 0 and 1. Run it with ``make bench-long``, which ``make own-checks``
+and so ``make signoff`` also run. It is deterministic. Three runs of
+``make bench-long`` took 57 to 71 s each for 17.49 ms of simulated time, and
+each checked 2,097,184 result beats.
+
+Where requests meet
+~~~~~~~~~~~~~~~~~~~
+
+The run ``order_free`` places one coincidence beat at a set offset from a
+register write, in steps of one or two core cycles up to 48 cycles after the
+rise of ``reg_req``. The sweeps start 24 cycles before it (``ERRORS`` and
+``PENALTY``) or 12 cycles before it (``CONTROL``), and two ``PENALTY``
+closes come 250 and 400 cycles early. The request is aimed at a
+``reg_clk`` edge, so every offset can be reached. An access takes about 38
+core cycles from the rise of ``reg_req`` to the rise of ``reg_ack``, so the
+sweep covers each window with some margin on both sides. Each outcome is
+judged on the measured times of the beat's acceptance, the rise of
+``reg_req`` and the rise of ``reg_ack``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - Outcome accepted
+     - Fixed outside the window
+   * - Write of 0xFF to one ``ERRORS`` field while a kind-3 beat or a
+       repeated close adds to that field (73 offsets)
+     - The field reads 0 (cleared with the rest) or 1 (counted after the
+       clear), and the other fields are unchanged
+     - 0 for a beat accepted more than 16 cycles before ``reg_req`` rises,
+       1 for one accepted after ``reg_ack`` rises
+   * - ``PENALTY`` write while the region closed by the beat starts (39
+       offsets)
+     - All 32 beats of the region match the pass with the old values, or
+       all match the pass with the new ones
+     - New values for a close accepted after ``reg_ack`` rises, old values
+       for a region whose first beat left before ``reg_req`` rose
+   * - Write of 0 to ``CONTROL`` while a close is offered (31 offsets)
+     - The close is accepted before ``reg_ack``, or it waits until enable is
+       written back to 1. Either way the region is processed
+     - No beat is accepted after ``reg_ack`` rises, and ``cin_ready`` stays
+       low from the end of the access until the request that sets enable
+       again
+
+The generator gives the model the beat before the write. For ``PENALTY`` it
+also writes the pass that the new values give, and the testbench accepts
+either pass for that region. Both orders were seen in every case, in the
+run ``order_free`` of ``make bench``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Case
+     - First order
+     - Second order
+   * - ``ERRORS``
+     - 36 cleared with the rest
+     - 37 counted after the clear
+   * - ``PENALTY``
+     - 18 took the old values
+     - 21 took the new values
+   * - ``CONTROL``
+     - 14 accepted before ``reg_ack``
+     - 17 held until enable was set
+
+Each check was seen to fail on a scratch copy of the RTL. With the ``ERRORS``
+clear giving way to an increment in the same cycle, the field read 3 at an
+offset of 10.8 cycles. With P1 taken from the register at each pixel instead
+of from the region's start, a region's beats matched neither pass. With the
+enable reaching ``cin_ready`` 48 cycles late, ``cin_ready`` was high after
+``reg_ack``.
+
+Row-buffer access checks
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulation model ``sim/fakeregfile_128x64.sv`` checks the pins of every
+row-buffer instance against the rules of the specification, section Row
+buffers, and the interleave of section Interleave and row rounds. The
+testbench build defines ``SGM_MACRO_CHECKS`` (the ``defines`` of the bench in
+``design.json``), so the checks run in ``make bench`` and in sign-off's bench,
+gate-level and mutant runs. The scan shift check and the four-state reset
+test do not define it. Scan shift moves these pins through pattern data, so
+the rules do not hold there.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Reason
+   * - No entry is written at two edges in a row
+     - Consecutive cycles of a round carry different lanes, and a pixel
+       writes only its own lane's entry
+   * - Every read is followed by a write within 5 to 123 edges
+     - Each read belongs to a pixel, whose write trails its read by more
+       than 4 and less than 124 cycles
+   * - No edge reads and writes one entry
+     - The write trails the read by the same number of cycles in every
+       path
+   * - ``ren_in`` and ``wen_in`` are never unknown
+     - Both come from flip-flops that the core reset clears
+
+The pins mean nothing until the core reset has acted, so each instance arms
+its checks at the first spell of six edges with both enables low. A core
+reset of the minimum length gives seven, because the array clock runs
+through the reset. In operation a read never waits through more than four
+quiet edges, so a quiet spell also drops the reads that a core reset cut.
+The row buffers sit behind the array's clock gate, and the checks count the
+edges that reach them. In sign-off's gate-level check, on the synthesized
+and the final netlist from three random starts and from all ones, all 88
+runs armed the checks of all nine instances and passed.
+
+The checks were seen to fail on the two top-path mutants that survived
+before. With the write enable stuck at 1, the entry of lane 0, column 0 was
+written at two edges in a row. With the read enable stuck at 1, a read had
+no write within 123 edges. Both failed every run in ``make bench`` on a
+scratch copy of the RTL, and sign-off's mutant check caught both in the run
+``traffic`` (seed 2).
 
 Four-state reset test
 ---------------------
@@ -74,7 +222,8 @@ Checks on the layout
 
 Sign-off does not trace scan chains or count threshold flavours, so four
 short checks of the project's own run after it in ``make signoff``
-(``make own-checks``). Each was seen to fail on a spoiled input.
+(``make own-checks``), together with the long bench run above. Each was
+seen to fail on a spoiled input.
 
 .. list-table::
    :header-rows: 1
@@ -108,55 +257,68 @@ Mutants and coverage
 --------------------
 
 The sign-off command draws mutants of the RTL and requires the runs to
-catch most of them. Two early survivors led to new tests: a register
-request raised while the previous acknowledge was still high (now caught by
-the back-to-back accesses) and a scan-mode reset that missed the logic (now
-caught in ``both_resets``). Six survivors remain in the draw at 24
-disparities, and no test can catch them, because none changes an output:
+catch most of them. Early survivors led to new tests. A register request
+raised while the previous acknowledge was still high is caught by the
+back-to-back accesses, and a scan-mode reset that missed the logic by
+``both_resets``. The row-buffer write and read enables of the top path stuck
+at 1 are caught by the row-buffer access checks.
+
+The acknowledge term of the register side's request condition stuck at 1
+was listed as redundant, but it is not. A core reset that drops the core's
+acknowledge just before the register side sees it leaves the synchronized
+acknowledge already low in the cycle of ``reg_ack``, so without the term a
+second request starts and a second ``reg_ack`` follows with no request. The
+second round of ``reset_sweep`` hits that position and catches it.
+
+Sign-off's mutant check catches 29 of 30 drawn mutants at 24 disparities
+(bar 26), and 19 of 20 in control logic (bar 14). Two survivors remain.
+Sign-off proved the two mutants of the fill unit's clock gate equivalent and
+drew others in their place, and they are listed with the survivors because
+no test could catch them either. None changes an output or a pin of a macro
+that a stated rule governs:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
    * - Mutant
-     - Why no output changes
-   * - Enable of the fill unit's clock gate stuck at 1, at the cell's pin
-       or through the reset term
+     - Why no check can catch it
+   * - Reset inverted in the enable of the array's clock gate (survivor)
+     - The array clock then runs in every idle cycle and stops during a core
+       reset. The flip-flops behind the gate still see the first reset edge,
+       so no state differs, and the only change at a pin is extra or
+       missing edges at the row buffers. The row-buffer model cannot tell a
+       core reset, in which the clock must run for any length, from idle
+       cycles, and the specification does not state when the array clock
+       must stop.
+   * - The value of a released slot stuck at 0 (survivor)
+     - The free state is encoded as 0.
+   * - Enable of the fill unit's clock gate stuck at 1, at the cell's pin or
+       through the reset term (proved equivalent)
      - The gate then never closes, and the unit's flip-flops are clocked
        while it is idle. They keep their values then, because the enable
-       covers every cycle in which one of them changes, so only power
-       changes.
-   * - Reset inverted in the enable of the array's clock gate
-     - The four path units hold no state that a reset must clear. Their
-       valid pipelines only enable row-buffer writes, and every entry is
-       written in a region's first row before it is read.
-   * - Row-buffer write enable of the top path stuck at 1
-     - Extra writes land on entries of idle lanes, or between rounds
-       rewrite the last pixel's entry with the same value, since the
-       pipeline's inputs hold.
-   * - Row-buffer read enable of the top path stuck at 1
-     - Extra reads are never used, and the write trails the read by five
-       cycles, so an extra read never meets the write of its entry.
-   * - The value of a released slot stuck at 0
-     - The free state is encoded as 0.
-   * - The register side's own acknowledge term in the request condition
-       stuck at 1 (drawn for the 1.0 GHz configuration only)
-     - In the cycle of ``reg_ack`` the synchronized acknowledge is still
-       high, so it alone holds the next request off.
+       covers every cycle in which one of them changes. No macro is on the
+       fill clock, so neither a port nor a macro pin changes.
 
-Coverage of lines and branches by all runs passes the sign-off bar of 90%.
+Sign-off's coverage check gives 100% of lines (701 of 701) and of branches
+(201 of 201) over all runs, against a bar of 90%.
 
 Known weaknesses
 ----------------
 
-* ``REGIONS`` wrapping at 65536 is not run, and only the dropped-events
-  counter is run to saturation.
-* The cases where the interface leaves the order free (a write to
-  ``ERRORS`` while an error is counted, a ``PENALTY`` write while a region
-  starts, ``CONTROL`` cleared while a beat arrives) are not exercised.
-* ``STATUS`` slot fields are checked only where the choice of slot is
-  fixed, and bit 17 only in mid-aggregation.
-* Each run other than ``traffic`` uses one seed, so few reset positions are
-  tried.
-* No test shows the reset term of a clock-gate enable at work, for the
-  reason given for the first mutant above.
+* The reset term of a clock-gate enable is never shown at work, for the
+  reasons given for the first and third mutants above.
+* ``regions_wrap`` runs outside sign-off, so in sign-off's mutant and
+  coverage checks ``REGIONS`` never reaches 128. Only ``make bench-long``
+  checks bits 15 to 7 and the wrap.
+* Which slot a region takes is checked only where the model knows it.
+  Elsewhere only the count of filling slots after a drain is checked.
+* A row-buffer read that waits through six quiet edges is dropped as cut by
+  a core reset, so a fault that stalls a read that long while the clock
+  runs goes unseen. The volume slot model has no access checks.
+* The order-free checks take the window of a write from the rise of
+  ``reg_req`` to the rise of ``reg_ack``. The interface states that window
+  for reads and for the cost table but not for every write.
+* Each reset run uses one seed and one phase of ``reg_clk`` against
+  ``core_clk``. The phase drifts through every value within a run, because
+  the periods are not multiples of each other.

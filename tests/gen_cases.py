@@ -2,6 +2,7 @@
 """Testbench case generator."""
 
 import argparse
+import copy
 import os
 import random
 import sys
@@ -27,8 +28,15 @@ OP_NOTE = 0x0B
 OP_WAIT_RESULTS = 0x0C
 OP_HOOK = 0x0D
 OP_TRIGGER = 0x0E
+OP_MEET = 0x0F
+OP_SLOTS = 0x10
 
 FLAG_NO_WAIT = 0x01
+PASS_ALTERNATIVE = 0x01
+
+MEET_ERRORS = 1
+MEET_PENALTY = 2
+MEET_CONTROL = 3
 
 TRIGGER_CORE_LONG = 1
 TRIGGER_CORE_SHORT = 2
@@ -38,6 +46,7 @@ HOOK_REG_SWEEP = 1
 HOOK_CORE_SWEEP = 2
 HOOK_BACK_TO_BACK = 3
 HOOK_SCAN_RESET = 4
+HOOK_REPLAY = 5
 
 INFO_WORDS = 8
 
@@ -45,6 +54,18 @@ INFO_WORDS = 8
 # measured beat leave from the same position of the drain order.
 WORKLOAD_REGIONS = 25
 FULL_MASK = 0xFFFF_FFFF
+
+# Watchdog in core cycles for a run longer than the bench's own limit, 0 to keep that limit
+RUN_LIMIT_DEFAULT = 0
+
+# Cycles between regions at the full rate
+REGION_CYCLES = 256
+
+# Reset rounds in each reset run, each at new random positions
+RESET_ROUNDS = 4
+
+# Regions that the wrap run sends again and again, enough that no open waits for its last pass
+BODY_REGIONS = 8
 
 
 class Case:
@@ -60,6 +81,7 @@ class Case:
         self.passes = []
         self.segment = 0
         self.notes = 0
+        self.run_limit = RUN_LIMIT_DEFAULT
 
     # Ops
 
@@ -76,7 +98,7 @@ class Case:
         self.model.beat(word)
         for entry in self.model.passes[before:]:
             self.passes.append({"region": entry["region"], "segment": self.segment, "beats": entry["beats"],
-                                "close": len(self.ops) - 1})
+                                "close": len(self.ops) - 1, "flags": 0})
 
     def write(self, address, data, flags=0):
         self.add(OP_WRITE, (address << 32) | data, flags)
@@ -116,6 +138,30 @@ class Case:
     def trigger(self, code):
         self.add(OP_TRIGGER, code)
 
+    def slots(self, filling):
+        self.add(OP_SLOTS, filling)
+
+    def replay(self, count, first, last):
+        self.add(OP_HOOK, (last << 56) | (first << 40) | (count << 8) | HOOK_REPLAY)
+
+    def meet(self, kind, offset, address, data, word, field=0):
+        """Write and beat at a set distance. The model takes the beat first, and the bench allows both orders."""
+        self.add(OP_MEET, (field << 60) | (kind << 56) | ((offset & 0xFFFF) << 40) | (address << 32) | data)
+        region = model.decode_beat(word)["region"]
+        volume = None
+        if kind == MEET_PENALTY:
+            volume = copy.deepcopy(self.model.filling[region]["volume"])
+        self.beat(word)
+        if kind == MEET_PENALTY:
+            p1 = data & 0x1F
+            p2 = (data >> 8) & 0x1F
+            primary = self.passes[-1]
+            beats = model.region_pass(region, volume, p1, p2, self.disparities)
+            if beats == primary["beats"]:
+                raise ValueError(f"{self.name}: penalties {data:04x} give the same pass for region {region:03x}")
+            self.passes.append(dict(primary, beats=beats, flags=PASS_ALTERNATIVE))
+        self.model.write(address, data)
+
     def new_segment(self):
         self.segment += 1
         self.model.reset()
@@ -127,7 +173,7 @@ class Case:
         self.add(OP_REGIONS)
         slots = self.model.status_slots()
         if slots is None:
-            self.read(model.ADDRESS_STATUS, 0, 0xFFFF_FC00)
+            self.slots(len(self.model.filling))
         else:
             self.read(model.ADDRESS_STATUS, slots)
 
@@ -216,13 +262,13 @@ class Case:
                 for word in entry["beats"]:
                     handle.write(f"{word:036x}\n")
         info = [self.disparities, len(self.ops), len(self.passes), self.model.error_word(),
-                self.segment + 1, self.seed, 0, 0]
+                self.segment + 1, self.seed, self.run_limit, 0]
         for entry in self.passes:
-            info += [(entry["segment"] << 16) | entry["region"], entry["close"]]
+            info += [(entry["flags"] << 24) | (entry["segment"] << 16) | entry["region"], entry["close"]]
         with open(stem + ".info", "w") as handle:
             handle.write(HEADER + "\n")
-            handle.write("// disparities, ops, passes, final errors, segments, seed, 0, 0\n")
-            handle.write("// then for each pass: segment and region, op of its close\n")
+            handle.write("// disparities, ops, passes, final errors, segments, seed, run limit in cycles, 0\n")
+            handle.write("// then for each pass: flags, segment and region, op of its close\n")
             for word in info:
                 handle.write(f"{word:08x}\n")
         print(f"  {self.name}_{self.seed} at D = {self.disparities}: {len(self.ops)} ops, "
@@ -326,6 +372,27 @@ def errors(seed, disparities):
     case.write(model.ADDRESS_ERRORS, FULL_MASK)
     case.read_errors()
     case.beat(model.close_beat(5, 5))
+
+    case.note()
+    region_d = (3, 90)
+    case.beat(model.open_beat(*region_d))
+    for _ in range(300):
+        case.beat(model.open_beat(*region_d, x_low=case.random.randrange(32)))
+    case.read_errors()
+    filling = [region_d] + [(column, 91) for column in range(4)]
+    for region in filling[1:]:
+        case.beat(model.open_beat(*region))
+    for index in range(300):
+        case.beat(model.open_beat(index % 32, 92 + index // 32))
+    case.read_errors()
+    for region in filling:
+        case.beat(model.close_beat(*region))
+    case.drain()
+    case.read_errors()
+    case.write(model.ADDRESS_ERRORS, 0x00FF_00FF)
+    case.read_errors()
+    case.write(model.ADDRESS_ERRORS, 0xFF00_FF00)
+    case.read_errors()
     case.idle_checks()
     return case
 
@@ -430,20 +497,22 @@ def core_reset(seed, disparities):
     case.note()
     case.gap(20, 3)
     case.ready(60)
-    case.write(model.ADDRESS_PENALTY, 0x0000_0906)
-    case.mixed_traffic(3, events_high=40)
-    case.trigger(TRIGGER_CORE_LONG)
-    case.mixed_traffic(3, events_high=40)
-    case.drain()
+    for _ in range(RESET_ROUNDS):
+        case.write(model.ADDRESS_PENALTY, 0x0000_0906)
+        case.mixed_traffic(3, events_high=40)
+        case.trigger(TRIGGER_CORE_LONG)
+        case.mixed_traffic(3, events_high=40)
+        case.drain()
 
-    case.new_segment()
-    case.note()
-    case.mixed_traffic(3, events_high=40)
-    case.trigger(TRIGGER_CORE_SHORT)
-    case.mixed_traffic(3, events_high=40)
-    case.drain()
+        case.new_segment()
+        case.note()
+        case.mixed_traffic(3, events_high=40)
+        case.trigger(TRIGGER_CORE_SHORT)
+        case.mixed_traffic(3, events_high=40)
+        case.drain()
 
-    case.new_segment()
+        case.new_segment()
+        case.note()
     case.note()
     case.mixed_traffic(3, events_high=40)
     case.read(model.ADDRESS_PENALTY)
@@ -456,7 +525,7 @@ def reg_reset(seed, disparities):
     case.note()
     case.gap(20, 3)
     case.ready(70)
-    for _ in range(3):
+    for _ in range(3 * RESET_ROUNDS):
         case.mixed_traffic(2, events_high=40)
         case.trigger(TRIGGER_REG)
         case.mixed_traffic(1, events_high=40)
@@ -471,7 +540,7 @@ def both_resets(seed, disparities):
     case.note()
     case.gap(30, 4)
     case.ready(50)
-    for round_index in range(3):
+    for _ in range(3 * RESET_ROUNDS):
         case.write(model.ADDRESS_PENALTY, case.random.getrandbits(13) & 0x1F1F)
         case.random_table()
         case.beat(model.KIND_RESERVED)
@@ -502,15 +571,16 @@ def reset_sweep(seed, disparities):
     case.ready(90)
     case.mixed_traffic(2, events_high=30)
     case.drain()
-    case.write(model.ADDRESS_PENALTY, 0x0000_0A05)
-    case.hook(HOOK_REG_SWEEP)
-    case.read(model.ADDRESS_PENALTY)
-    case.mixed_traffic(1, events_high=30)
-    case.drain()
-    case.note()
-    case.hook(HOOK_CORE_SWEEP)
-    case.new_segment()
-    case.note()
+    for _ in range(RESET_ROUNDS):
+        case.write(model.ADDRESS_PENALTY, 0x0000_0A05)
+        case.hook(HOOK_REG_SWEEP)
+        case.read(model.ADDRESS_PENALTY)
+        case.mixed_traffic(1, events_high=30)
+        case.drain()
+        case.note()
+        case.hook(HOOK_CORE_SWEEP)
+        case.new_segment()
+        case.note()
     case.mixed_traffic(2, events_high=30)
     case.idle_checks()
     return case
@@ -614,7 +684,9 @@ def directed(seed, disparities):
         case.region_traffic(region, 40, truth=index * 3)
     case.wait_results(45)
     case.ready(100, hold_low=3000)
-    case.wait(3100)
+    case.wait(1500)
+    case.read(model.ADDRESS_STATUS, 1 << 17, 1 << 17)
+    case.wait(1500)
     case.ready(10)
     case.wait(2000)
     case.ready(100)
@@ -648,10 +720,85 @@ def workload(seed, disparities):
     return case
 
 
+def order_free(seed, disparities):
+    case = Case("order_free", seed, disparities)
+    case.note()
+    case.gap(0)
+    case.ready(100)
+
+    # Dropped events and repeated closes met by a clear of their counter
+    for index, offset in enumerate(range(-24, 49)):
+        field = 1 if index % 2 == 0 else 3
+        if field == 1:
+            words = [model.KIND_RESERVED | (case.random.getrandbits(100) << 2) for _ in range(3)]
+        else:
+            words = [model.close_beat(5, 5, x_low=case.random.randrange(32)) for _ in range(3)]
+        for word in words[:2]:
+            case.beat(word)
+        case.meet(MEET_ERRORS, offset, model.ADDRESS_ERRORS, 0xFF << (8 * field), words[2], field)
+        case.write(model.ADDRESS_ERRORS, 0xFF << (8 * field))
+    case.read_errors()
+
+    # Regions closed while a PENALTY write is in flight, from well before reg_req to after reg_ack
+    case.note()
+    penalties = (0x0000_0401, 0x0000_1E0C)
+    case.write(model.ADDRESS_PENALTY, penalties[0])
+    for index, offset in enumerate([-400, -250] + list(range(-24, 49, 2))):
+        region = (index % 32, 80 + index // 32)
+        case.beat(model.open_beat(*region))
+        truth = case.random.randrange(disparities)
+        for _ in range(40):
+            case.beat(case.event(region, truth))
+        case.meet(MEET_PENALTY, offset, model.ADDRESS_PENALTY, penalties[(index + 1) % 2], model.close_beat(*region))
+        case.drain()
+    case.write(model.ADDRESS_PENALTY, model.RESET_PENALTY)
+
+    # Closes offered while CONTROL enable is cleared
+    case.note()
+    for index, offset in enumerate(range(-12, 49, 2)):
+        region = (index % 32, 100 + index // 32)
+        case.beat(model.open_beat(*region))
+        for _ in range(6):
+            case.beat(case.event(region, index % disparities))
+        case.meet(MEET_CONTROL, offset, model.ADDRESS_CONTROL, 0, model.close_beat(*region))
+        case.write(model.ADDRESS_CONTROL, 1, FLAG_NO_WAIT)
+        if index % 4 == 3:
+            case.drain()
+    case.idle_checks()
+    return case
+
+
+def regions_wrap(seed, disparities):
+    """REGIONS through 65535, 0 and 1, from eight regions sent again and again"""
+    case = Case("regions_wrap", seed, disparities)
+    case.note()
+    case.gap(0)
+    case.ready(100)
+    body = [(4 * index, 120 + index) for index in range(BODY_REGIONS)]
+    first = len(case.ops)
+    for index, region in enumerate(body):
+        case.region_traffic(region, 4, truth=3 * index)
+    last = len(case.ops) - 1
+    total = len(body)
+    case.drain()
+    for target in (0xFFFF, 0x1_0000, 0x1_0001):
+        case.replay(target - total, first, last)
+        total = target
+        case.add(OP_REGIONS)
+        case.read(model.ADDRESS_REGIONS, total & 0xFFFF)
+        case.note()
+    case.idle_checks()
+    case.run_limit = (total + 64) * REGION_CYCLES * 11 // 10
+    return case
+
+
 RUNS = [
     (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
-    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1),
+    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1),
 ]
+
+# Runs outside the bench of design.json, for a long make target
+LONG_RUNS = [(regions_wrap, 1)]
 
 
 def main():
@@ -660,7 +807,7 @@ def main():
     arguments = parser.parse_args()
     for disparities in (32, 24):
         print(f"cases for DISPARITIES = {disparities}")
-        for builder, seed in RUNS:
+        for builder, seed in RUNS + LONG_RUNS:
             builder(seed, disparities).save(os.path.join(arguments.out, f"d{disparities}"))
 
 

@@ -3,8 +3,8 @@
 
 module sgm_tb;
 
-  localparam int STIM_DEPTH = 4096;
-  localparam int PASS_LIMIT = 64;
+  localparam int STIM_DEPTH = 8192;
+  localparam int PASS_LIMIT = 160;
   localparam int INFO_WORDS = 8;
   localparam int RESULT_DEPTH = PASS_LIMIT * 32;
   localparam longint RUN_LIMIT_CYCLES = 400000;
@@ -27,7 +27,14 @@ module sgm_tb;
   localparam logic [7:0] OP_WAIT_RESULTS = 8'h0C;
   localparam logic [7:0] OP_HOOK = 8'h0D;
   localparam logic [7:0] OP_TRIGGER = 8'h0E;
+  localparam logic [7:0] OP_MEET = 8'h0F;
+  localparam logic [7:0] OP_SLOTS = 8'h10;
   localparam logic [7:0] FLAG_NO_WAIT = 8'h01;
+  localparam logic [7:0] PASS_ALTERNATIVE = 8'h01;
+
+  localparam int MEET_ERRORS = 1;
+  localparam int MEET_PENALTY = 2;
+  localparam int MEET_CONTROL = 3;
 
   localparam logic [7:0] ADDRESS_ID = 8'h00;
   localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
@@ -106,12 +113,20 @@ module sgm_tb;
   int pass_next [PASS_LIMIT];
   int pass_received [PASS_LIMIT];
   bit pass_done [PASS_LIMIT];
+  int pass_alternative [PASS_LIMIT];
+  int pass_choice [PASS_LIMIT];
+  int pass_pending [PASS_LIMIT];
+  int pass_completions [PASS_LIMIT];
+  int close_accepted [PASS_LIMIT];
+  realtime pass_first_beat_time [PASS_LIMIT];
+  int op_pass [STIM_DEPTH];
   int region_head [4096];
 
   // Run state
   logic [31:0] random_state [4];
   longint core_cycle = 0;
   longint reg_cycle = 0;
+  longint run_limit = RUN_LIMIT_CYCLES;
   int core_reset_count = 1;
   int reg_reset_count = 0;
   int flush_count = 0;
@@ -129,7 +144,6 @@ module sgm_tb;
   int cin_gap_longest = 1;
   int cin_gap_left = 0;
   int cin_current_op = -1;
-  int last_accepted_op = -1;
   longint cin_accepted = 0;
   int driver_reset_edges = 0;
   int ready_percent = 100;
@@ -138,7 +152,15 @@ module sgm_tb;
   int eor_count = 0;
   longint eor_cycles [$];
   int active_passes = 0;
+  longint replayed_passes = 0;
   int trigger_queue [$];
+  int replay_next = -1;
+
+  // Meeting state
+  int meet_op = -1;
+  realtime meet_accept_time = -1.0;
+  bit control_off = 1'b0;
+  int meet_tally [4][4];
 
   // Register master state
   typedef struct {
@@ -151,9 +173,14 @@ module sgm_tb;
     logic [31:0] data;
     bit completed;
     longint done_cycle;
+    realtime issue_time;
+    realtime done_time;
   } outcome_t;
   access_t access_queue [$];
   outcome_t outcome_queue [$];
+  outcome_t last_outcome;
+  access_t current_access;
+  realtime issue_time = 0.0;
   bit reg_active = 1'b0;
   longint reg_issue_cycle = 0;
   longint reg_issued_count = 0;
@@ -251,6 +278,7 @@ module sgm_tb;
       end
       if (core_reset_edges == 4) begin
         cancel_passes();
+        control_off = 1'b0;
         last_result = '0;
         eor_count = 0;
         results_taken = 0;
@@ -269,6 +297,7 @@ module sgm_tb;
       if (previous_moved && cin_ready) fail("cin_ready high in the cycle after an accepted beat");
       if (previous_stalled && !res_valid) fail("res_valid fell while res_ready was low");
       if (previous_stalled && res_data !== previous_data) fail("res_data changed while res_ready was low");
+      if (control_off && cin_ready) fail("cin_ready high after reg_ack of the write that cleared CONTROL enable");
       if (!res_valid && res_data !== last_result) begin
         fail($sformatf("res_data %036x while idle, expected the last beat %036x", res_data, last_result));
       end
@@ -286,7 +315,7 @@ module sgm_tb;
     previous_moved = moved;
     previous_stalled = core_rst_n && res_valid && !res_ready;
     previous_data = res_data;
-    if (core_cycle > RUN_LIMIT_CYCLES) fail($sformatf("watchdog: run longer than %0d core cycles", RUN_LIMIT_CYCLES));
+    if (core_cycle > run_limit) fail($sformatf("watchdog: run longer than %0d core cycles", run_limit));
     if (core_cycle - last_progress_cycle > STALL_LIMIT_CYCLES) begin
       fail($sformatf("watchdog: op %0d (%02x) made no progress for %0d cycles, %0d beats queued",
                      pc, stim[pc][127:120], STALL_LIMIT_CYCLES, beat_queue.size()));
@@ -327,6 +356,7 @@ module sgm_tb;
     int region;
     int index;
     int p;
+    int matched;
     last_result = beat;
     results_taken++;
     if (verbose) $display("[%0t] result beat %036x", $time, beat);
@@ -338,7 +368,7 @@ module sgm_tb;
       fail($sformatf("result beat of region %03x with no pass expected: %036x", region, beat));
       return;
     end
-    if (pass_segment[p] != segment || last_accepted_op < pass_close_op[p]) begin
+    if (pass_segment[p] != segment || close_accepted[p] <= pass_completions[p]) begin
       fail($sformatf("result beat of region %03x before its close was accepted", region));
       return;
     end
@@ -347,12 +377,19 @@ module sgm_tb;
                      p, region, index / 4, index % 4, pass_received[p] / 4, pass_received[p] % 4));
       return;
     end
-    if (beat !== expected[p * 32 + index]) begin
-      report_mismatch(p, index, beat, expected[p * 32 + index]);
+
+    // Keep the expected passes that every beat so far has matched
+    matched = beat === expected[p * 32 + index] ? 1 : 0;
+    if (pass_alternative[p] >= 0 && beat === expected[pass_alternative[p] * 32 + index]) matched |= 2;
+    if ((pass_choice[p] & matched) == 0) begin
+      report_mismatch(p, index, beat, expected[(pass_choice[p] == 2 ? pass_alternative[p] : p) * 32 + index]);
       fail($sformatf("result mismatch in pass %0d of region %03x, row %0d group %0d", p, region, index / 4, index % 4));
       return;
     end
+    pass_choice[p] &= matched;
+
     if (pass_received[p] == 0) begin
+      pass_first_beat_time[p] = $realtime;
       active_passes++;
       if (active_passes > 4) fail("beats of more than four regions interleaved");
     end
@@ -362,12 +399,26 @@ module sgm_tb;
       eor_cycles.push_back(core_cycle);
     end
     if (pass_received[p] == 32) begin
-      pass_done[p] = 1'b1;
       active_passes--;
-      region_head[region] = pass_next[p];
-      $display("[%0t] pass %0d of region %03x complete at core cycle %0d", $time, p, region, core_cycle);
+      pass_completions[p]++;
+      if (pass_completions[p] > 1) replayed_passes++;
+      if (pass_pending[p] > 0) begin
+        pass_pending[p]--;
+        rearm_pass(p);
+      end else begin
+        pass_done[p] = 1'b1;
+        region_head[region] = pass_next[p];
+        if (pass_completions[p] == 1) begin
+          $display("[%0t] pass %0d of region %03x complete at core cycle %0d", $time, p, region, core_cycle);
+        end
+      end
     end
   endtask
+
+  function automatic void rearm_pass(input int p);
+    pass_received[p] = 0;
+    pass_choice[p] = pass_alternative[p] >= 0 ? 3 : 1;
+  endfunction
 
   function automatic bit passes_done_below(input int count);
     for (int p = 0; p < count; p++) begin
@@ -382,7 +433,8 @@ module sgm_tb;
     moved = cin_valid && cin_ready;
     if (moved) begin
       cin_accepted++;
-      last_accepted_op = cin_current_op;
+      if (cin_current_op >= 0 && op_pass[cin_current_op] >= 0) close_accepted[op_pass[cin_current_op]]++;
+      if (cin_current_op == meet_op) meet_accept_time = $realtime;
       if (verbose) $display("[%0t] cin beat of op %0d: %028x", $time, cin_current_op, cin_data);
       if (cin_gap_percent > 0 && random_range(0, 0, 99) < cin_gap_percent) begin
         cin_gap_left = random_range(0, 1, cin_gap_longest);
@@ -435,13 +487,20 @@ module sgm_tb;
         outcome.data = reg_rdata;
         outcome.completed = 1'b1;
         outcome.done_cycle = reg_cycle;
+        outcome.issue_time = issue_time;
+        outcome.done_time = $realtime;
         outcome_queue.push_back(outcome);
+        if (current_access.write && (current_access.address & 8'hFC) == ADDRESS_CONTROL && !current_access.data[0]) begin
+          control_off = 1'b1;
+        end
         reg_active = 1'b0;
         reg_req <= 1'b0;
       end else if (!reg_rst_n) begin
         outcome.data = '0;
         outcome.completed = 1'b0;
         outcome.done_cycle = reg_cycle;
+        outcome.issue_time = issue_time;
+        outcome.done_time = $realtime;
         outcome_queue.push_back(outcome);
         reg_active = 1'b0;
         reg_req <= 1'b0;
@@ -455,6 +514,9 @@ module sgm_tb;
       reg_write <= access.write;
       reg_addr <= access.address;
       reg_wdata <= access.write ? access.data : next_random(2);
+      if (access.write && (access.address & 8'hFC) == ADDRESS_CONTROL && access.data[0]) control_off = 1'b0;
+      current_access = access;
+      issue_time = $realtime;
       reg_active = 1'b1;
       reg_issue_cycle = reg_cycle;
       reg_issued_count++;
@@ -504,6 +566,7 @@ module sgm_tb;
     outcome_t outcome;
     while (outcome_queue.size() == 0) @(posedge reg_clk);
     outcome = outcome_queue.pop_front();
+    last_outcome = outcome;
     data = outcome.data;
     completed = outcome.completed;
     done_cycle = outcome.done_cycle;
@@ -816,6 +879,198 @@ module sgm_tb;
     if (!completed) fail($sformatf("write of %02x abandoned", address));
   endtask
 
+  // Register write and one beat at a set distance, where the interface leaves the order free
+  // The op after OP_MEET is the beat, offered so that it is accepted about offset core cycles
+  // after reg_req rises. Each outcome is judged on the measured times of the acceptance, the
+  // rise of reg_req and the rise of reg_ack.
+  task automatic meet(input int kind, input int offset, input logic [7:0] address, input logic [31:0] data,
+                      input int field);
+    logic [111:0] beat;
+    logic [31:0] errors_before;
+    logic [31:0] errors_after;
+    logic [31:0] unused;
+    logic [31:0] field_mask;
+    bit completed;
+    longint done_cycle;
+    realtime request_time;
+    realtime ack_rise;
+    real lead;
+    realtime edge_time;
+    realtime request_target;
+    realtime beat_time;
+    int edges_ahead;
+    int beat_op;
+    int p;
+    int allowed;
+    int got;
+    string order;
+
+    beat_op = pc + 1;
+    if (stim[beat_op][127:120] != OP_BEAT) fail($sformatf("op %0d: a meeting needs a beat after it", pc));
+    beat = stim[beat_op][111:0];
+    wait_beats_accepted();
+    repeat (20) @(posedge core_clk);
+    if (kind == MEET_ERRORS) read_value(ADDRESS_ERRORS, errors_before);
+
+    meet_op = beat_op;
+    meet_accept_time = -1.0;
+    take_port(1'b0);
+
+    // Aim reg_req at a later reg_clk edge, since the master raises it only at an edge, and
+    // offer the beat in time to be accepted offset cycles after that edge.
+    @(posedge reg_clk);
+    edge_time = $realtime;
+    #0.5;
+    edges_ahead = int'($ceil(((2.0 - real'(offset)) * core_period + 1.0) / reg_period));
+    if (edges_ahead < 1) edges_ahead = 1;
+    request_target = edge_time + edges_ahead * reg_period;
+    beat_time = request_target + (real'(offset) - 1.5) * core_period;
+    fork
+      begin
+        #(request_target - reg_period + 0.5 - $realtime);
+        register_start(1'b1, address, data);
+      end
+      begin
+        #(beat_time - $realtime);
+        beat_queue.push_back(beat);
+        beat_op_queue.push_back(beat_op);
+      end
+    join
+    register_finish(unused, completed, done_cycle);
+    reg_lock = 1'b0;
+    if (!completed) fail($sformatf("op %0d: the meeting write was abandoned", pc));
+    request_time = last_outcome.issue_time;
+    ack_rise = last_outcome.done_time - reg_period;
+    last_progress_cycle = core_cycle;
+
+    case (kind)
+      MEET_ERRORS: begin
+        while (meet_accept_time < 0.0) @(posedge core_clk);
+        lead = (meet_accept_time - request_time) / core_period;
+        repeat (20) @(posedge core_clk);
+        read_value(ADDRESS_ERRORS, errors_after);
+        field_mask = 32'hFF << (8 * field);
+        got = int'((errors_after & field_mask) >> (8 * field));
+        if ((errors_before & field_mask) == 0) fail($sformatf("op %0d: ERRORS field %0d held no count before the meeting", pc, field));
+        if (meet_accept_time + 16.0 * core_period < request_time) allowed = 1;
+        else if (meet_accept_time > ack_rise) allowed = 2;
+        else allowed = 3;
+        if (got > 1 || ((allowed >> got) & 1) == 0) begin
+          fail($sformatf("ERRORS meeting at %0.1f cycles: field %0d is %0d, allowed %s", lead, field, got,
+                         allowed == 1 ? "0" : allowed == 2 ? "1" : "0 or 1"));
+        end
+        if ((errors_after & ~field_mask) !== (errors_before & ~field_mask)) begin
+          fail($sformatf("ERRORS meeting: other fields changed from %08x to %08x", errors_before, errors_after));
+        end
+        order = got == 0 ? "cleared with the rest" : "counted after the clear";
+        meet_tally[kind][got]++;
+      end
+      MEET_PENALTY: begin
+        while (meet_accept_time < 0.0) @(posedge core_clk);
+        lead = (meet_accept_time - request_time) / core_period;
+        p = op_pass[beat_op];
+        if (p < 0 || pass_alternative[p] < 0) fail($sformatf("op %0d: the meeting close has no pair of passes", pc));
+        while (!pass_done[p] && !aborted()) begin
+          @(posedge core_clk);
+          last_progress_cycle = core_cycle;
+        end
+        if (meet_accept_time > ack_rise && (pass_choice[p] & 2) == 0) begin
+          fail($sformatf("PENALTY meeting at %0.1f cycles: a region closed after reg_ack took the old values", lead));
+        end
+        if (pass_first_beat_time[p] < request_time && (pass_choice[p] & 1) == 0) begin
+          fail($sformatf("PENALTY meeting at %0.1f cycles: a region that left before reg_req took the new values", lead));
+        end
+        order = pass_choice[p] == 1 ? "old values" : pass_choice[p] == 2 ? "new values" : "either, the passes agree";
+        meet_tally[kind][pass_choice[p]]++;
+      end
+      MEET_CONTROL: begin
+        if (meet_accept_time >= 0.0 && meet_accept_time > ack_rise) begin
+          fail("CONTROL meeting: a beat was accepted after reg_ack of the write that cleared enable");
+        end
+        lead = meet_accept_time >= 0.0 ? (meet_accept_time - request_time) / core_period
+                                       : real'(offset);
+        order = meet_accept_time >= 0.0 ? "accepted before reg_ack" : "held until enable is set";
+        meet_tally[kind][meet_accept_time >= 0.0 ? 1 : 0]++;
+      end
+      default: fail($sformatf("op %0d: unknown meeting %0d", pc, kind));
+    endcase
+    $display("[%0t] %s meeting, offset %0d: beat at %0.1f cycles from reg_req, reg_ack rose %0.1f cycles after it, %s",
+             $time, kind == MEET_ERRORS ? "ERRORS" : kind == MEET_PENALTY ? "PENALTY" : "CONTROL", offset, lead,
+             (ack_rise - request_time) / core_period, order);
+    pc++;
+  endtask
+
+  task automatic report_meetings();
+    if (meet_tally[MEET_ERRORS][0] + meet_tally[MEET_ERRORS][1] > 0) begin
+      $display("[%0t] ERRORS meetings: %0d cleared with the rest, %0d counted after the clear", $time,
+               meet_tally[MEET_ERRORS][0], meet_tally[MEET_ERRORS][1]);
+    end
+    if (meet_tally[MEET_PENALTY][1] + meet_tally[MEET_PENALTY][2] + meet_tally[MEET_PENALTY][3] > 0) begin
+      $display("[%0t] PENALTY meetings: %0d took the old values, %0d the new, %0d could not tell", $time,
+               meet_tally[MEET_PENALTY][1], meet_tally[MEET_PENALTY][2], meet_tally[MEET_PENALTY][3]);
+    end
+    if (meet_tally[MEET_CONTROL][0] + meet_tally[MEET_CONTROL][1] > 0) begin
+      $display("[%0t] CONTROL meetings: %0d beats accepted before reg_ack, %0d held until enable was set", $time,
+               meet_tally[MEET_CONTROL][1], meet_tally[MEET_CONTROL][0]);
+    end
+  endtask
+
+  // Send the regions of ops first to last again, count regions in all, cycling through them
+  task automatic replay_regions(input int count, input int first, input int last);
+    int op;
+    int p;
+    int sent;
+    if (replay_next < first || replay_next > last) replay_next = first;
+    sent = 0;
+    for (op = first; op <= last && op_pass[op] < 0; op++);
+    if (op > last) fail($sformatf("ops %0d to %0d close no region to replay", first, last));
+    $display("[%0t] replaying %0d regions of ops %0d to %0d", $time, count, first, last);
+    while (sent < count && !aborted()) begin
+      op = replay_next;
+      replay_next = op == last ? first : op + 1;
+      if (stim[op][127:120] != OP_BEAT) continue;
+      while (beat_queue.size() >= 3 && !aborted()) @(posedge core_clk);
+      p = op_pass[op];
+      if (p >= 0) begin
+        if (pass_next[p] >= 0 || pass_alternative[p] >= 0) fail($sformatf("pass %0d cannot be replayed", p));
+        if (pass_done[p]) begin
+          pass_done[p] = 1'b0;
+          rearm_pass(p);
+          region_head[pass_region[p]] = p;
+        end else begin
+          pass_pending[p]++;
+        end
+        sent++;
+        if (sent % 4096 == 0) begin
+          $display("[%0t] %0d of %0d regions sent, %0d end-of-region beats", $time, sent, count, eor_count);
+        end
+      end
+      beat_queue.push_back(stim[op][111:0]);
+      beat_op_queue.push_back(op);
+      last_progress_cycle = core_cycle;
+    end
+    wait_beats_accepted();
+    while (!passes_done_below(pass_count) && !aborted()) begin
+      @(posedge core_clk);
+      last_progress_cycle = core_cycle;
+    end
+    $display("[%0t] replay done, %0d end-of-region beats in this segment", $time, eor_count);
+  endtask
+
+  // Filling slots after a drain, where the model cannot tell which slots they are
+  task automatic check_slots(input int filling);
+    logic [31:0] data;
+    int count;
+    read_value(ADDRESS_STATUS, data);
+    count = 0;
+    for (int s = 0; s < 5; s++) begin
+      if (data[2 * s +: 2] == 2'd1) count++;
+      if (data[2 * s + 1]) fail($sformatf("STATUS %08x: slot %0d queued or aggregating after a drain", data, s));
+    end
+    if (data[31:10] !== '0) fail($sformatf("STATUS %08x after a drain, expected bits 31 to 10 clear", data));
+    if (count != filling) fail($sformatf("STATUS %08x: %0d slots filling, expected %0d", data, count, filling));
+  endtask
+
   // Op interpreter
   task automatic wait_beats_accepted();
     while ((beat_queue.size() > 0 || cin_valid) && !aborted()) @(posedge core_clk);
@@ -901,10 +1156,17 @@ module sgm_tb;
             2: sweep_core_reset();
             3: back_to_back();
             4: scan_mode_reset();
+            5: replay_regions(int'(payload[39:8]), int'(payload[55:40]), int'(payload[71:56]));
             default: fail("unknown hook");
           endcase
         end
         OP_TRIGGER: trigger_queue.push_back(int'(payload[7:0]));
+        OP_MEET: meet(int'(payload[59:56]), int'($signed(payload[55:40])), payload[39:32], payload[31:0],
+                      int'(payload[63:60]));
+        OP_SLOTS: begin
+          wait_beats_accepted();
+          check_slots(int'(payload[7:0]));
+        end
         default: fail($sformatf("unknown op %02x at %0d", op, pc));
       endcase
       pc++;
@@ -938,17 +1200,35 @@ module sgm_tb;
     if (info[0] != disparities) fail($sformatf("no cases for %s at DISPARITIES %0d", stem, disparities));
     stim_count = int'(info[1]);
     pass_count = int'(info[2]);
+    if (info[6] != 0) run_limit = longint'(info[6]);
     if (pass_count > PASS_LIMIT || stim_count > STIM_DEPTH) fail("case files larger than the bench");
     for (int r = 0; r < 4096; r++) region_head[r] = -1;
+    for (int op = 0; op < STIM_DEPTH; op++) op_pass[op] = -1;
     for (int p = pass_count - 1; p >= 0; p--) begin
       pass_region[p] = int'(info[INFO_WORDS + 2 * p][11:0]);
       pass_segment[p] = int'(info[INFO_WORDS + 2 * p][23:16]);
       pass_close_op[p] = int'(info[INFO_WORDS + 2 * p + 1]);
-      pass_received[p] = 0;
+      pass_alternative[p] = -1;
+      pass_pending[p] = 0;
+      pass_completions[p] = 0;
+      close_accepted[p] = 0;
       pass_done[p] = 1'b0;
-      pass_next[p] = region_head[pass_region[p]];
-      region_head[pass_region[p]] = p;
+      pass_next[p] = -1;
     end
+
+    // An alternative pass follows the pass it stands for and is never expected on its own
+    for (int p = pass_count - 1; p >= 0; p--) begin
+      if ((info[INFO_WORDS + 2 * p][31:24] & PASS_ALTERNATIVE) != 0) begin
+        if (p == 0) fail("case files start with an alternative pass");
+        pass_alternative[p - 1] = p;
+        pass_done[p] = 1'b1;
+      end else begin
+        pass_next[p] = region_head[pass_region[p]];
+        region_head[pass_region[p]] = p;
+        op_pass[pass_close_op[p]] = p;
+      end
+    end
+    for (int p = 0; p < pass_count; p++) rearm_pass(p);
     $display("[%0t] %s: %0d ops, %0d region passes, %0d segments", $time, stem, stim_count, pass_count, info[4]);
   endtask
 
@@ -986,6 +1266,7 @@ module sgm_tb;
     read_expect(ADDRESS_ERRORS, info[3], 32'hFFFF_FFFF, "final ERRORS");
     read_expect(ADDRESS_REGIONS, eor_count & 32'hFFFF, 32'hFFFF_FFFF, "final REGIONS");
     if (beat_queue.size() > 0 || cin_valid) fail("beats left unsent");
+    report_meetings();
 
     if (test_name == "workload") begin
       regions = eor_cycles.size();
@@ -994,8 +1275,9 @@ module sgm_tb;
       $display("FIGURE cycles_per_region %0.1f", figure);
       if (figure > 256.0) fail($sformatf("cycles_per_region %0.1f is above 256", figure));
     end
-    $display("[%0t] %0d region passes checked, %0d beats accepted, %0d result beats in the last segment",
-             $time, pass_count, cin_accepted, results_taken);
+    $display("[%0t] %0d region passes checked%s, %0d beats accepted, %0d result beats in the last segment",
+             $time, pass_count, replayed_passes > 0 ? $sformatf(" and %0d replayed", replayed_passes) : "",
+             cin_accepted, results_taken);
     finished = 1'b1;
     $display("BENCH PASS");
     $finish;
