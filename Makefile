@@ -40,7 +40,8 @@ SYNTH_DIR := build/synth
 NETLIST := $(SYNTH_DIR)/$(TOP).v
 FLOW_BUILD := build/flow
 FLOW_STAGES := floorplan place cts route final
-FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl flow/*.mk))
+# The hand-off script reads the layouts and is no input of a stage
+FLOW_COMMON := $(filter-out $(FLOW_STAGES:%=flow/%.tcl) flow/handoff.tcl,$(wildcard flow/*.tcl flow/*.mk))
 PLACED_DEF := $(FLOW_BUILD)/place.def
 PLACED_NETLIST := $(FLOW_BUILD)/place.v
 STAMPS := build/stamps
@@ -132,9 +133,18 @@ early-synth: $(NETLIST)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --early $(NETLIST) --out build/signoff-early-synth
 
 # Whole sign-off, its log kept beside the results
+# Each revision's own checks leave their output under build/own-checks for the hand-off
+OWN_CHECK_LOGS := build/own-checks
+
 signoff: signoff-base
-	$(MAKE) --no-print-directory own-checks
+	@mkdir -p $(OWN_CHECK_LOGS)/base $(OWN_CHECK_LOGS)/ghz
+	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(OWN_CHECK_LOGS)/base/own-checks.log
 	$(MAKE) --no-print-directory signoff-ghz
+	$(MAKE) --no-print-directory own-checks-ghz 2>&1 | tee $(OWN_CHECK_LOGS)/ghz/own-checks.log
+	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
+	cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/base/clock-tree.log
+	cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/ghz/clock-tree.log
+	$(MAKE) --no-print-directory hold-buffers
 
 signoff-base: $(FINAL_VIEWS)
 	@mkdir -p build/signoff-logs
@@ -198,6 +208,33 @@ scan-shift-faults:
 vt-share:
 	python3 scripts/vt_share.py $(VT_LAYOUT) --design $(DESIGN_JSON) --slvt-limit $(SLVT_LIMIT_PCT)
 
+# Clock tree of both revisions on sign-off's parasitics, one session a mode and corner
+# The skew limits are the hold budget of one scan hop at each corner, the insertion limit a
+# share of each clock's functional period, and the SRAM lead what their read paths allow,
+# as the specification's timing plan derives them.
+.PHONY: clock-tree
+CLOCK_TREE_DIR ?= build/clock-tree
+CLOCK_TREE_LAYOUTS ?= base:$(FLOW_BUILD)/final.odb:build/signoff/parasitics:1041.6 \
+    ghz:$(ECO_BUILD)/ghz.odb:build/signoff-ghz/parasitics:1000
+CLOCK_SKEW_LIMITS_PS ?= ss:55 tt:33 ff:19
+CLOCK_LATENCY_SHARE_PCT ?= 40
+CLOCK_SRAM_LEAD_PS ?= 100
+# sram-on-root hangs one SRAM clock pin on the clock root, which must fail
+CLOCK_TREE_FAULT ?=
+
+clock-tree:
+	python3 scripts/clock_tree.py $(addprefix --layout ,$(CLOCK_TREE_LAYOUTS)) \
+	    --mode func:$(FUNC_SDC) --mode shift:$(SHIFT_SDC) --skew-limit $(CLOCK_SKEW_LIMITS_PS) \
+	    --latency-share $(CLOCK_LATENCY_SHARE_PCT) --sram-lead $(CLOCK_SRAM_LEAD_PS) --design $(DESIGN_JSON) --out $(CLOCK_TREE_DIR) \
+	    $(addprefix --fault ,$(CLOCK_TREE_FAULT)) -- $(RUN_PNR)
+
+# Hold buffers of each revision by the pins that they pad
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	python3 scripts/hold_buffers.py $(FINAL_NETLIST) --tsv $(OWN_CHECK_LOGS)/hold_buffers_base.tsv
+	python3 scripts/hold_buffers.py $(ECO_BUILD)/ghz.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_ghz.tsv
+
 reset-xcheck:
 	@mkdir -p build/reset-xcheck
 	@echo "reset-xcheck: log in build/reset-xcheck/simulation.log"
@@ -258,9 +295,15 @@ eco-changes: $(FLOW_BUILD)/final.def $(ECO_BUILD)/ghz.def
 signoff-ghz: $(ECO_VIEWS)
 	@mkdir -p build/signoff-logs
 	signoff run signoff/sgm_ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-ghz 2>&1 | tee build/signoff-logs/signoff-ghz.log
+
+# Own checks of the 1.0 GHz revision
+.PHONY: own-checks-ghz
+own-checks-ghz: $(ECO_VIEWS)
 	$(MAKE) --no-print-directory eco-changes
+	$(MAKE) --no-print-directory equivalence-eco
 	$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(ECO_BUILD)/ghz.v VT_LAYOUT=$(ECO_BUILD)/ghz.v
 	$(FLOORPLAN_CHECK) $(ECO_BUILD)/ghz.def
+	@echo "own-checks-ghz: passed"
 
 # Equivalence of the ECO netlist with the RTL
 # The ECO netlist holds the fill cells, which carry no logic, as the taps do.

@@ -333,10 +333,60 @@ Timing plan
 
 Every figure is taken at SS with 5% on-chip variation on cells and nets,
 31.25 ps of setup and 8 ps of hold uncertainty, and 10% more on the SRAMs,
-whose views are typical only. Placed timing must be within 5% of the period
-(52 ps) before routing starts. Synthesis maps to LVT and RVT cells, and
-SLVT cells come only from repair after placement. At most 35% of the
-standard cells may be SLVT.
+whose views are typical only. The 10% applies to the SRAMs' delays and to
+their setup and hold checks, so their 50 ps setup and hold times are timed
+as 55 ps. Placed timing must be within 5% of the period (52 ps) before
+routing starts. Synthesis maps to LVT and RVT cells, and SLVT cells come
+only from repair after placement. At most 35% of the standard cells may be
+SLVT.
+
+Clock tree bounds
+~~~~~~~~~~~~~~~~~
+
+The tree's skew is bounded by the hold budget of the shortest path in the
+block, a scan hop from one flip-flop's QN to its neighbour's SI with no
+logic between them. That hop holds without a buffer while the capturing
+flip-flop's clock trails the launching one's by less than the flip-flop's
+clock-to-QN with the 0.95 early derate, less the SI hold time and the 8 ps
+hold uncertainty. From the kit's SDFHx1 views the bounds are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock to QN (ps)
+     - SI hold (ps)
+     - Skew bound (ps)
+   * - SS
+     - 69.4
+     - 2.0
+     - 55
+   * - TT
+     - 46.7
+     - 2.6
+     - 33
+   * - FF
+     - 33.6
+     - 4.2
+     - 19
+
+Skew is the latest less the earliest clock arrival over every flip-flop of
+one clock, in one mode and corner. The tree is built for 20 ps.
+
+The port budgets count from the mean clock arrival, so the chip must
+deliver each clock to the block's pin ahead of its own registers by the
+block's insertion delay. The insertion delay (the latest arrival at any
+flip-flop or SRAM) may be at most 40% of the clock's functional period at
+every corner, the outside share of a stream port's budget: 416.6 ps at
+960 MHz and 400 ps at 1.0 GHz.
+
+The SRAM clock pins are tapped two levels above the tree's leaves, so that
+each SRAM is clocked no later than the flip-flops that drive its inputs and
+its 55 ps hold time is met without buffers. Each SRAM pin must arrive no
+later than the latest flip-flop and at most 100 ps before the earliest. The
+lead moves time from the SRAMs' input paths, which have over 700 ps of
+setup slack at SS, to their read paths, whose shortest read delay (196 ps
+with the early derate) keeps their hold.
 
 Floorplan
 ---------
@@ -382,7 +432,9 @@ SRAM and 2 mW per row-buffer SRAM.
 
 The clock tree is built with M5 wires, as one tree for the flip-flops and
 the SRAM clock pins together, because a separate macro tree spreads the
-arrivals of 14 SRAMs and exhausts hold repair.
+arrivals of 14 SRAMs and exhausts hold repair. The SRAM pins are taken off
+the tree while it is built and are then hung two levels above their nearest
+leaf, each SRAM on a trunk buffer of its own and a buffer beside each pin.
 
 RTL freeze
 ----------
