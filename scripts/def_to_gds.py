@@ -122,6 +122,9 @@ def main():
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
     save.write_context_info = False
+
+    # Leave out the dates, so that the same layout always gives the same stream
+    save.gds2_write_timestamps = False
     top.write(str(args.output), save)
     print(f"def_to_gds: wrote {args.output}")
 
