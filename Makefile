@@ -318,37 +318,123 @@ $(EQ_DIR)/eco/passed: $(STAMPS)/equivalence-eco.sha
 	$(call run_equivalence,$(@D),$(ECO_BUILD)/ghz.v,$(SYNTH_DIR)/stages)
 	@touch $@
 
-# Hand-off views of both revisions
-# GDS, netlist, parasitics and constraints come from the final stages; the LEF abstract and
-# one Liberty model a corner are written here, each corner in a session of its own.
-.PHONY: handoff handoff-base handoff-ghz
-HANDOFF_DIR := build/handoff
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+# Each revision gets a folder that chip integration can use without this repository: the
+# views, constraints that stand alone, the scan chains, the results of its sign-off run and
+# a manifest. It is assembled beside the last folder and replaces it once every check passed.
+# Nothing is rebuilt here, so a view that is missing or empty stops the target.
+.PHONY: handoff handoff-base handoff-ghz handoff-check-faults
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff-work
+OWN_CHECKS_DIR ?= build/own-checks
+HANDOFF_TIMING_BOUND_PS ?= 3
 VIEW_CORNERS := ss tt ff
+
+# Timer of the fresh sessions
+# The router's timer counts a budget from the early clock arrival at its reference pin,
+# which put the port paths 18 to 31 ps off sign-off, so OpenSTA times the folders.
+HANDOFF_TIMER ?= sta -exit -no_splash -threads 4
+
+# Inputs of each revision
+# The 1.0 GHz ECO keeps every flop and chain, so its folder takes the base's chain list,
+# which the hand-off traces again through the ECO netlist.
+base_LABEL := 960 MHz revision
+base_LAYOUT ?= $(FLOW_BUILD)/final
+base_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+base_SIGNOFF_CONFIG ?= $(SIGNOFF_CONFIG)
+base_SIGNOFF ?= build/signoff
+base_SIGNOFF_LOG ?= build/signoff-logs/signoff.log
+base_ECO :=
+
+ghz_LABEL := 1.0 GHz revision
+ghz_LAYOUT ?= $(ECO_BUILD)/ghz
+ghz_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+ghz_SIGNOFF_CONFIG ?= signoff/sgm_ghz.toml
+ghz_SIGNOFF ?= build/signoff-ghz
+ghz_SIGNOFF_LOG ?= build/signoff-logs/signoff-ghz.log
+ghz_ECO ?= eco/ghz.tcl $(ECO_BUILD)/ghz_changes.txt $(ECO_BUILD)/changes.tsv
+
+HANDOFF_NEW = $(HANDOFF_DIR)/$*.new
+HANDOFF_LOGS = $(HANDOFF_WORK)/$*
+HANDOFF_SPEF = $($*_SIGNOFF)/parasitics/SS.spef
+handoff_session = VIEW_DIR=$(HANDOFF_NEW) VIEW_WORK=$(HANDOFF_LOGS) VIEW_DEF=$($*_LAYOUT).def \
+    VIEW_SPEF=$(HANDOFF_SPEF) FLOW_BUILD=$(FLOW_BUILD) $(RUN_PNR) flow/handoff.tcl
+handoff_signoff = --revision $* --label "$($*_LABEL)" --top $(TOP) --report $($*_SIGNOFF)/report.json \
+    --signoff-log $($*_SIGNOFF_LOG) --config $($*_SIGNOFF_CONFIG) --own-checks $(OWN_CHECKS_DIR)/$* \
+    --signed $$(cut -f2 $(HANDOFF_LOGS)/modes.tsv) --sources $(filter-out build/%,$($*_ECO)) \
+    --bound $(HANDOFF_TIMING_BOUND_PS)
 
 handoff: handoff-base handoff-ghz
 
-handoff-base: $(FINAL_VIEWS)
-	$(call write_views,base,$(FLOW_BUILD)/final,constraints/sgm_func.sdc)
+handoff-base handoff-ghz: handoff-%:
+	@echo "handoff: $*, the $($*_LABEL), into $(HANDOFF_DIR)/$*"
+	@for file in $(addprefix $($*_LAYOUT),.gds .v .def) $($*_CHAINS) $($*_SIGNOFF_CONFIG) $($*_SIGNOFF)/report.json \
+	    $($*_SIGNOFF_LOG) $(addprefix $($*_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) $($*_ECO); do \
+	    test -s $$file || { echo "handoff: $$file is missing or empty"; exit 1; }; \
+	done
+	@ls $(OWN_CHECKS_DIR)/$*/*.log > /dev/null 2>&1 \
+	    || { echo "handoff: $(OWN_CHECKS_DIR)/$* is missing or holds no own-check logs"; exit 1; }
+	@cmp -s $(HANDOFF_SPEF) $($*_SIGNOFF)/parasitics/TT.spef && cmp -s $(HANDOFF_SPEF) $($*_SIGNOFF)/parasitics/FF.spef \
+	    || { echo "handoff: sign-off extracted the corners apart, so one SPEF cannot serve them all"; exit 1; }
+	@rm -rf $(HANDOFF_NEW) $(HANDOFF_LOGS)
+	@mkdir -p $(HANDOFF_NEW)/checks $(HANDOFF_LOGS)
+	@python3 scripts/handoff_modes.py $($*_SIGNOFF_CONFIG) > $(HANDOFF_LOGS)/modes.tsv
 
-handoff-ghz: $(ECO_VIEWS)
-	$(call write_views,ghz,$(ECO_BUILD)/ghz,constraints/sgm_func.sdc)
+	@echo "handoff: layout, netlist, parasitics and scan chains"
+	@cp $($*_LAYOUT).gds $(HANDOFF_NEW)/$(TOP).gds
+	@cp $($*_LAYOUT).v $(HANDOFF_NEW)/$(TOP).v
+	@cp $($*_LAYOUT).def $(HANDOFF_NEW)/$(TOP).def
+	@cp $(HANDOFF_SPEF) $(HANDOFF_NEW)/$(TOP).spef
+	@cp $($*_CHAINS) $(HANDOFF_NEW)/scan_chains.txt
+	@$(if $($*_ECO),mkdir -p $(HANDOFF_NEW)/eco && cp $($*_ECO) $(HANDOFF_NEW)/eco/)
+	@echo "handoff: views and results against sign-off run $($*_SIGNOFF)/report.json"
+	@python3 scripts/handoff_manifest.py $(HANDOFF_NEW) $(handoff_signoff) --check-only
 
-# $(1) revision, $(2) layout without its suffix, $(3) constraints
-define write_views
-@mkdir -p $(HANDOFF_DIR)/$(1)
-@echo "handoff: $(1) views from $(2) into $(HANDOFF_DIR)/$(1)"
-for corner in $(VIEW_CORNERS); do \
-    VIEW_CORNER=$$corner VIEW_REVISION=$(1) VIEW_LAYOUT=$(2) VIEW_DIR=$(HANDOFF_DIR)/$(1) \
-    FLOW_BUILD=$(FLOW_BUILD) SDC=$(3) $(RUN_PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$(1)/views_$$corner.log 2>&1 \
-    || { echo "handoff: views at $$corner failed, see $(HANDOFF_DIR)/$(1)/views_$$corner.log"; exit 1; }; \
-done
-cp $(2).gds $(HANDOFF_DIR)/$(1)/quartzite_sgm.gds
-cp $(2).v $(HANDOFF_DIR)/$(1)/quartzite_sgm.v
-cp $(2).spef $(HANDOFF_DIR)/$(1)/quartzite_sgm.spef
-cp $(2).def $(HANDOFF_DIR)/$(1)/quartzite_sgm.def
-cp constraints/sgm_common.sdc constraints/sgm_func.sdc constraints/sgm_shift.sdc $(HANDOFF_DIR)/$(1)/
-@for view in quartzite_sgm.lef $(VIEW_CORNERS:%=quartzite_sgm_%.lib); do \
-    test -s $(HANDOFF_DIR)/$(1)/$$view || { echo "handoff: $$view is missing"; exit 1; }; \
-done
-@echo "handoff: $(1) views written"
-endef
+	@while IFS=$$'\t' read -r mode files variables; do \
+	    echo "handoff: $$mode constraints from $$files, log in $(HANDOFF_LOGS)/constraints_$$mode.log"; \
+	    env $$variables VIEW_MODE=$$mode VIEW_SDC="$$files" $(handoff_session) > $(HANDOFF_LOGS)/constraints_$$mode.log 2>&1 \
+	        || { tail -n 5 $(HANDOFF_LOGS)/constraints_$$mode.log; echo "handoff: the $$mode constraints failed"; exit 1; }; \
+	    python3 scripts/handoff_sdc.py $(HANDOFF_LOGS)/written_$$mode.sdc --source $$files --label "$($*_LABEL)" \
+	        -o $(HANDOFF_NEW)/$(TOP)_$$mode.sdc; \
+	done < $(HANDOFF_LOGS)/modes.tsv
+
+	@IFS=$$'\t' read -r mode files variables < $(HANDOFF_LOGS)/modes.tsv; \
+	for corner in $(VIEW_CORNERS); do \
+	    echo "handoff: $$mode timing model at $$corner, log in $(HANDOFF_LOGS)/model_$$corner.log"; \
+	    env $$variables VIEW_CORNER=$$corner VIEW_SDC="$$files" $(handoff_session) > $(HANDOFF_LOGS)/model_$$corner.log 2>&1 \
+	        || { tail -n 5 $(HANDOFF_LOGS)/model_$$corner.log; echo "handoff: the model at $$corner failed"; exit 1; }; \
+	done
+	@for view in $(TOP).lef $(VIEW_CORNERS:%=$(TOP)_%.lib); do \
+	    test -s $(HANDOFF_NEW)/$$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+
+	python3 scripts/handoff_check.py $(HANDOFF_NEW) --top $(TOP) | tee $(HANDOFF_NEW)/checks/views.txt
+	python3 scripts/handoff_chains.py $(HANDOFF_NEW)/scan_chains.txt --netlist $(HANDOFF_NEW)/$(TOP).v --top $(TOP) \
+	    --clocks $(SCAN_CHAINS) | tee $(HANDOFF_NEW)/checks/scan_chains.txt
+	python3 scripts/handoff_timing.py $(HANDOFF_NEW) --report $($*_SIGNOFF)/report.json --liberty $(HANDOFF_LOGS)/liberty \
+	    --modes $$(cut -f1 $(HANDOFF_LOGS)/modes.tsv) --top $(TOP) --bound $(HANDOFF_TIMING_BOUND_PS) \
+	    --work $(HANDOFF_LOGS)/timing --table $(HANDOFF_NEW)/checks/timing.tsv -- $(HANDOFF_TIMER) \
+	    | tee $(HANDOFF_NEW)/checks/timing.txt
+	python3 scripts/handoff_manifest.py $(HANDOFF_NEW) $(handoff_signoff) --timing $(HANDOFF_NEW)/checks/timing.tsv
+
+	@rm -rf $(HANDOFF_DIR)/$* && mv $(HANDOFF_NEW) $(HANDOFF_DIR)/$*
+	@echo "handoff: $* written to $(HANDOFF_DIR)/$*"
+
+# Each fault changes one pin in a copy of a view, and the check must fail for that reason
+HANDOFF_FAULT_REVISION ?= ghz
+HANDOFF_FAULTS := lef-drop:'is in the DEF and not in the LEF' lef-layer:'in the LEF and on .* in the DEF' \
+    lib-rename:'of the netlist has no pin' lib-width:'bits .* in the netlist'
+
+handoff-check-faults:
+	@for entry in $(HANDOFF_FAULTS); do \
+	    fault=$${entry%%:*}; reason=$${entry#*:}; log=$(HANDOFF_WORK)/faults/$$fault.log; \
+	    mkdir -p $(HANDOFF_WORK)/faults; echo "handoff-check-faults: $$fault, log in $$log"; \
+	    if python3 scripts/handoff_check.py $(HANDOFF_DIR)/$(HANDOFF_FAULT_REVISION) --top $(TOP) --fault $$fault > $$log 2>&1; then \
+	        echo "handoff-check-faults: FAILED, the $$fault fault passed"; exit 1; \
+	    fi; \
+	    grep -E "$$reason" $$log || { echo "handoff-check-faults: FAILED, $$fault failed for another reason"; tail -n 5 $$log; exit 1; }; \
+	done
+	@echo "handoff-check-faults: passed, every fault was caught"
