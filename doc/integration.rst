@@ -2,25 +2,40 @@ Integration notes
 =================
 
 Quartzite-SGM is delivered as one hard block, placed twice in the
-processor, once for each sensor pair. This page gives what you need to
-place it, connect it and time it at the chip level.
+processor, once for each sensor pair. It comes in two revisions with the
+same outline, pins, grid and clock tree: the base revision, signed off at
+960 MHz, and the 1.0 GHz revision, a timing ECO on the base's routed
+database. This page gives what you need to place the block, connect it and
+time it at the chip level. ``make handoff`` writes the views of each
+revision into ``build/handoff/base`` and ``build/handoff/ghz``, and the
+README in each folder lists its files.
 
 Outline and pins
 ----------------
 
-The die is about 2:1 with its long edge north. The streams sit on the north
-edge in the matcher's order, with ``cin_*`` in the west half and ``res_*``
-in the east half, so the matcher abuts the block's north edge. The register
-port, both clocks, both resets and the scan port sit on the west edge. The
-exact order is in the interface description, section Pin order. The east
-and south edges carry no pins.
+The die is 260.334 by 133.920 um, with its long edge north. The streams
+sit on the north edge in the matcher's order, with ``cin_*`` in the west
+half and ``res_*`` in the east half, so the matcher abuts the block's north
+edge. The register port, both clocks, both resets and the scan port sit on
+the west edge. The exact order is in the interface description, section Pin
+order. The east and south edges carry no pins.
 
 The supplies ``VDD`` and ``VSS`` are block pins on the M9 straps. Signals
 use M2 to M7 inside the block, so M8 and M9 above it are free for the chip's
 grid apart from the block's own straps.
 
-Clocks and resets
------------------
+Driving and loading the pins
+----------------------------
+
+The block's timing assumes that a ``BUFx2_ASAP7_75t_R`` drives every input,
+clocks included, and that every output sees 4 fF. Every input lands on a
+flip-flop and every output leaves one, so the chip sees a single cell at
+each pin. The timing views are written without the input drivers, because
+a model written with them counts the clock port's driver into every arc.
+Drive each clock pin from a buffer no weaker than ``BUFx2_ASAP7_75t_R``.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
@@ -29,31 +44,92 @@ Clocks and resets
      - Functional
      - Scan shift
    * - ``core_clk``
-     - 960 MHz (1.0 GHz in the ECO revision)
+     - 960 MHz in the base revision, 1.0 GHz in the ECO revision
      - 100 MHz
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``core_clk``
      - 100 MHz
 
-Both clocks drive one tree each inside the block, built with M5 wires, and
-the SRAM clock pins hang on the same tree as the flip-flops. Drive each
-clock pin from a buffer no weaker than ``BUFx2_ASAP7_75t_R``.
+Each clock drives one tree inside the block, built with M5 wires. The SRAM
+clock pins hang on the same tree two levels above its leaves. The port
+budgets count from the mean clock arrival at the block's registers, so the
+chip's tree must deliver each clock to the block's pin ahead of its own
+registers by the block's insertion delay. The figures below are arrivals
+midway between early and late, with the sign-off derates and parasitics,
+from ``make clock-tree`` (runs closure-1 and eco-2). Both modes give the
+same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest register (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Register skew (ps)
+   * - ``core_clk``
+     - SS
+     - 333.0
+     - 344.8
+     - 355.3
+     - 22.4
+   * - ``core_clk``
+     - TT
+     - 250.0
+     - 261.0
+     - 268.9
+     - 18.9
+   * - ``core_clk``
+     - FF
+     - 201.4
+     - 212.7
+     - 219.7
+     - 18.3
+   * - ``reg_clk``
+     - SS
+     - 99.2
+     - 99.6
+     - 100.0
+     - 0.9
+   * - ``reg_clk``
+     - TT
+     - 73.9
+     - 74.4
+     - 75.0
+     - 1.1
+   * - ``reg_clk``
+     - FF
+     - 59.2
+     - 59.8
+     - 60.5
+     - 1.2
+
+The 1.0 GHz revision keeps the base's tree, and its figures equal these to
+within 0.1 ps. The SRAM clock pins of ``core_clk`` arrive 322.4 to 350.6 ps
+at SS and 195.7 to 218.8 ps at FF, ahead of or with the latest register, as
+the specification's clock tree bounds require.
+
+Resets
+------
 
 Both resets are asynchronous inputs. Each is synchronized inside the block
 for assertion and release, so it may come from any source. Hold each low
 for at least 8 rising edges of its own clock, as the interface description
-says in section Resets.
+says in section Resets. Neither reset has a timing path to the chip's
+registers: each is bounded to one period of its own clock from the pin to
+the first synchronizer flip-flop.
 
 Timing budgets
 --------------
 
-Every input lands on a flip-flop and every output leaves one. The streams
-leave 40% of the core period to the outside, the register port 50% of the
-register period, and the scan port 50% of its clock's period. The budgets
-count from the mean clock arrival at the block's registers, so the chip's
-clock tree must deliver ``core_clk`` and ``reg_clk`` at the block's pins
-with the insertion delay that the timing views state. The constraints in
-``constraints/`` are the block's own, by mode:
+The streams leave 40% of the core period to the outside, the register port
+50% of the register period, and the scan port 50% of its clock's period,
+all counted from the mean clock arrival. The hand-off folders hold the
+constraints of each mode with every budget resolved into numbers and a
+reference pin, so that you can time the block's netlist with its SPEF
+without this repository. In the 1.0 GHz folder ``core_clk`` is timed at
+1000 ps. The project's own constraints are in ``constraints/``:
 
 .. list-table::
    :header-rows: 1
@@ -66,15 +142,94 @@ with the insertion delay that the timing views state. The constraints in
      - Scan shift, ``scan_en`` = ``scan_mode`` = 1
 
 Both read ``constraints/sgm_common.sdc``, which holds the clocks, port
-budgets, derates and the bounds on the two crossings. The core period
-comes from the variable ``CORE_PERIOD`` in ps (1041.6 by default, 1000 for
-the ECO revision).
+budgets, derates and the bounds on the two crossings. The core period comes
+from the variable ``CORE_PERIOD`` in ps (1041.6 by default, 1000 for the ECO
+revision).
+
+Figures by revision
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base, 960 MHz (closure-1)
+     - 1.0 GHz (eco-2)
+   * - Setup slack, SS, functional mode
+     - +113.1 ps
+     - +71.5 ps
+   * - Hold slack, worst corner (FF)
+     - +1.4 ps
+     - +2.0 ps
+   * - Power on the bench's workload, TT
+     - 111.8 mW
+     - 114.8 mW
+   * - Static drop, worst rail
+     - 1.07% (7.5 mV)
+     - 1.09% (7.7 mV)
+   * - Placed standard cells
+     - 52,729
+     - 52,795
+   * - Hold buffers
+     - 567
+     - 633
+
+Power and drop rest on the SRAMs' typical-only views and on the power that
+the specification assigns to them, so they are estimates.
+
+SRAM timing
+-----------
+
+Both SRAM types have typical views only. The block times them at every
+corner with 10% more delay and 10% longer setup and hold checks (55 ps for
+both), and every figure on a path that touches an SRAM is an estimate. No
+SRAM pin reaches a block pin, so the chip's own timing never crosses an
+SRAM. What the estimate leaves to the chip is the block as a whole: if the
+SRAMs' real views are slower than the derated ones, the block's internal
+setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz) is what absorbs it, and
+the block must be timed again with those views.
 
 Test
 ----
 
 Chains 0 to 6 run on ``core_clk`` and chain 7 on ``reg_clk``, entered at
 ``scan_in`` and left at ``scan_out``. Hold ``scan_mode`` and ``scan_en``
-high and both resets high while shifting. The chains are built from scan
-flip-flops with inverted outputs. Their lengths and the inversion at each
-position come with the hand-off views.
+high and both resets high while shifting.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flip-flops
+   * - 0 and 1
+     - ``core_clk``
+     - 1,820 each
+   * - 2 to 6
+     - ``core_clk``
+     - 1,819 each
+   * - 7
+     - ``reg_clk``
+     - 78
+
+Every chain flip-flop is an ``SDFHx1`` or a larger ``SDFHx*`` with only an
+inverted output, and the chains carry no other inverter. A bit therefore
+comes out of a chain inverted once for each flip-flop it passed, and the
+value that position p of a chain captures appears at ``scan_out`` inverted
+if the number of flip-flops from p to the end of the chain is odd. The
+chain list in each hand-off folder gives chain, clock, position, flip-flop
+and the inversion between that position and the previous one (1 at every
+position). The 1.0 GHz revision has the same chains as the base.
+
+The 1.0 GHz revision
+--------------------
+
+The ECO stage ``eco/ghz.tcl`` runs on the base's routed database and only
+adds cells. At 1000 ps the base meets setup by 64.9 ps on the flow's timing,
+so no cell was resized, swapped or moved, and the stage pads the hold ends
+under its 3 ps margin with 66 hold buffers (0.13% of the standard cells,
+run eco-2). Ports, pins, outline, grid, clock tree and every register are
+those of the base, as the sign-off's frozen check confirms, and the change
+list in the 1.0 GHz folder names every added cell with its place. A chip
+built with the base's LEF, pins and clock insertion takes the 1.0 GHz
+revision without change, apart from its timing views and GDS.

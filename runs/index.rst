@@ -110,3 +110,36 @@ are placed standard cells, taps and macros excluded.
      - 8,053
      - 53,998
      - `r006-clean-rebuild <r006-clean-rebuild.rst>`__
+   * - tap-1 to tap-9, tree-1 to tree-3
+     - d267c8f
+     - route, trials from one placement
+     - +106.5 to +157.1
+     - 0
+     - +7.1 to +18.7
+     - 0
+     - 0
+     - 8,091 to 8,204 (taps in)
+     - 52,716 to 54,140
+     - `r007-closure <r007-closure.rst>`__
+   * - closure-1
+     - d267c8f
+     - sign-off, PASS
+     - +113.1
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 7,964
+     - 52,729
+     - `r007-closure <r007-closure.rst>`__
+   * - eco-2 (1000 ps)
+     - d267c8f
+     - ECO, sign-off, PASS
+     - +71.5
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 7,968
+     - 52,795
+     - `r007-closure <r007-closure.rst>`__

@@ -1,29 +1,29 @@
 name,figure,value
 sgm,bench_cycles_per_region,256
-sgm,cell_area_um2,8053.31
+sgm,cell_area_um2,7964.08
 sgm,core_area_um2,33179.4
 sgm,die_area_um2,34863.9
 sgm,excepted_endpoints,771
 sgm,exceptions,10
-sgm,hold_slack_ns,0.002423
+sgm,hold_slack_ns,0.001448
 sgm,max_delays_ns,11.0416
 sgm,period_ns,1.0416
-sgm,power_mw,111.982
-sgm,setup_slack_ns,0.154777
+sgm,power_mw,111.798
+sgm,setup_slack_ns,0.113128
 sgm,synth_cells,47701
 sgm,timed_endpoints,53844
-sgm,wire_length_um,378378
+sgm,wire_length_um,376546
 sgm_ghz,bench_cycles_per_region,256
-sgm_ghz,cell_area_um2,8068.7
+sgm_ghz,cell_area_um2,7967.93
 sgm_ghz,core_area_um2,33179.4
 sgm_ghz,die_area_um2,34863.9
 sgm_ghz,excepted_endpoints,771
 sgm_ghz,exceptions,10
-sgm_ghz,hold_slack_ns,0.004368
+sgm_ghz,hold_slack_ns,0.00203
 sgm_ghz,max_delays_ns,11
 sgm_ghz,period_ns,1
-sgm_ghz,power_mw,114.974
-sgm_ghz,setup_slack_ns,0.11338
+sgm_ghz,power_mw,114.771
+sgm_ghz,setup_slack_ns,0.071512
 sgm_ghz,synth_cells,47701
 sgm_ghz,timed_endpoints,53844
-sgm_ghz,wire_length_um,379235
+sgm_ghz,wire_length_um,376642

@@ -1,0 +1,70 @@
+Release 1.0
+===========
+
+Release 1.0 of Quartzite-SGM delivers two revisions of one hard block on
+ASAP7, built from the same RTL and floorplan. The base revision is signed
+off at 960 MHz at SS, and the 1.0 GHz revision is a timing ECO on its routed
+database that only adds hold buffers. Both pass the whole sign-off with
+``--release`` and the project's own checks, from a clean checkout of the
+release commit (run release-1, recorded in ``runs/``).
+
+Deliverables
+------------
+
+``make handoff`` writes one folder for each revision, ``build/handoff/base``
+and ``build/handoff/ghz``. Each holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - ``quartzite_sgm.gds``
+     - Layout with the cells' layouts merged, SRAMs as black boxes
+   * - ``quartzite_sgm.lef``
+     - Abstract with the pins and the obstructions of each layer
+   * - ``quartzite_sgm_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - Timing models, each written in a session of its own corner
+   * - ``quartzite_sgm.v``, ``quartzite_sgm.def``
+     - Final netlist with scan chains, and the routed layout
+   * - ``quartzite_sgm.spef``
+     - Sign-off's extraction, which serves every corner (the kit has one
+       set of extraction rules)
+   * - ``quartzite_sgm_func.sdc``, ``quartzite_sgm_shift.sdc``
+     - Constraints by mode with every budget resolved into numbers
+   * - ``scan_chains.txt``
+     - Chain, clock, position, flip-flop and inversion of every chain bit
+   * - ``signoff/``
+     - Sign-off's verdict and check summary, its report.json, and the output
+       of the project's own checks
+   * - ``eco/``
+     - The 1.0 GHz folder only: the ECO script and its change list
+   * - ``checks/``
+     - The hand-off's own checks: LEF against DEF, Liberty against netlist,
+       the scan chains, and a fresh timing session against sign-off
+   * - ``manifest.tsv``, ``README.rst``
+     - Checksum, size, commit and sign-off run of every file, and what each
+       file is
+
+How to connect and time the block is in the integration notes.
+
+Known limits
+------------
+
+* Both SRAM types have typical views only. Timing, power and drop figures
+  that touch them are estimates, with 10% on their delays and checks.
+* The shift mode needs Liberty without the kit's clock-gate arc conditions
+  to time the registers behind the two clock gates, as the folders' README
+  explains. With the kit's files unchanged, those registers go untimed in
+  that mode.
+* The clock tree is built for 20 ps of register skew and gives 22.4 ps at
+  SS (18.9 at TT, 18.3 at FF), within the bound of 55 ps that the hold
+  budget sets at SS.
+* Hold at FF is thin by design: the routed stage pads every end to 2 ps on
+  sign-off's own extraction, and sign-off reads +1.4 ps (base) and +2.0 ps
+  (1.0 GHz).
+* One mutant survives that no check can catch, the reset term of the
+  array clock gate's enable inverted, because no state, port or rule-bound
+  SRAM pin changes. Another, a released slot's value stuck at 0, is
+  equivalent. The verification page lists them with the testbench's other
+  gaps.
