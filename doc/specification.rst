@@ -401,7 +401,7 @@ the growth from scan flip-flops, an estimate of the taps and the macro area
 at 52%, half as high as wide, rounded up to whole steps of eight rows and
 whole sites. The core is 256.014 by 129.600 um, 2.16 um inside a die of
 260.334 by 133.920 um. Placed, the block fills 53.0% of the core (run
-place-d24), and routed 53.5% (run signoff-4).
+place-d24), and routed 53.2% (run closure-1).
 
 .. list-table::
    :header-rows: 1
