@@ -143,3 +143,14 @@ are placed standard cells, taps and macros excluded.
      - 7,968
      - 52,795
      - `r007-closure <r007-closure.rst>`__
+   * - release-1
+     - 73dccc0
+     - both sign-offs with ``--release``, PASS, and the hand-off
+     - +113.1
+     - 0
+     - +15.8
+     - 0
+     - 0
+     - 7,964
+     - 52,729
+     - `r008-release <r008-release.rst>`__
