@@ -14,7 +14,7 @@ second 11, in all 2,838 s on eight threads.
    SIGNOFF PASS sgm_ghz: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
    own-checks: passed
    eco_changes: passed, 0.13% of the standard cells changed, under 3.0%
-   [eqcheck] Verdict: EQUIVALENT (exit 0)
+   equivalence: build/eco/ghz.v against the RTL, equivalent
    own-checks-ghz: passed
    clock-tree: passed, every clock within its bounds in every mode and corner
    handoff: base written to build/handoff/base
