@@ -136,14 +136,16 @@ early-synth: $(NETLIST)
 # Each revision's own checks leave their output under build/own-checks for the hand-off
 OWN_CHECK_LOGS := build/own-checks
 
+# Revisions are signed off one after the other, the base first.
 signoff: signoff-base
-	@mkdir -p $(OWN_CHECK_LOGS)/base $(OWN_CHECK_LOGS)/ghz
+	@mkdir -p $(OWN_CHECK_LOGS)/base $(ECO_REVISIONS:%=$(OWN_CHECK_LOGS)/%)
 	$(MAKE) --no-print-directory own-checks 2>&1 | tee $(OWN_CHECK_LOGS)/base/own-checks.log
 	$(MAKE) --no-print-directory signoff-ghz
 	$(MAKE) --no-print-directory own-checks-ghz 2>&1 | tee $(OWN_CHECK_LOGS)/ghz/own-checks.log
+	$(MAKE) --no-print-directory signoff-1100
+	$(MAKE) --no-print-directory own-checks-1100 2>&1 | tee $(OWN_CHECK_LOGS)/1100/own-checks.log
 	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
-	cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/base/clock-tree.log
-	cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/ghz/clock-tree.log
+	for rev in base $(ECO_REVISIONS); do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
 	$(MAKE) --no-print-directory hold-buffers
 
 signoff-base: $(FINAL_VIEWS)
@@ -208,14 +210,14 @@ scan-shift-faults:
 vt-share:
 	python3 scripts/vt_share.py $(VT_LAYOUT) --design $(DESIGN_JSON) --slvt-limit $(SLVT_LIMIT_PCT)
 
-# Clock tree of both revisions on sign-off's parasitics, one session a mode and corner
+# Clock tree of every revision on sign-off's parasitics, one session a mode and corner
 # The skew limits are the hold budget of one scan hop at each corner, the insertion limit a
 # share of each clock's functional period, and the SRAM lead what their read paths allow,
 # as the specification's timing plan derives them.
 .PHONY: clock-tree
 CLOCK_TREE_DIR ?= build/clock-tree
 CLOCK_TREE_LAYOUTS ?= base:$(FLOW_BUILD)/final.odb:build/signoff/parasitics:1041.6 \
-    ghz:$(ECO_BUILD)/ghz.odb:build/signoff-ghz/parasitics:1000
+    $(foreach rev,$(ECO_REVISIONS),$(rev):$(call eco_file,$(rev),.odb):$($(rev)_SIGNOFF)/parasitics:$($(rev)_PERIOD_PS))
 CLOCK_SKEW_LIMITS_PS ?= ss:55 tt:33 ff:19
 CLOCK_LATENCY_SHARE_PCT ?= 40
 CLOCK_SRAM_LEAD_PS ?= 100
@@ -233,7 +235,8 @@ clock-tree:
 hold-buffers:
 	@mkdir -p $(OWN_CHECK_LOGS)
 	python3 scripts/hold_buffers.py $(FINAL_NETLIST) --tsv $(OWN_CHECK_LOGS)/hold_buffers_base.tsv
-	python3 scripts/hold_buffers.py $(ECO_BUILD)/ghz.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_ghz.tsv
+	$(foreach rev,$(ECO_REVISIONS),python3 scripts/hold_buffers.py $(call eco_file,$(rev),.v) \
+	    --tsv $(OWN_CHECK_LOGS)/hold_buffers_$(rev).tsv;)
 
 reset-xcheck:
 	@mkdir -p build/reset-xcheck
@@ -261,62 +264,91 @@ bench-long:
 	$(call run_bench,$(BENCH_LONG_DIR))
 
 # ---------------------------------------------------------------------------
-# 1.0 GHz timing ECO
+# Timing ECOs: the 1.0 GHz and 1.1 GHz revisions
 # ---------------------------------------------------------------------------
 
-.PHONY: eco eco-changes signoff-ghz equivalence-eco
-
-ECO_BUILD := build/eco
-ECO_LAYOUT := $(ECO_BUILD)/ghz.odb
-ECO_VIEWS := $(addprefix $(ECO_BUILD)/,ghz.def ghz.v ghz.spef ghz.sdc ghz.gds ghz_changes.txt)
+# Each revision is a timing ECO of the routed 960 MHz layout, with the base's placement,
+# pins and clock tree. eco/timing_eco.tcl makes both; a revision's script gives its period
+# and the stem of its files.
+ECO_REVISIONS := ghz 1100
 ECO_CHANGE_LIMIT_PCT := 3
 
-# The ECO starts from the routed 960 MHz layout and rebuilds when it or its scripts change
-$(STAMPS)/eco.sha: $(FLOW_BUILD)/final.odb eco/ghz.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
-	$(content_stamp)
+ghz_LABEL := 1.0 GHz revision
+ghz_ECO_BUILD := build/eco
+ghz_ECO_NAME := ghz
+ghz_ECO_SCRIPT := eco/ghz.tcl
+ghz_PERIOD_PS := 1000
+ghz_SIGNOFF_CONFIG ?= signoff/sgm_ghz.toml
+ghz_SIGNOFF ?= build/signoff-ghz
+ghz_SIGNOFF_LOG ?= build/signoff-logs/signoff-ghz.log
 
-$(ECO_LAYOUT): $(STAMPS)/eco.sha
-	@mkdir -p $(ECO_BUILD)/logs
-	@echo "eco: 1.0 GHz timing ECO of $(FLOW_BUILD)/final.odb, log in $(ECO_BUILD)/logs/ghz.log"
-	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$(ECO_BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
-	    $(RUN_PNR) eco/ghz.tcl 2>&1 | tee $(ECO_BUILD)/logs/ghz.log
+1100_LABEL := 1.1 GHz revision
+1100_ECO_BUILD := build/eco-1100
+1100_ECO_NAME := sgm_1100
+1100_ECO_SCRIPT := eco/sgm_1100.tcl
+1100_PERIOD_PS := 909.1
+1100_SIGNOFF_CONFIG ?= signoff/sgm_1100.toml
+1100_SIGNOFF ?= build/signoff-1100
+1100_SIGNOFF_LOG ?= build/signoff-logs/signoff-1100.log
 
-$(ECO_VIEWS): $(ECO_LAYOUT)
-	@test -f $@ || { echo "eco: the ECO stage wrote no $@"; exit 1; }
+eco_file = $($(1)_ECO_BUILD)/$($(1)_ECO_NAME)$(2)
 
-eco: $(ECO_LAYOUT)
+.PHONY: eco eco-changes equivalence-eco $(foreach rev,$(ECO_REVISIONS),eco-$(rev) eco-changes-$(rev) \
+    signoff-$(rev) own-checks-$(rev) equivalence-eco-$(rev))
 
-# Changed standard cells against the base, as a share of its cells
-eco-changes: $(FLOW_BUILD)/final.def $(ECO_BUILD)/ghz.def
-	python3 scripts/eco_changes.py $(FLOW_BUILD)/final.def $(ECO_BUILD)/ghz.def \
-	    --limit $(ECO_CHANGE_LIMIT_PCT) --list $(ECO_BUILD)/changes.tsv
+eco: $(ECO_REVISIONS:%=eco-%)
+eco-changes: $(ECO_REVISIONS:%=eco-changes-%)
+equivalence-eco: $(ECO_REVISIONS:%=equivalence-eco-%)
 
-# Sign-off of the 1.0 GHz revision
-signoff-ghz: $(ECO_VIEWS)
+# $(1) revision
+# The ECO rebuilds when the routed base or its scripts change. Its changed standard cells
+# are counted against the base, as a share of its cells. Its netlist holds the fill cells,
+# which carry no logic, as the taps do. The own checks trace the scan chains through its
+# netlist and count its flavours.
+define eco_revision
+$(STAMPS)/eco-$(1).sha: $(FLOW_BUILD)/final.odb $($(1)_ECO_SCRIPT) eco/timing_eco.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) \
+    $(SHIFT_SDC) scripts/def_to_gds.py FORCE
+	$$(content_stamp)
+
+$(call eco_file,$(1),.odb): $(STAMPS)/eco-$(1).sha
+	@mkdir -p $($(1)_ECO_BUILD)/logs
+	@echo "eco: $($(1)_LABEL) from $(FLOW_BUILD)/final.odb, log in $($(1)_ECO_BUILD)/logs/$($(1)_ECO_NAME).log"
+	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$($(1)_ECO_BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$$(THREADS) \
+	    $$(RUN_PNR) $($(1)_ECO_SCRIPT) 2>&1 | tee $($(1)_ECO_BUILD)/logs/$($(1)_ECO_NAME).log
+
+$(foreach view,.def .v .spef .sdc .gds _changes.txt,$(call eco_file,$(1),$(view))): $(call eco_file,$(1),.odb)
+	@test -f $$@ || { echo "eco: the $(1) ECO wrote no $$@"; exit 1; }
+
+eco-$(1): $(call eco_file,$(1),.odb)
+
+eco-changes-$(1): $(FLOW_BUILD)/final.def $(call eco_file,$(1),.def)
+	python3 scripts/eco_changes.py $(FLOW_BUILD)/final.def $(call eco_file,$(1),.def) \
+	    --limit $(ECO_CHANGE_LIMIT_PCT) --list $($(1)_ECO_BUILD)/changes.tsv
+
+signoff-$(1): $(foreach view,.def .v .spef .sdc .gds _changes.txt,$(call eco_file,$(1),$(view)))
 	@mkdir -p build/signoff-logs
-	signoff run signoff/sgm_ghz.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff-ghz 2>&1 | tee build/signoff-logs/signoff-ghz.log
+	signoff run $($(1)_SIGNOFF_CONFIG) -j $$(THREADS) $$(SIGNOFF_FLAGS) --out $($(1)_SIGNOFF) 2>&1 | tee $($(1)_SIGNOFF_LOG)
 
-# Own checks of the 1.0 GHz revision
-.PHONY: own-checks-ghz
-own-checks-ghz: $(ECO_VIEWS)
-	$(MAKE) --no-print-directory eco-changes
-	$(MAKE) --no-print-directory equivalence-eco
-	$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(ECO_BUILD)/ghz.v VT_LAYOUT=$(ECO_BUILD)/ghz.v
-	$(FLOORPLAN_CHECK) $(ECO_BUILD)/ghz.def
-	@echo "own-checks-ghz: passed"
+own-checks-$(1): $(call eco_file,$(1),.v) $(call eco_file,$(1),.def)
+	$$(MAKE) --no-print-directory eco-changes-$(1)
+	$$(MAKE) --no-print-directory equivalence-eco-$(1)
+	$$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(call eco_file,$(1),.v) VT_LAYOUT=$(call eco_file,$(1),.v)
+	$$(FLOORPLAN_CHECK) $(call eco_file,$(1),.def)
+	@echo "own-checks-$(1): passed"
 
-# Equivalence of the ECO netlist with the RTL
-# The ECO netlist holds the fill cells, which carry no logic, as the taps do.
-equivalence-eco: $(EQ_DIR)/eco/passed
+equivalence-eco-$(1): $(EQ_DIR)/eco-$(1)/passed
 
-$(STAMPS)/equivalence-eco.sha: $(ECO_BUILD)/ghz.v $(NETLIST) $(RTL_FILES) $(EQ_PREPARE) tools/tools.mk FORCE
-	$(content_stamp)
+$(STAMPS)/equivalence-eco-$(1).sha: $(call eco_file,$(1),.v) $(NETLIST) $(RTL_FILES) $(EQ_PREPARE) tools/tools.mk FORCE
+	$$(content_stamp)
 
-$(EQ_DIR)/eco/passed: PHYSICAL_CELLS += $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
-$(EQ_DIR)/eco/passed: $(STAMPS)/equivalence-eco.sha
-	@echo "equivalence: $(ECO_BUILD)/ghz.v against the RTL"
-	$(call run_equivalence,$(@D),$(ECO_BUILD)/ghz.v,$(SYNTH_DIR)/stages)
-	@touch $@
+$(EQ_DIR)/eco-$(1)/passed: PHYSICAL_CELLS += $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+$(EQ_DIR)/eco-$(1)/passed: $(STAMPS)/equivalence-eco-$(1).sha
+	@echo "equivalence: $(call eco_file,$(1),.v) against the RTL"
+	$$(call run_equivalence,$$(@D),$(call eco_file,$(1),.v),$(SYNTH_DIR)/stages)
+	@touch $$@
+endef
+
+$(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_revision,$(rev))))
 
 # ---------------------------------------------------------------------------
 # Hand-off views
@@ -326,7 +358,7 @@ $(EQ_DIR)/eco/passed: $(STAMPS)/equivalence-eco.sha
 # views, constraints that stand alone, the scan chains, the results of its sign-off run and
 # a manifest. It is assembled beside the last folder and replaces it once every check passed.
 # Nothing is rebuilt here, so a view that is missing or empty stops the target.
-.PHONY: handoff handoff-base handoff-ghz handoff-check-faults
+.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-check-faults
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 OWN_CHECKS_DIR ?= build/own-checks
@@ -349,13 +381,13 @@ base_SIGNOFF ?= build/signoff
 base_SIGNOFF_LOG ?= build/signoff-logs/signoff.log
 base_ECO :=
 
-ghz_LABEL := 1.0 GHz revision
-ghz_LAYOUT ?= $(ECO_BUILD)/ghz
+ghz_LAYOUT ?= $(call eco_file,ghz)
 ghz_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
-ghz_SIGNOFF_CONFIG ?= signoff/sgm_ghz.toml
-ghz_SIGNOFF ?= build/signoff-ghz
-ghz_SIGNOFF_LOG ?= build/signoff-logs/signoff-ghz.log
-ghz_ECO ?= eco/ghz.tcl $(ECO_BUILD)/ghz_changes.txt $(ECO_BUILD)/changes.tsv
+ghz_ECO ?= eco/ghz.tcl eco/timing_eco.tcl $(call eco_file,ghz,_changes.txt) $(ghz_ECO_BUILD)/changes.tsv
+
+1100_LAYOUT ?= $(call eco_file,1100)
+1100_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
+1100_ECO ?= eco/sgm_1100.tcl eco/timing_eco.tcl $(call eco_file,1100,_changes.txt) $(1100_ECO_BUILD)/changes.tsv
 
 HANDOFF_NEW = $(HANDOFF_DIR)/$*.new
 HANDOFF_LOGS = $(HANDOFF_WORK)/$*
@@ -367,9 +399,9 @@ handoff_signoff = --revision $* --label "$($*_LABEL)" --top $(TOP) --report $($*
     --signed $$(cut -f2 $(HANDOFF_LOGS)/modes.tsv) --sources $(filter-out build/%,$($*_ECO)) \
     --bound $(HANDOFF_TIMING_BOUND_PS)
 
-handoff: handoff-base handoff-ghz
+handoff: handoff-base $(ECO_REVISIONS:%=handoff-%)
 
-handoff-base handoff-ghz: handoff-%:
+handoff-base $(ECO_REVISIONS:%=handoff-%): handoff-%:
 	@echo "handoff: $*, the $($*_LABEL), into $(HANDOFF_DIR)/$*"
 	@for file in $(addprefix $($*_LAYOUT),.gds .v .def) $($*_CHAINS) $($*_SIGNOFF_CONFIG) $($*_SIGNOFF)/report.json \
 	    $($*_SIGNOFF_LOG) $(addprefix $($*_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) $($*_ECO); do \

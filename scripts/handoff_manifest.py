@@ -214,9 +214,21 @@ def main():
         ("``manifest.tsv``", "Size and sha256 of every other file"),
     ]
     if eco_counts:
-        files[9:9] = [("``eco/ghz.tcl``", "Timing ECO script, as run on the routed 960 MHz layout in the project"),
-                      ("``eco/ghz_changes.txt``", "Cells that the ECO changed, as it recorded them"),
-                      ("``eco/changes.tsv``", "Cells that differ from the 960 MHz layout, by kind")]
+        eco_files = []
+        for path in sorted((folder / "eco").iterdir()):
+            if path.name == "timing_eco.tcl":
+                about = "Timing ECO steps, as run on the routed 960 MHz layout in the project"
+            elif path.suffix == ".tcl":
+                about = "The revision's ECO script, which gives its period and runs ``timing_eco.tcl``"
+            elif path.name.endswith("_changes.txt"):
+                about = "Cells that the ECO changed, as it recorded them"
+            elif path.name == "changes.tsv":
+                about = "Cells that differ from the 960 MHz layout, by kind"
+            else:
+                print(f"handoff_manifest: FAILED, eco/{path.name} is no known ECO file")
+                return 1
+            eco_files.append((f"``eco/{path.name}``", about))
+        files[9:9] = eco_files
     clock_rows = [(f"``{clock}``", f"{float(period):g} ps") for clock, period in periods.items()]
     timing_table = [(row["mode"], row["corner"].upper(), row["check"], row["signoff_ps"], row["fresh_ps"],
                      row["kit_ps"]) for row in figures]
