@@ -98,47 +98,49 @@ def unit_of(name):
     return first if first in UNIT_COLOURS else None
 
 
-def draw_units(def_file, png_file, width):
-    """Draw each cell as a box coloured by the unit that its name starts with."""
-    import klayout.db as kdb
-    import klayout.lay as klay
-
+def cell_boxes(def_file):
+    """Yield the name, master and box of every placed cell but the taps, in database units."""
     sizes = read_sizes()
     units, die, components = read_components(def_file)
-    layout = kdb.Layout()
-    layout.dbu = 1.0 / units
-    top = layout.create_cell("units")
-    layers = {}
-    for index, name in enumerate(["die", "macro", "other", *UNIT_COLOURS]):
-        layers[name] = layout.layer(index + 1, 0)
-    top.shapes(layers["die"]).insert(kdb.Box(*die))
-
-    counts = {}
+    boxes = []
     for name, master, x, y, orient in components:
         if master not in sizes or master.startswith("TAPCELL"):
             continue
         w, h = (round(value * units) for value in sizes[master])
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
-        is_macro = master.startswith("fake")
-        kind = "macro" if is_macro else (unit_of(name) or "other")
-        counts[kind] = counts.get(kind, 0) + 1
-        top.shapes(layers[kind]).insert(kdb.Box(x, y, x + w, y + h))
+        boxes.append((name, master, (x, y, x + w, y + h)))
+    return units, die, boxes
+
+
+def draw_boxes(die, units, shapes, colours, png_file, width):
+    """Draw boxes by kind, in the order of colours, each kind in its colour, on a white page."""
+    import klayout.db as kdb
+    import klayout.lay as klay
+
+    layout = kdb.Layout()
+    layout.dbu = 1.0 / units
+    top = layout.create_cell("picture")
+    kinds = ["die", *colours]
+    layers = {kind: layout.layer(index + 1, 0) for index, kind in enumerate(kinds)}
+    top.shapes(layers["die"]).insert(kdb.Box(*die))
+    for kind, box in shapes:
+        top.shapes(layers[kind]).insert(kdb.Box(*box))
 
     with tempfile.TemporaryDirectory() as folder:
-        layout_file = Path(folder) / "units.oas"
+        layout_file = Path(folder) / "picture.oas"
         layout.write(str(layout_file))
         view = klay.LayoutView()
         view.load_layout(str(layout_file), True)
         view.set_config("background-color", "#ffffff")
         view.max_hier()
-        colours = {"die": 0x000000, "macro": MACRO_COLOUR, "other": OTHER_COLOUR, **UNIT_COLOURS}
         node = view.begin_layers()
         while not node.at_end():
             properties = node.current()
-            kind = list(layers)[properties.source_layer - 1]
-            properties.fill_color = colours[kind]
-            properties.frame_color = colours[kind]
+            kind = kinds[properties.source_layer - 1]
+            colour = 0x000000 if kind == "die" else colours[kind]
+            properties.fill_color = colour
+            properties.frame_color = colour
             properties.dither_pattern = 1 if kind == "die" else 0
             node.next()
         view.zoom_fit()
@@ -146,7 +148,61 @@ def draw_units(def_file, png_file, width):
         view.save_image(str(png_file), width, height)
     if not png_file.is_file():
         sys.exit(f"error: no picture written to {png_file}")
+
+
+def draw_units(def_file, png_file, width):
+    """Draw each cell as a box coloured by the unit that its name starts with."""
+    units, die, boxes = cell_boxes(def_file)
+    shapes = []
+    counts = {}
+    for name, master, box in boxes:
+        kind = "macro" if master.startswith("fake") else (unit_of(name) or "other")
+        counts[kind] = counts.get(kind, 0) + 1
+        shapes.append((kind, box))
+    colours = {"macro": MACRO_COLOUR, "other": OTHER_COLOUR, **UNIT_COLOURS}
+    draw_boxes(die, units, shapes, colours, png_file, width)
     print("Cells by unit: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
+
+
+# Kinds of ECO change and their colours; each changed cell is drawn as a square of this side
+CHANGE_COLOURS = {"added": 0xe41a1c, "re-flavoured": 0x377eb8, "resized": 0xff7f00, "moved": 0x4daf4a}
+CHANGE_MARK_UM = 1.6
+
+
+def draw_changes(def_file, changes_file, png_file, width):
+    """Draw the cells that an ECO changed, by kind, over the other cells in grey."""
+    units, die, boxes = cell_boxes(def_file)
+    changed = {}
+    with changes_file.open() as channel:
+        header = channel.readline().rstrip("\n").split("\t")
+        if header[:2] != ["kind", "instance"]:
+            sys.exit(f"error: {changes_file} does not start with the columns kind and instance")
+        for line in channel:
+            kind, name = line.rstrip("\n").split("\t")[:2]
+            if kind == "removed":
+                continue
+            if kind not in CHANGE_COLOURS:
+                sys.exit(f"error: {changes_file} gives the unknown kind {kind}")
+            changed[name] = kind
+    half = round(CHANGE_MARK_UM * units / 2)
+    shapes = []
+    marks = []
+    for name, master, box in boxes:
+        if master.startswith("fake"):
+            shapes.append(("macro", box))
+        elif name in changed:
+            x, y = (box[0] + box[2]) // 2, (box[1] + box[3]) // 2
+            marks.append((changed.pop(name), (x - half, y - half, x + half, y + half)))
+        elif not master.startswith("FILLER"):
+            shapes.append(("other", box))
+    if changed:
+        sys.exit(f"error: {len(changed)} changed cells are not in {def_file}, such as {next(iter(changed))}")
+    colours = {"macro": MACRO_COLOUR, "other": 0xe0e0e0, **CHANGE_COLOURS}
+    draw_boxes(die, units, shapes + marks, colours, png_file, width)
+    counts = {}
+    for kind, _ in marks:
+        counts[kind] = counts.get(kind, 0) + 1
+    print("Changed cells: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
 
 
 def main():
@@ -156,6 +212,8 @@ def main():
     parser.add_argument("--width", type=int, default=1600, help="picture width in pixels")
     parser.add_argument("--units", action="store_true",
                         help="also draw a map of the units beside the picture, as NAME_units.png")
+    parser.add_argument("--changes", type=Path,
+                        help="also draw the cells of an ECO change list (changes.tsv), as NAME_changes.png")
     args = parser.parse_args()
 
     if not args.def_file.is_file():
@@ -173,6 +231,11 @@ def main():
         print(f"Drawing the units into {unit_file}", flush=True)
         draw_units(args.def_file, unit_file, args.width)
         print(f"Wrote {unit_file}")
+    if args.changes:
+        change_file = args.png_file.with_name(args.png_file.stem + "_changes.png")
+        print(f"Drawing the changes of {args.changes} into {change_file}", flush=True)
+        draw_changes(args.def_file, args.changes, change_file, args.width)
+        print(f"Wrote {change_file}")
 
 
 if __name__ == "__main__":
