@@ -2,13 +2,13 @@ Integration notes
 =================
 
 Quartzite-SGM is delivered as one hard block, placed twice in the
-processor, once for each sensor pair. It comes in two revisions with the
+processor, once for each sensor pair. It comes in three revisions with the
 same outline, pins, grid and clock tree: the base revision, signed off at
-960 MHz, and the 1.0 GHz revision, a timing ECO on the base's routed
-database. This page gives what you need to place the block, connect it and
-time it at the chip level. ``make handoff`` writes the views of each
-revision into ``build/handoff/base`` and ``build/handoff/ghz``, and the
-README in each folder lists its files.
+960 MHz, and the 1.0 GHz and 1.1 GHz revisions, each a timing ECO on the
+base's routed database. This page gives what you need to place the block,
+connect it and time it at the chip level. ``make handoff`` writes the views
+of each revision into ``build/handoff/base``, ``build/handoff/ghz`` and
+``build/handoff/1100``, and the README in each folder lists its files.
 
 Outline and pins
 ----------------
@@ -44,7 +44,8 @@ Clocks
      - Functional
      - Scan shift
    * - ``core_clk``
-     - 960 MHz in the base revision, 1.0 GHz in the ECO revision
+     - 960 MHz in the base revision, 1.0 GHz and 1.1 GHz in the ECO
+       revisions
      - 100 MHz
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``core_clk``
@@ -56,8 +57,8 @@ budgets count from the mean clock arrival at the block's registers, so the
 chip's tree must deliver each clock to the block's pin ahead of its own
 registers by the block's insertion delay. The figures below are arrivals
 midway between early and late, with the sign-off derates and parasitics,
-from ``make clock-tree`` (runs closure-1 and eco-2). Both modes give the
-same figures.
+from ``make clock-tree`` (runs closure-1, eco-2 and eco1100-1). Both modes
+give the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +106,9 @@ same figures.
      - 60.5
      - 1.2
 
-The 1.0 GHz revision keeps the base's tree, and its figures equal these to
-within 0.1 ps. The SRAM clock pins of ``core_clk`` arrive 322.4 to 350.6 ps
+The ECO revisions keep the base's tree, and their figures equal these to
+within 0.1 ps. At 1.1 GHz the latest arrival at SS, 355.3 ps, stays under
+the insertion bound of 40% of the period (363.6 ps) by 8.3 ps. The SRAM clock pins of ``core_clk`` arrive 322.4 to 350.6 ps
 at SS and 195.7 to 218.8 ps at FF, ahead of or with the latest register, as
 the specification's clock tree bounds require.
 
@@ -129,7 +131,7 @@ all counted from the mean clock arrival. The hand-off folders hold the
 constraints of each mode with every budget resolved into numbers and a
 reference pin, so that you can time the block's netlist with its SPEF
 without this repository. In the 1.0 GHz folder ``core_clk`` is timed at
-1000 ps. The project's own constraints are in ``constraints/``:
+1000 ps, and in the 1.1 GHz folder at 909.1 ps. The project's own constraints are in ``constraints/``:
 
 .. list-table::
    :header-rows: 1
@@ -143,8 +145,8 @@ without this repository. In the 1.0 GHz folder ``core_clk`` is timed at
 
 Both read ``constraints/sgm_common.sdc``, which holds the clocks, port
 budgets, derates and the bounds on the two crossings. The core period comes
-from the variable ``CORE_PERIOD`` in ps (1041.6 by default, 1000 for the ECO
-revision).
+from the variable ``CORE_PERIOD`` in ps (1041.6 by default, 1000 and 909.1
+for the ECO revisions). Setup uncertainty stays at 31.25 ps in all three.
 
 Figures by revision
 -------------------
@@ -155,24 +157,31 @@ Figures by revision
    * - Figure
      - Base, 960 MHz (closure-1)
      - 1.0 GHz (eco-2)
+     - 1.1 GHz (eco1100-1)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
+     - +5.6 ps
    * - Hold slack, worst corner (FF)
      - +1.4 ps
      - +2.0 ps
+     - +2.4 ps
    * - Power on the bench's workload, TT
      - 111.8 mW
      - 114.8 mW
+     - 121.9 mW
    * - Static drop, worst rail
      - 1.07% (7.5 mV)
      - 1.09% (7.7 mV)
+     - 1.16% (8.1 mV)
    * - Placed standard cells
      - 52,729
      - 52,795
+     - 52,796
    * - Hold buffers
      - 567
      - 633
+     - 634
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
 the specification assigns to them, so they are estimates.
@@ -186,8 +195,9 @@ both), and every figure on a path that touches an SRAM is an estimate. No
 SRAM pin reaches a block pin, so the chip's own timing never crosses an
 SRAM. What the estimate leaves to the chip is the block as a whole: if the
 SRAMs' real views are slower than the derated ones, the block's internal
-setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz) is what absorbs it, and
-the block must be timed again with those views.
+setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz, 6 ps at 1.1 GHz) is what
+absorbs it, and the block must be timed again with those views. The 1.1 GHz
+revision has almost none of that room left.
 
 Test
 ----
@@ -219,7 +229,7 @@ value that position p of a chain captures appears at ``scan_out`` inverted
 if the number of flip-flops from p to the end of the chain is odd. The
 chain list in each hand-off folder gives chain, clock, position, flip-flop
 and the inversion between that position and the previous one (1 at every
-position). The 1.0 GHz revision has the same chains as the base.
+position). The ECO revisions have the same chains as the base.
 
 The 1.0 GHz revision
 --------------------
@@ -233,3 +243,18 @@ those of the base, as the sign-off's frozen check confirms, and the change
 list in the 1.0 GHz folder names every added cell with its place. A chip
 built with the base's LEF, pins and clock insertion takes the 1.0 GHz
 revision without change, apart from its timing views and GDS.
+
+The 1.1 GHz revision
+--------------------
+
+The ECO stage ``eco/sgm_1100.tcl`` runs the same steps as the 1.0 GHz one at
+909.1 ps. There the base missed setup at 15 ends, by 26 ps at worst, mostly
+in the path units' recursion. The stage swapped 23 cells on the paths that
+those ends share to a faster threshold flavour of the same footprint (21 to
+LVT, 2 to SLVT), which keeps their place and wires, and padded hold with 67
+buffers: 90 changed cells, 0.17% (run eco1100-1, ``runs/r009-sgm-1100.rst``).
+Nothing was resized or moved. As for the 1.0 GHz revision, the chip takes it
+with the base's LEF, pins and clock insertion; only its timing views and GDS
+differ. Its worst setup slack at SS is +5.6 ps, inside the block; its
+worst output path keeps +140.4 ps within the 60% of the period that its
+budget leaves the block.

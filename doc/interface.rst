@@ -24,7 +24,7 @@ block.
    * - ``core_clk``
      - in
      -
-     - Core clock, 960 MHz (1.0 GHz after the timing ECO)
+     - Core clock, 960 MHz (1.0 GHz or 1.1 GHz after a timing ECO)
    * - ``core_rst_n``
      - in
      - async

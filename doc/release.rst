@@ -1,5 +1,47 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds a third revision, ``sgm_1100``, which runs ``core_clk`` at
+1.1 GHz (909.1 ps). It is a timing ECO on the routed database of the
+960 MHz base, made by the same ECO stage as the 1.0 GHz revision, with the
+base's function, macros, pins, outline, power grid and clock tree. All
+three revisions pass the whole sign-off and the project's own checks (run
+eco1100-1).
+
+What changed
+~~~~~~~~~~~~
+
+* ``eco/timing_eco.tcl`` holds the ECO steps. ``eco/ghz.tcl`` and
+  ``eco/sgm_1100.tcl`` give each revision's period and file names and run
+  it. The 1.0 GHz revision rebuilds with it to the same layout, byte for
+  byte, and keeps its figures.
+* Ahead of the router's path-by-path repair, the ECO now swaps the
+  threshold flavour of the cells that the most missing setup ends share.
+  At 909.1 ps the base missed setup at 15 ends, by 26.0 ps at worst; 23
+  swapped cells (21 LVT, 2 SLVT) and 67 hold buffers closed it, 0.17% of
+  the standard cells (run eco1100-1).
+* ``make signoff`` builds and signs off the three revisions, and ``make
+  handoff`` writes ``build/handoff/1100`` beside the other two folders,
+  with the ECO scripts and the change list.
+* The testbench, its cases, the reference model and the SRAM simulation
+  models are those of release 1.0, unchanged.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The 1.1 GHz revision meets setup at SS by 5.6 ps. Paths that touch the
+  SRAMs are estimates from typical-only views, and the margin left for
+  slower SRAM views is small.
+* Its power figure comes from a workload that runs the core clock at
+  910 ps, because the bench steps time in whole picoseconds: 0.1% low.
+* Hold at FF stays thin by design (+2.4 ps).
+* The known limits of release 1.0 below still hold for every revision.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Quartzite-SGM delivers two revisions of one hard block on
 ASAP7, built from the same RTL and floorplan. The base revision is signed
@@ -9,7 +51,7 @@ database that only adds hold buffers. Both pass the whole sign-off with
 release commit (run release-1, recorded in ``runs/``).
 
 Deliverables
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` writes one folder for each revision, ``build/handoff/base``
 and ``build/handoff/ghz``. Each holds:
@@ -49,7 +91,7 @@ and ``build/handoff/ghz``. Each holds:
 How to connect and time the block is in the integration notes.
 
 Known limits
-------------
+~~~~~~~~~~~~
 
 * Both SRAM types have typical views only. Timing, power and drop figures
   that touch them are estimates, with 10% on their delays and checks.

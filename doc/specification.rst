@@ -7,8 +7,8 @@ takes coincidences from the matcher, builds a cost volume for each region
 of 32 by 8 pixels, aggregates the costs along four paths, picks the
 disparity of every pixel with a left-right check, and streams the results
 out. It is one flat block on ASAP7 with 14 SRAM macros. The base revision
-is signed off at 960 MHz at the slow corner (SS, 0.63 V, 100 C), and a
-timing ECO raises it to 1.0 GHz.
+is signed off at 960 MHz at the slow corner (SS, 0.63 V, 100 C), and
+timing ECOs raise it to 1.0 GHz and to 1.1 GHz.
 
 The pins, beat layouts, register map and reset behaviour are given in the
 interface description. This page gives the function, the units and their
@@ -278,10 +278,12 @@ Resets and clocks
 Clocks
 ~~~~~~
 
-``core_clk`` runs at 960 MHz (1041.6 ps) in the base revision and at
-1.0 GHz after the ECO. ``reg_clk`` runs at 100 MHz and is asynchronous to
-it. In scan shift both run at 100 MHz. Setup uncertainty is 3% of the
-period and hold uncertainty 8 ps.
+``core_clk`` runs at 960 MHz (1041.6 ps) in the base revision, at 1.0 GHz
+after the first timing ECO and at 1.1 GHz (909.1 ps) after the second.
+``reg_clk`` runs at 100 MHz and is asynchronous to it. In scan shift both
+run at 100 MHz. Setup uncertainty is 3% of the base period, 31.25 ps, in
+every revision, which is more than 3% of the shorter periods; hold
+uncertainty is 8 ps.
 
 Clock gates, each an ``ICGx*`` cell behind ``sgm_clock_gate``, stop the
 clocks of idle units. Each gate's enable is ORed with its domain's
@@ -378,7 +380,7 @@ deliver each clock to the block's pin ahead of its own registers by the
 block's insertion delay. The insertion delay (the latest arrival at any
 flip-flop or SRAM) may be at most 40% of the clock's functional period at
 every corner, the outside share of a stream port's budget: 416.6 ps at
-960 MHz and 400 ps at 1.0 GHz.
+960 MHz, 400 ps at 1.0 GHz and 363.6 ps at 1.1 GHz.
 
 The SRAM clock pins are tapped two levels above the tree's leaves, so that
 each SRAM is clocked no later than the flip-flops that drive its inputs and
@@ -425,7 +427,8 @@ place-d24), and routed 53.2% (run closure-1).
 Macros are placed by script on the placement grid, R0 or MY only, with
 halos that leave room for about five hold buffers on every SRAM input.
 SRAM inputs are driven from flip-flops placed at the macro, and SRAM
-outputs are registered at once. Signals route on M2 to M7. The grid has
+outputs are registered at once. Signals may use M1 to M7, and the flow
+routes them on M2 to M7. The grid has
 M1 and M2 rails and a mesh up to M9, with the block's supply pins on the
 M9 straps, and it must meet 3% static drop per rail with 4 mW per volume
 SRAM and 2 mW per row-buffer SRAM.

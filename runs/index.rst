@@ -154,3 +154,14 @@ are placed standard cells, taps and macros excluded.
      - 7,964
      - 52,729
      - `r008-release <r008-release.rst>`__
+   * - eco1100-1 (909.1 ps)
+     - bb5f388
+     - ECO, sign-off of the three revisions, PASS
+     - +5.6
+     - 0
+     - +16.0
+     - 0
+     - 0
+     - 7,968
+     - 52,796
+     - `r009-sgm-1100 <r009-sgm-1100.rst>`__

@@ -13,6 +13,20 @@ sgm,setup_slack_ns,0.113128
 sgm,synth_cells,47701
 sgm,timed_endpoints,53844
 sgm,wire_length_um,376546
+sgm_1100,bench_cycles_per_region,256
+sgm_1100,cell_area_um2,7967.98
+sgm_1100,core_area_um2,33179.4
+sgm_1100,die_area_um2,34863.9
+sgm_1100,excepted_endpoints,771
+sgm_1100,exceptions,10
+sgm_1100,hold_slack_ns,0.002447
+sgm_1100,max_delays_ns,10.9091
+sgm_1100,period_ns,0.9091
+sgm_1100,power_mw,121.88
+sgm_1100,setup_slack_ns,0.00561
+sgm_1100,synth_cells,47701
+sgm_1100,timed_endpoints,53844
+sgm_1100,wire_length_um,376676
 sgm_ghz,bench_cycles_per_region,256
 sgm_ghz,cell_area_um2,7967.93
 sgm_ghz,core_area_um2,33179.4
