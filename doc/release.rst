@@ -8,8 +8,10 @@ Release 1.1 adds a third revision, ``sgm_1100``, which runs ``core_clk`` at
 1.1 GHz (909.1 ps). It is a timing ECO on the routed database of the
 960 MHz base, made by the same ECO stage as the 1.0 GHz revision, with the
 base's function, macros, pins, outline, power grid and clock tree. All
-three revisions pass the whole sign-off and the project's own checks (run
-eco1100-1).
+three revisions pass the whole sign-off with ``--release``, the lock check
+among it, and the project's own checks, from a clean checkout of the
+release commit a786ae9 beside the locked limits (run release-1.1,
+``runs/r010-release-1.1.rst``).
 
 What changed
 ~~~~~~~~~~~~

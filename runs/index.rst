@@ -165,3 +165,14 @@ are placed standard cells, taps and macros excluded.
      - 7,968
      - 52,796
      - `r009-sgm-1100 <r009-sgm-1100.rst>`__
+   * - release-1.1
+     - a786ae9
+     - three sign-offs with ``--release``, PASS, and the hand-off
+     - +113.1, +71.5, +5.6
+     - 0
+     - +15.8, +16.0, +16.0
+     - 0
+     - 0
+     - 7,964, 7,968, 7,968
+     - 52,729, 52,795, 52,796
+     - `r010-release-1.1 <r010-release-1.1.rst>`__
