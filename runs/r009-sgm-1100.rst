@@ -45,16 +45,17 @@ both ends of an end's worst path, with the bit indices taken out
 Eleven of the 15 ends are stage 2 of the path units' four-stage loop: from
 the jump bound (the previous minimum plus P2), through each lane's compare
 with its best neighbour and the sum of cost, neighbour and minimum, to
-``path[][]``. Two more end on stage 1's neighbour registers. No port end misses: the streams' budgets at 40% of the
-shorter period still leave +140 ps on the worst output (``cin_ready``).
+``path[][]``. Two more end on stage 1's neighbour registers. No port end
+misses: the streams' budgets at 40% of the shorter period still leave
++140 ps on the worst output (``cin_ready``).
 
 The 15 worst paths hold 206 cells, 24 of them registers, so a path-by-path
 repair would touch up to 182 gates. The worst path of each unit runs through
 one inverter that drives 24 loads (the jump bound to every lane's compare)
-and a chain of five full adders, and the ends of one unit share most of it. The
-expectation before the run was therefore a few dozen flavour swaps on the
-shared cells, no resizing, and about as many hold buffers as the 1.0 GHz
-revision needed (66), since hold does not depend on the period.
+and a chain of five full adders, and the ends of one unit share most of
+it. The expectation before the run was therefore a few dozen flavour swaps
+on the shared cells, no resizing, and about as many hold buffers as the
+1.0 GHz revision needed (66), since hold does not depend on the period.
 
 Repair
 ------
@@ -102,7 +103,8 @@ buffering found nothing left to do.
 
 Hold repair then padded the ends under 3 ps in FF with 67 hold buffers,
 one more than the 1.0 GHz revision, and the stage placed them, routed their
-140 nets and refilled the rows:
+134 nets and refilled the rows (sign-off's frozen check counts 140 nets
+with new wires against the base):
 
 .. code-block:: text
 
@@ -127,9 +129,9 @@ Sign-off
 
 The stage's layout was signed off as it stood, with ``--record``, after the
 base and the 1.0 GHz revision, which gave the figures of runs closure-1 and
-eco-2 again: their rows of ``runs/signoff.csv`` did not change. The whole ``make signoff`` took 56 minutes on
-eight threads. Lines of the sign-off log of ``sgm_1100`` and of the own
-checks:
+eco-2 again: their rows of ``runs/signoff.csv`` did not change. The whole
+``make signoff`` took 56 minutes on eight threads. Lines of the sign-off
+log of ``sgm_1100`` and of the own checks:
 
 .. code-block:: text
 
