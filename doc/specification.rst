@@ -291,6 +291,37 @@ clocks of idle units. Each gate's enable is ORed with its domain's
 the flip-flops behind a closed gate. ``scan_en`` drives the test enable of
 every gate.
 
+The array clock drives the four paths and the nine row buffers. It runs
+while a row round is in the array and during a core reset, and it is
+stopped while the array is idle. Its gate is open while ``pixel_round`` is
+high, for ``PATH_LATENCY`` + 2 = 8 cycles after the last pixel of a round,
+and while ``logic_reset`` is high. A region counts as in the array from the
+acceptance of its close until its last result beat is accepted. At the
+clock pins of the row buffers you can rely on these bounds, which the
+testbench checks:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 44 32
+
+   * - Condition
+     - Bound
+     - Measured
+   * - Core reset
+     - Every rising edge of ``core_clk`` from the fifth after
+       ``core_rst_n`` falls until ``core_rst_n`` rises reaches the row
+       buffers
+     - From the fourth edge, or throughout if a round was in the array
+   * - No region in the array, after a core reset
+     - No edge after the fifth rising edge of ``core_clk`` after
+       ``core_rst_n`` rises
+     - The last edge is the third
+   * - No region in the array, after the last result beat
+     - No edge after the rising edge of ``core_clk`` at which that beat is
+       accepted
+     - The last edge comes 9 cycles after the last pixel of the round and
+       at least 8 cycles before the beat
+
 Crossing
 ~~~~~~~~
 

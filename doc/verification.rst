@@ -206,6 +206,50 @@ no write within 123 edges. Both failed every run in ``make bench`` on a
 scratch copy of the RTL, and sign-off's mutant check caught both in the run
 ``traffic`` (seed 2).
 
+Array clock check
+~~~~~~~~~~~~~~~~~
+
+Under the same define, each row-buffer model also adds the edges at its
+clock pin to a counter in ``sim/array_clock_pkg.sv``, which sign-off lists
+with the model and ``make bench`` compiles ahead of it. The testbench reads
+the counter at every falling edge of ``core_clk``, when each rising edge of
+the cycle has reached all nine row buffers, and holds the bounds of the
+specification, section Clocks. The counts below are from the eleven runs of
+``make bench``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Rule
+     - Where it is checked
+   * - From the fifth edge of a core reset until its release, every edge
+       reaches every row buffer
+     - 64 core resets, the initial one of each run among them, most of
+       them in ``core_reset``, ``both_resets`` and ``reset_sweep``
+   * - While no region is in the array, no row buffer sees an edge after
+       the last result beat, nor after the fifth edge after a core reset
+       ends
+     - 144 idle stretches, together 104,000 of the 233,000 cycles, among
+       them the end of every run
+
+The testbench counts a region as in the array from the acceptance of its
+close until its 32nd result beat, and prints the number of row buffers it
+watches at the start of each run. A run in which no row buffer counts its
+edges fails. In sign-off's gate-level check, on the synthesized and the
+final netlist, all 88 runs passed with the check in place.
+
+The check was seen to fail on a scratch copy of the RTL with the reset term
+of the array clock gate's enable inverted. Every run in ``make bench``
+failed in its initial core reset with ``array clock: 0 row-buffer edges at
+core_clk edge 5 of a core reset, expected 9``, and so did every run of
+sign-off's bench on that copy. With the reset part of the check switched
+off in a scratch copy of the testbench, every run failed at core cycle 249
+or 250, when the cases are loaded, with ``array clock: 9 row-buffer edges
+at core cycle 249, with the array idle since cycle 15``. With the gate held
+open 18 cycles longer after a round, 9 of the 11 runs failed on the idle
+bound.
+
 Four-state reset test
 ---------------------
 
@@ -261,7 +305,10 @@ catch most of them. Early survivors led to new tests. A register request
 raised while the previous acknowledge was still high is caught by the
 back-to-back accesses, and a scan-mode reset that missed the logic by
 ``both_resets``. The row-buffer write and read enables of the top path stuck
-at 1 are caught by the row-buffer access checks.
+at 1 are caught by the row-buffer access checks. The reset term inverted in
+the enable of the array's clock gate is caught by the array clock check, in
+the initial core reset of every run, so the first run, ``workload``, already
+fails on it.
 
 The acknowledge term of the register side's request condition stuck at 1
 was listed as redundant, but it is not. A core reset that drops the core's
@@ -270,12 +317,14 @@ acknowledge already low in the cycle of ``reg_ack``, so without the term a
 second request starts and a second ``reg_ack`` follows with no request. The
 second round of ``reset_sweep`` hits that position and catches it.
 
-Sign-off's mutant check catches 29 of 30 drawn mutants at 24 disparities
-(bar 26), and 19 of 20 in control logic (bar 14). Two survivors remain.
-Sign-off proved the two mutants of the fill unit's clock gate equivalent and
-drew others in their place, and they are listed with the survivors because
-no test could catch them either. None changes an output or a pin of a macro
-that a stated rule governs:
+Sign-off's mutant check caught 29 of 30 drawn mutants at 24 disparities
+(bar 26), and 19 of 20 in control logic (bar 14), in the run made before the
+array clock check was added. The survivor of the first draw was the inverted
+reset term of the array's clock gate, which that check now catches, so one
+survivor remains. Sign-off proved the two mutants of the fill unit's clock
+gate equivalent and drew others in their place, and they are listed with the
+survivor because no test could catch them either. None changes an output or
+a pin of a macro that a stated rule governs:
 
 .. list-table::
    :header-rows: 1
@@ -283,14 +332,6 @@ that a stated rule governs:
 
    * - Mutant
      - Why no check can catch it
-   * - Reset inverted in the enable of the array's clock gate (survivor)
-     - The array clock then runs in every idle cycle and stops during a core
-       reset. The flip-flops behind the gate still see the first reset edge,
-       so no state differs, and the only change at a pin is extra or
-       missing edges at the row buffers. The row-buffer model cannot tell a
-       core reset, in which the clock must run for any length, from idle
-       cycles, and the specification does not state when the array clock
-       must stop.
    * - The value of a released slot stuck at 0 (survivor)
      - The free state is encoded as 0.
    * - Enable of the fill unit's clock gate stuck at 1, at the cell's pin or
@@ -306,13 +347,18 @@ Sign-off's coverage check gives 100% of lines (701 of 701) and of branches
 Known weaknesses
 ----------------
 
-* The reset term of a clock-gate enable is never shown at work, for the
-  reasons given for the first and third mutants above.
+* The reset term of the fill unit's clock-gate enable is never shown at
+  work, for the reasons given for its mutants above.
 * ``regions_wrap`` runs outside sign-off, so in sign-off's mutant and
   coverage checks ``REGIONS`` never reaches 128. Only ``make bench-long``
   checks bits 15 to 7 and the wrap.
 * Which slot a region takes is checked only where the model knows it.
   Elsewhere only the count of filling slots after a drain is checked.
+* The array clock check allows for the margins of its bounds, so a gate
+  that opens one edge late in a core reset, or stays open up to eight
+  cycles too long after a round, goes unseen. It sums the edges of all nine
+  row buffers, so a cycle in which one buffer sees two edges and another
+  none would pass.
 * A row-buffer read that waits through six quiet edges is dropped as cut by
   a core reset, so a fault that stalls a read that long while the clock
   runs goes unseen. The volume slot model has no access checks.

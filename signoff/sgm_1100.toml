@@ -46,7 +46,7 @@ model = ["sim/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
+model = ["sim/array_clock_pkg.sv", "sim/fakeregfile_128x64.sv"]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }

@@ -50,6 +50,9 @@ module fakeregfile_128x64 (
   bit wrote_before = 1'b0;
   logic [6:0] written_before = '0;
 
+  // Count the row buffers and their clock edges for the testbench
+  initial array_clock_pkg::row_buffers++;
+
   // The pins mean nothing until the core reset has acted. A core reset holds both enables
   // low for at least seven edges of the running array clock, while in operation a read
   // never waits through more than four quiet edges, so a spell of six quiet edges arms the
@@ -58,6 +61,7 @@ module fakeregfile_128x64 (
     bit reading;
     bit writing;
     edges++;
+    array_clock_pkg::row_buffer_edges++;
     reading = ren_in === 1'b1;
     writing = wen_in === 1'b1;
 

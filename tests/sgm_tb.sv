@@ -1,5 +1,5 @@
 // Quartzite-SGM top-level testbench
-`timescale 1ns/1ps
+`timescale 1ns/1fs
 
 module sgm_tb;
 
@@ -320,6 +320,53 @@ module sgm_tb;
       fail($sformatf("watchdog: op %0d (%02x) made no progress for %0d cycles, %0d beats queued",
                      pc, stim[pc][127:120], STALL_LIMIT_CYCLES, beat_queue.size()));
     end
+  end
+
+  // Array clock at the row buffers
+  // Every row buffer adds its clock edges to array_clock_pkg. The sum is read at the falling
+  // edge of core_clk, when each rising edge of the cycle has reached every buffer.
+  localparam int ARRAY_RESET_EDGE = 5;
+  localparam int ARRAY_RELEASE_EDGES = 5;
+  longint row_edges_read = 0;
+  longint array_stop_cycle = 0;
+
+  function automatic bit regions_in_array();
+    for (int p = 0; p < pass_count; p++) begin
+      if (!pass_done[p] && close_accepted[p] > pass_completions[p]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  always @(negedge core_clk) begin
+    longint step;
+    step = array_clock_pkg::row_buffer_edges - row_edges_read;
+    row_edges_read = array_clock_pkg::row_buffer_edges;
+
+    // Check every edge from the fifth of a core reset
+    if (core_reset_edges >= ARRAY_RESET_EDGE && step != array_clock_pkg::row_buffers) begin
+      fail($sformatf("array clock: %0d row-buffer edges at core_clk edge %0d of a core reset, expected %0d",
+                     step, core_reset_edges, array_clock_pkg::row_buffers));
+    end
+
+    // Check that the clock has stopped once every closed region is out
+    if (res_valid && res_ready) array_stop_cycle = core_cycle + 1;
+    if (core_reset_edges > 0) array_stop_cycle = core_cycle + ARRAY_RELEASE_EDGES;
+    if (step != 0 && stim_count > 0 && core_cycle > array_stop_cycle && !regions_in_array()) begin
+      fail($sformatf("array clock: %0d row-buffer edges at core cycle %0d, with the array idle since cycle %0d",
+                     step, core_cycle, array_stop_cycle));
+    end
+  end
+
+  // Report the core period as run
+  // Print times in picoseconds, since the femtosecond step serves only the clock periods.
+  initial begin
+    realtime rise;
+    $timeformat(-12, 0, "", 0);
+    @(posedge core_clk) rise = $realtime;
+    @(posedge core_clk);
+    $display("[%0t] core_clk period %0.1f ps, array clock watched at %0d row buffers", $time,
+             ($realtime - rise) * 1000.0, array_clock_pkg::row_buffers);
+    if (array_clock_pkg::row_buffers == 0) fail("no row buffer counts its clock edges");
   end
 
   // Result checks
