@@ -144,6 +144,8 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory own-checks-ghz 2>&1 | tee $(OWN_CHECK_LOGS)/ghz/own-checks.log
 	$(MAKE) --no-print-directory signoff-1100
 	$(MAKE) --no-print-directory own-checks-1100 2>&1 | tee $(OWN_CHECK_LOGS)/1100/own-checks.log
+	$(MAKE) --no-print-directory signoff-tolerance
+	$(MAKE) --no-print-directory own-checks-tolerance 2>&1 | tee $(OWN_CHECK_LOGS)/tolerance/own-checks.log
 	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
 	for rev in base $(ECO_REVISIONS); do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
 	$(MAKE) --no-print-directory hold-buffers
@@ -164,6 +166,9 @@ test:
 	$(MAKE) --no-print-directory early
 	@echo "test: floorplan and scan targets"
 	$(FLOORPLAN_CHECK) $(PLACED_DEF)
+	@echo "test: bench of the check-tolerance revision on its patched sources"
+	$(MAKE) --no-print-directory tolerance-source
+	signoff run $(tolerance_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-tolerance
 	@echo "test: passed"
 
 # ---------------------------------------------------------------------------
@@ -270,7 +275,7 @@ bench-long:
 # Each revision is a timing ECO of the routed 960 MHz layout, with the base's placement,
 # pins and clock tree. eco/timing_eco.tcl makes both; a revision's script gives its period
 # and the stem of its files.
-ECO_REVISIONS := ghz 1100
+ECO_REVISIONS := ghz 1100 tolerance
 ECO_CHANGE_LIMIT_PCT := 3
 
 ghz_LABEL := 1.0 GHz revision
@@ -291,6 +296,41 @@ ghz_SIGNOFF_LOG ?= build/signoff-logs/signoff-ghz.log
 1100_SIGNOFF ?= build/signoff-1100
 1100_SIGNOFF_LOG ?= build/signoff-logs/signoff-1100.log
 
+# A revision's timing steps start from final.odb and final.spef in its start folder, the
+# base's for the timing ECOs. Its equivalence and own checks take its RTL, synthesized
+# netlist and scan chain list.
+$(foreach rev,ghz 1100,$(eval $(rev)_START := $(FLOW_BUILD)) $(eval $(rev)_RTL := $(RTL_FILES)) \
+    $(eval $(rev)_REFERENCE := $(NETLIST)) $(eval $(rev)_STAGES := $(SYNTH_DIR)/stages) \
+    $(eval $(rev)_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt))
+
+# The check-tolerance revision is a functional ECO: a logic stage patches the routed base
+# from the patched RTL's netlist, and the timing steps start from its layout.
+TOLERANCE_DIR := build/eco-tolerance
+TOLERANCE_SOURCE := $(TOLERANCE_DIR)/source
+TOLERANCE_PATCHES := $(sort $(wildcard eco/sgm_tolerance_*.patch))
+TOLERANCE_COPIED := design.json rtl tests model sim
+TOLERANCE_DESIGN := $(TOLERANCE_DIR)/design.json
+TOLERANCE_RTL_FILES := $(RTL_FILES:%=$(TOLERANCE_SOURCE)/%)
+TOLERANCE_SYNTH_DIR := $(TOLERANCE_DIR)/synth
+TOLERANCE_NETLIST := $(TOLERANCE_SYNTH_DIR)/$(TOP).v
+TOLERANCE_BENCH_MODELS = $(patsubst sim/%,$(TOLERANCE_SOURCE)/sim/%,$(BENCH_MODELS))
+TOLERANCE_EDIT := $(TOLERANCE_DIR)/edit
+
+tolerance_LABEL := check-tolerance revision
+tolerance_ECO_BUILD := $(TOLERANCE_DIR)
+tolerance_ECO_NAME := sgm_tolerance
+tolerance_ECO_SCRIPT := eco/sgm_tolerance_timing.tcl
+tolerance_PERIOD_PS := 1041.6
+tolerance_SIGNOFF_CONFIG ?= signoff/sgm_tolerance.toml
+tolerance_SIGNOFF ?= build/signoff-tolerance
+tolerance_SIGNOFF_LOG ?= build/signoff-logs/signoff-tolerance.log
+tolerance_START := $(TOLERANCE_EDIT)
+tolerance_RTL := $(TOLERANCE_RTL_FILES)
+tolerance_REFERENCE := $(TOLERANCE_NETLIST)
+tolerance_STAGES := $(TOLERANCE_SYNTH_DIR)/stages
+tolerance_CHAINS ?= $(TOLERANCE_DIR)/scan_chains.txt
+tolerance_OWN_EXTRA = reset-xcheck RTL_FILES="$(TOLERANCE_RTL_FILES)" BENCH_MODELS="$(TOLERANCE_BENCH_MODELS)"
+
 eco_file = $($(1)_ECO_BUILD)/$($(1)_ECO_NAME)$(2)
 
 .PHONY: eco eco-changes equivalence-eco $(foreach rev,$(ECO_REVISIONS),eco-$(rev) eco-changes-$(rev) \
@@ -306,14 +346,14 @@ equivalence-eco: $(ECO_REVISIONS:%=equivalence-eco-%)
 # which carry no logic, as the taps do. The own checks trace the scan chains through its
 # netlist and count its flavours.
 define eco_revision
-$(STAMPS)/eco-$(1).sha: $(FLOW_BUILD)/final.odb $($(1)_ECO_SCRIPT) eco/timing_eco.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) \
+$(STAMPS)/eco-$(1).sha: $($(1)_START)/final.odb $($(1)_ECO_SCRIPT) eco/timing_eco.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) \
     $(SHIFT_SDC) scripts/def_to_gds.py FORCE
 	$$(content_stamp)
 
 $(call eco_file,$(1),.odb): $(STAMPS)/eco-$(1).sha
 	@mkdir -p $($(1)_ECO_BUILD)/logs
-	@echo "eco: $($(1)_LABEL) from $(FLOW_BUILD)/final.odb, log in $($(1)_ECO_BUILD)/logs/$($(1)_ECO_NAME).log"
-	FLOW_BUILD=$(FLOW_BUILD) ECO_BUILD=$($(1)_ECO_BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$$(THREADS) \
+	@echo "eco: $($(1)_LABEL) from $($(1)_START)/final.odb, log in $($(1)_ECO_BUILD)/logs/$($(1)_ECO_NAME).log"
+	FLOW_BUILD=$($(1)_START) ECO_BUILD=$($(1)_ECO_BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$$(THREADS) \
 	    $$(RUN_PNR) $($(1)_ECO_SCRIPT) 2>&1 | tee $($(1)_ECO_BUILD)/logs/$($(1)_ECO_NAME).log
 
 $(foreach view,.def .v .spef .sdc .gds _changes.txt,$(call eco_file,$(1),$(view))): $(call eco_file,$(1),.odb)
@@ -329,22 +369,25 @@ signoff-$(1): $(foreach view,.def .v .spef .sdc .gds _changes.txt,$(call eco_fil
 	@mkdir -p build/signoff-logs
 	signoff run $($(1)_SIGNOFF_CONFIG) -j $$(THREADS) $$(SIGNOFF_FLAGS) --out $($(1)_SIGNOFF) 2>&1 | tee $($(1)_SIGNOFF_LOG)
 
-own-checks-$(1): $(call eco_file,$(1),.v) $(call eco_file,$(1),.def)
+own-checks-$(1): $(call eco_file,$(1),.v) $(call eco_file,$(1),.def) $($(1)_CHAINS)
 	$$(MAKE) --no-print-directory eco-changes-$(1)
 	$$(MAKE) --no-print-directory equivalence-eco-$(1)
-	$$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(call eco_file,$(1),.v) VT_LAYOUT=$(call eco_file,$(1),.v)
+	$$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(call eco_file,$(1),.v) VT_LAYOUT=$(call eco_file,$(1),.v) \
+	    SCAN_CHAIN_LIST=$($(1)_CHAINS)
 	$$(FLOORPLAN_CHECK) $(call eco_file,$(1),.def)
+	$(if $($(1)_OWN_EXTRA),$$(MAKE) --no-print-directory $($(1)_OWN_EXTRA))
 	@echo "own-checks-$(1): passed"
 
 equivalence-eco-$(1): $(EQ_DIR)/eco-$(1)/passed
 
-$(STAMPS)/equivalence-eco-$(1).sha: $(call eco_file,$(1),.v) $(NETLIST) $(RTL_FILES) $(EQ_PREPARE) tools/tools.mk FORCE
+$(STAMPS)/equivalence-eco-$(1).sha: $(call eco_file,$(1),.v) $($(1)_REFERENCE) $($(1)_RTL) $(EQ_PREPARE) tools/tools.mk FORCE
 	$$(content_stamp)
 
 $(EQ_DIR)/eco-$(1)/passed: PHYSICAL_CELLS += $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+$(EQ_DIR)/eco-$(1)/passed: RTL_FILES = $($(1)_RTL)
 $(EQ_DIR)/eco-$(1)/passed: $(STAMPS)/equivalence-eco-$(1).sha
 	@echo "equivalence: $(call eco_file,$(1),.v) against the RTL"
-	$$(call run_equivalence,$$(@D),$(call eco_file,$(1),.v),$(SYNTH_DIR)/stages)
+	$$(call run_equivalence,$$(@D),$(call eco_file,$(1),.v),$($(1)_STAGES))
 	@touch $$@
 endef
 
@@ -388,6 +431,13 @@ ghz_ECO ?= eco/ghz.tcl eco/timing_eco.tcl $(call eco_file,ghz,_changes.txt) $(gh
 1100_LAYOUT ?= $(call eco_file,1100)
 1100_CHAINS ?= $(FLOW_BUILD)/scan_chains.txt
 1100_ECO ?= eco/sgm_1100.tcl eco/timing_eco.tcl $(call eco_file,1100,_changes.txt) $(1100_ECO_BUILD)/changes.tsv
+
+# The check-tolerance folder takes its own chain list, and its ECO holds the patches, both
+# stages' scripts, the changed cones and the logic stage's record.
+tolerance_LAYOUT ?= $(call eco_file,tolerance)
+tolerance_ECO ?= $(TOLERANCE_PATCHES) eco/sgm_tolerance.tcl eco/sgm_tolerance_timing.tcl eco/timing_eco.tcl \
+    $(TOLERANCE_CONES)/cones.rpt $(TOLERANCE_EDIT)/reports/edit.txt $(call eco_file,tolerance,_changes.txt) \
+    $(tolerance_ECO_BUILD)/changes.tsv
 
 HANDOFF_NEW = $(HANDOFF_DIR)/$*.new
 HANDOFF_LOGS = $(HANDOFF_WORK)/$*
@@ -470,3 +520,84 @@ handoff-check-faults:
 	    grep -E "$$reason" $$log || { echo "handoff-check-faults: FAILED, $$fault failed for another reason"; tail -n 5 $$log; exit 1; }; \
 	done
 	@echo "handoff-check-faults: passed, every fault was caught"
+
+# ---------------------------------------------------------------------------
+# Functional ECO: the check-tolerance revision
+# ---------------------------------------------------------------------------
+
+# The revision's RTL, model and tests are patches on a copy of the frozen sources, so the
+# base and its timing ECOs still build from the committed files alone. The copy regenerates
+# its cases from its own model, and the revision's design file points into the copy.
+
+.PHONY: tolerance-source synth-tolerance bench-tolerance
+
+tolerance-source: $(TOLERANCE_DESIGN)
+synth-tolerance: $(TOLERANCE_NETLIST)
+
+$(STAMPS)/tolerance-source.sha: $(TOLERANCE_PATCHES) $(shell find $(TOLERANCE_COPIED) -type f) scripts/revision_design.py FORCE
+	$(content_stamp)
+
+$(TOLERANCE_DESIGN): $(STAMPS)/tolerance-source.sha
+	@echo "tolerance: patched copy of the sources in $(TOLERANCE_SOURCE)"
+	@rm -rf $(TOLERANCE_SOURCE) && mkdir -p $(TOLERANCE_SOURCE)
+	@cp -r $(TOLERANCE_COPIED) $(TOLERANCE_SOURCE)/
+	@for patch in $(TOLERANCE_PATCHES); do \
+	    echo "tolerance: applying $$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $(TOLERANCE_SOURCE) < $$patch; \
+	done
+	@echo "tolerance: cases from the patched model, log in $(TOLERANCE_DIR)/cases.log"
+	@rm -rf $(TOLERANCE_SOURCE)/tests/cases
+	@python3 $(TOLERANCE_SOURCE)/tests/gen_cases.py --out $(TOLERANCE_SOURCE)/tests/cases > $(TOLERANCE_DIR)/cases.log
+	@echo "tolerance: the base's cases may differ only in ID and in the new register, list in $(TOLERANCE_DIR)/case_changes.txt"
+	@python3 scripts/revision_cases.py tests/cases $(TOLERANCE_SOURCE)/tests/cases --revision-id 2 --register 0x20 --field 3 \
+	    > $(TOLERANCE_DIR)/case_changes.txt || { tail -n 3 $(TOLERANCE_DIR)/case_changes.txt; exit 1; }
+	@tail -n 2 $(TOLERANCE_DIR)/case_changes.txt
+	python3 scripts/revision_design.py $(TOLERANCE_SOURCE)/design.json --prefix $(TOLERANCE_SOURCE) -o $@
+
+$(TOLERANCE_RTL_FILES): $(TOLERANCE_DESIGN) ;
+
+# Synthesis of the patched RTL, with the base's script and settings
+$(STAMPS)/tolerance-synth.sha: $(TOLERANCE_RTL_FILES) $(FUNC_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$(content_stamp)
+
+$(TOLERANCE_NETLIST): RTL_FILES = $(TOLERANCE_RTL_FILES)
+$(TOLERANCE_NETLIST): SYNTH_DIR = $(TOLERANCE_SYNTH_DIR)
+$(TOLERANCE_NETLIST): $(STAMPS)/tolerance-synth.sha
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synth: $(TOP) of the check-tolerance revision, log in $(SYNTH_DIR)/synth.log"
+	$(run_synthesis) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# Testbench on the patched RTL
+bench-tolerance: DESIGN_JSON = $(TOLERANCE_DESIGN)
+bench-tolerance: BENCH_MODELS := $(TOLERANCE_BENCH_MODELS)
+bench-tolerance: $(TOLERANCE_DESIGN)
+	$(call run_bench,build/bench-tolerance)
+
+# Changed register cones, from the two synthesized netlists and the routed base
+TOLERANCE_CONES := $(TOLERANCE_DIR)/cones
+TOLERANCE_PATCH_LIST := $(TOLERANCE_CONES)/patch.txt
+
+$(STAMPS)/tolerance-cones.sha: $(NETLIST) $(TOLERANCE_NETLIST) $(FINAL_NETLIST) scripts/eco_cones.py FORCE
+	$(content_stamp)
+
+$(TOLERANCE_PATCH_LIST): $(STAMPS)/tolerance-cones.sha
+	@mkdir -p $(@D)
+	@echo "eco: changed cones of the check-tolerance revision, report in $(TOLERANCE_CONES)/cones.rpt"
+	python3 scripts/eco_cones.py $(NETLIST) $(TOLERANCE_NETLIST) --layout $(FINAL_NETLIST) --liberty $(CELL_LIBS) $(MACRO_LIBS) \
+	    --patch $@ --report $(TOLERANCE_CONES)/cones.rpt > $(TOLERANCE_CONES)/cones.log
+	@grep -v '^  ' $(TOLERANCE_CONES)/cones.rpt
+
+# Logic stage on the routed base, with the new registers' clock and scan connections
+$(STAMPS)/tolerance-edit.sha: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/scan_chains.txt $(TOLERANCE_PATCH_LIST) eco/sgm_tolerance.tcl \
+    $(FLOW_COMMON) $(FUNC_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(TOLERANCE_EDIT)/final.odb: $(STAMPS)/tolerance-edit.sha
+	@mkdir -p $(TOLERANCE_EDIT)/logs
+	@echo "eco: logic of the check-tolerance revision, log in $(TOLERANCE_EDIT)/logs/edit.log"
+	FLOW_BUILD=$(FLOW_BUILD) EDIT_BUILD=$(TOLERANCE_EDIT) ECO_PATCH=$(TOLERANCE_PATCH_LIST) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) \
+	    THREADS=$(THREADS) $(RUN_PNR) eco/sgm_tolerance.tcl 2>&1 | tee $(TOLERANCE_EDIT)/logs/edit.log
+
+# Scan chains of the revision, traced through its netlist
+$(tolerance_CHAINS): $(call eco_file,tolerance,.v)
+	python3 scripts/handoff_chains.py $@ --write --netlist $< --top $(TOP) --clocks $(SCAN_CHAINS)

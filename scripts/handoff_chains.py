@@ -110,12 +110,23 @@ def read_list(path):
     return chains
 
 
+def write_list(path, traced, clocks, netlist):
+    """Chain list in the layout flow's format, from the chains as traced"""
+    lines = ["# chain clock position flop inverted"]
+    for bit, chain in sorted(traced.items()):
+        for position, (flop, inverted) in enumerate(chain, start=1):
+            lines.append(f"{bit} {clocks[bit]} {position} {flop} {inverted}")
+    path.write_text("\n".join(lines) + "\n")
+    print(f"handoff_chains: wrote {path}, traced through {netlist}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("chain_list", type=Path)
     parser.add_argument("--netlist", type=Path, required=True)
     parser.add_argument("--top", default="quartzite_sgm")
     parser.add_argument("--clocks", required=True, help="chains by clock, as core_clk:7,reg_clk:1")
+    parser.add_argument("--write", action="store_true", help="write the list as traced, then check it")
     args = parser.parse_args()
 
     print(f"handoff_chains: {args.chain_list} against {args.netlist}")
@@ -125,9 +136,11 @@ def main():
         clock, count = entry.split(":")
         expected += [clock] * int(count)
     try:
-        listed = read_list(args.chain_list)
         flops, sinks = read_netlist(args.netlist, args.top)
         traced = trace(flops, sinks, len(expected))
+        if args.write:
+            write_list(args.chain_list, traced, expected, args.netlist)
+        listed = read_list(args.chain_list)
     except ValueError as error:
         print(f"handoff_chains: FAILED, {error}")
         return 1

@@ -216,12 +216,22 @@ def main():
     if eco_counts:
         eco_files = []
         for path in sorted((folder / "eco").iterdir()):
+            text = path.read_text(errors="replace")
             if path.name == "timing_eco.tcl":
                 about = "Timing ECO steps, as run on the routed 960 MHz layout in the project"
-            elif path.suffix == ".tcl":
+            elif path.suffix == ".tcl" and "timing_eco.tcl" in text:
                 about = "The revision's ECO script, which gives its period and runs ``timing_eco.tcl``"
+            elif path.suffix == ".tcl" and "ECO_PATCH" in text:
+                about = ("Logic stage of the functional ECO: the changed cones on the routed 960 MHz layout, "
+                         "and the new registers' clock and scan connections")
+            elif path.suffix == ".patch":
+                about = "Patch of the revision's sources, for ``patch -p1`` on a copy of the frozen ones"
+            elif path.name == "cones.rpt":
+                about = "Register inputs whose next state changed, with the cells to add and to remove"
+            elif path.name == "edit.txt":
+                about = "Cells that the logic stage added and removed, and the registers it rewired"
             elif path.name.endswith("_changes.txt"):
-                about = "Cells that the ECO changed, as it recorded them"
+                about = "Cells that the ECO's timing steps changed, as they recorded them"
             elif path.name == "changes.tsv":
                 about = "Cells that differ from the 960 MHz layout, by kind"
             else:
