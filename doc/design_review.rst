@@ -95,3 +95,104 @@ are named by their ``+test`` argument.
      - ``core_reset``, ``reg_reset``, ``reset_sweep``, the timing
        sign-off of every output port, and sign-off's crossing check of
        both resets
+
+Check-tolerance ECO
+-------------------
+
+The plan for the tolerance revision (``sgm_tolerance``), which makes the
+tolerance T of the left-right check a register field, was read by a
+reviewer who had no part in it and was given the requirements, the plan
+and the released project. Its findings are T1 to T4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - T placed in ``PENALTY`` [17:16] is cleared by every existing
+       ``PENALTY`` write, because firmware and the base's cases write
+       bits 17:16 as 0 (0x0000_1004 to restore the reset value, random
+       values masked with 0x1F1F). T becomes 0, a checked pixel whose
+       winners differ by 1 leaves inconsistent, and the reset read-back of
+       ``PENALTY`` changes.
+     - high
+     - T has a register of its own, ``CHECK`` at 0x20, bits [1:0], reset
+       value 1.
+     - The base's cases run on the revision with only the ``ID`` value
+       and the read of 0x20 changed, and ``tolerance`` (a ``PENALTY``
+       write as release 1.1 makes it, which leaves T at 1)
+   * - T2
+     - A ``CHECK`` write with ``res_ready`` low across the access. Three
+       finished beats (at the pins, in the skid register of ``sgm_out``
+       and in the winner-take-all unit's output register) were checked
+       with the old T and leave after ``reg_ack``, where the rule for a
+       write during traffic demands the new T.
+     - medium
+     - The rule lets up to three beats that waited under back-pressure
+       use either value.
+     - ``tolerance`` (``CHECK`` write with ``res_ready`` held low across
+       the access, judged by that rule)
+   * - T3
+     - Both new flip-flops stitched into one chain make it 1,821 or 1,822
+       flops long against 1,819 or 1,820 in the others. The scan shift
+       check and the floorplan check reject the imbalance, and the base's
+       chain list no longer matches the layout.
+     - medium
+     - One new flip-flop goes into each of two different 1,819-flop
+       chains, and the ECO writes a chain list for the revision, which its
+       scan shift check and hand-off use.
+     - The scan shift check through every chain of the revision on that
+       list (``make own-checks-tolerance``)
+   * - T4
+     - A leaf chosen by distance can be on the gated clock of the array or
+       the fill unit. The T flip-flops then miss the one-cycle write pulse
+       while the array is idle, and T stays 1. On the ungated tree as
+       well, the FF skew of 18.3 ps leaves only 0.7 ps to its 19 ps
+       bound.
+     - medium
+     - The T flip-flops hang on a leaf of the ungated tree that already
+       clocks the configuration registers and whose FF arrival lies
+       inside the present spread. They are connected in a separate
+       database before the timing-ECO steps, which hold the clock nets.
+     - ``tolerance`` (a ``CHECK`` write in an idle stretch, read back and
+       used by the next region), and ``make clock-tree`` on the revision
+
+Found by verification
+---------------------
+
+Sign-off's gate-level check of the tolerance revision, on its synthesized
+netlist from one of three random start states, showed a fault that the
+plan's reviews had not. It is in every revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Both resets low at power-up, and ``core_rst_n`` released after 10
+       ``core_clk`` edges, before the register side's reset has passed its
+       synchronizer. The request flip-flop can still hold its power-up 1,
+       which the core serves as an access with the power-up address, write
+       flag and data. From that start state ``COST_LOW`` read back
+       0x16FC_00BB instead of 0x7654_3210, and with the core released
+       5 ``reg_clk`` edges later every run passed.
+     - medium
+     - No change to the RTL, which is frozen in every revision. The
+       interface description now requires ``core_rst_n`` to stay low at
+       power-up until ``reg_rst_n`` has been low for 5 ``reg_clk`` edges,
+       and the testbench's power-up follows that order. A later revision
+       could make the core ignore a request until it has seen it low once
+       after power-up.
+     - Sign-off's gate-level check from random start states (eleven of the
+       twelve runs failed from that start before, and all pass with the
+       order)

@@ -2,13 +2,16 @@ Integration notes
 =================
 
 Quartzite-SGM is delivered as one hard block, placed twice in the
-processor, once for each sensor pair. It comes in three revisions with the
-same outline, pins, grid and clock tree: the base revision, signed off at
-960 MHz, and the 1.0 GHz and 1.1 GHz revisions, each a timing ECO on the
-base's routed database. This page gives what you need to place the block,
-connect it and time it at the chip level. ``make handoff`` writes the views
-of each revision into ``build/handoff/base``, ``build/handoff/ghz`` and
-``build/handoff/1100``, and the README in each folder lists its files.
+processor, once for each sensor pair. It comes in four revisions with the
+same outline and pins. The base revision is signed off at 960 MHz. The
+1.0 GHz and 1.1 GHz revisions are timing ECOs on its routed database with
+its grid and clock tree. The tolerance revision is a functional ECO on the
+same database that runs at 960 MHz and makes the tolerance of the
+left-right check a register field. This page gives what you need to place
+the block, connect it and time it at the chip level. ``make handoff``
+writes the views of each revision into ``build/handoff/base``,
+``build/handoff/ghz``, ``build/handoff/1100`` and
+``build/handoff/tolerance``, and the README in each folder lists its files.
 
 Outline and pins
 ----------------
@@ -44,8 +47,8 @@ Clocks
      - Functional
      - Scan shift
    * - ``core_clk``
-     - 960 MHz in the base revision, 1.0 GHz and 1.1 GHz in the ECO
-       revisions
+     - 960 MHz in the base and tolerance revisions, 1.0 GHz and 1.1 GHz
+       in the timing ECO revisions
      - 100 MHz
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``core_clk``
@@ -106,11 +109,12 @@ give the same figures.
      - 60.5
      - 1.2
 
-The ECO revisions keep the base's tree, and their figures equal these to
-within 0.1 ps. At 1.1 GHz the latest arrival at SS, 355.3 ps, stays under
-the insertion bound of 40% of the period (363.6 ps) by 8.3 ps. The SRAM clock pins of ``core_clk`` arrive 322.4 to 350.6 ps
+The timing ECO revisions keep the base's tree, and their figures equal
+these to within 0.1 ps. At 1.1 GHz the latest arrival at SS, 355.3 ps,
+stays under the insertion bound of 40% of the period (363.6 ps) by 8.3 ps. The SRAM clock pins of ``core_clk`` arrive 322.4 to 350.6 ps
 at SS and 195.7 to 218.8 ps at FF, ahead of or with the latest register, as
-the specification's clock tree bounds require.
+the specification's clock tree bounds require. The tolerance revision adds
+two flip-flops to the ``core_clk`` tree, as its section below describes.
 
 Resets
 ------
@@ -122,6 +126,13 @@ says in section Resets. Neither reset has a timing path to the chip's
 registers: each is bounded to one period of its own clock from the pin to
 the first synchronizer flip-flop.
 
+Sequence the two at power-up: assert both, and release ``core_rst_n`` no
+earlier than 5 rising edges of ``reg_clk`` after ``reg_rst_n`` went low.
+A core that leaves reset before the register side's reset has acted can
+serve a request that power-up left high, and write a random value into a
+configuration register. Every revision behaves so. After that first reset
+of the register side, either reset may be asserted alone.
+
 Timing budgets
 --------------
 
@@ -131,7 +142,8 @@ all counted from the mean clock arrival. The hand-off folders hold the
 constraints of each mode with every budget resolved into numbers and a
 reference pin, so that you can time the block's netlist with its SPEF
 without this repository. In the 1.0 GHz folder ``core_clk`` is timed at
-1000 ps, and in the 1.1 GHz folder at 909.1 ps. The project's own constraints are in ``constraints/``:
+1000 ps, and in the 1.1 GHz folder at 909.1 ps. The project's own
+constraints are in ``constraints/``:
 
 .. list-table::
    :header-rows: 1
@@ -145,8 +157,9 @@ without this repository. In the 1.0 GHz folder ``core_clk`` is timed at
 
 Both read ``constraints/sgm_common.sdc``, which holds the clocks, port
 budgets, derates and the bounds on the two crossings. The core period comes
-from the variable ``CORE_PERIOD`` in ps (1041.6 by default, 1000 and 909.1
-for the ECO revisions). Setup uncertainty stays at 31.25 ps in all three.
+from the variable ``CORE_PERIOD`` in ps (1041.6 by default, which the
+tolerance revision uses, and 1000 and 909.1 for the timing ECO revisions).
+Setup uncertainty stays at 31.25 ps in every revision.
 
 Figures by revision
 -------------------
@@ -229,7 +242,44 @@ value that position p of a chain captures appears at ``scan_out`` inverted
 if the number of flip-flops from p to the end of the chain is odd. The
 chain list in each hand-off folder gives chain, clock, position, flip-flop
 and the inversion between that position and the previous one (1 at every
-position). The ECO revisions have the same chains as the base.
+position). The 1.0 GHz and 1.1 GHz revisions have the same chains as the
+base. The tolerance revision adds one flip-flop to each of two chains of
+1,819, which then hold 1,820 like chains 0 and 1, and its chain list names
+the two.
+
+Telling the revisions apart
+---------------------------
+
+Firmware tells the revisions apart by the revision byte of ``ID``
+(bits [15:8]). The base, 1.0 GHz and 1.1 GHz revisions have the same
+function and registers and read 0x01, so they differ only in the clock
+that the chip runs them at. The tolerance revision reads 0x02 and has
+``CHECK``. The register map is in the interface description, section
+Register port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``
+     - ``ID`` [15:8]
+     - ``CHECK`` at 0x20
+   * - Base
+     - 960 MHz
+     - 0x01
+     - None, 0x20 reads 0
+   * - 1.0 GHz
+     - 1.0 GHz
+     - 0x01
+     - None, 0x20 reads 0
+   * - 1.1 GHz
+     - 1.1 GHz
+     - 0x01
+     - None, 0x20 reads 0
+   * - Tolerance (``sgm_tolerance``)
+     - 960 MHz
+     - 0x02
+     - Tolerance T, reset value 1
 
 The 1.0 GHz revision
 --------------------
@@ -258,3 +308,23 @@ with the base's LEF, pins and clock insertion; only its timing views and GDS
 differ. Its worst setup slack at SS is +5.6 ps, inside the block; its
 worst output path keeps +140.4 ps within the 60% of the period that its
 budget leaves the block.
+
+The tolerance revision
+----------------------
+
+The tolerance revision (``sgm_tolerance``) runs at 960 MHz like the base.
+It adds the register ``CHECK``, whose field T sets how far the two
+winners of a checked pixel may differ for it to be consistent. The other
+revisions fix T at 1.
+
+Ports, pins, pin order, outline and clock tree are those of the base. The
+two flip-flops that hold T are added on a leaf of the ungated ``core_clk``
+tree that already clocks the configuration registers. They sit in two
+different core chains, so the revision's hand-off folder has a scan chain
+list of its own, as section Test describes.
+
+Firmware written for release 1.1 runs on this revision unchanged, unless it
+demands revision 0x01 in ``ID``. It never writes ``CHECK``, so T stays at 1
+and the results match the base's. ``PENALTY`` keeps its layout, and no
+``PENALTY`` write changes T. Like the rest of the configuration, T returns
+to 1 at a core reset and keeps its value through a register reset.

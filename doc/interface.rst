@@ -181,7 +181,8 @@ g is the column group.
      - The left-right check was made
    * - ``[15i+14]``
      - consistent
-     - Checked, and the two winners differ by at most 1
+     - Checked, and the two winners differ by at most T (``CHECK`` [1:0]
+       in the tolerance revision, 1 in the others)
    * - ``[124:120]``
      - region column
      - x[9:5] of the region
@@ -236,6 +237,11 @@ All registers are in the core domain. Reads have no side effects, so
 every access can safely be made twice. Unused addresses read as 0 and
 ignore writes, and so do writes to read-only registers.
 
+The base, 1.0 GHz and 1.1 GHz revisions share one register map. The
+tolerance revision (``sgm_tolerance``) adds ``CHECK`` at 0x20 and reads
+revision 0x02 in ``ID``. In the other three, 0x20 is an unused address.
+``PENALTY`` has the same layout in all four.
+
 .. list-table::
    :header-rows: 1
    :widths: 10 16 10 12 52
@@ -248,8 +254,9 @@ ignore writes, and so do writes to read-only registers.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5347_0118
-     - [31:16] 0x5347, [15:8] revision 0x01, [7:0] ``DISPARITIES``
+     - 0x5347_0118, tolerance revision 0x5347_0218
+     - [31:16] 0x5347, [15:8] revision (0x01, or 0x02 in the tolerance
+       revision), [7:0] ``DISPARITIES``
    * - 0x04
      - ``CONTROL``
      - RW
@@ -292,11 +299,18 @@ ignore writes, and so do writes to read-only registers.
      - 0
      - [15:0] regions completed, counted at each end-of-region beat and
        wrapping at 65536
+   * - 0x20
+     - ``CHECK``
+     - RW, tolerance revision only
+     - 0x0000_0001
+     - [1:0] tolerance T of the left-right check, as used by the
+       consistent bit of the result beat. T = 0 demands equal winners.
 
-Unused bits read as 0. The reset value of ``ID`` shows ``DISPARITIES`` =
-24, the size of this revision. A build at 32 reads 0x5347_0120. ``STATUS`` bit 16 is set from the core
-reset until 256 cycles after its release. An error is counted within 16
-``core_clk`` cycles of the beat's acceptance.
+Unused bits read as 0. The reset values of ``ID`` show ``DISPARITIES`` =
+24, the size that every revision is built at. A build at 32 reads
+0x5347_0120, or 0x5347_0220 in the tolerance revision. ``STATUS`` bit 16
+is set from the core reset until 256 cycles after its release. An error is
+counted within 16 ``core_clk`` cycles of the beat's acceptance.
 
 Where requests meet
 -------------------
@@ -321,6 +335,15 @@ Where requests meet
        them for all its pixels. A region that starts after ``reg_ack``
        uses the new values. Which values a region starting during the
        access uses is free.
+   * - Register write to ``CHECK`` during traffic
+     - A beat is checked with the T that ``CHECK`` holds when the beat
+       enters the winner-take-all unit's output register, and all eight
+       pixels of the beat use that T. Beats that leave before ``reg_req``
+       rises use the old T, and beats that leave after ``reg_ack`` the new
+       one. The exception is up to three beats that were already waiting
+       while ``res_ready`` was low (offered at the pins, in the output
+       unit's skid register and in the winner-take-all unit's output
+       register), which may use either.
    * - Write of 0 to ``CONTROL`` enable
      - No beat is accepted after ``reg_ack``. A beat accepted before it is
        processed.
@@ -358,6 +381,16 @@ assertion and release, so every handshake output changes only at an edge
 of its own clock. A reset must stay low for at least 8 rising edges of
 its own clock. ``core_rst_n`` and ``reg_rst_n`` may be asserted alone or
 together, in any order.
+
+At power-up both resets must be low, and ``core_rst_n`` must stay low
+until ``reg_rst_n`` has been low for 5 rising edges of ``reg_clk``. The
+register side's request flip-flop clears only when its own reset has
+passed the synchronizer, and the core serves a request that is still high
+when it leaves reset. A core released first can therefore take a request
+that power-up left high, and make an access with whatever address, write
+flag and data power-up left in the held command, so that a configuration
+register may hold a random value. Once the register side has been reset,
+the resets may again be asserted and released in any order.
 
 A handshake output falls one cycle before the logic behind it enters
 reset. A beat or access that completes in that cycle is taken in by the
@@ -403,4 +436,7 @@ chain 7 on ``reg_clk``. Hold ``scan_mode`` and ``scan_en`` high to shift,
 one bit a cycle at up to 100 MHz on both clocks. The chains are built from
 scan flip-flops with inverted outputs, so a bit can come out inverted. The
 chain lengths and the inversion of each position are listed by the layout
-flow in ``build/flow/scan_chains.txt``.
+flow in ``build/flow/scan_chains.txt``. The tolerance revision adds one
+flip-flop to each of two core chains, and its own list, traced through its
+netlist, is ``build/eco-tolerance/scan_chains.txt`` and the chain list in
+its hand-off folder.

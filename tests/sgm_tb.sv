@@ -1286,6 +1286,10 @@ module sgm_tb;
     int regions;
     #0.1;
     $display("[%0t] %s, seed %0d, core_clk %0.4f ns, reg_clk %0.1f ns", $time, test_name, seed, core_period, reg_period);
+    // Hold the core in reset until the register side's reset has acted
+    // A request flop left high by power-up would otherwise reach the core after its reset and
+    // be served as an access with the power-up address, write flag and data.
+    repeat (5) @(posedge reg_clk);
     repeat (10) @(posedge core_clk);
     #(core_period * random_fraction(3));
     core_rst_n = 1'b1;
