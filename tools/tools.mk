@@ -38,4 +38,4 @@ endef
 
 # Simulator: scan shift through a gate-level netlist, and the reset check from an unknown state
 SCAN_SIMULATOR = poppy sim --seed 1 -nospecify
-run_reset_xcheck = poppy sim --seed 1 -nospecify $(addprefix -v ,$(BENCH_MODELS)) $(RTL_FILES) tests/reset_xcheck_tb.sv --top reset_xcheck_tb
+run_reset_xcheck = poppy sim --seed 1 -nospecify $(addprefix -v ,$(BENCH_MODELS)) $(RTL_FILES) $(RESET_XCHECK_BENCH) --top reset_xcheck_tb
