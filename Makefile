@@ -243,6 +243,8 @@ hold-buffers:
 	$(foreach rev,$(ECO_REVISIONS),python3 scripts/hold_buffers.py $(call eco_file,$(rev),.v) \
 	    --tsv $(OWN_CHECK_LOGS)/hold_buffers_$(rev).tsv;)
 
+RESET_XCHECK_BENCH ?= tests/reset_xcheck_tb.sv
+
 reset-xcheck:
 	@mkdir -p build/reset-xcheck
 	@echo "reset-xcheck: log in build/reset-xcheck/simulation.log"
@@ -329,7 +331,8 @@ tolerance_RTL := $(TOLERANCE_RTL_FILES)
 tolerance_REFERENCE := $(TOLERANCE_NETLIST)
 tolerance_STAGES := $(TOLERANCE_SYNTH_DIR)/stages
 tolerance_CHAINS ?= $(TOLERANCE_DIR)/scan_chains.txt
-tolerance_OWN_EXTRA = reset-xcheck RTL_FILES="$(TOLERANCE_RTL_FILES)" BENCH_MODELS="$(TOLERANCE_BENCH_MODELS)"
+tolerance_OWN_EXTRA = reset-xcheck RTL_FILES="$(TOLERANCE_RTL_FILES)" BENCH_MODELS="$(TOLERANCE_BENCH_MODELS)" \
+    RESET_XCHECK_BENCH=$(TOLERANCE_SOURCE)/tests/reset_xcheck_tb.sv
 
 eco_file = $($(1)_ECO_BUILD)/$($(1)_ECO_NAME)$(2)
 

@@ -579,3 +579,14 @@
      ]
    },
    "spec": "doc/specification.rst",
+--- a/tests/reset_xcheck_tb.sv
++++ b/tests/reset_xcheck_tb.sv
+@@ -139,7 +139,7 @@
+     reg_req <= 1'b1;
+     reg_addr <= 8'h00;
+     do @(posedge reg_clk); while (reg_ack !== 1'b1 && errors == 0);
+-    if (reg_rdata[31:8] !== 24'h5347_01) report($sformatf("ID reads %08x", reg_rdata));
++    if (reg_rdata[31:8] !== 24'h5347_02) report($sformatf("ID reads %08x", reg_rdata));
+     reg_req <= 1'b0;
+     $display("[%0t] ID read, %0d core cycles watched", $time, core_cycles);
+ 
