@@ -8,7 +8,9 @@ of 32 by 8 pixels, aggregates the costs along four paths, picks the
 disparity of every pixel with a left-right check, and streams the results
 out. It is one flat block on ASAP7 with 14 SRAM macros. The base revision
 is signed off at 960 MHz at the slow corner (SS, 0.63 V, 100 C), and
-timing ECOs raise it to 1.0 GHz and to 1.1 GHz.
+timing ECOs raise it to 1.0 GHz and to 1.1 GHz. A functional ECO of the
+base, the check-tolerance revision, makes the tolerance of the left-right
+check a register field and runs at 960 MHz.
 
 The pins, beat layouts, register map and reset behaviour are given in the
 interface description. This page gives the function, the units and their
@@ -73,9 +75,11 @@ a tie. The diagonal stays inside the region only for 0 <= xr <= 32 - D.
 A pixel at column x with left winner d has xr = x - d. It is checked when
 0 <= xr <= 32 - D, and otherwise flagged unchecked, because its diagonal
 leaves the region. A checked pixel is consistent when its left winner and
-the right winner of xr differ by at most 1. An unchecked pixel is never
-consistent. At D = 32 only xr = 0 is checked, and at D = 24 the right
-pixels 0 to 8.
+the right winner of xr differ by at most the tolerance T. T is 1 in the
+base, 1.0 GHz and 1.1 GHz revisions. The check-tolerance revision takes T
+from ``CHECK`` [1:0], which resets to 1, and T = 0 demands equal winners.
+An unchecked pixel is never consistent, at any T. At D = 32 only xr = 0 is
+checked, and at D = 24 the right pixels 0 to 8.
 
 The Python model in ``model/sgm_model.py`` is the reference for all of
 the above, bit for bit.

@@ -67,9 +67,15 @@ Runs
 Each reset run draws a new random position for every reset it makes, so
 the four reset runs together try 96 reset positions and a scan-mode reset
 in one seed each. ``make bench`` runs all eleven runs at 24 disparities in
-the simulator in 4.5 s. In sign-off's bench check they take 1.17 s of
+the simulator in about 4 s. In sign-off's bench check they take 1.10 s of
 simulation together (figure ``rtl_simulation_s``), against the 40 s that
-sign-off allows, and the workload measures 256 cycles a region.
+sign-off allows, and the workload measures 256 cycles a region. The bench
+steps time in femtoseconds, so every period given by ``+period_ns`` runs
+as given, and each run prints the core period it ran.
+
+At power-up the testbench holds ``core_rst_n`` low until ``reg_rst_n`` has
+been low for 5 edges of ``reg_clk``, as the interface description requires
+(design review finding P1).
 
 Where a result depends on the slot that a region took, ``STATUS`` is checked
 in full only where the model knows the slot. After a drain the testbench
@@ -318,10 +324,11 @@ second request starts and a second ``reg_ack`` follows with no request. The
 second round of ``reset_sweep`` hits that position and catches it.
 
 Sign-off's mutant check caught 29 of 30 drawn mutants at 24 disparities
-(bar 26), and 19 of 20 in control logic (bar 14), in the run made before the
-array clock check was added. The survivor of the first draw was the inverted
-reset term of the array's clock gate, which that check now catches, so one
-survivor remains. Sign-off proved the two mutants of the fill unit's clock
+(bar 26), and 19 of 20 in control logic (bar 14), before the array clock
+check was added. The survivor of the first draw was the inverted reset term
+of the array's clock gate. With the check, the base's sign-off in run
+tolerance-1 caught 30 of 30 and 19 of 20, and one survivor remains, the
+same in the revision's own sign-off. Sign-off proved the two mutants of the fill unit's clock
 gate equivalent and drew others in their place, and they are listed with the
 survivor because no test could catch them either. None changes an output or
 a pin of a macro that a stated rule governs:
@@ -344,11 +351,94 @@ a pin of a macro that a stated rule governs:
 Sign-off's coverage check gives 100% of lines (701 of 701) and of branches
 (201 of 201) over all runs, against a bar of 90%.
 
+Check-tolerance revision
+------------------------
+
+The check-tolerance revision is verified on a patched copy of the sources.
+``make tolerance-source`` applies ``eco/sgm_tolerance_rtl.patch`` and
+``eco/sgm_tolerance_tests.patch`` to a copy of the RTL, model, generator,
+testbench and SRAM models under ``build/eco-tolerance/source``, writes the
+cases again with the patched generator, and writes the revision's
+``design.json``, which sign-off reads through ``signoff/sgm_tolerance.toml``.
+The patched model takes T from ``CHECK``, resets it to 1 with the core and
+keeps it through a register reset, and at T = 1 computes what the base
+model computes.
+
+The base's cases on the revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The eleven runs of the base keep their cases, and
+``scripts/revision_cases.py`` compares the regenerated copy with
+``tests/cases`` line by line in every ``make tolerance-source``. It passes
+only where a read of ``ID`` expects revision 0x02, where a read of 0x20
+expects ``CHECK`` instead of 0, or where a write to 0x20 changes only the
+bits of T. It finds 34 such lines and no other change. Note that one of
+them is a change of stimulus. The run ``registers`` writes all ones to 0x20
+as an unused address, and in the revision that write would set T to 3 and
+change 22 result lines of the later traffic, so the revision's generator
+writes 0xFFFF_FFFD there, which leaves T at 1. The check was seen to fail on
+the all-ones write with ``24 changed otherwise``. In the revision's
+testbench the unused address that a register reset test reads moves to
+0x24.
+
+The run ``tolerance``
+~~~~~~~~~~~~~~~~~~~~~
+
+The revision's bench adds the run ``tolerance``, its twelfth. It reads the
+reset value of ``CHECK``, writes ``PENALTY`` as the firmware of release 1.1
+does, and sees T stay at 1. It then writes each T from 0 to 3 in an idle
+stretch, with the other bits set, ahead of regions whose checked pixels
+have left and right winners 0 to 4 apart. At 24 disparities these regions
+hold between 527 and 1,241 checked pixels for each T, and at least 30 at
+each distance, and the generator refuses a case in which any T and
+distance up to 4 is missing. A register reset during traffic leaves T at 0,
+and a core reset returns it from 3 to 1.
+
+Seventeen writes of ``CHECK`` then meet the results of two regions each,
+thirteen of them with ``res_ready`` held low across the access. The
+generator writes the pass of the old T and the pass of the new T for those
+regions, and the testbench compares each result beat with both. A beat that
+left before ``reg_req`` rose must take the old T, and one that left after
+``reg_ack`` the new T, except the first three beats after a hold, which were
+waiting at the output. In the run 672 of 1,088 beats told the two T apart.
+Of the waiting beats 16 kept the old T and 10 took the new, and three
+meetings had all three waiting beats on the old T.
+
+``make bench-tolerance`` runs the twelve runs in the simulator in 5.7 s, and
+in sign-off's bench check they take 1.32 s of simulation. The run was seen
+to fail on the base RTL (``ID reads 53470118, expected revision 02``) and on
+scratch copies of the revision's RTL with T sampled every 128 cycles, with
+a core reset that leaves T, with a register reset that clears T, with
+``CHECK`` resetting to 0 and with ``<`` in place of ``<=`` in the compare.
+
+The logic stage
+~~~~~~~~~~~~~~~
+
+``scripts/eco_cones.py`` simulates the base's and the patched synthesized
+netlists, and the routed base, from the same 16,384 random values at the
+ports and register outputs. The routed base must match the synthesized
+base at every register input, SRAM input and output port but the scan
+outputs, and did. The stage ``eco/sgm_tolerance.tcl`` stops when an input
+of a new cell has no driver. That check was seen to fail on a scratch copy
+of the stage that gave the new registers' outputs new nets, with ``22
+inputs of new cells have no driver``. Sign-off's equivalence check and the
+project's own then prove the revision's netlist against the patched RTL.
+
 Known weaknesses
 ----------------
 
 * The reset term of the fill unit's clock-gate enable is never shown at
   work, for the reasons given for its mutants above.
+* The revision's testbench reads its cases from the patched copy's path,
+  so it runs only from ``build/eco-tolerance``.
+* In the revision's ``registers`` run, the all-ones write to 0x20 sends
+  0xFFFF_FFFD, so that run never sets T to 3. The ``tolerance`` run writes
+  every T with the other bits set instead.
+* 38% of the beats that meet a ``CHECK`` write at 24 disparities come out
+  the same under both T, so they do not show which T they took. The
+  exception for waiting beats is taken as the first three beats after
+  ``reg_ack``, so a T that arrives up to three beats late passes, as the
+  rule allows. No reset is swept across a ``CHECK`` access.
 * ``regions_wrap`` runs outside sign-off, so in sign-off's mutant and
   coverage checks ``REGIONS`` never reaches 128. Only ``make bench-long``
   checks bits 15 to 7 and the wrap.

@@ -176,3 +176,15 @@ are placed standard cells, taps and macros excluded.
      - 7,964, 7,968, 7,968
      - 52,729, 52,795, 52,796
      - `r010-release-1.1 <r010-release-1.1.rst>`__
+   * - tolerance-1 (1041.6 ps)
+     - fc4b7fd
+     - functional ECO, sign-off of the check-tolerance revision, PASS
+       on the second run
+     - +34.7
+     - 0
+     - +16.1
+     - 0
+     - 0
+     - 7,993
+     - 53,101
+     - `r011-sgm-tolerance <r011-sgm-tolerance.rst>`__

@@ -22,7 +22,7 @@ sgm_1100,exceptions,10
 sgm_1100,hold_slack_ns,0.002447
 sgm_1100,max_delays_ns,10.9091
 sgm_1100,period_ns,0.9091
-sgm_1100,power_mw,121.88
+sgm_1100,power_mw,121.969
 sgm_1100,setup_slack_ns,0.00561
 sgm_1100,synth_cells,47701
 sgm_1100,timed_endpoints,53844
@@ -41,3 +41,17 @@ sgm_ghz,setup_slack_ns,0.071512
 sgm_ghz,synth_cells,47701
 sgm_ghz,timed_endpoints,53844
 sgm_ghz,wire_length_um,376642
+sgm_tolerance,bench_cycles_per_region,256
+sgm_tolerance,cell_area_um2,7993.16
+sgm_tolerance,core_area_um2,33179.4
+sgm_tolerance,die_area_um2,34863.9
+sgm_tolerance,excepted_endpoints,773
+sgm_tolerance,exceptions,10
+sgm_tolerance,hold_slack_ns,0.002208
+sgm_tolerance,max_delays_ns,11.0416
+sgm_tolerance,period_ns,1.0416
+sgm_tolerance,power_mw,111.87
+sgm_tolerance,setup_slack_ns,0.034717
+sgm_tolerance,synth_cells,47648
+sgm_tolerance,timed_endpoints,53852
+sgm_tolerance,wire_length_um,385597
