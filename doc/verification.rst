@@ -312,9 +312,10 @@ raised while the previous acknowledge was still high is caught by the
 back-to-back accesses, and a scan-mode reset that missed the logic by
 ``both_resets``. The row-buffer write and read enables of the top path stuck
 at 1 are caught by the row-buffer access checks. The reset term inverted in
-the enable of the array's clock gate is caught by the array clock check, in
-the initial core reset of every run, so the first run, ``workload``, already
-fails on it.
+the enable of the array's clock gate is caught by the array clock check in
+the initial core reset of every run. Sign-off's mutant check drew it as
+mutant 14 in run tolerance-1 and recorded it caught by ``traffic``
+(seed 2), the run it tried first.
 
 The acknowledge term of the register side's request condition stuck at 1
 was listed as redundant, but it is not. A core reset that drops the core's
