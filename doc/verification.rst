@@ -315,7 +315,7 @@ at 1 are caught by the row-buffer access checks. The reset term inverted in
 the enable of the array's clock gate is caught by the array clock check in
 the initial core reset of every run. Sign-off's mutant check drew it as
 mutant 14 in run tolerance-1 and recorded it caught by ``traffic``
-(seed 2), the run it tried first.
+(seed 2).
 
 The acknowledge term of the register side's request condition stuck at 1
 was listed as redundant, but it is not. A core reset that drops the core's
