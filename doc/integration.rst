@@ -171,33 +171,42 @@ Figures by revision
      - Base, 960 MHz (closure-1)
      - 1.0 GHz (eco-2)
      - 1.1 GHz (eco1100-1)
+     - Tolerance, 960 MHz (tolerance-1)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
      - +5.6 ps
+     - +34.7 ps
    * - Hold slack, worst corner (FF)
      - +1.4 ps
      - +2.0 ps
      - +2.4 ps
+     - +2.2 ps
    * - Power on the bench's workload, TT
      - 111.8 mW
      - 114.8 mW
-     - 121.9 mW
+     - 122.0 mW
+     - 111.9 mW
    * - Static drop, worst rail
      - 1.07% (7.5 mV)
      - 1.09% (7.7 mV)
      - 1.16% (8.1 mV)
+     - 1.07% (7.5 mV)
    * - Placed standard cells
      - 52,729
      - 52,795
      - 52,796
+     - 53,101
    * - Hold buffers
      - 567
      - 633
      - 634
+     - 625
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
-the specification assigns to them, so they are estimates.
+the specification assigns to them, so they are estimates. The 1.1 GHz power
+was measured again in run tolerance-1, once the workload ran at 909.1 ps
+instead of 910 ps (121.9 mW before).
 
 SRAM timing
 -----------
@@ -208,8 +217,8 @@ both), and every figure on a path that touches an SRAM is an estimate. No
 SRAM pin reaches a block pin, so the chip's own timing never crosses an
 SRAM. What the estimate leaves to the chip is the block as a whole: if the
 SRAMs' real views are slower than the derated ones, the block's internal
-setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz, 6 ps at 1.1 GHz) is what
-absorbs it, and the block must be timed again with those views. The 1.1 GHz
+setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz, 6 ps at 1.1 GHz, 35 ps in
+the tolerance revision) is what absorbs it, and the block must be timed again with those views. The 1.1 GHz
 revision has almost none of that room left.
 
 Test
