@@ -231,6 +231,17 @@ and the four-state reset test on the patched RTL. That test first failed
 on the base's testbench, which expects revision 0x01 in ``ID``. The tests
 patch now gives the revision's copy the new revision byte.
 
+The 1.1 GHz power
+-----------------
+
+The testbench now steps time in femtoseconds, so the 1.1 GHz revision's
+workload runs at 909.1 ps instead of 910 ps. Its power was measured again
+with ``signoff run signoff/sgm_1100.toml --only power --record``, on the
+layout of run eco1100-1: 121.97 mW against 121.88 mW, which
+``runs/signoff.csv`` now holds. The base's sign-off with the extended
+testbench gave 111.81 mW against 111.80 mW, now that its workload runs at
+1041.6 ps instead of 1042 ps, within the record check's 2%.
+
 Not run
 -------
 
