@@ -1,6 +1,58 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds a fourth revision, ``sgm_tolerance``, in which the
+tolerance of the left-right check is the field T of a new register,
+``CHECK`` at 0x20, and ``ID`` reads revision 0x02. It is a functional ECO
+on the routed database of the 960 MHz base and runs at 960 MHz, with the
+base's pins, pin order, outline, power grid and clock tree, two new
+flip-flops on that tree aside. The base, 1.0 GHz and 1.1 GHz revisions are
+unchanged and rebuild to the same layouts. All four revisions pass the
+whole sign-off with ``--release``, the lock check among it, and the
+project's own checks, from a clean checkout of the release commit fc4b7fd
+beside the locked limits (run release-1.2, ``runs/r012-release-1.2.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* The revision's RTL, model and tests are patches in ``eco/`` that make
+  applies to a copy of the frozen sources. The patched RTL is synthesized
+  with the base's script, ``scripts/eco_cones.py`` finds the 14 register
+  inputs whose next state changed, and the logic stage
+  ``eco/sgm_tolerance.tcl`` adds 381 cells and removes 332 on the routed
+  base, hangs the two new flip-flops on an ungated clock leaf and stitches
+  each into its own chain. The timing steps of the timing ECOs then close
+  it, with 1,214 standard cells changed in all, 2.30% (run tolerance-1).
+* The testbench gains the array clock check, which catches the mutant of
+  the array clock gate's reset term that survived release 1.1, and steps
+  time in femtoseconds. The 1.1 GHz revision's workload now runs at
+  909.1 ps, and its power is recorded again (121.97 mW against 121.88 in
+  run tolerance-1, 122.07 mW in run release-1.2 with the power-up order
+  below).
+* At power-up ``core_rst_n`` must stay low until ``reg_rst_n`` has been low
+  for 5 ``reg_clk`` edges. Sign-off's gate-level check found that a core
+  released earlier can serve a request that power-up left high, in every
+  revision (design review finding P1). The testbench follows the order.
+* ``make signoff`` signs off the four revisions, ``make handoff`` writes
+  ``build/handoff/tolerance`` with the patches, both ECO stages, the
+  changed cones and the change lists, and CI runs the revision's bench.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The power-up order above is a rule for the chip, not a fix. A later
+  revision of the RTL could make the core ignore a request until it has
+  seen it low once.
+* The tolerance revision's FF skew is 18.6 ps against the 19 ps bound, and
+  its hold at FF is +2.2 ps.
+* In the revision's ``registers`` run, the all-ones write to 0x20 of the
+  base's cases sends 0xFFFF_FFFD, so that the base's expectations hold.
+* The open points of releases 1.0 and 1.1 below still hold, except the
+  910 ps workload and the surviving array clock mutant.
+
 Release 1.1
 -----------
 

@@ -188,3 +188,14 @@ are placed standard cells, taps and macros excluded.
      - 7,993
      - 53,101
      - `r011-sgm-tolerance <r011-sgm-tolerance.rst>`__
+   * - release-1.2
+     - fc4b7fd
+     - four sign-offs with ``--release``, PASS, and the hand-off
+     - +113.1, +71.5, +5.6, +34.7
+     - 0
+     - +15.8, +16.0, +16.0, +16.1
+     - 0
+     - 0
+     - 7,964, 7,968, 7,968, 7,993
+     - 52,729, 52,795, 52,796, 53,101
+     - `r012-release-1.2 <r012-release-1.2.rst>`__

@@ -1,7 +1,7 @@
 Check-tolerance revision: functional ECO at 960 MHz
 ===================================================
 
-Run tolerance-1, commit 4fbd049: the logic stage ``eco/sgm_tolerance.tcl``
+Run tolerance-1, commit fc4b7fd: the logic stage ``eco/sgm_tolerance.tcl``
 and the timing steps ``eco/sgm_tolerance_timing.tcl`` on the routed
 database of the 960 MHz base (the layout of run closure-1, rebuilt
 unchanged), and the whole sign-off of the revision with ``--record``. The
@@ -177,8 +177,8 @@ every run once the testbench released the core 5 ``reg_clk`` edges after
 the register reset went low (a scratch copy of the testbench, all twelve
 runs). This is in the frozen RTL of every revision, and no earlier run's
 start states happened to hit it. The interface description now gives the
-order at power-up, the testbench follows it, and the design review lists
-the finding as P1. The second run passed:
+order at power-up, the testbench follows it (commit e419cec), and the
+design review lists the finding as P1. The second run passed:
 
 .. code-block:: text
 
