@@ -15,6 +15,13 @@ whole sign-off with ``--release``, the lock check among it, and the
 project's own checks, from a clean checkout of the release commit fc4b7fd
 beside the locked limits (run release-1.2, ``runs/r012-release-1.2.rst``).
 
+Release 1.2 was signed off beside the locked limits as they stood then,
+before the compact derivative's limits (``signoff/sgm_compact.limits.toml``)
+joined them. The lock check compares every locked file with the project's
+copy, so its verdicts of release 1.2 hold for that earlier set of limits;
+the next release signs off every configuration again beside the present
+set.
+
 What changed
 ~~~~~~~~~~~~
 
