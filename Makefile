@@ -10,7 +10,8 @@ DESIGN_JSON ?= design.json
 SIGNOFF_CONFIG ?= signoff/sgm.toml
 # Extra sign-off flags, such as --record after a change that moves the figures
 SIGNOFF_FLAGS ?=
-FLOORPLAN_CHECK ?= python3 scripts/floorplan_check.py
+# The check also reads the base's region plan, which the ECO revisions keep
+FLOORPLAN_CHECK ?= python3 scripts/floorplan_check.py --regions build/flow/regions.tsv
 
 # Make build/ where a fresh clone lacks it
 $(shell if [ -L build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi)
@@ -75,22 +76,27 @@ $(NETLIST): $(STAMPS)/synth.sha
 	@echo "synth: cells by unit"; cat $(SYNTH_DIR)/units.rpt
 
 # Layout stages, each from the one before
-$(STAMPS)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) FORCE
-	$(content_stamp)
-$(STAMPS)/place.sha: $(FLOW_BUILD)/floorplan.odb flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) FORCE
-	$(content_stamp)
-$(STAMPS)/cts.sha: $(FLOW_BUILD)/place.odb flow/cts.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(SHIFT_SDC) FORCE
-	$(content_stamp)
-$(STAMPS)/route.sha: $(FLOW_BUILD)/cts.odb flow/route.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(SHIFT_SDC) FORCE
-	$(content_stamp)
-$(STAMPS)/final.sha: $(FLOW_BUILD)/route.odb flow/final.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
-	$(content_stamp)
+# $(1) stamp folder, $(2) build folder, $(3) a derivative's settings, read after the base's
+define layout_stages
+$(1)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) FORCE
+	$$(content_stamp)
+$(1)/place.sha: $(2)/floorplan.odb flow/place.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) FORCE
+	$$(content_stamp)
+$(1)/cts.sha: $(2)/place.odb flow/cts.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) $(SHIFT_SDC) FORCE
+	$$(content_stamp)
+$(1)/route.sha: $(2)/cts.odb flow/route.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) $(SHIFT_SDC) FORCE
+	$$(content_stamp)
+$(1)/final.sha: $(2)/route.odb flow/final.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
+	$$(content_stamp)
 
-$(FLOW_BUILD)/%.odb: $(STAMPS)/%.sha
-	@mkdir -p $(FLOW_BUILD)/logs
-	@echo "flow: $*, log in $(FLOW_BUILD)/logs/$*.log"
-	FLOW_BUILD=$(FLOW_BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
-	    $(RUN_PNR) flow/$*.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$*.log
+$(2)/%.odb: $(1)/%.sha
+	@mkdir -p $(2)/logs
+	@echo "flow: $$*, log in $(2)/logs/$$*.log"
+	FLOW_BUILD=$(2) FLOW_SETTINGS='$(3)' NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$$(THREADS) \
+	    $$(RUN_PNR) flow/$$*.tcl 2>&1 | tee $(2)/logs/$$*.log
+endef
+
+$(eval $(call layout_stages,$(STAMPS),$(FLOW_BUILD),))
 
 $(FLOW_STAGES): %: $(FLOW_BUILD)/%.odb
 
@@ -146,8 +152,11 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory own-checks-1100 2>&1 | tee $(OWN_CHECK_LOGS)/1100/own-checks.log
 	$(MAKE) --no-print-directory signoff-tolerance
 	$(MAKE) --no-print-directory own-checks-tolerance 2>&1 | tee $(OWN_CHECK_LOGS)/tolerance/own-checks.log
+	$(MAKE) --no-print-directory signoff-compact
+	@mkdir -p $(OWN_CHECK_LOGS)/compact
+	$(MAKE) --no-print-directory own-checks-compact 2>&1 | tee $(OWN_CHECK_LOGS)/compact/own-checks.log
 	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
-	for rev in base $(ECO_REVISIONS); do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
+	for rev in base $(ECO_REVISIONS) compact; do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
 	$(MAKE) --no-print-directory hold-buffers
 
 signoff-base: $(FINAL_VIEWS)
@@ -169,6 +178,14 @@ test:
 	@echo "test: bench of the check-tolerance revision on its patched sources"
 	$(MAKE) --no-print-directory tolerance-source
 	signoff run $(tolerance_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-tolerance
+	@echo "test: the compact derivative's region budget, seen to stop an over-full floorplan"
+	$(MAKE) --no-print-directory compact-region-fault
+	@echo "test: the compact derivative's flow through global placement"
+	$(MAKE) --no-print-directory compact-place
+	@echo "test: the compact derivative's constraints and taps on its placed layout"
+	$(MAKE) --no-print-directory early-compact
+	@echo "test: the compact derivative's floorplan and scan targets"
+	$(call compact_floorplan_check,$(COMPACT_BUILD)/place.def)
 	@echo "test: passed"
 
 # ---------------------------------------------------------------------------
@@ -222,7 +239,8 @@ vt-share:
 .PHONY: clock-tree
 CLOCK_TREE_DIR ?= build/clock-tree
 CLOCK_TREE_LAYOUTS ?= base:$(FLOW_BUILD)/final.odb:build/signoff/parasitics:1041.6 \
-    $(foreach rev,$(ECO_REVISIONS),$(rev):$(call eco_file,$(rev),.odb):$($(rev)_SIGNOFF)/parasitics:$($(rev)_PERIOD_PS))
+    $(foreach rev,$(ECO_REVISIONS),$(rev):$(call eco_file,$(rev),.odb):$($(rev)_SIGNOFF)/parasitics:$($(rev)_PERIOD_PS)) \
+    compact:$(COMPACT_BUILD)/final.odb:$(compact_SIGNOFF)/parasitics:1041.6
 CLOCK_SKEW_LIMITS_PS ?= ss:55 tt:33 ff:19
 CLOCK_LATENCY_SHARE_PCT ?= 40
 CLOCK_SRAM_LEAD_PS ?= 100
@@ -242,6 +260,7 @@ hold-buffers:
 	python3 scripts/hold_buffers.py $(FINAL_NETLIST) --tsv $(OWN_CHECK_LOGS)/hold_buffers_base.tsv
 	$(foreach rev,$(ECO_REVISIONS),python3 scripts/hold_buffers.py $(call eco_file,$(rev),.v) \
 	    --tsv $(OWN_CHECK_LOGS)/hold_buffers_$(rev).tsv;)
+	python3 scripts/hold_buffers.py $(COMPACT_BUILD)/final.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_compact.tsv
 
 RESET_XCHECK_BENCH ?= tests/reset_xcheck_tb.sv
 
@@ -404,7 +423,7 @@ $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_revision,$(rev))))
 # views, constraints that stand alone, the scan chains, the results of its sign-off run and
 # a manifest. It is assembled beside the last folder and replaces it once every check passed.
 # Nothing is rebuilt here, so a view that is missing or empty stops the target.
-.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-check-faults
+.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-check-faults
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 OWN_CHECKS_DIR ?= build/own-checks
@@ -452,9 +471,9 @@ handoff_signoff = --revision $* --label "$($*_LABEL)" --top $(TOP) --report $($*
     --signed $$(cut -f2 $(HANDOFF_LOGS)/modes.tsv) --sources $(filter-out build/%,$($*_ECO)) \
     --bound $(HANDOFF_TIMING_BOUND_PS)
 
-handoff: handoff-base $(ECO_REVISIONS:%=handoff-%)
+handoff: handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact
 
-handoff-base $(ECO_REVISIONS:%=handoff-%): handoff-%:
+handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact: handoff-%:
 	@echo "handoff: $*, the $($*_LABEL), into $(HANDOFF_DIR)/$*"
 	@for file in $(addprefix $($*_LAYOUT),.gds .v .def) $($*_CHAINS) $($*_SIGNOFF_CONFIG) $($*_SIGNOFF)/report.json \
 	    $($*_SIGNOFF_LOG) $(addprefix $($*_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) $($*_ECO); do \
@@ -604,3 +623,70 @@ $(TOLERANCE_EDIT)/final.odb: $(STAMPS)/tolerance-edit.sha
 # Scan chains of the revision, traced through its netlist
 $(tolerance_CHAINS): $(call eco_file,tolerance,.v)
 	python3 scripts/handoff_chains.py $@ --write --netlist $< --top $(TOP) --clocks $(SCAN_CHAINS)
+
+# ---------------------------------------------------------------------------
+# Compact derivative
+# ---------------------------------------------------------------------------
+
+# The derivative lays out the base's synthesized netlist again in a smaller outline, with
+# its own settings read after the base's and its own build folder. Its sign-off, own checks,
+# clock tree and hand-off are the base's, given its files and figures.
+COMPACT_BUILD := build/compact
+COMPACT_SETTINGS := flow/compact/settings.tcl
+COMPACT_STAMPS := $(STAMPS)/compact
+COMPACT_UTILIZATION_PCT := 65.8
+COMPACT_ASPECT := 1.929
+COMPACT_VIEWS := $(addprefix $(COMPACT_BUILD)/,final.def final.v final.sdc final.gds scan_chains.txt)
+compact_floorplan_check = $(FLOORPLAN_CHECK) $(1) --settings flow/settings.tcl $(COMPACT_SETTINGS) \
+    --utilization $(COMPACT_UTILIZATION_PCT) --aspect $(COMPACT_ASPECT) --regions $(COMPACT_BUILD)/regions.tsv
+
+compact_LABEL := compact derivative
+compact_SIGNOFF_CONFIG ?= signoff/sgm_compact.toml
+compact_SIGNOFF ?= build/signoff-compact
+compact_SIGNOFF_LOG ?= build/signoff-logs/signoff-compact.log
+compact_LAYOUT ?= $(COMPACT_BUILD)/final
+compact_CHAINS ?= $(COMPACT_BUILD)/scan_chains.txt
+compact_ECO :=
+
+$(eval $(call layout_stages,$(COMPACT_STAMPS),$(COMPACT_BUILD),$(COMPACT_SETTINGS)))
+
+.PHONY: compact $(FLOW_STAGES:%=compact-%) early-compact signoff-compact own-checks-compact compact-region-fault
+
+compact: $(COMPACT_VIEWS)
+$(FLOW_STAGES:%=compact-%): compact-%: $(COMPACT_BUILD)/%.odb
+
+$(COMPACT_BUILD)/place.def: $(COMPACT_BUILD)/place.odb
+	@test -f $@ || { echo "flow: the placement stage wrote no $@"; exit 1; }
+$(COMPACT_VIEWS): $(COMPACT_BUILD)/final.odb
+	@test -f $@ || { echo "flow: the final stage wrote no $@"; exit 1; }
+
+# Constraints and taps on the placed layout
+early-compact: $(COMPACT_BUILD)/place.def
+	signoff run $(compact_SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early-compact
+
+signoff-compact: $(COMPACT_VIEWS)
+	@mkdir -p build/signoff-logs
+	signoff run $(compact_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(compact_SIGNOFF) 2>&1 | tee $(compact_SIGNOFF_LOG)
+
+# The derivative's RTL and netlist are the base's, so the four-state reset test is the base's
+own-checks-compact: $(COMPACT_VIEWS)
+	$(MAKE) --no-print-directory scan-shift vt-share reset-xcheck SCAN_NETLIST=$(COMPACT_BUILD)/final.v \
+	    VT_LAYOUT=$(COMPACT_BUILD)/final.v SCAN_CHAIN_LIST=$(compact_CHAINS)
+	$(call compact_floorplan_check,$(COMPACT_BUILD)/final.def)
+	@echo "own-checks-compact: passed"
+
+# A floorplan whose strip under the volume row is planned to hold the WTA as well must stop
+# at the region budget
+COMPACT_FAULT_BUILD := build/compact-region-fault
+compact-region-fault: $(NETLIST)
+	@rm -rf $(COMPACT_FAULT_BUILD) && mkdir -p $(COMPACT_FAULT_BUILD)
+	@printf '%s\n' 'dict set region_units array [lsearch -all -inline -not -exact [dict get $$region_units array] u_wta]' \
+	    'dict lappend region_units under_volume u_wta' > $(COMPACT_FAULT_BUILD)/overfull.tcl
+	@echo "compact-region-fault: floorplan with the WTA planned under the volume row, log in $(COMPACT_FAULT_BUILD)/floorplan.log"
+	@if FLOW_BUILD=$(COMPACT_FAULT_BUILD) FLOW_SETTINGS='$(COMPACT_SETTINGS) $(COMPACT_FAULT_BUILD)/overfull.tcl' \
+	    NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS) $(RUN_PNR) flow/floorplan.tcl > $(COMPACT_FAULT_BUILD)/floorplan.log 2>&1; then \
+	    echo "compact-region-fault: FAILED, the over-full floorplan passed"; exit 1; \
+	fi
+	@grep -E 'Regions planned over the placement density of [0-9.]+: under_volume at' $(COMPACT_FAULT_BUILD)/floorplan.log \
+	    || { echo "compact-region-fault: FAILED, the floorplan stopped for another reason"; tail -n 5 $(COMPACT_FAULT_BUILD)/floorplan.log; exit 1; }
+	@echo "compact-region-fault: passed, the over-full region was caught"

@@ -30,6 +30,85 @@ puts "Clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
 # Build one tree for the registers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$pnr_options(clock_tree_synthesis)
 
+# Fold leaves that clock a single register into the nearest leaf of the same branch
+# The tree builder can leave a register apart from its cluster on a leaf of its own, below a
+# buffer that drives only that leaf, a level deeper than its cousins. In the compact
+# derivative one such register, in a volume channel, came 2 ps after every other register at
+# FF, and the SRAM beside it, tapped above that leaf, 7 ps after it. Such a register joins
+# the nearest leaf below the same gate or clock port that clocks several registers, and the
+# buffers left driving nothing are removed.
+proc is_register {inst} {
+    set master [$inst getMaster]
+    return [expr {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]}]
+}
+
+proc clock_branch_root {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $::clock_buffers} {
+            return $net
+        }
+        set net [[lindex [signal_inputs [$driver getInst]] 0] getNet]
+    }
+    error "The clock tree above [$net getName] does not end"
+}
+
+set branch_leaves [dict create]
+set single_leaves {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $clock_buffers} continue
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set net [$output getNet]
+    if {$net eq "NULL"} continue
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set registers [lmap iterm $loads {expr {[is_register [$iterm getInst]] ? $iterm : [continue]}}]
+    if {[llength $registers] == 0} continue
+    set root [[clock_branch_root $net] getName]
+    if {[llength $loads] == 1} {
+        lappend single_leaves [list $inst [lindex $registers 0] $root]
+    } else {
+        dict lappend branch_leaves $root $inst
+    }
+}
+
+proc remove_idle_clock_buffer {inst} {
+    while {[[$inst getMaster] getName] in $::clock_buffers} {
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} return
+        set input_net [[lindex [signal_inputs $inst] 0] getNet]
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        set driver [driver_of $input_net]
+        if {$driver eq "NULL" || [llength [$input_net getITerms]] > 1} return
+        set inst [$driver getInst]
+    }
+}
+
+foreach entry $single_leaves {
+    lassign $entry buffer register root
+    if {![dict exists $branch_leaves $root]} continue
+    lassign [[$register getInst] getLocation] x y
+    set best ""
+    foreach leaf [dict get $branch_leaves $root] {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    set target [[lindex [lmap iterm [$best getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getNet]
+    set buffer_name [$buffer getName]
+    $register disconnect
+    $register connect $target
+    remove_idle_clock_buffer $buffer
+    puts [format "Clock tree: %s folded from %s into %s, %.1f um away" [[$register getInst] getName] \
+        $buffer_name [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
 # Hang each SRAM clock pin beside the nearest leaf of the tree below its old net
 # A leaf is a net of the tree that reaches register clock pins. Gates end the walk, so an
 # SRAM stays on the branch that it was on.

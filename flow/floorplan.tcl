@@ -224,12 +224,12 @@ proc units_area {units} {
 }
 
 set north_band $north_band_minimum
-foreach unit $north_band_units {
+foreach unit [dict get $region_units north_band] {
     set height [expr {[units_area $unit] / ($core_width / 2.0) / $band_density}]
     set north_band [expr {max($north_band, $height)}]
 }
 set north_band [snap_up $north_band 0 $macro_step]
-set west_strip [expr {max($west_strip_minimum, [units_area $west_strip_units] / $core_height / $band_density)}]
+set west_strip [expr {max($west_strip_minimum, [units_area [dict get $region_units west_strip]] / $core_height / $band_density)}]
 set west_strip [snap_up $west_strip 0 $site_width]
 puts [format "North band %.2f um, west strip %.2f um" $north_band $west_strip]
 
@@ -274,9 +274,7 @@ set array_width [expr {$row_buffer_west - $volume_east - $macro_halo}]
 if {$array_width <= 0} {
     error "The volume row and the row buffers overlap"
 }
-set array_room [expr {$array_width * $core_height}]
-puts [format "Array: %.2f um wide between the volume row and the row buffers, units %.1f um2 in %.1f um2" \
-    $array_width [units_area $array_units] $array_room]
+puts [format "Array: %.2f um wide between the volume row and the row buffers" $array_width]
 
 # Insert taps and end caps
 # Rows are cut a halo away from every macro, and row pieces left without a tap are dropped.
@@ -289,6 +287,79 @@ foreach inst [$block getInsts] {
     }
 }
 puts [format "Taps: %d cells, %.1f um2 against %.1f estimated" $tap_count [expr {$tap_count * $tap_area}] $tap_estimate]
+
+# Budget the regions
+# The regions tile the core: the north band, the west strip under it, the volume row with its
+# channels, the strip under the volume row, and the array region east of the volume row. A
+# region's free room is the length of its rows, which the taps cut a halo away from every
+# macro; its planned area is that of its units and of the taps on its rows.
+set band_bottom [expr {$core_ury - $north_band}]
+set strip_east [expr {$core_llx + $west_strip}]
+set volume_bottom [expr {$volume_y - $macro_halo}]
+set region_boxes [dict create \
+    north_band      [list $core_llx $band_bottom $core_urx $core_ury] \
+    west_strip      [list $core_llx $core_lly $strip_east $band_bottom] \
+    volume_channels [list $strip_east $volume_bottom $volume_east $band_bottom] \
+    under_volume    [list $strip_east $core_lly $volume_east $volume_bottom] \
+    array           [list $volume_east $core_lly $core_urx $band_bottom]]
+
+proc overlap {a_low a_high b_low b_high} {
+    return [expr {max(0.0, min($a_high, $b_high) - max($a_low, $b_low))}]
+}
+
+set placed_units {}
+dict for {region units} $region_units {
+    foreach unit $units {
+        if {$unit in $placed_units} {
+            error "Unit '$unit' is planned in more than one region"
+        }
+        lappend placed_units $unit
+    }
+}
+foreach unit [array names unit_area] {
+    if {$unit ni $placed_units} {
+        error "Unit '$unit' ([format %.1f $unit_area($unit)] um2) is planned in no region"
+    }
+}
+
+set region_file [open $build/regions.tsv w]
+puts $region_file "region\tllx\tlly\turx\tury\tfree_um2\tplanned_um2\tdensity\tunits"
+set overfull {}
+puts "Region           box (um)                            free um2  planned um2  density  units"
+dict for {region box} $region_boxes {
+    lassign $box llx lly urx ury
+    set free 0.0
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set free [expr {$free + [overlap $llx $urx [microns [$row_box xMin]] [microns [$row_box xMax]]] \
+            * [overlap $lly $ury [microns [$row_box yMin]] [microns [$row_box yMax]]]}]
+    }
+    set taps 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_cell} continue
+        lassign [$inst getLocation] x y
+        if {[microns $x] >= $llx && [microns $x] < $urx && [microns $y] >= $lly && [microns $y] < $ury} {
+            set taps [expr {$taps + $tap_area}]
+        }
+    }
+    set units [dict get $region_units $region]
+    set planned [expr {[units_area $units] + $taps}]
+    # A region without rows can hold no unit
+    set density [expr {$free > 0 ? $planned / $free : ($planned > 0 ? 1e9 : 0.0)}]
+    set names [lmap unit $units {expr {$unit eq "" ? "(top)" : $unit}}]
+    puts [format "%-16s %7.2f %7.2f %7.2f %7.2f  %10.1f %12.1f %8.3f  %s" $region $llx $lly $urx $ury \
+        $free $planned $density [join $names]]
+    puts $region_file [join [list $region {*}[lmap v $box {format %.3f $v}] [format %.1f $free] \
+        [format %.1f $planned] [format %.4f $density] [join $names ,]] \t]
+    if {$density > $place_density} {
+        lappend overfull [format "%s at %.3f" $region $density]
+    }
+}
+close $region_file
+if {[llength $overfull] > 0} {
+    error "Regions planned over the placement density of $place_density: [join $overfull {, }]"
+}
+puts "Regions: every planned density is at or under the placement density of $place_density"
 
 # Connect the supplies
 add_global_connection -net $power_net -pin_pattern {^VDD$} -power

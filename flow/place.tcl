@@ -14,33 +14,10 @@ global_placement -timing_driven -density $place_density
 # get their own trees.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
-# Find the clock port behind each scan flop
-# The walk passes buffers, inverters and clock gates, so a gated flop joins its master clock.
-proc clock_port {flop} {
-    set net [[$flop findITerm CLK] getNet]
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-        set ports [$net getBTerms]
-        if {[llength $ports] > 0} {
-            return [[lindex $ports 0] getName]
-        }
-        set driver [driver_of $net]
-        if {$driver eq "NULL"} break
-        set cell [$driver getInst]
-        if {[string match ICG* [[$cell getMaster] getName]]} {
-            set net [[$cell findITerm CLK] getNet]
-            continue
-        }
-        set inputs [signal_inputs $cell]
-        if {[llength $inputs] != 1} break
-        set net [[lindex $inputs 0] getNet]
-    }
-    return ""
-}
-
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    set clock [clock_port $inst]
+    set clock [clock_port [[$inst findITerm CLK] getNet]]
     if {![dict exists $chain_clocks $clock]} {
         error "Scan flop [$inst getName] is clocked from '$clock', which has no chains"
     }

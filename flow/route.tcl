@@ -89,6 +89,81 @@ route_in_detail
 # SRAM pins across a channel can break the slew limit once routed. Ends under the routed
 # hold margin are padded here, and only the nets of new cells are routed again.
 extract_layout $build/route.spef
+
+# Even out the leaves of the clock tree at the fast corner
+# Register skew at FF binds the tree (the specification's clock tree bounds). With a window
+# set, a leaf whose registers come more than the window after the clock's earliest register
+# takes the faster flavour of its buffer, and a leaf whose registers come more than the
+# window before the latest the slower one. Flavours share a footprint, so no wire moves, and
+# hold is repaired below with the new arrivals. The arrivals are the early ones at FF, which
+# are the least of the session's scenes.
+proc clock_leaf_arrivals {} {
+    set leaves [dict create]
+    foreach inst [$::block getInsts] {
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {$output eq "" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set arrivals {}
+        foreach iterm [$net getITerms] {
+            set cell [$iterm getInst]
+            if {![$iterm isInputSignal] || ![[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]
+                || [string match ICG* [[$cell getMaster] getName]]} continue
+            set arrival [get_property [get_pins [$cell getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
+            if {[string is double -strict $arrival]} {
+                lappend arrivals $arrival
+            }
+        }
+        if {[llength $arrivals] == 0} continue
+        dict set leaves $inst [list [clock_port $net] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+    return $leaves
+}
+
+proc clock_spread {leaves} {
+    set spread [dict create]
+    dict for {inst entry} $leaves {
+        lassign $entry clock low high
+        if {[dict exists $spread $clock]} {
+            lassign [dict get $spread $clock] old_low old_high
+            set low [expr {min($low, $old_low)}]
+            set high [expr {max($high, $old_high)}]
+        }
+        dict set spread $clock [list $low $high]
+    }
+    return $spread
+}
+
+if {$clock_leaf_window ne ""} {
+    set leaves [clock_leaf_arrivals]
+    set spread [clock_spread $leaves]
+    set flavour_order {R L SL}
+    set swaps {}
+    dict for {inst entry} $leaves {
+        lassign $entry clock low high
+        lassign [dict get $spread $clock] earliest latest
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour]} continue
+        set index [lsearch $flavour_order $flavour]
+        if {$high > $earliest + $clock_leaf_window && $index < [llength $flavour_order] - 1} {
+            incr index
+        } elseif {$low < $latest - $clock_leaf_window && $index > 0} {
+            incr index -1
+        } else {
+            continue
+        }
+        lappend swaps $inst ${stem}[lindex $flavour_order $index]
+    }
+    foreach {inst master} $swaps {
+        replace_cell [get_cells [$inst getName]] [get_lib_cells */$master]
+    }
+    dict for {clock range} [clock_spread [clock_leaf_arrivals]] {
+        lassign [dict get $spread $clock] before_low before_high
+        lassign $range low high
+        puts [format "Clock leaves of %s at FF, early arrivals: %.1f to %.1f ps before, %.1f to %.1f ps after" \
+            $clock $before_low $before_high $low $high]
+    }
+    puts "Clock leaves: [expr {[llength $swaps] / 2}] buffers given another flavour, window $clock_leaf_window ps"
+}
+
 puts "Timing on extracted wires before the repair:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

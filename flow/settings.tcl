@@ -109,13 +109,25 @@ set macro_halo 1.08
 # densely pinned row buffers were left with 1,300 spacing violations.
 set macro_pin_track {0.012 0.048}
 
+# Regions of the floorplan and the units planned in each
+# The north band runs under the north pins, the west strip beside the west pins, the volume
+# channels between the volume SRAMs, the strip under the volume row below them, and the
+# array region east of the volume row, around the row buffers. The floorplan stage measures
+# each region's free rows, adds the area of its units (flops at their scan size) and of its
+# taps, and stops when that planned density exceeds the placement density. The top level's
+# own cells join units that meet in the array region, and count there.
+set region_units {
+    north_band      {u_fill u_gate_fill u_out}
+    west_strip      {u_regs u_region u_core_reset u_reg_reset}
+    volume_channels {u_volume}
+    under_volume    {}
+    array           {u_path_lr u_path_tl u_path_t u_path_tr u_wta u_gate_path {}}
+}
+
 # Bands of logic around the macros, sized from their units at this density
 set band_density 0.5
-set north_band_units {u_fill u_out}
 set north_band_minimum 10.8
-set west_strip_units {u_regs u_region u_core_reset u_reg_reset}
 set west_strip_minimum 8.64
-set array_units {u_path_lr u_path_tl u_path_t u_path_tr u_wta}
 
 # Pins, north edge from west to east and west edge from north to south
 set north_pin_layer M5
@@ -203,6 +215,9 @@ set sram_pin_buffer BUFx12_ASAP7_75t_L
 set setup_margin 40.0
 set hold_margin -0.1
 set hold_beyond 5.1
+
+# Leaves of the clock tree evened out on the routed wires, a window in ps at FF, or none
+set clock_leaf_window {}
 
 # Hold margin on extracted wires after routing
 # With sign-off's extraction the flow read the worst hold end 0.75 ps above sign-off on the

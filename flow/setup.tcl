@@ -3,6 +3,13 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 
+# A derivative's settings, read after the base's, state only what differs from them
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach file $::env(FLOW_SETTINGS) {
+        source $file
+    }
+}
+
 set top quartzite_sgm
 set build $::env(FLOW_BUILD)
 file mkdir $build
@@ -157,6 +164,28 @@ proc driver_of {net} {
         }
     }
     return "NULL"
+}
+
+# Find the clock port behind a clock net
+# The walk passes buffers, inverters and clock gates, so a gated flop joins its master clock.
+proc clock_port {net} {
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+        set ports [$net getBTerms]
+        if {[llength $ports] > 0} {
+            return [[lindex $ports 0] getName]
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            set net [[$cell findITerm CLK] getNet]
+            continue
+        }
+        set inputs [signal_inputs $cell]
+        if {[llength $inputs] != 1} break
+        set net [[lindex $inputs 0] getNet]
+    }
+    return ""
 }
 
 proc signal_inputs {inst} {

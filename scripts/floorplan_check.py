@@ -12,9 +12,11 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 
-# Targets
+# Targets of the base; a derivative gives its own utilization and aspect
 UTILIZATION_PCT = 52.0
 UTILIZATION_TOLERANCE_PCT = 3.0
+ASPECT = 1.944
+ASPECT_TOLERANCE = 0.005
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
 # The router reaches cell pins through short pieces of M1
 PIN_ACCESS_LAYERS = ["M1"]
@@ -36,7 +38,7 @@ WEST_PINS = ["reg_clk", "reg_rst_n", "reg_req", "reg_write", *bits("reg_addr", 8
              "core_clk", "core_rst_n", "scan_en", "scan_mode",
              *bits("scan_in", 8, True), *bits("scan_out", 8, True)]
 
-DEFECTS = ["pin-order", "orientation", "halo", "utilization", "chain-clock", "chain-end", "layers"]
+DEFECTS = ["pin-order", "orientation", "halo", "utilization", "chain-clock", "chain-end", "layers", "region"]
 
 
 class Check:
@@ -49,13 +51,15 @@ class Check:
             self.failures += 1
 
 
-def read_settings(path):
+def read_settings(paths):
+    """The flow's settings, a derivative's read after the base's."""
     if "FLOW_HOME" not in os.environ:
         sys.exit("error: FLOW_HOME is not set, so the flow's settings can't be read")
     interpreter = tkinter.Tcl()
-    interpreter.eval(f"source {{{path}}}")
+    for path in paths:
+        interpreter.eval(f"source {{{path}}}")
     settings = {}
-    for name in ("core_utilization", "macro_halo", "site", "signal_layers",
+    for name in ("core_utilization", "place_density", "macro_halo", "site", "signal_layers",
                  "clock_layers", "north_pin_layer", "west_pin_layer", "chain_clocks", "tap_distance",
                  "north_west_half", "north_east_half", "west_pins", "platform_dir", "macro_pin_track"):
         settings[name] = interpreter.eval(f"set {name}")
@@ -203,6 +207,41 @@ class Netlist:
         return ("loop", net)
 
 
+def check_regions(check, args, settings, design, masters, units, site_width, row_height):
+    """Planned density of each region against the placement density, and the density placed."""
+    if not args.regions.is_file():
+        check.report("regions", False, f"no region plan at {args.regions}")
+        return
+    lines = [line.split("\t") for line in args.regions.read_text().splitlines()]
+    header, rows = lines[0], lines[1:]
+    expected = ["region", "llx", "lly", "urx", "ury", "free_um2", "planned_um2", "density", "units"]
+    if header != expected or not rows or any(len(row) != len(expected) for row in rows):
+        check.report("regions", False, f"{args.regions} is not a region plan")
+        return
+    limit = float(settings["place_density"])
+    placed_area = defaultdict(float)
+    boxes = {row[0]: [round(float(v) * units) for v in row[1:5]] for row in rows}
+    for c in design["components"].values():
+        master = masters[c["master"]]
+        if c["place"] is None or master["class"].startswith("BLOCK") or c["master"].startswith(("FILLER", "DECAP")):
+            continue
+        width, height = master["size"]
+        x = c["place"][0] + width * units / 2
+        y = c["place"][1] + height * units / 2
+        for name, (llx, lly, urx, ury) in boxes.items():
+            if llx <= x < urx and lly <= y < ury:
+                placed_area[name] += width * height
+                break
+    for row in rows:
+        name, free, planned, density = row[0], float(row[5]), float(row[6]), float(row[7])
+        if args.inject == "region" and name == rows[-1][0]:
+            planned, density = planned * 1.5, density * 1.5
+        placed = placed_area[name] / free if free > 0 else 0.0
+        check.report(f"region {name}", density <= limit,
+                     f"planned {planned:.0f} of {free:.0f} um2, {density:.3f} against {limit}; "
+                     f"placed {placed:.3f} in this layout ({row[8] or 'no unit'})")
+
+
 def wrapper_of(name):
     return name[:max(name.rfind("."), name.rfind("/"))]
 
@@ -210,7 +249,13 @@ def wrapper_of(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path, nargs="?", default=ROOT / "build" / "flow" / "place.def")
-    parser.add_argument("--settings", type=Path, default=ROOT / "flow" / "settings.tcl")
+    parser.add_argument("--settings", type=Path, nargs="+", default=[ROOT / "flow" / "settings.tcl"],
+                        help="the flow's settings files, in the order that the stages read them")
+    parser.add_argument("--utilization", type=float, default=UTILIZATION_PCT, help="target in percent of the core")
+    parser.add_argument("--aspect", type=float, default=ASPECT, help="target of the die's width over its height")
+    parser.add_argument("--regions", type=Path,
+                        help="the floorplan stage's region plan, whose planned densities are checked and whose "
+                             "placed densities are measured in the DEF")
     parser.add_argument("--inject", choices=DEFECTS,
                         help="spoil the design or settings with one defect before checking, to see the check fail")
     args = parser.parse_args()
@@ -251,7 +296,7 @@ def main():
     clock_low, clock_high = settings["clock_layers"].split("-")
     pin_layers = {settings["north_pin_layer"], settings["west_pin_layer"], clock_low, clock_high}
     check.report("settings pin and clock layers", pin_layers <= set(SIGNAL_LAYERS), " ".join(sorted(pin_layers)))
-    check.report("settings utilization", float(settings["core_utilization"]) == UTILIZATION_PCT,
+    check.report("settings utilization", float(settings["core_utilization"]) == args.utilization,
                  f"{settings['core_utilization']}%")
     configured = [(clock, int(count)) for clock, count in zip(settings["chain_clocks"][::2], settings["chain_clocks"][1::2])]
     check.report("settings chains", configured == CHAINS, " ".join(f"{c} {n}" for c, n in configured))
@@ -275,8 +320,16 @@ def main():
     if args.inject == "utilization":
         used *= 1.2
     utilization = 100.0 * used / core_area
-    check.report("utilization", abs(utilization - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
-                 f"{utilization:.1f}% of a {(core[2] - core[0]) / units:.2f} x {(core[3] - core[1]) / units:.2f} um core")
+    check.report("utilization", abs(utilization - args.utilization) <= UTILIZATION_TOLERANCE_PCT,
+                 f"{utilization:.1f}% of a {(core[2] - core[0]) / units:.2f} x {(core[3] - core[1]) / units:.2f} um core, "
+                 f"target {args.utilization}%")
+    die = design["die"]
+    aspect = (die[2] - die[0]) / (die[3] - die[1])
+    check.report("aspect", abs(aspect - args.aspect) <= ASPECT_TOLERANCE,
+                 f"{aspect:.3f}:1 for a {(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um die, "
+                 f"target {args.aspect}:1")
+    if args.regions:
+        check_regions(check, args, settings, design, masters, units, site_width, row_height)
 
     # Macros
     halo_needed = round(float(settings["macro_halo"]) * units)
@@ -318,7 +371,6 @@ def main():
     check.report("keep-outs", not intruders, f"{len(intruders)} cells inside macro halos {intruders[:3]}")
 
     # Pins
-    die = design["die"]
     ports = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
     sides = defaultdict(list)
     for name, pin in ports.items():

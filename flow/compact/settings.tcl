@@ -1,0 +1,40 @@
+# Layout settings of the compact derivative of quartzite_sgm
+# Read after flow/settings.tcl, they state only what differs from the base.
+
+# Outline, fixed by hand
+# The base's core of 33,179 um2 at 52% scales by 52/65 to about 26,540 um2. The base's rule,
+# half as high as wide and rounded up to whole macro steps of eight rows, gives a die on
+# either side of the derivative's area window for a 0.02% change of the estimate, since one
+# step moves the die by about 507 um2. The core is 4,241 sites by 54 steps of eight rows,
+# 2.16 um inside a 233.334 x 120.96 um die of 28,224 um2 at 1.93:1.
+set core_utilization 65.8
+set core_width 229.014
+set core_height 116.640
+
+# Regions
+# At the base's region plan the array region holds the path units and the WTA at about 70%,
+# over the placement density. The left-right path reads only the volume and keeps its
+# recursion inside the unit, with no row buffer, so it is planned in the strip under the
+# volume row, below the channels that it reads.
+set region_units {
+    north_band      {u_fill u_gate_fill u_out}
+    west_strip      {u_regs u_region u_core_reset u_reg_reset}
+    volume_channels {u_volume}
+    under_volume    {u_path_lr}
+    array           {u_path_tl u_path_t u_path_tr u_wta u_gate_path {}}
+}
+
+# Macro channels
+# The channels are sized for each SRAM pin's flop and five hold buffers. The routed base put
+# 233 hold buffers on the 1,986 data, address and enable inputs of its 14 SRAMs, about one
+# for every eight, so the channels are planned at the placement density, which narrows the
+# volume row by 3.4 um and gives that room to the array region.
+set channel_density 0.62
+
+# Clock tree
+# The base's tap recipe on the compact placement spread the registers over 19.8 ps at FF,
+# against the bound of 19 ps: the WTA's store came first and the volume channels and the
+# fill unit last, all at the same depth. On the routed wires, the leaves outside this window
+# of early arrivals at FF take a faster or slower flavour of their buffer; at 17 ps that is
+# 21 of the 155 leaves, and the spread of early arrivals falls from 18.7 to 15.3 ps.
+set clock_leaf_window 17.0
