@@ -199,3 +199,76 @@ are placed standard cells, taps and macros excluded.
      - 7,964, 7,968, 7,968, 7,993
      - 52,729, 52,795, 52,796, 53,101
      - `r012-release-1.2 <r012-release-1.2.rst>`__
+   * - compact-fp1
+     - f812ff2
+     - floorplan of the compact derivative with the base's region plan,
+       stopped at the region budget (array region 0.718)
+     - not placed
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+     - `r013-sgm-compact <r013-sgm-compact.rst>`__
+   * - compact-fp2
+     - f812ff2
+     - the left-right path under the volume row, stopped at the region
+       budget (array region 0.632)
+     - not placed
+     - 
+     - 
+     - 
+     - not routed
+     - 
+     - 
+     - `r013-sgm-compact <r013-sgm-compact.rst>`__
+   * - compact-fp3
+     - f812ff2
+     - placement of the compact derivative, channels at the placement
+       density (array region 0.607)
+     - +8.6
+     - 0
+     - +24.6
+     - 0
+     - not routed
+     - 7,853
+     - 51,869
+     - `r013-sgm-compact <r013-sgm-compact.rst>`__
+   * - compact-r1
+     - f812ff2
+     - routed with the base's tree recipe; sign-off passed but the own
+       clock-tree check failed (FF skew 20.7 ps, one SRAM late); flow's
+       timer
+     - +140.2
+     - 0
+     - +19.9
+     - 0
+     - 0
+     - 8,014
+     - 53,308
+     - `r013-sgm-compact <r013-sgm-compact.rst>`__
+   * - compact-r2
+     - f812ff2
+     - single-register leaf folded; FF skew 19.8 ps, clock-tree check
+       failed; flow's timer
+     - +88.9
+     - 0
+     - +19.8
+     - 0
+     - 0
+     - 
+     - 53,478
+     - `r013-sgm-compact <r013-sgm-compact.rst>`__
+   * - compact-r3
+     - f812ff2
+     - leaves evened out at FF; sign-off of the compact derivative with
+       ``--record``, PASS, and every own check
+     - +89.2
+     - 0
+     - +19.0
+     - 0 (2 edges one track over)
+     - 0
+     - 7,999
+     - 53,490
+     - `r013-sgm-compact <r013-sgm-compact.rst>`__
