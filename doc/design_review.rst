@@ -162,6 +162,73 @@ and the released project. Its findings are T1 to T4.
      - ``tolerance`` (a ``CHECK`` write in an idle stretch, read back and
        used by the next region), and ``make clock-tree`` on the revision
 
+Compact derivative
+------------------
+
+The plan for the compact derivative (``sgm_compact``), the same netlist
+in an outline about a fifth smaller at 65% utilization, was read by a
+reviewer who had no part in it and was given the requirements, the plan,
+the released project and the macro sizes. Its findings are K1 to K4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - With the base's topology in the compact outline, the array region
+       between the volume row and the row-buffer column holds every path
+       unit and the winner-take-all unit at 69 to 74%, against a
+       placement density of 0.62. The plan's average of 54% hid it.
+     - high
+     - The floorplan stage budgets five regions and stops on one planned
+       over the placement density. The left-right path, which reads only
+       the volume and has no row buffer, is planned in the strip under the
+       volume row; the channels are planned at the placement density,
+       which gives the array region 3.4 um. Array region 0.607, strip
+       0.323 (the specification's compact derivative floorplan).
+     - The floorplan stage's region report: the base's plan stopped at
+       0.718 (run compact-fp1) and the left-right path alone at 0.632
+       (compact-fp2). ``make compact-region-fault`` in CI (the WTA planned
+       under the volume row stops at 1.611). Placement and global route of
+       compact-fp3: +8.6 ps, no overflow. The floorplan check's placed
+       densities
+   * - K2
+     - The base's rounding rule puts the die on either side of the area
+       window for a 0.02% change of the estimate.
+     - medium
+     - The outline is fixed by hand in the derivative's settings: a core
+       of 229.014 by 116.64 um, die 233.334 by 120.96 um, 28,224 um2,
+       1.929:1.
+     - The ``die_area_um2`` goal in ``sgm_compact``'s sign-off, and the
+       floorplan check's utilization and aspect
+   * - K3
+     - Register skew at FF binds the tree (19 ps); the base met it at
+       18.3 ps after nine tap trials, and a compact tree at 19.5 ps fails.
+     - medium
+     - The tree starts from the base's tap recipe and aims at about 18 ps
+       at FF. A register left on a leaf of its own joins its nearest
+       leaf, and on the routed wires leaves outside a 17 ps window of
+       early arrivals take a faster or slower flavour of their buffer.
+     - ``make clock-tree`` on the derivative: 20.7 ps at FF with the
+       base's recipe alone (run compact-r1), 19.8 ps with the folded
+       leaf (compact-r2), 16.4 ps with the window (compact-r3)
+   * - K4
+     - The lock check fails in every configuration until the project
+       holds a copy of the derivative's locked limits, and release 1.2's
+       verdicts no longer reproduce beside the new lock.
+     - low
+     - The copy and the configuration that includes it landed first
+       (0ecc70c). The release notes say that release 1.2 was signed off
+       beside the earlier lock, and release 1.3 signs off all five
+       configurations again.
+     - The lock item of every configuration, in CI and in the release
+       run
+
 Found by verification
 ---------------------
 

@@ -3,7 +3,8 @@ Integration notes
 
 Quartzite-SGM is delivered as one hard block, placed twice in the
 processor, once for each sensor pair. It comes in four revisions with the
-same outline and pins. The base revision is signed off at 960 MHz. The
+same outline and pins, and in a compact derivative with a smaller outline
+and the same pins in the same order. The base revision is signed off at 960 MHz. The
 1.0 GHz and 1.1 GHz revisions are timing ECOs on its routed database with
 its grid and clock tree. The tolerance revision is a functional ECO on the
 same database that runs at 960 MHz and makes the tolerance of the
@@ -11,7 +12,8 @@ left-right check a register field. This page gives what you need to place
 the block, connect it and time it at the chip level. ``make handoff``
 writes the views of each revision into ``build/handoff/base``,
 ``build/handoff/ghz``, ``build/handoff/1100`` and
-``build/handoff/tolerance``, and the README in each folder lists its files.
+``build/handoff/tolerance``, and those of the compact derivative into
+``build/handoff/compact``. The README in each folder lists its files.
 
 Outline and pins
 ----------------
@@ -172,36 +174,43 @@ Figures by revision
      - 1.0 GHz (eco-2)
      - 1.1 GHz (eco1100-1)
      - Tolerance, 960 MHz (tolerance-1)
+     - Compact, 960 MHz (compact-r3)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
      - +5.6 ps
      - +34.7 ps
+     - +89.2 ps
    * - Hold slack, worst corner (FF)
      - +1.4 ps
      - +2.0 ps
      - +2.4 ps
      - +2.2 ps
+     - +0.2 ps
    * - Power on the bench's workload, TT
      - 111.8 mW
      - 114.8 mW
      - 122.0 mW
+     - 111.9 mW
      - 111.9 mW
    * - Static drop, worst rail
      - 1.07% (7.5 mV)
      - 1.09% (7.7 mV)
      - 1.16% (8.1 mV)
      - 1.07% (7.5 mV)
+     - 1.15% (8.0 mV)
    * - Placed standard cells
      - 52,729
      - 52,795
      - 52,796
      - 53,101
+     - 53,490
    * - Hold buffers
      - 567
      - 633
      - 634
      - 625
+     - 1,171
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
 the specification assigns to them, so they are estimates. The 1.1 GHz power
@@ -218,7 +227,7 @@ SRAM pin reaches a block pin, so the chip's own timing never crosses an
 SRAM. What the estimate leaves to the chip is the block as a whole: if the
 SRAMs' real views are slower than the derated ones, the block's internal
 setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz, 6 ps at 1.1 GHz, 35 ps in
-the tolerance revision) is what absorbs it, and the block must be timed again with those views. The 1.1 GHz
+the tolerance revision, 89 ps in the compact derivative) is what absorbs it, and the block must be timed again with those views. The 1.1 GHz
 revision has almost none of that room left.
 
 Test
@@ -260,9 +269,10 @@ Telling the revisions apart
 ---------------------------
 
 Firmware tells the revisions apart by the revision byte of ``ID``
-(bits [15:8]). The base, 1.0 GHz and 1.1 GHz revisions have the same
-function and registers and read 0x01, so they differ only in the clock
-that the chip runs them at. The tolerance revision reads 0x02 and has
+(bits [15:8]). The base, 1.0 GHz and 1.1 GHz revisions and the compact
+derivative have the same function and registers and read 0x01, so they
+differ only in the clock that the chip runs them at, and the derivative in
+its outline. The tolerance revision reads 0x02 and has
 ``CHECK``. The register map is in the interface description, section
 Register port.
 
@@ -289,6 +299,10 @@ Register port.
      - 960 MHz
      - 0x02
      - Tolerance T, reset value 1
+   * - Compact derivative (``sgm_compact``)
+     - 960 MHz
+     - 0x01
+     - None, 0x20 reads 0
 
 The 1.0 GHz revision
 --------------------
@@ -337,3 +351,113 @@ demands revision 0x01 in ``ID``. It never writes ``CHECK``, so T stays at 1
 and the results match the base's. ``PENALTY`` keeps its layout, and no
 ``PENALTY`` write changes T. Like the rest of the configuration, T returns
 to 1 at a core reset and keeps its value through a register reset.
+
+The compact derivative
+----------------------
+
+The compact derivative (``sgm_compact``) is the base's synthesized netlist
+laid out again in an outline about a fifth smaller, for a chip floorplan
+that needs the area back. Its function, registers and ``ID`` (revision
+0x01) are the base's, and it runs ``core_clk`` at 960 MHz with the base's
+constraints, budgets and drivers. It is a layout of its own, not an ECO, so
+its GDS, LEF, netlist, timing views, clock insertion and scan chains are
+its own (run compact-r3, ``runs/r013-sgm-compact.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - Compact derivative
+   * - Die
+     - 260.334 by 133.920 um, 34,864 um2
+     - 233.334 by 120.960 um, 28,224 um2 (81%)
+   * - Core, 2.16 um inside the die
+     - 256.014 by 129.600 um
+     - 229.014 by 116.640 um
+   * - Utilization, routed
+     - 53.2%
+     - 66.2%
+   * - ``cin_*`` on the north edge, west half
+     - 4.33 to 125.87 um, 1.08 um apart
+     - 4.33 to 112.33 um, 0.96 um apart
+   * - ``res_*`` on the north edge, east half
+     - 134.51 to 256.00 um, 0.84 um apart
+     - 120.97 to 229.02 um, 0.75 um apart
+   * - West edge, 97 pins from ``reg_clk`` down to ``scan_out[0]``
+     - 129.61 to 4.33 um, 1.31 um apart
+     - 116.65 to 4.33 um, 1.17 um apart
+
+The pins keep their order, edges and layers (north on M5, west on M4), so
+the matcher still abuts the north edge; only their positions scale with
+the edges. Supplies are on the M9 straps as in the base, and the power
+grid is the base's on the smaller core.
+
+Clock arrivals of the derivative, from ``make clock-tree`` on its sign-off
+parasitics, midway between early and late (both modes give the same):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest register (ps)
+     - Mean (ps)
+     - Latest (ps)
+     - Register skew (ps)
+   * - ``core_clk``
+     - SS
+     - 344.6
+     - 357.0
+     - 370.8
+     - 26.2
+   * - ``core_clk``
+     - TT
+     - 262.1
+     - 268.9
+     - 279.8
+     - 17.7
+   * - ``core_clk``
+     - FF
+     - 212.4
+     - 218.5
+     - 228.8
+     - 16.4
+   * - ``reg_clk``
+     - SS
+     - 101.3
+     - 102.0
+     - 102.5
+     - 1.2
+   * - ``reg_clk``
+     - TT
+     - 76.0
+     - 76.6
+     - 77.2
+     - 1.3
+   * - ``reg_clk``
+     - FF
+     - 61.3
+     - 62.0
+     - 62.7
+     - 1.4
+
+The ``core_clk`` insertion delay is 12 ps longer than the base's at SS
+(mean 357.0 against 344.8 ps), within the bound of 416.6 ps, so a chip tree
+balanced to the base must be balanced again for the derivative. The SRAM
+clock pins arrive 338.9 to 357.8 ps at SS and 204.8 to 219.5 ps at FF.
+
+What else differs for chip integration:
+
+- The scan chains hold as many flip-flops as the base's (1,820, 1,820,
+  then 1,819 on ``core_clk`` and 78 on ``reg_clk``), but are stitched
+  from the derivative's placement, so their order differs: use the chain
+  list in ``build/handoff/compact``.
+- Hold at FF is thinner than in the base: +0.2 ps against +1.4 ps, on a
+  row-buffer write-data input. Setup at SS is +89.2 ps against +113.1 ps.
+- Power on the bench's workload is 111.9 mW against 111.8 mW, and the
+  worst static drop 1.15% (8.0 mV) against 1.07%, on a grid with the
+  base's pitches.
+- Firmware cannot tell the derivative from the base: both read revision
+  0x01 in ``ID`` and behave alike.
+

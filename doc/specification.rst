@@ -474,6 +474,121 @@ arrivals of 14 SRAMs and exhausts hold repair. The SRAM pins are taken off
 the tree while it is built and are then hung two levels above their nearest
 leaf, each SRAM on a trunk buffer of its own and a buffer beside each pin.
 
+Compact derivative floorplan
+----------------------------
+
+The compact derivative ``sgm_compact`` lays out the same synthesized
+netlist in an outline about a fifth smaller, at 960 MHz, with the base's
+ports, pin order, edges, pin layers, clocks, grid rules and targets. Its
+settings, ``flow/compact/settings.tcl``, are read after the base's and
+state only what differs, each with its reason.
+
+Outline
+~~~~~~~
+
+The base's core of 33,179 um2 at 52% scales by 52/65 to about
+26,540 um2. The base's rule (half as high as wide, rounded up to whole
+steps of eight rows) is not used: one step moves the die by about
+507 um2, and the result falls on either side of the area window of
+28,000 to 28,400 um2 for a 0.02% change of the estimate. The outline is
+fixed by hand: a core of 229.014 by 116.640 um (4,241 sites by 54 steps of
+eight rows), 2.16 um inside a die of 233.334 by 120.960 um, 28,224 um2
+at 1.929:1. The aspect is the base's within 1%.
+
+The macros keep the base's topology and rules. The volume row lies under
+the 10.8 um north band, west of centre, with its bottom 21.6 um above the
+core's south edge. The three row-buffer groups stack at the east edge on
+eight-row steps (bottoms at 2.16, 36.72 and 71.28 um), 102.72 um high,
+3.12 um under the band.
+
+Regions
+~~~~~~~
+
+The floorplan stage tiles the core into five regions, measures each
+region's free rows (the rows that the taps cut a halo away from every
+macro), adds the area of the units planned in it (flip-flops at their
+scan size) and of its taps, and stops when a region's planned density
+exceeds the placement density of 0.62. It writes the plan to
+``regions.tsv`` in the build folder, and the floorplan check measures the
+placed density of each region against it.
+
+With the base's plan, every path unit and the winner-take-all unit in the
+array region, east of the volume row, that region holds 5,955 um2 in
+8,290 um2 of rows, 0.718. The derivative's plan follows the data flow:
+
+- The three downward paths stay beside their row-buffer groups, so that
+  each row buffer's read, the recursion and the write-back stay a short
+  loop, and the winner-take-all unit stays between the paths' outputs
+  and the output staging under the ``res_*`` pins.
+- The left-right path reads only the volume and keeps its recursion
+  inside the unit, with no row buffer. It is planned in the strip under
+  the volume row, below the channels that it reads.
+- That alone left the array region at 0.632. The macro channels are
+  sized for each SRAM pin's flip-flop and five hold buffers; the routed
+  base put 233 hold buffers on the 1,986 data, address and enable inputs
+  of its 14 SRAMs, about one for every eight, so the channels are planned
+  at the placement density instead of 0.5. The volume row narrows by
+  3.4 um, which the array region gains (0.607).
+
+.. list-table:: Region plan of the compact derivative (run compact-fp3)
+   :header-rows: 1
+
+   * - Region
+     - Box (um)
+     - Free rows (um2)
+     - Planned (um2)
+     - Density
+     - Units
+   * - North band
+     - 2.16, 108.00 to 231.17, 118.80
+     - 2,371
+     - 686
+     - 0.289
+     - ``u_fill``, ``u_gate_fill``, ``u_out``
+   * - West strip
+     - 2.16, 2.16 to 10.80, 108.00
+     - 818
+     - 340
+     - 0.416
+     - ``u_regs``, ``u_region``, both reset synchronizers
+   * - Volume channels
+     - 10.80, 22.68 to 119.45, 108.00
+     - 1,295
+     - 674
+     - 0.520
+     - ``u_volume``
+   * - Under the volume row
+     - 10.80, 2.16 to 119.45, 22.68
+     - 2,229
+     - 719
+     - 0.323
+     - ``u_path_lr``
+   * - Array
+     - 119.45, 2.16 to 231.17, 108.00
+     - 8,642
+     - 5,245
+     - 0.607
+     - ``u_path_tl``, ``u_path_t``, ``u_path_tr``, ``u_wta``,
+       ``u_gate_path``, the top level's own cells
+
+Clock tree
+~~~~~~~~~~
+
+The tree starts from the base's recipe: one tree for the flip-flops and
+the SRAM clock pins, the SRAM pins tapped two levels above their nearest
+leaf. Register skew at FF binds it (19 ps), and the derivative aims at
+about 18 ps. Two steps were added to the flow, and the base's layout is
+unchanged by them:
+
+- A register that the tree builder leaves on a leaf of its own, below a
+  buffer that drives only that leaf, joins the nearest leaf of the same
+  branch. One such register in a volume channel came 2 ps after every
+  other, and the SRAM tapped above it 7 ps after that.
+- On the routed wires, with a window set (17 ps for the derivative, none
+  for the base), a leaf whose registers' early arrivals at FF lie outside
+  the window takes a faster or slower flavour of its buffer, which keeps
+  its footprint and wires. Hold is repaired after it.
+
 RTL freeze
 ----------
 

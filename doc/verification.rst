@@ -272,8 +272,9 @@ Checks on the layout
 
 Sign-off does not trace scan chains or count threshold flavours, so four
 short checks of the project's own run after it in ``make signoff``
-(``make own-checks``), together with the long bench run above. Each was
-seen to fail on a spoiled input.
+(``make own-checks``, and ``make own-checks-compact`` for the compact
+derivative), together with the long bench run above. Each was seen to
+fail on a spoiled input.
 
 .. list-table::
    :header-rows: 1
@@ -294,11 +295,18 @@ seen to fail on a spoiled input.
      - SLVT cells at most 35% of the standard cells
      - A limit of 0.5% against the measured 1.7%
    * - ``scripts/floorplan_check.py``
-     - Utilization, halos and keep-outs, pin sides and order, macro
-       orientation and grid, routing layers, chain count, clocks, balance
-       and ends
+     - Utilization, aspect, halos and keep-outs, pin sides and order,
+       macro orientation and grid, routing layers, chain count, clocks,
+       balance and ends, and each region's planned density against the
+       placement density, with its placed density beside it. The compact
+       derivative runs it with its own settings, utilization and aspect
      - ``--inject`` with each kind of fault, for example an SRAM turned
-       to S
+       to S, or a region planned half as full again (``region``, which
+       failed the compact derivative's array region at 0.910)
+   * - The floorplan stage's region budget
+     - Stops a floorplan with a region planned over the placement density
+     - ``make compact-region-fault``, in CI: the WTA planned under the
+       compact derivative's volume row as well stops at 1.611
    * - ``tests/reset_xcheck_tb.sv``
      - The four-state reset test above
      - ``logic_reset`` tied low
