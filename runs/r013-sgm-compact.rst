@@ -284,4 +284,10 @@ Power and drop are estimates from the SRAMs' typical-only views; both
 layouts run the same workload, and the macros' 88.0 mW make up most of it.
 The derivative's wire is 4.5% longer in a die 19% smaller. Its hold
 buffers doubled, most of the growth on scan shift inputs (513 against
-148); the cause was not traced, and it stays open in the release notes.
+148). The chains cross from one leaf to another as often as the base's
+(4,996 and 5,337 of 12,805 hops), but at FF the capturing flip-flop's
+clock comes more than 4 ps after the launching one's on 428 hops against
+139 in the base (midway arrivals from ``make clock-tree``), so neighbouring
+leaves differ more although the spread over all of them is smaller. Part
+of it is the leaf flavours: compact-r1, before them, had 349 such buffers.
+The chains are stitched by location alone, not by leaf.
