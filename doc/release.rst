@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 adds the compact derivative, ``sgm_compact``: the base's
+synthesized netlist (revision 0x01, unchanged function) laid out again at
+960 MHz in a 233.334 by 120.960 um die, 28,224 um2, 81% of the base's, at
+66.2% utilization, with the base's ports, pin order, edges, pin layers,
+clocks, modes, constraints and targets. The base, 1.0 GHz, 1.1 GHz and
+check-tolerance revisions are unchanged and rebuild to the same layouts.
+All five configurations pass the whole sign-off with ``--release``, the
+lock check among it beside the present set of locked limits, and the
+project's own checks, from a clean checkout of the release commit
+d159635, which stayed at that commit from start to end (run release-1.3,
+``runs/r014-release-1.3.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* The derivative's settings, ``flow/compact/settings.tcl``, are read after
+  the base's and state only what differs: the outline, fixed by hand, the
+  region plan, the channel density and the clock-leaf window, each with its
+  reason. ``make compact`` builds it in ``build/compact`` with the shared
+  flow scripts.
+* The floorplan stage budgets five regions (north band, west strip, volume
+  channels, the strip under the volume row, the array region) and stops on
+  one planned over the placement density. With the base's plan the array
+  region came to 0.718 (design review finding K1). The derivative plans the
+  left-right path under the volume row and its channels at the placement
+  density: 0.607 at most. ``make compact-region-fault`` sees the stage stop
+  on a planted over-full region, in CI.
+* Two clock-tree steps: a register left alone on a leaf below a buffer of
+  its own joins its nearest leaf, and with a window set the routed leaves
+  outside it take a faster or slower buffer flavour. The derivative's FF
+  register skew is 16.4 ps against the 19 ps bound (finding K3). Neither
+  step changes the base's layout.
+* The floorplan check takes a derivative's settings, utilization and
+  aspect, and reports every region's planned and placed density.
+* ``make signoff`` signs off five configurations, ``make handoff`` writes
+  ``build/handoff/compact``, ``make clock-tree`` and ``make hold-buffers``
+  include the derivative, and CI runs its region fault, its flow through
+  placement, its early sign-off and its floorplan check.
+* The project holds a copy of ``signoff/sgm_compact.limits.toml``, which
+  landed first with the configuration that includes it (finding K4), and
+  the testbench, its model and the SRAM models, locked again, equal the
+  project's files unchanged. Release 1.2 was signed off beside the earlier
+  set of locked limits, as its section says.
+* The README gives the base's placed cells as run closure-1 does, 52,729.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The derivative's hold at FF is +0.2 ps (the base's +1.4 ps), on a
+  row-buffer write-data input padded to the flow's routed margin of 2 ps,
+  which sign-off reads lower.
+* Its hold buffers doubled against the base's, 1,171 against 567, most of
+  the growth on scan shift inputs (513 against 148): neighbouring clock
+  leaves differ more at FF along the chains, partly through the leaf
+  flavours, and the chains are stitched by location, not by leaf.
+* Its global route left two gcell edges one track over in the north band,
+  where the fill unit meets the ``cin_*`` pins; detailed routing closed
+  them with no violation. The winner-take-all unit spreads into the
+  band's east half, past the region plan.
+* Its SS register skew is 26.2 ps (bound 55 ps), its SS insertion delay
+  370.8 ps (bound 416.6 ps), and its setup slack at SS +89.2 ps, against
+  the base's 22.4 ps, 355.3 ps and +113.1 ps. A chip tree balanced to the
+  base must be balanced again for it.
+* The open points of release 1.2 below still hold.
+
 Release 1.2
 -----------
 

@@ -272,3 +272,14 @@ are placed standard cells, taps and macros excluded.
      - 7,999
      - 53,490
      - `r013-sgm-compact <r013-sgm-compact.rst>`__
+   * - release-1.3
+     - d159635
+     - five sign-offs with ``--release``, PASS, and the hand-off
+     - +113.1, +71.5, +5.6, +34.7, +89.2
+     - 0
+     - +15.8, +16.0, +16.0, +16.1, +19.0
+     - 0
+     - 0
+     - 7,964, 7,968, 7,968, 7,993, 7,999
+     - 52,729, 52,795, 52,796, 53,101, 53,490
+     - `r014-release-1.3 <r014-release-1.3.rst>`__
