@@ -112,3 +112,13 @@ files gives every bounded slack within 3 ps of sign-off:
 
 ``make handoff-check-faults HANDOFF_FAULT_REVISION=compact`` planted the
 four view faults in copies of the derivative's folder, and each was caught.
+
+CI
+--
+
+``.ci/run`` passed with an empty HOME on clean clones of b4140ab, the first
+commit with the derivative's flow, in 7 minutes, and of ea5135a, which
+holds this release's records, in 7 minutes. It runs the derivative's
+region fault, its flow through placement, its early sign-off and its
+floorplan check beside the base's.
+
