@@ -5,8 +5,12 @@ Run release-1.3: a fresh clone of commit d159635, placed beside the folder
 of locked limits as the project's own checkout is, with an empty build
 folder, ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` and then
 ``make handoff THREADS=8``. The clone stayed at d159635 from the start of
-the run to its end; this record and the commits after d159635 change only
-records and documents. ``make signoff`` took 87 minutes (5,219 s):
+the run to its end. The commits after d159635 change records and
+documents, and two comment lines of ``flow/compact/settings.tcl``, which
+gave the number of clock leaves as 155 (294 leaves clock registers) and the
+19.8 ps spread as the base's recipe alone (it was with the lone register
+folded); the derivative rebuilt from the corrected file to the same DEF,
+GDS, netlist and database. ``make signoff`` took 87 minutes (5,219 s):
 synthesis, the base's layout to GDS, the two timing ECOs, the patched copy,
 its synthesis and the functional ECO, the compact derivative's layout to
 GDS, the five sign-offs with ``--release`` and every own check.

@@ -32,9 +32,11 @@ set region_units {
 set channel_density 0.62
 
 # Clock tree
-# The base's tap recipe on the compact placement spread the registers over 19.8 ps at FF,
-# against the bound of 19 ps: the WTA's store came first and the volume channels and the
-# fill unit last, all at the same depth. On the routed wires, the leaves outside this window
+# With the base's tap recipe and the lone register folded into its neighbour's leaf, the
+# compact placement spread the registers over 19.8 ps at FF, against the bound of 19 ps:
+# the WTA's store came first and the volume channels and the fill unit last, all at the
+# same depth. On the routed wires, the leaves outside this window
 # of early arrivals at FF take a faster or slower flavour of their buffer; at 17 ps that is
-# 21 of the 155 leaves, and the spread of early arrivals falls from 18.7 to 15.3 ps.
+# 21 of the 294 leaves that clock registers, and the spread of early arrivals falls from
+# 18.7 to 15.3 ps.
 set clock_leaf_window 17.0
