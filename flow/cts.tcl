@@ -238,6 +238,116 @@ dict for {key pins} $taps {
 global_connect
 detailed_placement
 
+# Stitch the chains again leaf by leaf
+# Each chain keeps its flops. Its leaves follow one another in the order of their flops'
+# mean position on the chain, and a leaf's flops keep their order, so neighbours on a chain
+# share a leaf wherever the chain holds more than one of its flops. A chain still never
+# ends on a synchronizer's first stage.
+proc drop_unloaded {net} {
+    set driver [driver_of $net]
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != ($driver ne "NULL")} return
+    if {$driver eq "NULL"} {
+        odb::dbNet_destroy $net
+        return
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] isSequential]} return
+    $driver disconnect
+    odb::dbNet_destroy $net
+    remove_dead $inst
+}
+
+proc leaf_changes {chain} {
+    set changes 0
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+        if {[[[lindex $chain $index] findITerm CLK] getNet] ne [[[lindex $chain $index-1] findITerm CLK] getNet]} {
+            incr changes
+        }
+    }
+    return $changes
+}
+
+if {$scan_order_by_leaf} {
+    set first_stages {}
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && [is_synchronizer [$inst getName]] \
+            && [feeds_own_wrapper $inst]} {
+            lappend first_stages $inst
+        }
+    }
+    set bit 0
+    set changes_before 0
+    set changes_after 0
+    foreach {clock count} $chain_clocks {
+        for {set index 0} {$index < $count} {incr index} {
+            set chain {}
+            set found [scan_successor [[$block findBTerm "scan_in\[$bit\]"] getNet]]
+            while {[llength $found] == 1 && [lindex $found 0 0] eq "flop"} {
+                lappend chain [lindex $found 0 1]
+                set found [scan_successor [[[lindex $chain end] findITerm QN] getNet]]
+            }
+            if {[llength $found] != 1 || [lindex $found 0 1] ne "scan_out\[$bit\]"} {
+                error "Scan chain $bit: [llength $found] successors after position [llength $chain]"
+            }
+
+            set leaf_positions [dict create]
+            set position 0
+            foreach flop $chain {
+                dict lappend leaf_positions [[$flop findITerm CLK] getNet] [list $position $flop]
+                incr position
+            }
+            set leaves {}
+            dict for {leaf members} $leaf_positions {
+                set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 0}]] / double([llength $members])}]
+                lappend leaves [list $mean $members]
+            }
+            set ordered {}
+            foreach leaf [lsort -real -index 0 $leaves] {
+                lappend ordered {*}[lmap member [lindex $leaf 1] {lindex $member 1}]
+            }
+            set last [llength $ordered]
+            while {[set flop [lindex $ordered [incr last -1]]] in $first_stages} {}
+            if {$last < [llength $ordered] - 1} {
+                set ordered [concat [lreplace $ordered $last $last] [list $flop]]
+            }
+
+            set head [$block findNet scan_chain_${bit}_head]
+            if {$head eq "NULL"} {
+                error "Scan chain $bit has no head net"
+            }
+            set old_nets {}
+            foreach flop $chain {
+                set iterm [$flop findITerm SI]
+                lappend old_nets [$iterm getNet]
+                $iterm disconnect
+            }
+            set output_pin [[$block findInst scan_out_buffer_$bit] findITerm A]
+            lappend old_nets [$output_pin getNet]
+            $output_pin disconnect
+            foreach net [lsort -unique $old_nets] {
+                if {$net ne $head} {
+                    drop_unloaded $net
+                }
+            }
+            set previous $head
+            foreach flop $ordered {
+                [$flop findITerm SI] connect $previous
+                set previous [[$flop findITerm QN] getNet]
+            }
+            $output_pin connect $previous
+
+            set before [leaf_changes $chain]
+            set after [leaf_changes $ordered]
+            puts [format "Scan chain %d on %s: %d flops, leaf changes %d before and %d after" $bit $clock \
+                [llength $ordered] $before $after]
+            incr changes_before $before
+            incr changes_after $after
+            incr bit
+        }
+    }
+    puts "Scan: leaf changes along the chains, $changes_before before and $changes_after after"
+}
+
 # Read the constraints again behind the tree
 # Port budgets then count from the mean arrival at the registers.
 set ::clock_tree_built 1

@@ -43,42 +43,6 @@ foreach net [list $power_net $ground_net] {
 # the next flop, so hold buffers in a chain are passed and inverters are counted. A line
 # holds the chain, its clock, the position from scan_in (1 first), the flop and whether
 # the bit that the flop passes on is the complement of its state.
-proc scan_successor {net} {
-    set found {}
-    set nets [list [list $net 0]]
-    while {[llength $nets] > 0} {
-        set next {}
-        foreach item $nets {
-            lassign $item current inversions
-            foreach bterm [$current getBTerms] {
-                if {[string match {scan_out*} [$bterm getName]]} {
-                    lappend found [list port [$bterm getName] $inversions]
-                }
-            }
-            foreach iterm [$current getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set cell [$iterm getInst]
-                set master [[$cell getMaster] getName]
-                if {[string match SDFH* $master]} {
-                    if {[[$iterm getMTerm] getName] eq "SI"} {
-                        lappend found [list flop $cell $inversions]
-                    }
-                    continue
-                }
-                if {[$cell isBlock] || [[$cell getMaster] isSequential] || [llength [signal_inputs $cell]] != 1} continue
-                set inverting [expr {[string match INV* $master] || [string match CKINV* $master]}]
-                foreach output [$cell getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [list [$output getNet] [expr {$inversions + $inverting}]]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return $found
-}
-
 set chain_file [open $build/scan_chains.txt w]
 puts $chain_file "# chain clock position flop inverted"
 set bit 0

@@ -322,6 +322,85 @@ foreach unit [array names unit_area] {
     }
 }
 
+# Plan the spare cells
+# Each region gets a grid of its own at the spare pitch, at least one point across and
+# one up, and each point moves to the nearest row that holds its share of a group. A point that
+# finds none within half a pitch is dropped, unless the region would keep fewer groups
+# than its minimum. Groups that the placement stage adds beside its targets count in the
+# target's region.
+set spare_area [dict create]
+if {$spare_pitch ne ""} {
+    set group_area [master_area [$db findMaster $spare_tie]]
+    foreach {kind master count} $spare_group {
+        set group_area [expr {$group_area + $count * [master_area [$db findMaster $master]]}]
+    }
+    set group_width [expr {$group_area / $row_height / $spare_group_rows}]
+    set spare_file [open $build/spares.tsv w]
+    puts $spare_file "group\tregion\tx\ty\tclock"
+    set group_index 0
+    dict for {region box} $region_boxes {
+        lassign $box llx lly urx ury
+        set columns [expr {max(1, round(($urx - $llx) / $spare_pitch))}]
+        set lines [expr {max(1, round(($ury - $lly) / $spare_pitch))}]
+        set candidates {}
+        for {set column 0} {$column < $columns} {incr column} {
+            for {set line 0} {$line < $lines} {incr line} {
+                set x [expr {$llx + ($column + 0.5) * ($urx - $llx) / $columns - $group_width / 2}]
+                set y [expr {$lly + ($line + 0.5) * ($ury - $lly) / $lines}]
+                set best {}
+                foreach row [$block getRows] {
+                    set row_box [$row getBBox]
+                    set row_low [expr {max($llx, [microns [$row_box xMin]])}]
+                    set row_high [expr {min($urx, [microns [$row_box xMax]]) - $group_width}]
+                    set row_y [microns [$row_box yMin]]
+                    if {$row_high < $row_low || $row_y < $lly || $row_y + $spare_group_rows * $row_height > $ury} continue
+                    set site_x [snap_down [expr {min(max($x, $row_low), $row_high)}] $core_llx $site_width]
+                    set distance [expr {abs($site_x - $x) + abs($row_y - $y)}]
+                    if {$best eq "" || $distance < [lindex $best 0]} {
+                        set best [list $distance $site_x $row_y]
+                    }
+                }
+                if {$best ne ""} {
+                    lappend candidates $best
+                }
+            }
+        }
+        set kept [lmap candidate $candidates {expr {[lindex $candidate 0] <= $spare_pitch / 2 ? $candidate : [continue]}}]
+        if {[llength $kept] < $spare_region_minimum} {
+            set kept [lrange [lsort -real -index 0 $candidates] 0 [expr {$spare_region_minimum - 1}]]
+        }
+        if {[llength $kept] < $spare_region_minimum} {
+            error "Region $region has room for [llength $kept] spare groups, under $spare_region_minimum"
+        }
+        set clocks core_clk
+        if {[dict exists $spare_region_clocks $region]} {
+            set clocks [dict get $spare_region_clocks $region]
+        }
+        set count 0
+        foreach candidate [lsort -real -index 2 [lsort -real -index 1 $kept]] {
+            lassign $candidate distance x y
+            puts $spare_file [join [list $group_index $region [format %.3f $x] [format %.3f $y] \
+                [lindex $clocks [expr {$count % [llength $clocks]}]]] \t]
+            incr group_index
+            incr count
+        }
+        dict set spare_area $region [expr {$count * $group_area}]
+    }
+    close $spare_file
+    foreach {target patterns} $spare_targets {
+        set region [dict keys [dict filter $region_units script {region units} \
+            {expr {[unit_of [lindex $patterns 0]] in $units}}]]
+        set reserve [expr {$spare_target_groups * $group_area}]
+        if {[dict exists $spare_area $region]} {
+            set reserve [expr {$reserve + [dict get $spare_area $region]}]
+        }
+        dict set spare_area $region $reserve
+    }
+    puts [format "Spares: %d groups of %.2f um2 on a %.1f um grid, up to %d more beside %d targets" \
+        $group_index $group_area $spare_pitch [expr {$spare_target_groups * [llength $spare_targets] / 2}] \
+        [expr {[llength $spare_targets] / 2}]]
+}
+
 set region_file [open $build/regions.tsv w]
 puts $region_file "region\tllx\tlly\turx\tury\tfree_um2\tplanned_um2\tdensity\tunits"
 set overfull {}
@@ -343,7 +422,8 @@ dict for {region box} $region_boxes {
         }
     }
     set units [dict get $region_units $region]
-    set planned [expr {[units_area $units] + $taps}]
+    set spares [expr {[dict exists $spare_area $region] ? [dict get $spare_area $region] : 0.0}]
+    set planned [expr {[units_area $units] + $taps + $spares}]
     # A region without rows can hold no unit
     set density [expr {$free > 0 ? $planned / $free : ($planned > 0 ? 1e9 : 0.0)}]
     set names [lmap unit $units {expr {$unit eq "" ? "(top)" : $unit}}]

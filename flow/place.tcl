@@ -14,6 +14,109 @@ global_placement -timing_driven -density $place_density
 # get their own trees.
 buffer_ports -inputs -outputs -buffer_cell $port_buffer
 
+# Add the spare cells
+# Gates and their tie cell are kept from repair, while the flops stay free for the tree
+# builder and are stitched into their clock's chains below. A target that has fewer groups
+# near it than planned gets more beside it, on the clock of its own flops.
+if {$spare_pitch ne ""} {
+    set sites {}
+    set channel [open $build/spares.tsv]
+    gets $channel
+    while {[gets $channel line] >= 0} {
+        lassign [split $line \t] group region x y clock
+        lappend sites [list $x $y $clock $region]
+    }
+    close $channel
+
+    set row_pitch [[[lindex [$block getRows] 0] getSite] getHeight]
+    foreach {target patterns} $spare_targets {
+        set flops {}
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+                    lappend flops $inst
+                    break
+                }
+            }
+        }
+        if {[llength $flops] == 0} {
+            error "Spare target $target matches no flop"
+        }
+        set target_x 0.0
+        set target_y 0.0
+        foreach flop $flops {
+            lassign [$flop getLocation] x y
+            set target_x [expr {$target_x + $x / double($dbu) / [llength $flops]}]
+            set target_y [expr {$target_y + $y / double($dbu) / [llength $flops]}]
+        }
+        set near 0
+        foreach site $sites {
+            if {hypot([lindex $site 0] - $target_x, [lindex $site 1] - $target_y) <= $spare_target_distance} {
+                incr near
+            }
+        }
+        set clock [clock_port [[[lindex $flops 0] findITerm CLK] getNet]]
+        for {set extra 0} {$near + $extra < $spare_target_groups} {incr extra} {
+            set y [expr {$target_y + ($extra % 2 ? -1 : 1) * (1 + $extra / 2) * 2 * $row_pitch / double($dbu)}]
+            lappend sites [list $target_x $y $clock target_$target]
+        }
+        puts [format "Spares: target %s at %.1f %.1f, %d flops, %d groups near, %d added" $target $target_x $target_y \
+            [llength $flops] $near $extra]
+    }
+
+    set tie_master [$db findMaster $spare_tie]
+    set spare_count 0
+    set group 0
+    foreach site $sites {
+        lassign $site x y clock
+        set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
+        set low [odb::dbNet_create $block spare_${group}_low]
+        [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $low
+        set cells [list $tie]
+        foreach {kind master_name count} $spare_group {
+            set master [$db findMaster $master_name]
+            for {set index 0} {$index < $count} {incr index} {
+                set cell [odb::dbInst_create $block $master spare_${group}_${kind}_$index]
+                foreach iterm [$cell getITerms] {
+                    set pin [[$iterm getMTerm] getName]
+                    if {[$master isSequential]} {
+                        if {$pin eq "D"} {
+                            $iterm connect $low
+                        } elseif {$pin eq "CLK"} {
+                            $iterm connect [[$block findBTerm $clock] getNet]
+                        } elseif {[$iterm isOutputSignal]} {
+                            $iterm connect [odb::dbNet_create $block spare_${group}_${kind}_${index}_$pin]
+                        }
+                    } elseif {[$iterm isInputSignal]} {
+                        $iterm connect $low
+                    }
+                }
+                lappend cells $cell
+            }
+        }
+        set cell_x [expr {round($x * $dbu)}]
+        set cell_y [expr {round($y * $dbu)}]
+        set row_width [expr {[tcl::mathop::+ {*}[lmap cell $cells {[$cell getMaster] getWidth}]] / $spare_group_rows}]
+        foreach cell $cells {
+            if {$cell_x - round($x * $dbu) >= $row_width} {
+                set cell_x [expr {round($x * $dbu)}]
+                incr cell_y $row_pitch
+            }
+            $cell setLocation $cell_x $cell_y
+            $cell setPlacementStatus PLACED
+            set cell_x [expr {$cell_x + [[$cell getMaster] getWidth]}]
+            if {![[$cell getMaster] isSequential]} {
+                $cell setDoNotTouch 1
+            }
+        }
+        $low setDoNotTouch 1
+        incr spare_count [llength $cells]
+        incr group
+    }
+    global_connect
+    puts "Spares: $spare_count cells in [llength $sites] groups"
+}
+
 set scan_flops [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -25,50 +128,6 @@ foreach inst [$block getInsts] {
 }
 
 # Mark the first stage of every synchronizer
-# A synchronizer flop whose output reaches, within three gates, the D pin of another flop of
-# the same wrapper is a first stage, and no chain may end on it.
-proc wrapper_of {name} {
-    return [string range $name 0 [expr {max([string last . $name], [string last / $name]) - 1}]]
-}
-
-proc is_synchronizer {name} {
-    foreach pattern $::synchronizer_patterns {
-        if {[string match $pattern $name]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc feeds_own_wrapper {flop} {
-    set wrapper [wrapper_of [$flop getName]]
-    set nets [list [[$flop findITerm QN] getNet]]
-    for {set depth 0} {$depth < 3} {incr depth} {
-        set next {}
-        foreach net $nets {
-            if {$net eq "NULL"} continue
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set load [$iterm getInst]
-                if {[string match SDFH* [[$load getMaster] getName]]} {
-                    if {[[$iterm getMTerm] getName] eq "D" && $load ne $flop \
-                        && [wrapper_of [$load getName]] eq $wrapper} {
-                        return 1
-                    }
-                    continue
-                }
-                foreach output [$load getITerms] {
-                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                        lappend next [$output getNet]
-                    }
-                }
-            }
-        }
-        set nets $next
-    }
-    return 0
-}
-
 set first_stages {}
 dict for {clock flops} $scan_flops {
     foreach flop $flops {
@@ -120,27 +179,6 @@ proc port_net {name} {
         $bterm connect $net
     }
     return $net
-}
-
-# Remove a cell that drives nothing, then the cells that fed only it
-proc remove_dead {inst} {
-    set master [$inst getMaster]
-    if {[$master isBlock] || [$master isSequential]} return
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
-    }
-    set nets [lmap iterm [signal_inputs $inst] {$iterm getNet}]
-    odb::dbInst_destroy $inst
-    foreach net $nets {
-        if {[llength [$net getBTerms]] > 0} continue
-        set driver [driver_of $net]
-        if {[llength [$net getITerms]] == ($driver ne "NULL")} {
-            odb::dbNet_destroy $net
-            if {$driver ne "NULL"} {
-                remove_dead [$driver getInst]
-            }
-        }
-    }
 }
 
 set scan_enable [port_net scan_en]

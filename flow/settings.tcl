@@ -124,6 +124,28 @@ set region_units {
     array           {u_path_lr u_path_tl u_path_t u_path_tr u_wta u_gate_path {}}
 }
 
+# Spare cells, a group on each point of a grid of this pitch in um over every region, or none
+# A region's flops take its clocks in turn, group by group, and the core clock elsewhere.
+# Targets are flops matched by name, each to get this many groups within this distance.
+set spare_pitch {}
+set spare_group {
+    scan_flop SDFHx1_ASAP7_75t_R 3
+    nand2     NAND2xp5_ASAP7_75t_R 2
+    nor2      NOR2xp67_ASAP7_75t_R 2
+    inv       INVx1_ASAP7_75t_R 2
+    buf       BUFx2_ASAP7_75t_R 2
+    aoi21     AOI21xp5_ASAP7_75t_R 1
+    oai21     OAI21xp5_ASAP7_75t_R 1
+    xor2      XOR2xp5_ASAP7_75t_R 1
+}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_group_rows 2
+set spare_region_minimum 2
+set spare_region_clocks {}
+set spare_targets {}
+set spare_target_groups 2
+set spare_target_distance 10.0
+
 # Bands of logic around the macros, sized from their units at this density
 set band_density 0.5
 set north_band_minimum 10.8
@@ -190,6 +212,8 @@ set synchronizer_patterns {*u_core_reset* *u_reg_reset* *sync*}
 set port_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
+# Stitch the chains again once the tree stands, leaf by leaf
+set scan_order_by_leaf 0
 set place_congestion_report 1
 
 # Clock tree

@@ -42,8 +42,14 @@ foreach mode $stage_modes {
     }
 }
 
-# Read the netlist or the previous stage
-if {$previous_stage eq ""} {
+# Read the netlist, a layout given as DEF, or the previous stage
+if {[info exists stage_def]} {
+    read_lef $tech_lef
+    foreach file [concat $cell_lefs $macro_lefs] {
+        read_lef $file
+    }
+    read_def $stage_def
+} elseif {$previous_stage eq ""} {
     read_lef $tech_lef
     foreach file [concat $cell_lefs $macro_lefs] {
         read_lef $file
@@ -196,4 +202,108 @@ proc signal_inputs {inst} {
         }
     }
     return $inputs
+}
+
+# Find synchronizer first stages
+# A synchronizer flop whose output reaches, within three gates, the D pin of another flop of
+# the same wrapper is a first stage, and no chain may end on it.
+proc wrapper_of {name} {
+    return [string range $name 0 [expr {max([string last . $name], [string last / $name]) - 1}]]
+}
+
+proc is_synchronizer {name} {
+    foreach pattern $::synchronizer_patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+proc feeds_own_wrapper {flop} {
+    set wrapper [wrapper_of [$flop getName]]
+    set nets [list [[$flop findITerm QN] getNet]]
+    for {set depth 0} {$depth < 3} {incr depth} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match SDFH* [[$load getMaster] getName]]} {
+                    if {[[$iterm getMTerm] getName] eq "D" && $load ne $flop \
+                        && [wrapper_of [$load getName]] eq $wrapper} {
+                        return 1
+                    }
+                    continue
+                }
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
+
+# Remove a cell that drives nothing, then the cells that fed only it
+proc remove_dead {inst} {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isSequential] || [$inst isDoNotTouch]} return
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} return
+    }
+    set nets [lmap iterm [signal_inputs $inst] {$iterm getNet}]
+    odb::dbInst_destroy $inst
+    foreach net $nets {
+        if {[llength [$net getBTerms]] > 0} continue
+        set driver [driver_of $net]
+        if {[llength [$net getITerms]] == ($driver ne "NULL")} {
+            odb::dbNet_destroy $net
+            if {$driver ne "NULL"} {
+                remove_dead [$driver getInst]
+            }
+        }
+    }
+}
+
+# Find what a net passes its scan bit to
+# The walk passes buffers and inverters, and counts the inverters.
+proc scan_successor {net} {
+    set found {}
+    set nets [list [list $net 0]]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach item $nets {
+            lassign $item current inversions
+            foreach bterm [$current getBTerms] {
+                if {[string match {scan_out*} [$bterm getName]]} {
+                    lappend found [list port [$bterm getName] $inversions]
+                }
+            }
+            foreach iterm [$current getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set cell [$iterm getInst]
+                set master [[$cell getMaster] getName]
+                if {[string match SDFH* $master]} {
+                    if {[[$iterm getMTerm] getName] eq "SI"} {
+                        lappend found [list flop $cell $inversions]
+                    }
+                    continue
+                }
+                if {[$cell isBlock] || [[$cell getMaster] isSequential] || [llength [signal_inputs $cell]] != 1} continue
+                set inverting [expr {[string match INV* $master] || [string match CKINV* $master]}]
+                foreach output [$cell getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [list [$output getNet] [expr {$inversions + $inverting}]]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    return $found
 }

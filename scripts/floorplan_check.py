@@ -38,7 +38,7 @@ WEST_PINS = ["reg_clk", "reg_rst_n", "reg_req", "reg_write", *bits("reg_addr", 8
              "core_clk", "core_rst_n", "scan_en", "scan_mode",
              *bits("scan_in", 8, True), *bits("scan_out", 8, True)]
 
-DEFECTS = ["pin-order", "orientation", "halo", "utilization", "chain-clock", "chain-end", "layers", "region"]
+DEFECTS = ["pin-order", "orientation", "halo", "utilization", "chain-clock", "chain-end", "layers", "region", "spares"]
 
 
 class Check:
@@ -65,6 +65,20 @@ def read_settings(paths):
         settings[name] = interpreter.eval(f"set {name}")
     for name in ("north_west_half", "north_east_half", "west_pins", "chain_clocks", "macro_pin_track"):
         settings[name] = list(interpreter.splitlist(settings[name]))
+
+    # Spare groups, their kinds and targets
+    settings["spare_pitch"] = interpreter.eval("set spare_pitch")
+    if settings["spare_pitch"]:
+        group = list(interpreter.splitlist(interpreter.eval("set spare_group")))
+        settings["spare_kinds"] = {group[i]: (group[i + 1], int(group[i + 2])) for i in range(0, len(group), 3)}
+        targets = list(interpreter.splitlist(interpreter.eval("set spare_targets")))
+        settings["spare_targets"] = {targets[i]: list(interpreter.splitlist(targets[i + 1]))
+                                     for i in range(0, len(targets), 2)}
+        region_clocks = list(interpreter.splitlist(interpreter.eval("set spare_region_clocks")))
+        settings["spare_region_clocks"] = {region_clocks[i]: list(interpreter.splitlist(region_clocks[i + 1]))
+                                           for i in range(0, len(region_clocks), 2)}
+        for name in ("spare_tie", "spare_region_minimum", "spare_target_groups", "spare_target_distance"):
+            settings[name] = interpreter.eval(f"set {name}")
     return settings
 
 
@@ -240,6 +254,86 @@ def check_regions(check, args, settings, design, masters, units, site_width, row
         check.report(f"region {name}", density <= limit,
                      f"planned {planned:.0f} of {free:.0f} um2, {density:.3f} against {limit}; "
                      f"placed {placed:.3f} in this layout ({row[8] or 'no unit'})")
+
+
+def family(master):
+    """A master's name without its drive, since repair may size a spare flop on a long scan hop"""
+    return re.sub(r"x\d+(p\d+)?_", "_", master)
+
+
+def check_spares(check, args, settings, design, netlist, units):
+    """Spare groups: complete, in every region, beside their targets, and clocked as planned."""
+    components = design["components"]
+    groups = defaultdict(list)
+    for name, component in components.items():
+        match = re.match(r"^spare_(\d+)_", name)
+        if match:
+            groups[int(match.group(1))].append(name)
+    if args.inject == "spares":
+        dropped = sorted({g for g in groups if components[groups[g][0]]["place"][0] < min(
+            c["place"][0] for c in components.values() if c["place"]) + 10 * units})
+        for group in dropped:
+            del groups[group]
+    kinds = settings["spare_kinds"]
+    expected = {kind: count for kind, (master, count) in kinds.items()}
+    incomplete = []
+    centres = {}
+    for group, names in groups.items():
+        found = defaultdict(int)
+        for name in names:
+            match = re.match(rf"^spare_{group}_([a-z0-9_]+)_(\d+)$", name)
+            if match and family(components[name]["master"]) == family(kinds.get(match.group(1), ("",))[0]):
+                found[match.group(1)] += 1
+            elif name != f"spare_{group}_tie" or components[name]["master"] != settings["spare_tie"]:
+                incomplete.append(name)
+        if dict(found) != expected:
+            incomplete.append(f"spare_{group}")
+        places = [components[name]["place"] for name in names]
+        centres[group] = (sum(p[0] for p in places) / len(places) / units, sum(p[1] for p in places) / len(places) / units)
+    cells = sum(len(names) for names in groups.values())
+    check.report("spare groups", groups and not incomplete,
+                 f"{len(groups)} groups of {sum(expected.values()) + 1} cells, {cells} in all, "
+                 f"{len(incomplete)} wrong {incomplete[:3]}")
+
+    # Count the groups in each region of the plan
+    rows = [line.split("\t") for line in args.regions.read_text().splitlines()[1:]] if args.regions.is_file() else []
+    minimum = int(settings["spare_region_minimum"])
+    for row in rows:
+        llx, lly, urx, ury = (float(value) for value in row[1:5])
+        inside = [g for g, (x, y) in centres.items() if llx <= x < urx and lly <= y < ury]
+        check.report(f"spares in {row[0]}", len(inside) >= minimum, f"{len(inside)} groups, at least {minimum}")
+
+    # Count the groups beside each target
+    distance = float(settings["spare_target_distance"])
+    needed = int(settings["spare_target_groups"])
+    for target, patterns in settings["spare_targets"].items():
+        flops = [name for name in components
+                 if any(fnmatch.fnmatchcase(name.replace("\\", ""), pattern) for pattern in patterns)]
+        if not flops:
+            check.report(f"spares beside {target}", False, f"no flop matches {patterns}")
+            continue
+        x = sum(components[f]["place"][0] for f in flops) / len(flops) / units
+        y = sum(components[f]["place"][1] for f in flops) / len(flops) / units
+        near = sorted(round(((cx - x) ** 2 + (cy - y) ** 2) ** 0.5, 1) for cx, cy in centres.values()
+                      if ((cx - x) ** 2 + (cy - y) ** 2) ** 0.5 <= distance)
+        check.report(f"spares beside {target}", len(near) >= needed,
+                     f"{len(near)} groups within {distance:g} um of {len(flops)} flops at {x:.1f} {y:.1f}, at {near}")
+
+    # Trace each spare flop's clock
+    # A spare flop hangs on core_clk without passing a clock gate, or on reg_clk in a region
+    # that the plan gives that clock.
+    wrong = []
+    for group, names in groups.items():
+        for name in names:
+            if not netlist.is_flop(name) or (name, "CLK") not in netlist.net_of:
+                continue
+            gated = netlist.trace_back(netlist.net_of[(name, "CLK")])
+            region = next((row[0] for row in rows if float(row[1]) <= centres[group][0] < float(row[3])
+                           and float(row[2]) <= centres[group][1] < float(row[4])), None)
+            allowed = ["core_clk"] + [c for c in settings["spare_region_clocks"].get(region, []) if c != "core_clk"]
+            if gated[0] != "port" or gated[1] not in allowed:
+                wrong.append(f"{name} ({gated[0]} {gated[1]})")
+    check.report("spare flop clocks", not wrong, f"{len(wrong)} on a gated leaf or a foreign clock {wrong[:3]}")
 
 
 def wrapper_of(name):
@@ -492,6 +586,9 @@ def main():
     unenabled = [f for f in flops if (f, "SE") not in netlist.net_of
                  or netlist.trace_back(netlist.net_of[(f, "SE")]) != ("port", "scan_en")]
     check.report("scan enable", not unenabled, f"{len(unenabled)} flops not on scan_en {unenabled[:3]}")
+
+    if settings["spare_pitch"]:
+        check_spares(check, args, settings, design, netlist, units)
 
     print(f"{check.failures} failed" if check.failures else "floorplan check passed")
     return 1 if check.failures else 0

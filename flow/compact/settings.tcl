@@ -40,3 +40,24 @@ set channel_density 0.62
 # 21 of the 294 leaves that clock registers, and the spread of early arrivals falls from
 # 18.7 to 15.3 ps.
 set clock_leaf_window 17.0
+
+# Spare cells
+# The derivative's base layers are to serve a metal-only fix, so it carries spare groups on
+# a 20 um grid, about one group for every 400 um2 of rows (see the specification's floorplan
+# section). A group holds three scan flip-flops of the chains' type in place of two and a
+# plain one: a plain flop would sit on no chain, and a scan flop serves as one. Every flop
+# of a west-strip group in two is on the register clock, and each reset synchronizer and
+# the register port's core-side handshake get two groups within 10 um.
+set spare_pitch 20.0
+set spare_region_clocks {west_strip {core_clk reg_clk}}
+set spare_targets {
+    handshake  {u_regs.access* u_regs.request_taken* u_regs.core_ack*}
+    core_reset {u_core_reset.u_sync.*}
+    reg_reset  {u_reg_reset.u_sync.*}
+}
+
+# Scan chains by clock leaf
+# compact-r3 padded 513 scan shift inputs for hold, where neighbours on a chain sat on
+# leaves whose arrivals differ at FF. Once the tree stands, each chain keeps its flops and
+# takes them leaf by leaf.
+set scan_order_by_leaf 1
