@@ -19,6 +19,8 @@ endef
 # Place and route: laypnr runs one stage script, with its own options from pnr_options.tcl
 PNR_FILES := tools/pnr_options.tcl
 RUN_PNR = PNR_OPTIONS=tools/pnr_options.tcl laypnr -exit -no_splash -threads $(THREADS)
+# The router's own checks, for a stage that asks for them
+PNR_CHECKS := tools/pnr_checks.tcl
 
 # Simulator: Poppy runs each testbench run of design.json
 run_bench = python3 tools/bench.py --design $(DESIGN_JSON) --out $(1) $(addprefix --model ,$(BENCH_MODELS)) -- poppy sim --seed 1 -nospecify
