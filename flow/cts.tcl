@@ -27,6 +27,23 @@ foreach inst [$block getInsts] {
 }
 puts "Clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins set aside"
 
+# Take the spare flops off their clocks
+# With the 183 spare flops among its sinks, the tree builder clustered the ungated core_clk
+# tree anew, into 439 leaves where it had made 290, and the routed tree spread the
+# registers over 38 ps at FF. The spares hang on their clock's nearest ungated leaf once
+# the tree stands.
+set spare_clock_pins {}
+if {$spare_pitch ne ""} {
+    foreach inst [$block getInsts] {
+        if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+            set iterm [$inst findITerm CLK]
+            lappend spare_clock_pins $iterm [$iterm getNet]
+            $iterm disconnect
+        }
+    }
+    puts "Clock tree: [expr {[llength $spare_clock_pins] / 2}] spare flop clock pins set aside"
+}
+
 # Build one tree for the registers
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer {*}$pnr_options(clock_tree_synthesis)
 
@@ -178,7 +195,14 @@ foreach {iterm net} $sram_clocks {
         continue
     }
     set tap_buffer [[driver_of $best] getInst]
-    for {set level 1} {$level < $sram_clock_tap_levels} {incr level} {
+    set levels $sram_clock_tap_levels
+    foreach {pattern override} $sram_clock_tap_overrides {
+        if {[string match $pattern [[$iterm getInst] getName]]} {
+            set levels $override
+            break
+        }
+    }
+    for {set level 1} {$level < $levels} {incr level} {
         set upper_buffer [tree_buffer_driving [lindex [signal_inputs $tap_buffer] 0]]
         if {$upper_buffer eq "NULL" || [tree_buffer_driving [lindex [signal_inputs $upper_buffer] 0]] eq "NULL"} {
             break
@@ -219,7 +243,8 @@ dict for {key pins} $taps {
     set tap_net [$block findNet $tap_name]
     set tap_buffer [lindex $pins 0 1]
     lassign [[[driver_of $tap_net] getInst] getLocation] trunk_x trunk_y
-    set trunk [clock_buffer [$tap_buffer getMaster] [format "sram_clock_trunk_%d" [incr trunk_count]] \
+    set trunk_master [expr {$sram_trunk_buffer eq "" ? [$tap_buffer getMaster] : [$db findMaster $sram_trunk_buffer]}]
+    set trunk [clock_buffer $trunk_master [format "sram_clock_trunk_%d" [incr trunk_count]] \
         $tap_net $trunk_x $trunk_y]
     foreach entry $pins {
         lassign $entry iterm
@@ -234,6 +259,31 @@ dict for {key pins} $taps {
         puts [format "Clock tree: %s/%s on %s, below %s on %s" [[$iterm getInst] getName] \
             [[$iterm getMTerm] getName] $name [$trunk getName] $tap_name]
     }
+}
+# Hang each spare flop on the ungated leaf of its clock's nearest register
+# A leaf here clocks registers and reaches the clock port through buffers alone, since the
+# walk stops at the clock gates.
+foreach {iterm root} $spare_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf [tree_leaves $root] {
+        foreach load [$leaf getITerms] {
+            if {![$load isInputSignal] || ![is_register [$load getInst]]} continue
+            lassign [$load getAvgXY] found load_x load_y
+            set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "No ungated leaf of [$root getName] for [[$iterm getInst] getName]"
+    }
+    $iterm connect $best
+}
+if {[llength $spare_clock_pins] > 0} {
+    puts "Clock tree: [expr {[llength $spare_clock_pins] / 2}] spare flops hung on their clocks' nearest ungated leaves"
 }
 global_connect
 detailed_placement

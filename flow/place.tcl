@@ -64,17 +64,44 @@ if {$spare_pitch ne ""} {
             [llength $flops] $near $extra]
     }
 
+    # Find the registers that each clock reaches without a gate
+    # A spare flop must hang on an ungated leaf, so a group whose nearest such register lies
+    # beyond the reach gets no flops.
+    set ungated [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} continue
+        set clock_pin [$inst findITerm CLK]
+        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [llength [[$clock_pin getNet] getBTerms]] == 0} continue
+        dict lappend ungated [[lindex [[$clock_pin getNet] getBTerms] 0] getName] [$inst getLocation]
+    }
+    proc ungated_distance {clock x y} {
+        set best ""
+        foreach location [dict get $::ungated $clock] {
+            set distance [expr {abs([lindex $location 0] / double($::dbu) - $x) + abs([lindex $location 1] / double($::dbu) - $y)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+            }
+        }
+        return $best
+    }
+
     set tie_master [$db findMaster $spare_tie]
     set spare_count 0
+    set flopless 0
     set group 0
     foreach site $sites {
         lassign $site x y clock
+        set with_flops [expr {$spare_flop_reach eq "" || [ungated_distance $clock $x $y] <= $spare_flop_reach}]
+        if {!$with_flops} {
+            incr flopless
+        }
         set tie [odb::dbInst_create $block $tie_master spare_${group}_tie]
         set low [odb::dbNet_create $block spare_${group}_low]
         [lindex [lmap iterm [$tie getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] connect $low
         set cells [list $tie]
         foreach {kind master_name count} $spare_group {
             set master [$db findMaster $master_name]
+            if {[$master isSequential] && !$with_flops} continue
             for {set index 0} {$index < $count} {incr index} {
                 set cell [odb::dbInst_create $block $master spare_${group}_${kind}_$index]
                 foreach iterm [$cell getITerms] {
@@ -114,7 +141,7 @@ if {$spare_pitch ne ""} {
         incr group
     }
     global_connect
-    puts "Spares: $spare_count cells in [llength $sites] groups"
+    puts "Spares: $spare_count cells in [llength $sites] groups, $flopless of them without flops"
 }
 
 set scan_flops [dict create]

@@ -140,6 +140,8 @@ set spare_group {
 }
 set spare_tie TIELOx1_ASAP7_75t_R
 set spare_group_rows 2
+# Farthest a group may lie from an ungated register of its clock and still get flops, in um
+set spare_flop_reach {}
 set spare_region_minimum 2
 set spare_region_clocks {}
 set spare_targets {}
@@ -228,7 +230,11 @@ set clock_max_skew 20.0
 # buffer beside each pin is the largest clock buffer, because with the leaves' BUFx8 the
 # far row buffers came 2 ps after the latest flip-flop at FF.
 set sram_clock_tap_levels 2
+# Levels for the SRAMs whose names match a pattern, the first match counting
+set sram_clock_tap_overrides {}
 set sram_pin_buffer BUFx12_ASAP7_75t_L
+# The trunk buffer at the tap is a copy of the tap's own driver, or this master
+set sram_trunk_buffer {}
 
 # Timing repair
 # Setup repair keeps the margin that the 1.0 GHz revision needs, so that its timing ECO

@@ -286,14 +286,16 @@ def check_spares(check, args, settings, design, netlist, units):
                 found[match.group(1)] += 1
             elif name != f"spare_{group}_tie" or components[name]["master"] != settings["spare_tie"]:
                 incomplete.append(name)
-        if dict(found) != expected:
+        gates_only = {kind: count for kind, count in expected.items() if not kind.endswith("flop")}
+        if dict(found) not in (expected, gates_only):
             incomplete.append(f"spare_{group}")
         places = [components[name]["place"] for name in names]
         centres[group] = (sum(p[0] for p in places) / len(places) / units, sum(p[1] for p in places) / len(places) / units)
     cells = sum(len(names) for names in groups.values())
+    flopless = sum(1 for names in groups.values() if not any(netlist.is_flop(name) for name in names))
     check.report("spare groups", groups and not incomplete,
-                 f"{len(groups)} groups of {sum(expected.values()) + 1} cells, {cells} in all, "
-                 f"{len(incomplete)} wrong {incomplete[:3]}")
+                 f"{len(groups)} groups of {sum(expected.values()) + 1} cells, {flopless} of them without flops, "
+                 f"{cells} cells in all, {len(incomplete)} wrong {incomplete[:3]}")
 
     # Count the groups in each region of the plan
     rows = [line.split("\t") for line in args.regions.read_text().splitlines()[1:]] if args.regions.is_file() else []

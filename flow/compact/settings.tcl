@@ -35,10 +35,9 @@ set channel_density 0.62
 # With the base's tap recipe and the lone register folded into its neighbour's leaf, the
 # compact placement spread the registers over 19.8 ps at FF, against the bound of 19 ps:
 # the WTA's store came first and the volume channels and the fill unit last, all at the
-# same depth. On the routed wires, the leaves outside this window
-# of early arrivals at FF take a faster or slower flavour of their buffer; at 17 ps that is
-# 21 of the 294 leaves that clock registers, and the spread of early arrivals falls from
-# 18.7 to 15.3 ps.
+# same depth. On the routed wires, the leaves outside this window of early arrivals at FF
+# take a faster or slower flavour of their buffer. In compact-r3 that was 21 of the 294
+# leaves that clock registers, and the spread of early arrivals fell from 18.7 to 15.3 ps.
 set clock_leaf_window 17.0
 
 # Spare cells
@@ -47,8 +46,13 @@ set clock_leaf_window 17.0
 # section). A group holds three scan flip-flops of the chains' type in place of two and a
 # plain one: a plain flop would sit on no chain, and a scan flop serves as one. Every flop
 # of a west-strip group in two is on the register clock, and each reset synchronizer and
-# the register port's core-side handshake get two groups within 10 um.
+# the register port's core-side handshake get two groups within 10 um. A spare flop hangs on
+# the ungated leaf of its clock's nearest register once the tree stands. In the east of the
+# array region every register is behind the array clock gate, and a spare flop there came
+# 19 ps after the other registers at FF on a leaf 60 um away, so a group farther than 10 um
+# from an ungated register of its clock gets no flops.
 set spare_pitch 20.0
+set spare_flop_reach 10.0
 set spare_region_clocks {west_strip {core_clk reg_clk}}
 set spare_targets {
     handshake  {u_regs.access* u_regs.request_taken* u_regs.core_ack*}
@@ -61,3 +65,16 @@ set spare_targets {
 # leaves whose arrivals differ at FF. Once the tree stands, each chain keeps its flops and
 # takes them leaf by leaf.
 set scan_order_by_leaf 1
+
+# SRAM clock branches
+# The compact placement gave the tree builder 436 leaves where the base's recipe was tuned
+# on 290. With the base's taps, two levels above the nearest leaf, the SRAM pins came 6 to
+# 7 ps after the latest register at every corner. With the fastest flavour on their trunk
+# and pin buffers, the row buffers of the north-east group, at the far end of the array
+# clock gate's tree, still came up to 4 ps after it at FF, and they are tapped three
+# levels up, as is the middle group's third, which then came 0.1 ps after it. Tapping all
+# nine row buffers there loaded the gated tree's upper levels and spread the registers over
+# 19.3 ps at FF, and tapping every SRAM there over 29 ps.
+set sram_trunk_buffer BUFx12_ASAP7_75t_SL
+set sram_pin_buffer BUFx12_ASAP7_75t_SL
+set sram_clock_tap_overrides {u_path_tr.* 3 {u_path_tl.g_bank?\[2?\]*} 3}
