@@ -26,13 +26,13 @@ PNR_CHECKS := tools/pnr_checks.tcl
 run_bench = python3 tools/bench.py --design $(DESIGN_JSON) --out $(1) $(addprefix --model ,$(BENCH_MODELS)) -- poppy sim --seed 1 -nospecify
 
 # Equivalence: eqcheck against a flat reference of the RTL, in a real folder with the inputs one level down
-# $(1) job folder, $(2) netlist, $(3) synthesis stages
+# $(1) job folder, $(2) netlist, $(3) synthesis stages as hints, or none
 EQ_PREPARE := tools/eqcheck/prepare.py
 define run_equivalence
 set -e; folder=$$(realpath -m $(1)); rm -rf "$$folder"; mkdir -p "$$folder/inputs"; \
 gatesyn ref --top $(TOP) $(addprefix --lib ,$(CELL_LIBS) $(MACRO_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
     $(addprefix -I ,$(RTL_INCLUDES)) --findings "$$folder/inputs/ref.findings" -o "$$folder/inputs/ref.v" $(RTL_FILES); \
-python3 $(EQ_PREPARE) --folder "$$folder" --netlist $(2) --top $(TOP) --stages $(3) \
+python3 $(EQ_PREPARE) --folder "$$folder" --netlist $(2) --top $(TOP) $(if $(3),--stages $(3)) \
     --remove $(SCAN_OUTPUTS) --clock $(CLOCK_PORTS) --constant $(SCAN_HOLD) \
     --lib $(CELL_LIBS) $(MACRO_LIBS) --ignore $(PHYSICAL_CELLS) --threads $(EQ_THREADS) --wall $(EQ_WALL_S); \
 cd "$$folder" && eqcheck --config job.yaml
