@@ -155,8 +155,11 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory signoff-compact
 	@mkdir -p $(OWN_CHECK_LOGS)/compact
 	$(MAKE) --no-print-directory own-checks-compact 2>&1 | tee $(OWN_CHECK_LOGS)/compact/own-checks.log
+	$(MAKE) --no-print-directory signoff-compact-reset
+	@mkdir -p $(OWN_CHECK_LOGS)/compact_reset
+	$(MAKE) --no-print-directory own-checks-compact-reset 2>&1 | tee $(OWN_CHECK_LOGS)/compact_reset/own-checks.log
 	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
-	for rev in base $(ECO_REVISIONS) compact; do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
+	for rev in base $(ECO_REVISIONS) compact compact_reset; do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
 	$(MAKE) --no-print-directory hold-buffers
 
 signoff-base: $(FINAL_VIEWS)
@@ -184,8 +187,11 @@ test:
 	$(MAKE) --no-print-directory compact-place
 	@echo "test: the compact derivative's constraints and taps on its placed layout"
 	$(MAKE) --no-print-directory early-compact
-	@echo "test: the compact derivative's floorplan and scan targets"
+	@echo "test: the compact derivative's floorplan, spare and scan targets"
 	$(call compact_floorplan_check,$(COMPACT_BUILD)/place.def)
+	@echo "test: bench of the power-up fix revision on its patched sources"
+	$(MAKE) --no-print-directory compact-reset-source
+	signoff run $(compact_reset_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-compact-reset
 	@echo "test: passed"
 
 # ---------------------------------------------------------------------------
@@ -240,7 +246,8 @@ vt-share:
 CLOCK_TREE_DIR ?= build/clock-tree
 CLOCK_TREE_LAYOUTS ?= base:$(FLOW_BUILD)/final.odb:build/signoff/parasitics:1041.6 \
     $(foreach rev,$(ECO_REVISIONS),$(rev):$(call eco_file,$(rev),.odb):$($(rev)_SIGNOFF)/parasitics:$($(rev)_PERIOD_PS)) \
-    compact:$(COMPACT_BUILD)/final.odb:$(compact_SIGNOFF)/parasitics:1041.6
+    compact:$(COMPACT_BUILD)/final.odb:$(compact_SIGNOFF)/parasitics:1041.6 \
+    compact_reset:$(COMPACT_RESET_LAYOUT).odb:$(compact_reset_SIGNOFF)/parasitics:1041.6
 CLOCK_SKEW_LIMITS_PS ?= ss:55 tt:33 ff:19
 CLOCK_LATENCY_SHARE_PCT ?= 40
 CLOCK_SRAM_LEAD_PS ?= 100
@@ -261,6 +268,7 @@ hold-buffers:
 	$(foreach rev,$(ECO_REVISIONS),python3 scripts/hold_buffers.py $(call eco_file,$(rev),.v) \
 	    --tsv $(OWN_CHECK_LOGS)/hold_buffers_$(rev).tsv;)
 	python3 scripts/hold_buffers.py $(COMPACT_BUILD)/final.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_compact.tsv
+	python3 scripts/hold_buffers.py $(COMPACT_RESET_LAYOUT).v --tsv $(OWN_CHECK_LOGS)/hold_buffers_compact_reset.tsv
 
 RESET_XCHECK_BENCH ?= tests/reset_xcheck_tb.sv
 
@@ -329,7 +337,6 @@ $(foreach rev,ghz 1100,$(eval $(rev)_START := $(FLOW_BUILD)) $(eval $(rev)_RTL :
 TOLERANCE_DIR := build/eco-tolerance
 TOLERANCE_SOURCE := $(TOLERANCE_DIR)/source
 TOLERANCE_PATCHES := $(sort $(wildcard eco/sgm_tolerance_*.patch))
-TOLERANCE_COPIED := design.json rtl tests model sim
 TOLERANCE_DESIGN := $(TOLERANCE_DIR)/design.json
 TOLERANCE_RTL_FILES := $(RTL_FILES:%=$(TOLERANCE_SOURCE)/%)
 TOLERANCE_SYNTH_DIR := $(TOLERANCE_DIR)/synth
@@ -423,7 +430,7 @@ $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_revision,$(rev))))
 # views, constraints that stand alone, the scan chains, the results of its sign-off run and
 # a manifest. It is assembled beside the last folder and replaces it once every check passed.
 # Nothing is rebuilt here, so a view that is missing or empty stops the target.
-.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-check-faults
+.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-check-faults
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 OWN_CHECKS_DIR ?= build/own-checks
@@ -471,9 +478,9 @@ handoff_signoff = --revision $* --label "$($*_LABEL)" --top $(TOP) --report $($*
     --signed $$(cut -f2 $(HANDOFF_LOGS)/modes.tsv) --sources $(filter-out build/%,$($*_ECO)) \
     --bound $(HANDOFF_TIMING_BOUND_PS)
 
-handoff: handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact
+handoff: handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset
 
-handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact: handoff-%:
+handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset: handoff-%:
 	@echo "handoff: $*, the $($*_LABEL), into $(HANDOFF_DIR)/$*"
 	@for file in $(addprefix $($*_LAYOUT),.gds .v .def) $($*_CHAINS) $($*_SIGNOFF_CONFIG) $($*_SIGNOFF)/report.json \
 	    $($*_SIGNOFF_LOG) $(addprefix $($*_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) $($*_ECO); do \
@@ -551,49 +558,56 @@ handoff-check-faults:
 # base and its timing ECOs still build from the committed files alone. The copy regenerates
 # its cases from its own model, and the revision's design file points into the copy.
 
-.PHONY: tolerance-source synth-tolerance bench-tolerance
+# $(1) revision, $(2) prefix of its variables, $(3) label, $(4) options of the case check
+PATCHED_COPIED := design.json rtl tests model sim
 
-tolerance-source: $(TOLERANCE_DESIGN)
-synth-tolerance: $(TOLERANCE_NETLIST)
+define patched_revision
+.PHONY: $(1)-source synth-$(1) bench-$(1)
 
-$(STAMPS)/tolerance-source.sha: $(TOLERANCE_PATCHES) $(shell find $(TOLERANCE_COPIED) -type f) scripts/revision_design.py FORCE
-	$(content_stamp)
+$(1)-source: $$($(2)_DESIGN)
+synth-$(1): $$($(2)_NETLIST)
 
-$(TOLERANCE_DESIGN): $(STAMPS)/tolerance-source.sha
-	@echo "tolerance: patched copy of the sources in $(TOLERANCE_SOURCE)"
-	@rm -rf $(TOLERANCE_SOURCE) && mkdir -p $(TOLERANCE_SOURCE)
-	@cp -r $(TOLERANCE_COPIED) $(TOLERANCE_SOURCE)/
-	@for patch in $(TOLERANCE_PATCHES); do \
-	    echo "tolerance: applying $$patch"; \
-	    patch -p1 -s --no-backup-if-mismatch -d $(TOLERANCE_SOURCE) < $$patch; \
+$$(STAMPS)/$(1)-source.sha: $$($(2)_PATCHES) $$(shell find $$(PATCHED_COPIED) -type f) scripts/revision_design.py FORCE
+	$$(content_stamp)
+
+$$($(2)_DESIGN): $$(STAMPS)/$(1)-source.sha
+	@echo "$(1): patched copy of the sources in $$($(2)_SOURCE)"
+	@rm -rf $$($(2)_SOURCE) && mkdir -p $$($(2)_SOURCE)
+	@cp -r $$(PATCHED_COPIED) $$($(2)_SOURCE)/
+	@for patch in $$($(2)_PATCHES); do \
+	    echo "$(1): applying $$$$patch"; \
+	    patch -p1 -s --no-backup-if-mismatch -d $$($(2)_SOURCE) < $$$$patch; \
 	done
-	@echo "tolerance: cases from the patched model, log in $(TOLERANCE_DIR)/cases.log"
-	@rm -rf $(TOLERANCE_SOURCE)/tests/cases
-	@python3 $(TOLERANCE_SOURCE)/tests/gen_cases.py --out $(TOLERANCE_SOURCE)/tests/cases > $(TOLERANCE_DIR)/cases.log
-	@echo "tolerance: the base's cases may differ only in ID and in the new register, list in $(TOLERANCE_DIR)/case_changes.txt"
-	@python3 scripts/revision_cases.py tests/cases $(TOLERANCE_SOURCE)/tests/cases --revision-id 2 --register 0x20 --field 3 \
-	    > $(TOLERANCE_DIR)/case_changes.txt || { tail -n 3 $(TOLERANCE_DIR)/case_changes.txt; exit 1; }
-	@tail -n 2 $(TOLERANCE_DIR)/case_changes.txt
-	python3 scripts/revision_design.py $(TOLERANCE_SOURCE)/design.json --prefix $(TOLERANCE_SOURCE) -o $@
+	@echo "$(1): cases from the patched model, log in $$($(2)_DIR)/cases.log"
+	@rm -rf $$($(2)_SOURCE)/tests/cases
+	@python3 $$($(2)_SOURCE)/tests/gen_cases.py --out $$($(2)_SOURCE)/tests/cases > $$($(2)_DIR)/cases.log
+	@echo "$(1): the base's cases may differ only as the revision allows, list in $$($(2)_DIR)/case_changes.txt"
+	@python3 scripts/revision_cases.py tests/cases $$($(2)_SOURCE)/tests/cases $(4) \
+	    > $$($(2)_DIR)/case_changes.txt || { tail -n 3 $$($(2)_DIR)/case_changes.txt; exit 1; }
+	@tail -n 2 $$($(2)_DIR)/case_changes.txt
+	python3 scripts/revision_design.py $$($(2)_SOURCE)/design.json --prefix $$($(2)_SOURCE) -o $$@
 
-$(TOLERANCE_RTL_FILES): $(TOLERANCE_DESIGN) ;
+$$($(2)_RTL_FILES): $$($(2)_DESIGN) ;
 
 # Synthesis of the patched RTL, with the base's script and settings
-$(STAMPS)/tolerance-synth.sha: $(TOLERANCE_RTL_FILES) $(FUNC_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
-	$(content_stamp)
+$$(STAMPS)/$(1)-synth.sha: $$($(2)_RTL_FILES) $$(FUNC_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	$$(content_stamp)
 
-$(TOLERANCE_NETLIST): RTL_FILES = $(TOLERANCE_RTL_FILES)
-$(TOLERANCE_NETLIST): SYNTH_DIR = $(TOLERANCE_SYNTH_DIR)
-$(TOLERANCE_NETLIST): $(STAMPS)/tolerance-synth.sha
-	@mkdir -p $(SYNTH_DIR)
-	@echo "synth: $(TOP) of the check-tolerance revision, log in $(SYNTH_DIR)/synth.log"
-	$(run_synthesis) 2>&1 | tee $(SYNTH_DIR)/synth.log
+$$($(2)_NETLIST): RTL_FILES = $$($(2)_RTL_FILES)
+$$($(2)_NETLIST): SYNTH_DIR = $$($(2)_SYNTH_DIR)
+$$($(2)_NETLIST): $$(STAMPS)/$(1)-synth.sha
+	@mkdir -p $$(SYNTH_DIR)
+	@echo "synth: $$(TOP) of the $(3), log in $$(SYNTH_DIR)/synth.log"
+	$$(run_synthesis) 2>&1 | tee $$(SYNTH_DIR)/synth.log
 
 # Testbench on the patched RTL
-bench-tolerance: DESIGN_JSON = $(TOLERANCE_DESIGN)
-bench-tolerance: BENCH_MODELS := $(TOLERANCE_BENCH_MODELS)
-bench-tolerance: $(TOLERANCE_DESIGN)
-	$(call run_bench,build/bench-tolerance)
+bench-$(1): DESIGN_JSON = $$($(2)_DESIGN)
+bench-$(1): BENCH_MODELS := $$($(2)_BENCH_MODELS)
+bench-$(1): $$($(2)_DESIGN)
+	$$(call run_bench,build/bench-$(1))
+endef
+
+$(eval $(call patched_revision,tolerance,TOLERANCE,check-tolerance revision,--revision-id 2 --register 0x20 --field 3))
 
 # Changed register cones, from the two synthesized netlists and the routed base
 TOLERANCE_CONES := $(TOLERANCE_DIR)/cones
@@ -690,3 +704,150 @@ compact-region-fault: $(NETLIST)
 	@grep -E 'Regions planned over the placement density of [0-9.]+: under_volume at' $(COMPACT_FAULT_BUILD)/floorplan.log \
 	    || { echo "compact-region-fault: FAILED, the floorplan stopped for another reason"; tail -n 5 $(COMPACT_FAULT_BUILD)/floorplan.log; exit 1; }
 	@echo "compact-region-fault: passed, the over-full region was caught"
+
+# ---------------------------------------------------------------------------
+# Metal-only fix of the power-up request on the compact derivative
+# ---------------------------------------------------------------------------
+
+# The fix revision's RTL, model and tests are patches on a copy of the frozen sources, as
+# for the check-tolerance revision. Its layout is the derivative's, rewired on spare cells.
+COMPACT_RESET_DIR := build/compact_reset
+COMPACT_RESET_SOURCE := $(COMPACT_RESET_DIR)/source
+COMPACT_RESET_PATCHES := $(sort $(wildcard eco/sgm_compact_reset_*.patch))
+COMPACT_RESET_DESIGN := $(COMPACT_RESET_DIR)/design.json
+COMPACT_RESET_RTL_FILES := $(RTL_FILES:%=$(COMPACT_RESET_SOURCE)/%)
+COMPACT_RESET_SYNTH_DIR := $(COMPACT_RESET_DIR)/synth
+COMPACT_RESET_NETLIST := $(COMPACT_RESET_SYNTH_DIR)/$(TOP).v
+COMPACT_RESET_BENCH_MODELS = $(patsubst sim/%,$(COMPACT_RESET_SOURCE)/sim/%,$(BENCH_MODELS))
+
+$(eval $(call patched_revision,compact-reset,COMPACT_RESET,power-up fix revision,--revision-id 3))
+
+# Changed register cones, from the two synthesized netlists and the routed derivative
+COMPACT_RESET_CONES := $(COMPACT_RESET_DIR)/cones
+COMPACT_RESET_LAYOUT := $(COMPACT_RESET_DIR)/sgm_compact_reset
+COMPACT_RESET_VIEWS := $(addprefix $(COMPACT_RESET_LAYOUT),.def .v .spef .sdc .gds)
+COMPACT_RESET_REPORTS := $(COMPACT_RESET_DIR)/reports
+COMPACT_RESET_ECO_ENV = FLOW_SETTINGS=$(COMPACT_SETTINGS) ECO_BUILD=$(COMPACT_RESET_DIR) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) \
+    THREADS=$(THREADS)
+
+$(STAMPS)/compact-reset-cones.sha: $(NETLIST) $(COMPACT_RESET_NETLIST) $(COMPACT_BUILD)/final.v scripts/eco_cones.py FORCE
+	$(content_stamp)
+
+$(COMPACT_RESET_CONES)/cones.rpt: $(STAMPS)/compact-reset-cones.sha
+	@mkdir -p $(@D)
+	@echo "eco: changed cones of the power-up fix revision, report in $@"
+	python3 scripts/eco_cones.py $(NETLIST) $(COMPACT_RESET_NETLIST) --layout $(COMPACT_BUILD)/final.v \
+	    --liberty $(CELL_LIBS) $(MACRO_LIBS) --patch $(COMPACT_RESET_CONES)/patch.txt --report $@ > $(COMPACT_RESET_CONES)/cones.log
+	@grep -v '^  ' $@
+
+# Spares rewired on the routed derivative
+$(STAMPS)/compact-reset-edit.sha: $(COMPACT_BUILD)/final.odb $(COMPACT_RESET_CONES)/cones.rpt eco/sgm_compact_reset.spares \
+    eco/sgm_compact_reset.tcl $(FLOW_COMMON) $(COMPACT_SETTINGS) $(FUNC_SDC_FILES) FORCE
+	$(content_stamp)
+
+$(COMPACT_RESET_DIR)/edit.def: $(STAMPS)/compact-reset-edit.sha
+	@mkdir -p $(COMPACT_RESET_DIR)/logs
+	@echo "eco: spares of the power-up fix, log in $(COMPACT_RESET_DIR)/logs/edit.log"
+	FLOW_BUILD=$(COMPACT_BUILD) ECO_CONES=$(COMPACT_RESET_CONES)/cones.rpt ECO_SPARES=eco/sgm_compact_reset.spares \
+	    $(COMPACT_RESET_ECO_ENV) $(RUN_PNR) eco/sgm_compact_reset.tcl 2>&1 | tee $(COMPACT_RESET_DIR)/logs/edit.log
+
+# Changed nets routed with every other net held, and spliced into the edited layout
+$(STAMPS)/compact-reset-route.sha: $(COMPACT_RESET_DIR)/edit.def eco/sgm_compact_reset_route.tcl flow/settings.tcl \
+    $(COMPACT_SETTINGS) FORCE
+	$(content_stamp)
+
+$(COMPACT_RESET_DIR)/route.def: $(STAMPS)/compact-reset-route.sha
+	@echo "eco: changed nets of the power-up fix, log in $(COMPACT_RESET_DIR)/logs/route.log"
+	$(COMPACT_RESET_ECO_ENV) $(RUN_PNR) eco/sgm_compact_reset_route.tcl 2>&1 | tee $(COMPACT_RESET_DIR)/logs/route.log
+
+$(COMPACT_RESET_DIR)/spliced.def: $(COMPACT_RESET_DIR)/route.def scripts/def_splice.py
+	python3 scripts/def_splice.py $(COMPACT_RESET_DIR)/edit.def $< --nets $(COMPACT_RESET_REPORTS)/changed_nets.txt -o $@
+
+# Views of the spliced layout
+$(STAMPS)/compact-reset-views.sha: $(COMPACT_RESET_DIR)/spliced.def eco/sgm_compact_reset_views.tcl $(FLOW_COMMON) $(PNR_CHECKS) \
+    $(COMPACT_SETTINGS) $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
+	$(content_stamp)
+
+$(COMPACT_RESET_LAYOUT).odb: $(STAMPS)/compact-reset-views.sha
+	@echo "eco: views of the power-up fix, log in $(COMPACT_RESET_DIR)/logs/views.log"
+	FLOW_BUILD=$(COMPACT_RESET_DIR) PNR_CHECKS=$(PNR_CHECKS) $(COMPACT_RESET_ECO_ENV) $(RUN_PNR) eco/sgm_compact_reset_views.tcl 2>&1 \
+	    | tee $(COMPACT_RESET_DIR)/logs/views.log
+
+$(COMPACT_RESET_VIEWS): $(COMPACT_RESET_LAYOUT).odb
+	@test -f $@ || { echo "eco: the power-up fix wrote no $@"; exit 1; }
+
+.PHONY: compact-reset signoff-compact-reset own-checks-compact-reset equivalence-compact-reset mask-layers \
+    mask-layers-fault compact-reset-changes
+
+compact-reset: $(COMPACT_RESET_VIEWS)
+
+compact_reset_LABEL := power-up fix revision
+compact_reset_SIGNOFF_CONFIG ?= signoff/sgm_compact_reset.toml
+compact_reset_SIGNOFF ?= build/signoff-compact-reset
+compact_reset_SIGNOFF_LOG ?= build/signoff-logs/signoff-compact-reset.log
+compact_reset_LAYOUT ?= $(COMPACT_RESET_LAYOUT)
+compact_reset_CHAINS ?= $(COMPACT_RESET_DIR)/scan_chains.txt
+compact_reset_ECO ?= $(COMPACT_RESET_PATCHES) eco/sgm_compact_reset.spares eco/sgm_compact_reset.tcl \
+    eco/sgm_compact_reset_route.tcl eco/sgm_compact_reset_views.tcl scripts/def_splice.py \
+    $(COMPACT_RESET_CONES)/cones.rpt $(COMPACT_RESET_REPORTS)/spares_used.tsv $(COMPACT_RESET_REPORTS)/changed_nets.txt \
+    $(COMPACT_RESET_REPORTS)/mask_layers.tsv
+
+signoff-compact-reset: $(COMPACT_RESET_VIEWS) $(COMPACT_RESET_DESIGN)
+	@mkdir -p build/signoff-logs
+	signoff run $(compact_reset_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(compact_reset_SIGNOFF) 2>&1 \
+	    | tee $(compact_reset_SIGNOFF_LOG)
+
+# Scan chains of the revision, traced through its netlist
+$(compact_reset_CHAINS): $(COMPACT_RESET_LAYOUT).v
+	python3 scripts/handoff_chains.py $@ --write --netlist $< --top $(TOP) --clocks $(SCAN_CHAINS)
+
+# Mask layers against the derivative
+# M1, every layer under it and the layers from V4 up are held, and V1 is an expected change.
+MASK_LAYERS = $(PYTHON_EXE) scripts/mask_layers.py $(COMPACT_BUILD)/final.gds $(COMPACT_RESET_LAYOUT).gds --top $(TOP) --threads $(THREADS) \
+    --held-below M1 --held V4 M5 V5 M6 V6 M7 V7 M8 V8 M9 --expected V1
+
+mask-layers: $(COMPACT_BUILD)/final.gds $(COMPACT_RESET_LAYOUT).gds
+	$(MASK_LAYERS) --table $(COMPACT_RESET_REPORTS)/mask_layers.tsv
+
+# A square planted on M1 must fail the comparison, for that layer
+mask-layers-fault: $(COMPACT_BUILD)/final.gds $(COMPACT_RESET_LAYOUT).gds
+	@mkdir -p build/mask-layers-fault
+	@if $(MASK_LAYERS) --plant M1 --table build/mask-layers-fault/mask_layers.tsv > build/mask-layers-fault/check.log 2>&1; then \
+	    echo "mask-layers-fault: FAILED, the planted M1 square passed"; exit 1; \
+	fi
+	@grep -E 'FAILED, held layers changed: M1$$' build/mask-layers-fault/check.log \
+	    || { echo "mask-layers-fault: FAILED, the check failed for another reason"; tail -n 3 build/mask-layers-fault/check.log; exit 1; }
+	@echo "mask-layers-fault: passed, the planted square was caught"
+
+# Changed cells against the derivative, whose masters and places the fix keeps
+compact-reset-changes: $(COMPACT_BUILD)/final.def $(COMPACT_RESET_LAYOUT).def
+	python3 scripts/eco_changes.py $(COMPACT_BUILD)/final.def $(COMPACT_RESET_LAYOUT).def --limit $(ECO_CHANGE_LIMIT_PCT) \
+	    --list $(COMPACT_RESET_DIR)/changes.tsv
+
+# Equivalence of the revision's netlist with its patched RTL
+# The netlist's cells and nets come from the base's synthesis, whose names the patched
+# synthesis's stages give to other nets, and with them as hints the search found no relation
+# between the registers. It runs without hints.
+equivalence-compact-reset: $(EQ_DIR)/compact-reset/passed
+
+$(STAMPS)/equivalence-compact-reset.sha: $(COMPACT_RESET_LAYOUT).v $(COMPACT_RESET_NETLIST) $(COMPACT_RESET_RTL_FILES) \
+    $(EQ_PREPARE) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(EQ_DIR)/compact-reset/passed: PHYSICAL_CELLS += $(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt))
+$(EQ_DIR)/compact-reset/passed: RTL_FILES = $(COMPACT_RESET_RTL_FILES)
+$(EQ_DIR)/compact-reset/passed: $(STAMPS)/equivalence-compact-reset.sha
+	@echo "equivalence: $(COMPACT_RESET_LAYOUT).v against the patched RTL"
+	$(call run_equivalence,$(@D),$(COMPACT_RESET_LAYOUT).v,)
+	@touch $@
+
+own-checks-compact-reset: $(COMPACT_RESET_VIEWS) $(compact_reset_CHAINS)
+	$(MAKE) --no-print-directory compact-reset-changes
+	$(MAKE) --no-print-directory mask-layers mask-layers-fault
+	$(MAKE) --no-print-directory equivalence-compact-reset
+	$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(COMPACT_RESET_LAYOUT).v VT_LAYOUT=$(COMPACT_RESET_LAYOUT).v \
+	    SCAN_CHAIN_LIST=$(compact_reset_CHAINS)
+	$(MAKE) --no-print-directory reset-xcheck RTL_FILES="$(COMPACT_RESET_RTL_FILES)" BENCH_MODELS="$(COMPACT_RESET_BENCH_MODELS)" \
+	    RESET_XCHECK_BENCH=$(COMPACT_RESET_SOURCE)/tests/reset_xcheck_tb.sv
+	$(call compact_floorplan_check,$(COMPACT_RESET_LAYOUT).def)
+	@echo "own-checks-compact-reset: passed"

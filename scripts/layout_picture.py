@@ -205,6 +205,74 @@ def draw_changes(def_file, changes_file, png_file, width):
     print("Changed cells: " + ", ".join(f"{kind} {count}" for kind, count in sorted(counts.items())))
 
 
+# Wires of the listed nets by layer, and the spare cells, used or free
+NET_COLOURS = {"M2": 0x1e90ff, "M3": 0xe41a1c, "M4": 0x4daf4a, "spare": 0xa0a0ff, "used": 0x000000}
+NET_WIRE_UM = 0.15
+
+
+def net_wires(def_file, names):
+    """Segments of the listed nets' routing, by layer, in database units."""
+    text = def_file.read_text()
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.S | re.M)
+    segments = []
+    found = set()
+    for statement in section.group(1).split(";"):
+        match = re.match(r"\s*-\s+(\S+)", statement)
+        if not match or match.group(1) not in names:
+            continue
+        found.add(match.group(1))
+        for layer, points in re.findall(r"(M\d)\s+((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)\s*)+)", statement):
+            coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+            x, y = None, None
+            for next_x, next_y in coordinates:
+                next_x = x if next_x == "*" else int(next_x)
+                next_y = y if next_y == "*" else int(next_y)
+                if x is not None:
+                    segments.append((layer, (min(x, next_x), min(y, next_y), max(x, next_x), max(y, next_y))))
+                x, y = next_x, next_y
+    missing = sorted(set(names) - found)
+    if missing:
+        sys.exit(f"error: {len(missing)} listed nets are not in {def_file}, such as {missing[0]}")
+    return segments
+
+
+def draw_nets(def_file, nets_file, spares_file, png_file, width, window, before_file):
+    """Draw the listed nets' new wires over the cells in grey, with the spare cells marked."""
+    units, die, boxes = cell_boxes(def_file)
+    names = [line.split("\t")[0] for line in nets_file.read_text().splitlines() if line.strip()]
+    used = set()
+    if spares_file:
+        lines = spares_file.read_text().splitlines()
+        used = {line.split("\t")[2] for line in lines[1:] if line.strip()}
+    half = round(NET_WIRE_UM * units / 2)
+    shapes = []
+    for name, master, box in boxes:
+        if master.startswith("fake"):
+            shapes.append(("macro", box))
+        elif name in used:
+            shapes.append(("used", box))
+        elif name.startswith("spare_"):
+            shapes.append(("spare", box))
+        elif not master.startswith("FILLER"):
+            shapes.append(("other", box))
+    wires = net_wires(def_file, names)
+    if before_file:
+        before_names = set(re.findall(r"^\s*-\s+(\S+)", before_file.read_text(), re.M)) & set(names)
+        old = set(net_wires(before_file, before_names))
+        wires = [wire for wire in wires if wire not in old]
+    for layer, (x1, y1, x2, y2) in wires:
+        shapes.append((layer if layer in NET_COLOURS else "M4", (x1 - half, y1 - half, x2 + half, y2 + half)))
+    frame = die
+    if window:
+        frame = [round(value * units) for value in window]
+        shapes = [(kind, (max(box[0], frame[0]), max(box[1], frame[1]), min(box[2], frame[2]), min(box[3], frame[3])))
+                  for kind, box in shapes
+                  if box[2] > frame[0] and box[0] < frame[2] and box[3] > frame[1] and box[1] < frame[3]]
+    colours = {"macro": MACRO_COLOUR, "other": 0xe0e0e0, **NET_COLOURS}
+    draw_boxes(frame, units, shapes, colours, png_file, width)
+    print(f"Nets: {len(names)} nets in {len(wires)} wire segments, {len(used)} spare cells used")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", type=Path)
@@ -214,6 +282,12 @@ def main():
                         help="also draw a map of the units beside the picture, as NAME_units.png")
     parser.add_argument("--changes", type=Path,
                         help="also draw the cells of an ECO change list (changes.tsv), as NAME_changes.png")
+    parser.add_argument("--nets", type=Path,
+                        help="also draw the wires of the nets listed in this file, one name a line first, as NAME_nets.png")
+    parser.add_argument("--spares", type=Path, help="spare cells that the ECO used (spares_used.tsv), marked in black")
+    parser.add_argument("--before", type=Path, help="DEF before the ECO, whose wires of the same nets are left out")
+    parser.add_argument("--window", type=float, nargs=4, metavar=("LLX", "LLY", "URX", "URY"),
+                        help="draw the nets inside this window of the die, in um")
     args = parser.parse_args()
 
     if not args.def_file.is_file():
@@ -236,6 +310,11 @@ def main():
         print(f"Drawing the changes of {args.changes} into {change_file}", flush=True)
         draw_changes(args.def_file, args.changes, change_file, args.width)
         print(f"Wrote {change_file}")
+    if args.nets:
+        net_file = args.png_file.with_name(args.png_file.stem + "_nets.png")
+        print(f"Drawing the nets of {args.nets} into {net_file}", flush=True)
+        draw_nets(args.def_file, args.nets, args.spares, net_file, args.width, args.window, args.before)
+        print(f"Wrote {net_file}")
 
 
 if __name__ == "__main__":

@@ -32,13 +32,13 @@ def explain(old_line, new_line, args):
         now = new & 0xFFFF_FFFF
         if address == ADDRESS_ID and now == (was & ~REVISION_BITS) | (args.revision_id << 8):
             return f"read of ID expects {now:08x}, was {was:08x}: revision {args.revision_id:#04x}"
-        if address == args.register and was == 0 and now & ~args.field == 0:
+        if args.register is not None and address == args.register and was == 0 and now & ~args.field == 0:
             return f"read of {address:02x} expects {now:08x}, was 0: the new register"
         return None
 
     # Allow a new field alone on a write to the new register
     if op == OP_WRITE:
-        if old >> 40 != new >> 40 or (old >> 32) & 0xFC != args.register:
+        if args.register is None or old >> 40 != new >> 40 or (old >> 32) & 0xFC != args.register:
             return None
         was = old & 0xFFFF_FFFF
         now = new & 0xFFFF_FFFF
@@ -52,8 +52,8 @@ def main():
     parser.add_argument("base", help="cases of the base, such as tests/cases")
     parser.add_argument("revision", help="cases regenerated in the revision's copy")
     parser.add_argument("--revision-id", type=number, required=True, help="revision that ID reads, bits 15 to 8")
-    parser.add_argument("--register", type=number, required=True, help="address of the register the revision adds")
-    parser.add_argument("--field", type=number, required=True, help="bits of that register")
+    parser.add_argument("--register", type=number, help="address of a register that the revision adds")
+    parser.add_argument("--field", type=number, default=0, help="bits of that register")
     args = parser.parse_args()
 
     base = Path(args.base)
