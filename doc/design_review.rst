@@ -229,6 +229,88 @@ the released project and the macro sizes. Its findings are K1 to K4.
      - The lock item of every configuration, in CI and in the release
        run
 
+Spare cells and the metal-only power-up fix
+-------------------------------------------
+
+The plan to give the compact derivative spare cells and to fix P1 on it
+as a metal-only ECO (``sgm_compact_reset``) was read by a reviewer who had
+no part in it and was given the requirements, the plan and the released
+project's register port, reset synchronizers, interface description,
+compact settings and sign-off configurations. Its findings are H1 to H5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H1
+     - Gating ``capture`` also gates the load of the 39 command bits, and
+       with ``access`` and the ID bit 41 next-state cones change, more
+       than the spares can build.
+     - high
+     - Only the ``access`` flip-flop is gated
+       (``access <= capture & ~register_side_in_reset``). The command
+       registers may load while blocked, since nothing reads them without
+       an access.
+     - The ECO stage's cone report, from the two synthesized netlists:
+       exactly ``access``, ``read_hold[9]`` and the two new synchronizer
+       stages change. Sign-off's equivalence of the revision with its
+       patched RTL's netlist
+   * - H2
+     - A spare flip-flop behind the fill or array clock gate stalls the new
+       synchronizer when the stream is idle, and the first register write
+       after power-up is never acknowledged.
+     - high
+     - Spare flip-flops hang only on ungated ``core_clk`` leaves, or on
+       ``reg_clk`` in one west-strip group in two. The ECO stage takes
+       only a flip-flop whose leaf reaches ``core_clk`` through buffers
+       alone.
+     - The floorplan check's spare clock item (0 on a gated leaf). The ECO
+       stage's spare report (both stages on ``clknet_leaf_36_core_clk``,
+       ungated). The revision's ``power_up`` run, which writes and reads a
+       register after power-up with no beat sent, on the RTL and in
+       sign-off's gate-level check of the ECO netlist
+   * - H3
+     - A request already in the core's synchronizer when ``reg_rst_n``
+       falls is served, while ``reg_ack`` stays low.
+     - medium
+     - The interface states the outcome: a request that reaches the core
+       less than 3 ``core_clk`` edges after the fall may be served and is
+       never acknowledged, a later one is dropped, and a ``reg_req`` held
+       through the reset is made again and acknowledged.
+     - The ``power_up`` run's sweep of ``reg_rst_n`` over 36 ``core_clk``
+       offsets of a write's crossing, with the master dropping or holding
+       its request, on the RTL and in the gate-level check
+   * - H4
+     - Every spare connection needs a new V1 cut on an M1 pin, which a
+       rule that no layer under M2 changes forbids.
+     - medium
+     - The front end, V0 and M1 are held, V1 to V3 and M2 to M4 may
+       change, and V4, M5 and above are held. V1 is an expected change.
+     - ``make mask-layers`` on the two GDS streams (M2, V1, V2, M3, V3 and
+       M4 changed, nothing held changed), seen to fail on a square planted
+       on M1 (``make mask-layers-fault``). Sign-off's ``base_layers`` and
+       held-layer items from V4 up. Sign-off's layer items count the vias
+       on a layer, so M1, which every new V1 cut sits on, is held by the
+       GDS comparison alone
+   * - H5
+     - Seven ``core_clk`` chains and one ``reg_clk`` chain cannot be
+       balanced together, a chain per clock gate leaves one 752 short, and
+       spare scan flip-flops with scan enable tied fail the chain checks.
+     - medium
+     - Chains are balanced per clock and may cross from one gate's leaves
+       to another's. Spare scan flip-flops join their clock's chains with
+       scan enable on ``scan_en`` and only D tied. The new synchronizer's
+       first stage is never the last flip-flop of a chain.
+     - The floorplan check on the derivative and on the revision (core
+       chains 1,844 to 1,845, ``reg_clk`` chain 84, every flop chained and
+       on ``scan_en``), the scan shift through every chain, and sign-off's
+       crossings item on the revision
+
 Found by verification
 ---------------------
 
@@ -262,4 +344,6 @@ plan's reviews had not. It is in every revision.
        after power-up.
      - Sign-off's gate-level check from random start states (eleven of the
        twelve runs failed from that start before, and all pass with the
-       order)
+       order). Fixed in ``sgm_compact_reset`` only (H1 to H5), whose
+       ``power_up`` run releases the core first and fails on the unfixed
+       RTL. Every other revision keeps the power-up order rule

@@ -128,12 +128,20 @@ says in section Resets. Neither reset has a timing path to the chip's
 registers: each is bounded to one period of its own clock from the pin to
 the first synchronizer flip-flop.
 
-Sequence the two at power-up: assert both, and release ``core_rst_n`` no
-earlier than 5 rising edges of ``reg_clk`` after ``reg_rst_n`` went low.
-A core that leaves reset before the register side's reset has acted can
-serve a request that power-up left high, and write a random value into a
-configuration register. Every revision behaves so. After that first reset
-of the register side, either reset may be asserted alone.
+Sequence the two at power-up in every revision but the power-up fix:
+assert both, and release ``core_rst_n`` no earlier than 5 rising edges of
+``reg_clk`` after ``reg_rst_n`` went low. A core that leaves reset before
+the register side's reset has acted can serve a request that power-up left
+high, and write a random value into a configuration register. The base,
+1.0 GHz, 1.1 GHz and tolerance revisions and the compact derivative behave
+so. After that first reset of the register side, either reset may be
+asserted alone.
+
+The power-up fix revision (``sgm_compact_reset``) needs no order: its core
+makes no register access while ``reg_rst_n`` is low, so the resets may be
+released in any order. A request that is in flight when ``reg_rst_n`` is
+asserted alone may be served without an acknowledge, or dropped, as the
+interface description's Resets section gives.
 
 Timing budgets
 --------------
@@ -273,8 +281,9 @@ Firmware tells the revisions apart by the revision byte of ``ID``
 derivative have the same function and registers and read 0x01, so they
 differ only in the clock that the chip runs them at, and the derivative in
 its outline. The tolerance revision reads 0x02 and has
-``CHECK``. The register map is in the interface description, section
-Register port.
+``CHECK``. The power-up fix revision reads 0x03, has the base's registers
+and needs no power-up order of the resets. The register map is in the
+interface description, section Register port.
 
 .. list-table::
    :header-rows: 1
@@ -302,6 +311,10 @@ Register port.
    * - Compact derivative (``sgm_compact``)
      - 960 MHz
      - 0x01
+     - None, 0x20 reads 0
+   * - Power-up fix (``sgm_compact_reset``)
+     - 960 MHz
+     - 0x03
      - None, 0x20 reads 0
 
 The 1.0 GHz revision

@@ -237,10 +237,12 @@ All registers are in the core domain. Reads have no side effects, so
 every access can safely be made twice. Unused addresses read as 0 and
 ignore writes, and so do writes to read-only registers.
 
-The base, 1.0 GHz and 1.1 GHz revisions share one register map. The
-tolerance revision (``sgm_tolerance``) adds ``CHECK`` at 0x20 and reads
-revision 0x02 in ``ID``. In the other three, 0x20 is an unused address.
-``PENALTY`` has the same layout in all four.
+The base, 1.0 GHz and 1.1 GHz revisions and the compact derivative share
+one register map. The tolerance revision (``sgm_tolerance``) adds
+``CHECK`` at 0x20 and reads revision 0x02 in ``ID``. The power-up fix
+revision (``sgm_compact_reset``) reads revision 0x03 in ``ID`` and
+otherwise has the base's map. Outside the tolerance revision, 0x20 is an
+unused address. ``PENALTY`` has the same layout in all six.
 
 .. list-table::
    :header-rows: 1
@@ -254,9 +256,11 @@ revision 0x02 in ``ID``. In the other three, 0x20 is an unused address.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5347_0118, tolerance revision 0x5347_0218
-     - [31:16] 0x5347, [15:8] revision (0x01, or 0x02 in the tolerance
-       revision), [7:0] ``DISPARITIES``
+     - 0x5347_0118, tolerance revision 0x5347_0218, power-up fix
+       revision 0x5347_0318
+     - [31:16] 0x5347, [15:8] revision (0x01, 0x02 in the tolerance
+       revision, 0x03 in the power-up fix revision), [7:0]
+       ``DISPARITIES``
    * - 0x04
      - ``CONTROL``
      - RW
@@ -308,7 +312,8 @@ revision 0x02 in ``ID``. In the other three, 0x20 is an unused address.
 
 Unused bits read as 0. The reset values of ``ID`` show ``DISPARITIES`` =
 24, the size that every revision is built at. A build at 32 reads
-0x5347_0120, or 0x5347_0220 in the tolerance revision. ``STATUS`` bit 16
+0x5347_0120, or 0x5347_0220 and 0x5347_0320 in the tolerance and power-up
+fix revisions. ``STATUS`` bit 16
 is set from the core reset until 256 cycles after its release. An error is
 counted within 16 ``core_clk`` cycles of the beat's acceptance.
 
@@ -392,6 +397,33 @@ flag and data power-up left in the held command, so that a configuration
 register may hold a random value. Once the register side has been reset,
 the resets may again be asserted and released in any order.
 
+The power-up fix revision (``sgm_compact_reset``, ``ID`` revision 0x03)
+removes this rule. Its core makes no register access while ``reg_rst_n``
+is low, as seen through a two-stage synchronizer in ``core_clk``, so the
+resets may be released in any order at power-up too. The port takes
+``reg_req`` at a rising edge of ``reg_clk``, and the request reaches the
+core at the second rising edge of ``core_clk`` after that edge. When
+``reg_rst_n`` is asserted alone during an access, the outcome follows from
+the ``core_clk`` edge at which the request reached the core, counted from
+the fall of ``reg_rst_n``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Request reached the core
+     - Outcome
+   * - Before the fall, or less than 3 ``core_clk`` edges after it
+     - Order-free. The access may be served (a write may land) and is
+       never acknowledged.
+   * - 3 or more ``core_clk`` edges after the fall
+     - Dropped. The access is not served and not acknowledged.
+   * - ``reg_req`` held high through the register reset
+     - The access is made again after the release, and acknowledged.
+
+A core reset alone still serves, after its release, a request that is
+high when the core leaves reset, as in every revision.
+
 A handshake output falls one cycle before the logic behind it enters
 reset. A beat or access that completes in that cycle is taken in by the
 logic and then discarded by the reset. No transfer completes while the
@@ -439,4 +471,8 @@ chain lengths and the inversion of each position are listed by the layout
 flow in ``build/flow/scan_chains.txt``. The tolerance revision adds one
 flip-flop to each of two core chains, and its own list, traced through its
 netlist, is ``build/eco-tolerance/scan_chains.txt`` and the chain list in
-its hand-off folder.
+its hand-off folder. The compact derivative carries spare scan flip-flops
+on its chains (six of them on chain 7), and orders each chain by clock
+leaf, so its list (``build/compact/scan_chains.txt``) differs from the
+base's. The power-up fix revision keeps the derivative's chains, two of
+whose spare flip-flops form its new synchronizer.

@@ -1,6 +1,74 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 replaces the compact derivative's layout with one that
+carries spare cells and scan chains ordered by clock leaf (run
+compact-s13, ``runs/r015-sgm-compact-spares.rst``), and adds a sixth
+configuration, the power-up fix revision ``sgm_compact_reset``: a
+metal-only ECO of that layout that makes the core ignore register requests
+while ``reg_rst_n`` is low, so that the resets need no order at power-up
+(design review finding P1, with H1 to H5), and reads revision 0x03 in
+``ID`` (run reset-1, ``runs/r016-sgm-compact-reset.rst``). The base,
+1.0 GHz, 1.1 GHz and check-tolerance revisions are unchanged and rebuild
+to the same layouts. RELEASE_RUN
+
+What changed
+~~~~~~~~~~~~
+
+* The derivative's layout: 61 spare groups (870 cells) on a 20 um grid,
+  counted in the region budget, with two groups beside the register
+  port's handshake and each reset synchronizer; spare flip-flops on
+  ungated ``core_clk`` leaves or, in the west strip, on ``reg_clk``, and on
+  their clock's chains. Chains are stitched again leaf by leaf once the
+  tree stands. Its SRAM clock branches were set again for the new tree.
+  Hold buffers fell from 1,171 to 268, 18 of them on scan shift inputs,
+  FF hold from +0.2 to +1.7 ps, and setup at SS rose from +89.2 to
+  +145.6 ps. Its outline, macros, pins, grid, region budget, clocks, modes,
+  constraints and targets are release 1.3's.
+* The fix revision's RTL, model and tests are patches in ``eco/``. Its ECO
+  stage (``eco/sgm_compact_reset.tcl``, ``_route.tcl``, ``_views.tcl``)
+  checks its spare patch against the changed cones, maps it onto the
+  nearest spares, routes the 34 changed nets with every other net held,
+  and splices them into the derivative's layout. No cell is added,
+  removed, resized or moved; M2, V1, V2, M3, V3 and M4 change, and M1,
+  the layers under it and those from V4 up are held (``make mask-layers``,
+  which fails on a planted M1 change).
+* ``signoff/sgm_compact_reset.toml`` includes the derivative's locked
+  limits and freezes ports, pins, pin order, outline, clock tree,
+  placement, base layers and the layers from V4 up against the derivative.
+* ``make signoff`` signs off six configurations; ``make handoff`` writes
+  ``build/handoff/compact_reset`` with the ECO's scripts, spare list,
+  changed nets and mask layers. CI adds the fix revision's bench on its
+  patched sources, and the derivative's floorplan check now covers the
+  spares.
+* The interface description states the revision's reset behaviour, and
+  the integration notes which revisions need the power-up order (every
+  one but the fix revision).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The power-up order rule still applies to the base, 1.0 GHz, 1.1 GHz and
+  check-tolerance revisions and the compact derivative; only the fix
+  revision is free of it.
+* Sign-off's held layers leave out M1, because a layer there holds its vias
+  too and each spare connection needs a V1 cut; the M1 mask is held by the
+  project's GDS comparison alone.
+* The derivative's FF register skew is 18.0 ps against its 19 ps bound.
+  The tree builder's result moved with every change of the placement, and
+  the SRAM taps of four row buffers are set by name for this placement.
+* The spares are 1.6% of the derivative's cells, more than the plan's
+  estimate, and 15 groups in the east of the array region have no
+  flip-flops, since no ungated register lies within 10 um of them.
+* The fix revision's own equivalence check runs without synthesis hints,
+  because with the patched synthesis's hints it could not relate the
+  registers (inconclusive, no difference found).
+* The open points of release 1.3 below still hold, but for those of the
+  derivative's layout, which this release replaces.
+
 Release 1.3
 -----------
 

@@ -530,7 +530,7 @@ array region, east of the volume row, that region holds 5,955 um2 in
   at the placement density instead of 0.5. The volume row narrows by
   3.4 um, which the array region gains (0.607).
 
-.. list-table:: Region plan of the compact derivative (run compact-fp3)
+.. list-table:: Region plan of the compact derivative with its spare cells (run compact-s1)
    :header-rows: 1
 
    * - Region
@@ -542,34 +542,97 @@ array region, east of the volume row, that region holds 5,955 um2 in
    * - North band
      - 2.16, 108.00 to 231.17, 118.80
      - 2,371
-     - 686
-     - 0.289
+     - 707
+     - 0.298
      - ``u_fill``, ``u_gate_fill``, ``u_out``
    * - West strip
      - 2.16, 2.16 to 10.80, 108.00
      - 818
-     - 340
-     - 0.416
+     - 362
+     - 0.442
      - ``u_regs``, ``u_region``, both reset synchronizers
    * - Volume channels
      - 10.80, 22.68 to 119.45, 108.00
      - 1,295
-     - 674
-     - 0.520
+     - 697
+     - 0.538
      - ``u_volume``
    * - Under the volume row
      - 10.80, 2.16 to 119.45, 22.68
      - 2,229
-     - 719
-     - 0.323
+     - 729
+     - 0.327
      - ``u_path_lr``
    * - Array
      - 119.45, 2.16 to 231.17, 108.00
      - 8,642
-     - 5,245
-     - 0.607
+     - 5,295
+     - 0.613
      - ``u_path_tl``, ``u_path_t``, ``u_path_tr``, ``u_wta``,
        ``u_gate_path``, the top level's own cells
+
+Without the spares (run compact-fp3) the densities were 0.289, 0.416,
+0.520, 0.323 and 0.607.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is the next layout to be taped out, and it carries spare
+cells so that a small logic fix can be made in the metal layers alone.
+A group holds three scan flip-flops of the chains' type
+(``SDFHx1_ASAP7_75t_R``), two each of NAND2, NOR2, INV and BUF, one each
+of AOI21, OAI21 and XOR2, and a tie-low cell that holds every input. A
+plain flip-flop would sit on no chain, so the third flip-flop is a scan
+flip-flop too, which serves in its place. A group is 15 cells and
+1.94 um2, laid over two rows (3.6 um wide), so that it fits the 5.6 um
+volume channels.
+
+Groups stand on a grid of 20 um, so a fix anywhere finds a group within
+about 14 um. Each region gets a grid of its own, at least one point
+across and one up, and each point moves to the nearest rows that hold a
+group. A point with none within half a pitch is dropped unless its region
+would keep fewer than two groups. This gives 11 groups in the north band,
+5 in the west strip, 12 in the volume channels, 5 under the volume row
+and 26 in the array region, 59 in all. After global placement a target
+with fewer than two groups within 10 um gets more beside it: the
+register port's core-side handshake and the core reset synchronizer got
+one each, and the register reset synchronizer had two. The region budget
+counts the planned groups in their regions and two more for each target
+in the target's region.
+
+Gates and tie cells are ``dont_touch``. A spare flip-flop must hang on a
+leaf of the ungated ``core_clk`` tree, never behind the fill or array
+clock gate, or in the west strip, for one group in two, on ``reg_clk``.
+The flip-flops are taken off their clocks while the tree is built and
+then hang on the leaf of their clock's nearest ungated register. In the
+east of the array region every register is behind the array clock gate,
+and a spare flip-flop there came 19 ps after the other registers at FF,
+on a leaf 60 um away (run compact-s12). So a group farther than 10 um from
+an ungated register of its clock gets no flip-flops: 15 of the 61 groups.
+Spare flip-flops join their clock's chains, with the scan enable on
+``scan_en`` and only D tied.
+
+The 61 groups hold 870 cells, 1.6% of the 53,687 standard cells and
+102 um2, 1.3% of the cell area. That is more than the 400 cells the plan
+expected, since the 20 um grid over 26,700 um2 of core gives about 60
+points and a group is 15 cells.
+
+Chain order
+~~~~~~~~~~~
+
+The placement stage cuts each clock's flip-flops into stripes and
+stitches each stripe into one chain (seven on ``core_clk``, one on
+``reg_clk``). In the derivative, once the tree stands, each chain keeps
+its flip-flops and takes them leaf by leaf: its leaves follow each other
+in the order of their flip-flops' mean position on the chain, and each
+leaf's flip-flops keep their order. Consecutive flip-flops then share a
+leaf, and its arrival, wherever the chain holds more than one flip-flop
+of that leaf. Chains stay in one clock domain and balanced per clock
+(1,838 to 1,839 flip-flops on ``core_clk``, 84 on ``reg_clk``), may cross
+from one clock gate's leaves to another's, because ``scan_en`` opens
+every gate in shift, and never end on a synchronizer's first stage.
+Along the chains, 6,567 changes of leaf fell to 617, and the hold buffers
+on scan shift inputs from 513 (compact-r3) to 18.
 
 Clock tree
 ~~~~~~~~~~
@@ -588,6 +651,22 @@ unchanged by them:
   for the base), a leaf whose registers' early arrivals at FF lie outside
   the window takes a faster or slower flavour of its buffer, which keeps
   its footprint and wires. Hold is repaired after it.
+
+With the spare cells the placement changed, and the tree builder made
+436 leaves where it had made 290, so the SRAM branches were set again
+(run compact-s13):
+
+- The SRAM pins, tapped two levels above their nearest leaf, came 6 to
+  7 ps after the latest register at every corner. Their trunk and pin
+  buffers take the fastest flavour.
+- The north-east row-buffer group, at the far end of the array clock
+  gate's tree, and the middle group's third row buffer still came up to
+  4 ps after it at FF. They are tapped three levels up. Tapping every row
+  buffer there loaded the gated tree's upper levels and spread the
+  registers over 19.3 ps at FF.
+
+Register skew is then 16.9, 14.7 and 18.0 ps at SS, TT and FF, and the
+SRAM pins come before the latest register at every corner.
 
 RTL freeze
 ----------

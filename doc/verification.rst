@@ -433,6 +433,68 @@ of the stage that gave the new registers' outputs new nets, with ``22
 inputs of new cells have no driver``. Sign-off's equivalence check and the
 project's own then prove the revision's netlist against the patched RTL.
 
+Power-up fix revision
+---------------------
+
+The power-up fix revision is verified on a patched copy of the sources as
+well. ``make compact-reset-source`` applies ``eco/sgm_compact_reset_rtl.patch``
+and ``eco/sgm_compact_reset_tests.patch`` under ``build/compact_reset/source``
+and writes the cases again. ``scripts/revision_cases.py`` allows only reads
+of ``ID`` that expect revision 0x03, and finds 28 such lines and no other
+change. The locked testbench runs unchanged on the compact derivative in
+its sign-off.
+
+The run ``power_up``
+~~~~~~~~~~~~~~~~~~~~
+
+The revision's bench adds the run ``power_up``, its twelfth. Sign-off
+allows twelve runs, so the three tests of the revision share it:
+
+* Power-up in the order that the earlier revisions forbid: ``core_rst_n``
+  is released 10 ``core_clk`` edges after power-up and ``reg_rst_n``
+  12 ``reg_clk`` edges in. The run then reads ``CONTROL``, ``PENALTY``,
+  ``COST_LOW`` and ``COST_HIGH`` against their reset values, reads ``ID``,
+  and writes and reads ``COST_LOW`` before any beat is sent, while the fill
+  unit's clock gate is shut.
+* A sweep of ``reg_rst_n`` over 36 ``core_clk`` offsets (-8 to 27) around
+  the ``reg_clk`` edge that takes a ``PENALTY`` write. For each offset the
+  bench counts from its own clock edges when the request reached the core,
+  and checks the interface's outcome: no acknowledge and any value inside
+  the order-free window, no acknowledge and the old value after it, and
+  with ``reg_req`` held through the reset an acknowledge after the release
+  and the new value (a held read returns ``PENALTY``). On the fixed RTL 8
+  offsets fall after the window and were dropped.
+* Eight power-up states made at the pins: a write is left in the port under
+  a core reset, the register reset falls with the request still high, the
+  core is released 10 ``core_clk`` edges later and the register side 12 to
+  40 ``reg_clk`` edges later. Each state reads the reset values and ``ID``
+  and makes a write with no beat sent.
+
+The simulator starts the RTL's flip-flops unknown, and an unknown request
+is never served, so the RTL run makes its power-up states at the pins.
+Sign-off's gate-level check runs every run on the ECO netlist from random
+flip-flop states. The run was seen to fail on a copy of the unfixed RTL
+with only the ``ID`` byte changed: 8 of the offsets after the window landed
+the write, and the made power-up states read ``COST_LOW`` as 0xCD28_777A
+and ``PENALTY`` as 0x0000_1605.
+
+Spare cells and the mask layers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan check counts the derivative's spare groups in each region
+and beside each target, checks that every group is whole, and traces every
+spare flop's clock to ``core_clk`` without a gate, or to ``reg_clk`` in the
+west strip. It was seen to fail when the west strip's groups were dropped
+(``--inject spares``).
+
+``scripts/mask_layers.py`` compares the derivative's and the revision's
+GDS layer by layer, with the kit's layer map, and fails where M1, a layer
+under it, an implant or marker layer, or a layer from V4 up differs.
+``make mask-layers-fault`` plants a 0.2 um square on M1 and sees it fail
+for M1. The ECO's own views stage runs the router's wiring check on the
+spliced routes, which found 17 overlaps and a loop on a first splice that
+let new branches run over old wires.
+
 Known weaknesses
 ----------------
 
@@ -467,3 +529,16 @@ Known weaknesses
 * Each reset run uses one seed and one phase of ``reg_clk`` against
   ``core_clk``. The phase drifts through every value within a run, because
   the periods are not multiples of each other.
+* The power-up fix's sweep covers ``PENALTY`` alone, with one seed. Its
+  taking edge is the one after the master raises ``reg_req`` with the port
+  idle, not an edge that the bench observes, and a reset that falls after
+  that edge is always inside the window, so dropped requests come only
+  from resets in the cycle before it. Metastability is not modelled.
+* On the RTL the ``power_up`` run makes its power-up states at the pins;
+  random flip-flop states are tried only by sign-off's gate-level check,
+  where the fault showed in about 3% of random starts of the unfixed
+  netlist.
+* An acknowledge is judged from the master's side: a ``reg_ack`` pulse in
+  the first 3 edges of a register reset, after the master dropped
+  ``reg_req``, is not counted. The other monitors cover ``reg_ack`` from
+  the fourth edge on.

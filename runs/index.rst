@@ -283,3 +283,53 @@ are placed standard cells, taps and macros excluded.
      - 7,964, 7,968, 7,968, 7,993, 7,999
      - 52,729, 52,795, 52,796, 53,101, 53,490
      - `r014-release-1.3 <r014-release-1.3.rst>`__
+   * - compact-s1
+     - 692f6c0
+     - compact derivative with spare cells, the spare flops among the tree
+       builder's sinks; sign-off passed, the own clock-tree check failed
+       (FF skew 38.2 ps); hold not kept
+     - +105.4
+     - 0
+     - 
+     - 0 (1 edge one track over)
+     - 0
+     - 8,141
+     - 54,201
+     - `r015-sgm-compact-spares <r015-sgm-compact-spares.rst>`__
+   * - compact-s2 to s12
+     - b9bfb26
+     - spare flops hung after the tree, SRAM taps and flavours; each failed
+       the own clock-tree check (FF skew 17.1 to 29.0 ps or an SRAM pin
+       late), flow's timer
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `r015-sgm-compact-spares <r015-sgm-compact-spares.rst>`__
+   * - compact-s13
+     - b9bfb26
+     - spare flops only within 10 um of an ungated register; sign-off with
+       ``--record``, PASS, and every own check
+     - +145.6
+     - 0
+     - +14.9
+     - 0 (1 edge one track over)
+     - 0
+     - 8,078
+     - 53,687
+     - `r015-sgm-compact-spares <r015-sgm-compact-spares.rst>`__
+   * - reset-1
+     - df683c1
+     - power-up fix, metal-only ECO of compact-s13; sign-off with
+       ``--record``, PASS, and every own check
+     - +145.6
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 8,078
+     - 53,687
+     - `r016-sgm-compact-reset <r016-sgm-compact-reset.rst>`__

@@ -28,19 +28,33 @@ sgm_1100,synth_cells,47701
 sgm_1100,timed_endpoints,53844
 sgm_1100,wire_length_um,376676
 sgm_compact,bench_cycles_per_region,256
-sgm_compact,cell_area_um2,7999.23
+sgm_compact,cell_area_um2,8077.55
 sgm_compact,core_area_um2,26712.2
 sgm_compact,die_area_um2,28224.1
 sgm_compact,excepted_endpoints,771
 sgm_compact,exceptions,10
-sgm_compact,hold_slack_ns,0.000151
+sgm_compact,hold_slack_ns,0.001656
 sgm_compact,max_delays_ns,11.0416
 sgm_compact,period_ns,1.0416
-sgm_compact,power_mw,111.926
-sgm_compact,setup_slack_ns,0.089188
+sgm_compact,power_mw,112.505
+sgm_compact,setup_slack_ns,0.145625
 sgm_compact,synth_cells,47701
-sgm_compact,timed_endpoints,53844
-sgm_compact,wire_length_um,393385
+sgm_compact,timed_endpoints,54120
+sgm_compact,wire_length_um,398048
+sgm_compact_reset,bench_cycles_per_region,256
+sgm_compact_reset,cell_area_um2,8077.55
+sgm_compact_reset,core_area_um2,26712.2
+sgm_compact_reset,die_area_um2,28224.1
+sgm_compact_reset,excepted_endpoints,775
+sgm_compact_reset,exceptions,10
+sgm_compact_reset,hold_slack_ns,0.001656
+sgm_compact_reset,max_delays_ns,11.0416
+sgm_compact_reset,period_ns,1.0416
+sgm_compact_reset,power_mw,112.506
+sgm_compact_reset,setup_slack_ns,0.145625
+sgm_compact_reset,synth_cells,47650
+sgm_compact_reset,timed_endpoints,54125
+sgm_compact_reset,wire_length_um,398280
 sgm_ghz,bench_cycles_per_region,256
 sgm_ghz,cell_area_um2,7967.93
 sgm_ghz,core_area_um2,33179.4
