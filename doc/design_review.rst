@@ -270,7 +270,7 @@ compact settings and sign-off configurations. Its findings are H1 to H5.
        only a flip-flop whose leaf reaches ``core_clk`` through buffers
        alone.
      - The floorplan check's spare clock item (0 on a gated leaf). The ECO
-       stage's spare report (both stages on ``clknet_leaf_36_core_clk``,
+       stage's spare report (both stages on ``clknet_leaf_53_core_clk``,
        ungated). The revision's ``power_up`` run, which writes and reads a
        register after power-up with no beat sent, on the RTL and in
        sign-off's gate-level check of the ECO netlist
@@ -307,7 +307,7 @@ compact settings and sign-off configurations. Its findings are H1 to H5.
        scan enable on ``scan_en`` and only D tied. The new synchronizer's
        first stage is never the last flip-flop of a chain.
      - The floorplan check on the derivative and on the revision (core
-       chains 1,844 to 1,845, ``reg_clk`` chain 84, every flop chained and
+       chains 1,838 to 1,839, ``reg_clk`` chain 84, every flop chained and
        on ``scan_en``), the scan shift through every chain, and sign-off's
        crossings item on the revision
 

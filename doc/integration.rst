@@ -182,43 +182,50 @@ Figures by revision
      - 1.0 GHz (eco-2)
      - 1.1 GHz (eco1100-1)
      - Tolerance, 960 MHz (tolerance-1)
-     - Compact, 960 MHz (compact-r3)
+     - Compact, 960 MHz (compact-s13)
+     - Power-up fix, 960 MHz (reset-1)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
      - +5.6 ps
      - +34.7 ps
-     - +89.2 ps
+     - +145.6 ps
+     - +145.6 ps
    * - Hold slack, worst corner (FF)
      - +1.4 ps
      - +2.0 ps
      - +2.4 ps
      - +2.2 ps
-     - +0.2 ps
+     - +1.7 ps
+     - +1.7 ps
    * - Power on the bench's workload, TT
      - 111.8 mW
      - 114.8 mW
      - 122.0 mW
      - 111.9 mW
-     - 111.9 mW
+     - 112.5 mW
+     - 112.5 mW
    * - Static drop, worst rail
      - 1.07% (7.5 mV)
      - 1.09% (7.7 mV)
      - 1.16% (8.1 mV)
      - 1.07% (7.5 mV)
      - 1.15% (8.0 mV)
+     - 1.15% (8.0 mV)
    * - Placed standard cells
      - 52,729
      - 52,795
      - 52,796
      - 53,101
-     - 53,490
+     - 53,687
+     - 53,687
    * - Hold buffers
      - 567
      - 633
      - 634
      - 625
-     - 1,171
+     - 268
+     - 268
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
 the specification assigns to them, so they are estimates. The 1.1 GHz power
@@ -374,7 +381,11 @@ that needs the area back. Its function, registers and ``ID`` (revision
 0x01) are the base's, and it runs ``core_clk`` at 960 MHz with the base's
 constraints, budgets and drivers. It is a layout of its own, not an ECO, so
 its GDS, LEF, netlist, timing views, clock insertion and scan chains are
-its own (run compact-r3, ``runs/r013-sgm-compact.rst``).
+its own (run compact-s13, ``runs/r015-sgm-compact-spares.rst``, which
+replaced compact-r3 of release 1.3). The power-up fix revision
+(``sgm_compact_reset``) is a metal-only ECO of it: the same cells in the
+same places, the same pins, tree and chains, and new wires on M2 to M4 (run
+reset-1, ``runs/r016-sgm-compact-reset.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -390,7 +401,7 @@ its own (run compact-r3, ``runs/r013-sgm-compact.rst``).
      - 229.014 by 116.640 um
    * - Utilization, routed
      - 53.2%
-     - 66.2%
+     - 66.5%
    * - ``cin_*`` on the north edge, west half
      - 4.33 to 125.87 um, 1.08 um apart
      - 4.33 to 112.33 um, 0.96 um apart
@@ -406,8 +417,9 @@ the matcher still abuts the north edge; only their positions scale with
 the edges. Supplies are on the M9 straps as in the base, and the power
 grid is the base's on the smaller core.
 
-Clock arrivals of the derivative, from ``make clock-tree`` on its sign-off
-parasitics, midway between early and late (both modes give the same):
+Clock arrivals of the derivative (run compact-s13), from ``make
+clock-tree`` on its sign-off parasitics, midway between early and late
+(both modes give the same, and the power-up fix revision keeps the tree):
 
 .. list-table::
    :header-rows: 1
@@ -420,55 +432,58 @@ parasitics, midway between early and late (both modes give the same):
      - Register skew (ps)
    * - ``core_clk``
      - SS
-     - 344.6
-     - 357.0
-     - 370.8
-     - 26.2
+     - 331.3
+     - 340.2
+     - 348.3
+     - 16.9
    * - ``core_clk``
      - TT
-     - 262.1
-     - 268.9
-     - 279.8
-     - 17.7
+     - 247.1
+     - 254.0
+     - 261.8
+     - 14.7
    * - ``core_clk``
      - FF
-     - 212.4
-     - 218.5
-     - 228.8
-     - 16.4
+     - 197.8
+     - 204.6
+     - 215.8
+     - 18.0
    * - ``reg_clk``
      - SS
-     - 101.3
-     - 102.0
-     - 102.5
-     - 1.2
+     - 105.2
+     - 106.2
+     - 107.7
+     - 2.5
    * - ``reg_clk``
      - TT
-     - 76.0
-     - 76.6
-     - 77.2
-     - 1.3
+     - 78.6
+     - 79.5
+     - 80.9
+     - 2.2
    * - ``reg_clk``
      - FF
-     - 61.3
-     - 62.0
-     - 62.7
-     - 1.4
+     - 63.3
+     - 64.2
+     - 65.5
+     - 2.2
 
-The ``core_clk`` insertion delay is 12 ps longer than the base's at SS
-(mean 357.0 against 344.8 ps), within the bound of 416.6 ps, so a chip tree
-balanced to the base must be balanced again for the derivative. The SRAM
-clock pins arrive 338.9 to 357.8 ps at SS and 204.8 to 219.5 ps at FF.
+The ``core_clk`` insertion delay is 4.6 ps shorter than the base's at SS
+(mean 340.2 against 344.8 ps), within the bound of 416.6 ps, so a chip
+tree balanced to the base must be balanced again for the derivative. The
+SRAM clock pins arrive 286.3 to 323.4 ps at SS and 180.5 to 198.1 ps at
+FF, before the registers.
 
 What else differs for chip integration:
 
-- The scan chains hold as many flip-flops as the base's (1,820, 1,820,
-  then 1,819 on ``core_clk`` and 78 on ``reg_clk``), but are stitched
-  from the derivative's placement, so their order differs: use the chain
-  list in ``build/handoff/compact``.
-- Hold at FF is thinner than in the base: +0.2 ps against +1.4 ps, on a
-  row-buffer write-data input. Setup at SS is +89.2 ps against +113.1 ps.
-- Power on the bench's workload is 111.9 mW against 111.8 mW, and the
+- The scan chains are stitched from the derivative's placement and
+  ordered by clock leaf, and hold its spare flip-flops (1,839, then six
+  of 1,838 on ``core_clk`` and 84 on ``reg_clk``): use the chain list in
+  ``build/handoff/compact`` or ``build/handoff/compact_reset``.
+- The derivative carries 61 spare groups (870 cells), listed by name
+  (``spare_*``); the power-up fix revision uses 17 of them.
+- Hold at FF is +1.7 ps against the base's +1.4 ps, and setup at SS
+  +145.6 ps against +113.1 ps.
+- Power on the bench's workload is 112.5 mW against 111.8 mW, and the
   worst static drop 1.15% (8.0 mV) against 1.07%, on a grid with the
   base's pitches.
 - Firmware cannot tell the derivative from the base: both read revision
