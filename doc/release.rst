@@ -66,6 +66,9 @@ What stays open
 * The fix revision's own equivalence check runs without synthesis hints,
   because with the patched synthesis's hints it could not relate the
   registers (inconclusive, no difference found).
+* The ECO stage has no hold repair: this fix needed none, and a miss
+  would be left to sign-off. Its scripts repeat a few blocks of the
+  check-tolerance ECO (instance lookup, the views and their checks).
 * The open points of release 1.3 below still hold, but for those of the
   derivative's layout, which this release replaces.
 

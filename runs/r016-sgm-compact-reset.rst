@@ -128,7 +128,9 @@ Timing
 ------
 
 The patch sits on paths of the register port, far from the worst ends.
-Sign-off's figures are those of the derivative:
+On the flow's extraction the paths through any spare's output have
++206.2 ps of setup at SS and +2.8 ps of hold at FF, the latter a spare
+flip-flop's scan hop. Sign-off's figures are those of the derivative:
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +151,10 @@ Sign-off's figures are those of the derivative:
      - 398,050 um
      - 398,280 um
 
-No hold repair was needed, so no spare buffer was used.
+No hold repair was needed, so no spare buffer was used. The stage has no
+hold repair of its own: it reports hold on the extracted wires
+(``sgm_compact_reset_hold_patch.rpt`` through the spares) and leaves a
+miss to sign-off, which would fail it.
 
 Sign-off of reset-1
 -------------------
