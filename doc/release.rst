@@ -13,7 +13,10 @@ while ``reg_rst_n`` is low, so that the resets need no order at power-up
 (design review finding P1, with H1 to H5), and reads revision 0x03 in
 ``ID`` (run reset-1, ``runs/r016-sgm-compact-reset.rst``). The base,
 1.0 GHz, 1.1 GHz and check-tolerance revisions are unchanged and rebuild
-to the same layouts. RELEASE_RUN
+to the same layouts. All six configurations pass the whole sign-off with
+``--release``, the lock check among it, and the project's own checks,
+from a clean checkout of the release commit af564e0 (run release-1.4,
+``runs/r017-release-1.4.rst``).
 
 What changed
 ~~~~~~~~~~~~

@@ -333,3 +333,14 @@ are placed standard cells, taps and macros excluded.
      - 8,078
      - 53,687
      - `r016-sgm-compact-reset <r016-sgm-compact-reset.rst>`__
+   * - release-1.4
+     - af564e0
+     - six sign-offs with ``--release``, PASS, and the hand-off
+     - +113.1, +71.5, +5.6, +34.7, +145.6, +145.6
+     - 0
+     - +15.8, +16.0, +16.0, +16.1, +14.9, +14.9
+     - 0
+     - 0
+     - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078
+     - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687
+     - `r017-release-1.4 <r017-release-1.4.rst>`__
