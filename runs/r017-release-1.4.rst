@@ -108,5 +108,6 @@ the spares used with their leaves, the changed nets and the mask layer
 table. ``make handoff-check-faults HANDOFF_FAULT_REVISION=compact_reset``
 caught all four planted faults in that folder.
 
-CI (``.ci/run``) passed on a clean clone of af564e0 with an empty HOME in
-7 minutes 16 seconds.
+CI (``.ci/run``) passed on clean clones of af564e0 and of 8446bcf, the
+commit that recorded this run, with an empty HOME, in about 7 minutes
+each.
