@@ -25,6 +25,9 @@ PNR_CHECKS := tools/pnr_checks.tcl
 # Simulator: Poppy runs each testbench run of design.json
 run_bench = python3 tools/bench.py --design $(DESIGN_JSON) --out $(1) $(addprefix --model ,$(BENCH_MODELS)) -- poppy sim --seed 1 -nospecify
 
+# Simulator: the base and a revision side by side in one run, for scripts/lockstep.py
+LOCKSTEP_SIMULATOR = poppy sim --seed 1 -nospecify --threads 1 --build-threads 1
+
 # Equivalence: eqcheck against a flat reference of the RTL, in a real folder with the inputs one level down
 # $(1) job folder, $(2) netlist, $(3) synthesis stages as hints, or none
 EQ_PREPARE := tools/eqcheck/prepare.py
