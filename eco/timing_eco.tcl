@@ -339,32 +339,6 @@ write_db $eco_build/${eco_name}_repair.odb
 # Sort the changed cells
 # A swap within the same footprint and pins keeps its wires. Every other change needs a
 # legal place and new wires.
-proc same_layout {old new} {
-    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
-        return 0
-    }
-    foreach mterm [$old getMTerms] {
-        set other [$new findMTerm [$mterm getName]]
-        if {$other eq "NULL"} {
-            return 0
-        }
-        set shapes {}
-        foreach pin [list $mterm $other] {
-            set boxes {}
-            foreach mpin [$pin getMPins] {
-                foreach box [$mpin getGeometry] {
-                    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                }
-            }
-            lappend shapes [lsort $boxes]
-        }
-        if {[lindex $shapes 0] ne [lindex $shapes 1]} {
-            return 0
-        }
-    }
-    return 1
-}
-
 set added {}
 set swapped {}
 set resized {}

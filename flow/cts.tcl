@@ -10,10 +10,30 @@ file mkdir $reports
 # Price clock wires on their own layer
 set_wire_rc -clock -layer $clock_wire_layer
 
+# Take the SRAM clock gates off their clocks
+# A clock gate that clocks only SRAMs is hung below a tap of the register tree with its
+# SRAMs, as an SRAM clock pin is, so the tree builder never sees it.
+set macro_gates [dict create]
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$gated_net eq "NULL"} continue
+    set loads [lmap iterm [$gated_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set macro_loads [lmap iterm $loads {expr {[[[$iterm getInst] getMaster] isBlock] ? $iterm : [continue]}}]
+    if {[llength $loads] == 0 || [llength $macro_loads] != [llength $loads]} continue
+    set clock_pin [$inst findITerm CLK]
+    dict set macro_gates [$gated_net getName] [list $inst $clock_pin [$clock_pin getNet]]
+    $clock_pin disconnect
+}
+if {[dict size $macro_gates] > 0} {
+    puts "Clock tree: [dict size $macro_gates] SRAM clock gates set aside"
+}
+
 # Take the SRAM clock pins off their nets
 # Left on, the tree builder gives the SRAMs a tree of their own whose early arrivals cost
 # hold buffers on every SRAM input. They join the register tree once it stands.
 set sram_clocks {}
+set gated_pins [dict create]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock]} continue
@@ -21,7 +41,12 @@ foreach inst [$block getInsts] {
         if {![get_property $lib_pin is_clock]} continue
         set iterm [$inst findITerm [get_property $lib_pin name]]
         if {[$iterm getNet] eq "NULL"} continue
-        lappend sram_clocks $iterm [$iterm getNet]
+        set net_name [[$iterm getNet] getName]
+        if {[dict exists $macro_gates $net_name]} {
+            dict lappend gated_pins $net_name $iterm
+        } else {
+            lappend sram_clocks $iterm [$iterm getNet]
+        }
         $iterm disconnect
     }
 }
@@ -176,9 +201,7 @@ proc tree_buffer_driving {iterm} {
 # 30 ps after theirs and cost 875 hold buffers. The pin is tapped this many levels above
 # the leaf instead, on a net that a tree buffer drives: on a clock gate's own output, the
 # long branches to the SRAMs slowed the whole gated tree by 200 ps.
-set taps {}
-foreach {iterm net} $sram_clocks {
-    lassign [$iterm getAvgXY] found x y
+proc sram_tap {net x y name {reach_root 0} {levels ""}} {
     set best $net
     set best_distance 0
     foreach leaf [tree_leaves $net] {
@@ -190,27 +213,80 @@ foreach {iterm net} $sram_clocks {
         }
     }
     if {$best eq $net} {
-        $iterm connect $net
-        puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on [$net getName], which has no tree"
-        continue
+        return ""
     }
     set tap_buffer [[driver_of $best] getInst]
-    set levels $sram_clock_tap_levels
-    foreach {pattern override} $sram_clock_tap_overrides {
-        if {[string match $pattern [[$iterm getInst] getName]]} {
-            set levels $override
-            break
+    if {$levels eq ""} {
+        set levels $::sram_clock_tap_levels
+        foreach {pattern override} $::sram_clock_tap_overrides {
+            if {[string match $pattern $name]} {
+                set levels $override
+                break
+            }
         }
     }
     for {set level 1} {$level < $levels} {incr level} {
         set upper_buffer [tree_buffer_driving [lindex [signal_inputs $tap_buffer] 0]]
-        if {$upper_buffer eq "NULL" || [tree_buffer_driving [lindex [signal_inputs $upper_buffer] 0]] eq "NULL"} {
+        if {$upper_buffer eq "NULL"} {
+            break
+        }
+        if {!$reach_root && [tree_buffer_driving [lindex [signal_inputs $upper_buffer] 0]] eq "NULL"} {
             break
         }
         set tap_buffer $upper_buffer
     }
+    return $tap_buffer
+}
+
+# List the tree buffers from the nearest leaf's driver up to the root's first buffer
+proc sram_tap_chain {tap_buffer} {
+    set chain [list $tap_buffer]
+    while {[set upper [tree_buffer_driving [lindex [signal_inputs [lindex $chain end]] 0]]] ne "NULL"} {
+        lappend chain $upper
+    }
+    return $chain
+}
+
+set taps {}
+foreach {iterm net} $sram_clocks {
+    lassign [$iterm getAvgXY] found x y
+    set tap_buffer [sram_tap $net $x $y [[$iterm getInst] getName]]
+    if {$tap_buffer eq ""} {
+        $iterm connect $net
+        puts "Clock tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] back on [$net getName], which has no tree"
+        continue
+    }
     set tap_net [[lindex [signal_inputs $tap_buffer] 0] getNet]
     dict lappend taps [list [$tap_net getName] [[$iterm getInst] getName]] [list $iterm $tap_buffer]
+}
+
+# Find the tap of each SRAM clock gate, from the middle of its SRAM pins
+# A gate adds a stage to its SRAMs' branch, so its tap may climb up to the root of its
+# clock, where the trunk buffer sits beside the gate that drives the root. The gates of one
+# unit share a trunk, since every trunk on a tap net slows the registers' branches that
+# the net drives.
+set gate_chains [dict create]
+dict for {gated_name gate} $macro_gates {
+    lassign $gate inst clock_pin net
+    set pins [dict get $gated_pins $gated_name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $pins {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $pins]}]
+    set y [expr {$sum_y / [llength $pins]}]
+    set tap_buffer [sram_tap $net $x $y [$inst getName] 1]
+    if {$tap_buffer eq ""} {
+        error "No tree below [$net getName] for the SRAM clock gate [$inst getName]"
+    }
+    set tap_net [[lindex [signal_inputs $tap_buffer] 0] getNet]
+    set unit [regsub {\.[^.]+\.[^.]+$} [$inst getName] ""]
+    set leaf_buffer [sram_tap $net $x $y [$inst getName] 1 1]
+    dict set gate_chains [list [$tap_net getName] $unit] [sram_tap_chain $leaf_buffer]
+    dict lappend taps [list [$tap_net getName] $unit] [list $clock_pin $tap_buffer $gated_name]
 }
 
 # Branch to each SRAM from its tap
@@ -236,8 +312,28 @@ proc clock_buffer {master name input_net x y} {
 }
 
 set halo_distance [expr {round($macro_halo * $dbu)}]
+
+# Place a cell beside an SRAM pin, outside the macro's halo on the pin's side
+proc sram_pin_side {iterm master} {
+    lassign [$iterm getAvgXY] found x y
+    set macro_box [[$iterm getInst] getBBox]
+    set width [$master getWidth]
+    set side_x [expr {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 \
+        ? [$macro_box xMin] - $::halo_distance - $width : [$macro_box xMax] + $::halo_distance}]
+    return [list $side_x $y]
+}
+
+proc hang_sram_pin {iterm source source_name} {
+    set pin_master [$::db findMaster $::sram_pin_buffer]
+    lassign [sram_pin_side $iterm $pin_master] buffer_x buffer_y
+    set name [format "sram_clock_%d" [incr ::sram_clock_count]]
+    $iterm connect [clock_buffer $pin_master $name $source $buffer_x $buffer_y]
+    puts [format "Clock tree: %s/%s on %s, below %s on %s" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] $name [$source getName] $source_name]
+}
 set trunk_count 0
 set sram_clock_count 0
+set gate_trunks {}
 dict for {key pins} $taps {
     set tap_name [lindex $key 0]
     set tap_net [$block findNet $tap_name]
@@ -246,18 +342,133 @@ dict for {key pins} $taps {
     set trunk_master [expr {$sram_trunk_buffer eq "" ? [$tap_buffer getMaster] : [$db findMaster $sram_trunk_buffer]}]
     set trunk [clock_buffer $trunk_master [format "sram_clock_trunk_%d" [incr trunk_count]] \
         $tap_net $trunk_x $trunk_y]
+    set repeater ""
+    set trunk_pins {}
     foreach entry $pins {
-        lassign $entry iterm
-        lassign [$iterm getAvgXY] found x y
-        set macro_box [[$iterm getInst] getBBox]
-        set pin_master [$db findMaster $sram_pin_buffer]
-        set width [$pin_master getWidth]
-        set buffer_x [expr {$x <= ([$macro_box xMin] + [$macro_box xMax]) / 2 \
-            ? [$macro_box xMin] - $halo_distance - $width : [$macro_box xMax] + $halo_distance}]
-        set name [format "sram_clock_%d" [incr sram_clock_count]]
-        $iterm connect [clock_buffer $pin_master $name $trunk $buffer_x $y]
-        puts [format "Clock tree: %s/%s on %s, below %s on %s" [[$iterm getInst] getName] \
-            [[$iterm getMTerm] getName] $name [$trunk getName] $tap_name]
+        lassign $entry iterm tap gated_name
+        if {$gated_name eq ""} {
+            hang_sram_pin $iterm $trunk $tap_name
+            continue
+        }
+
+        # Hang the gate on the trunk, beside the SRAM pin nearest the middle of its pins
+        set gate [$iterm getInst]
+        if {$sram_gate_cell ne ""} {
+            $gate swapMaster [$db findMaster $sram_gate_cell]
+        }
+        $iterm connect $trunk
+        set gated_net [$block findNet $gated_name]
+        set gate_pins [dict get $gated_pins $gated_name]
+        set middle_x [expr {[tcl::mathop::+ {*}[lmap pin $gate_pins {lindex [$pin getAvgXY] 1}]] / [llength $gate_pins]}]
+        set middle_y [expr {[tcl::mathop::+ {*}[lmap pin $gate_pins {lindex [$pin getAvgXY] 2}]] / [llength $gate_pins]}]
+        set nearest [lindex [lsort -integer -index 0 [lmap pin $gate_pins {
+            lassign [$pin getAvgXY] found x y
+            list [expr {abs($x - $middle_x) + abs($y - $middle_y)}] $pin
+        }]] 0 1]
+        lassign [sram_pin_side $nearest [$gate getMaster]] gate_x gate_y
+        $gate setLocation $gate_x $gate_y
+        $gate setPlacementStatus PLACED
+
+        # Repeat a trunk that runs farther than its reach, midway to the gate
+        if {$sram_trunk_reach ne "" && $repeater eq "" \
+            && abs($gate_x - $trunk_x) + abs($gate_y - $trunk_y) > $sram_trunk_reach * $dbu} {
+            set repeater [clock_buffer $trunk_master [format "sram_clock_trunk_%d_repeater" $trunk_count] $trunk \
+                [expr {($gate_x + $trunk_x) / 2}] [expr {($gate_y + $trunk_y) / 2}]]
+        }
+        if {$repeater ne ""} {
+            $iterm disconnect
+            $iterm connect $repeater
+        }
+        puts [format "Clock tree: gate %s beside %s/%s, below %s on %s" [$gate getName] \
+            [[$nearest getInst] getName] [[$nearest getMTerm] getName] [$trunk getName] $tap_name]
+
+        # Drive a single SRAM pin from the gate, and several each through a pin buffer
+        lappend trunk_pins {*}$gate_pins
+        if {[llength $gate_pins] == 1} {
+            $nearest connect $gated_net
+            continue
+        }
+        foreach pin $gate_pins {
+            hang_sram_pin $pin $gated_net [$gate getName]
+        }
+    }
+    if {[llength $trunk_pins] > 0} {
+        set chain [dict get $gate_chains $key]
+        lappend gate_trunks [list [$block findInst [$trunk getName]_buffer] $chain [lsearch $chain $tap_buffer] $trunk_pins]
+    }
+}
+
+# Move each SRAM clock gate's trunk along its tap's branch until its SRAMs sit in the window
+# A trunk moves up a level while an SRAM below it comes less than the late margin before
+# the clock's latest register, and down a level while one leads the earliest register by
+# more than the lead limit, by the late arrivals at SS and the early ones at FF on
+# placement wires. Counted in levels alone, the taps left one slot 70 ps early and another
+# 12 ps late as the tree changed between placements.
+proc register_arrival_range {clock property} {
+    set low ""
+    set high ""
+    foreach inst [$::block getInsts] {
+        if {![is_register $inst]} continue
+        set iterm [$inst findITerm CLK]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [clock_port [$iterm getNet]] ne $clock} continue
+        set arrival [get_property [get_pins [$inst getName]/CLK] $property]
+        if {![string is double -strict $arrival]} continue
+        if {$low eq "" || $arrival < $low} { set low $arrival }
+        if {$high eq "" || $arrival > $high} { set high $arrival }
+    }
+    return [list $low $high]
+}
+
+if {$sram_gate_window ne "" && [llength $gate_trunks] > 0} {
+    lassign $sram_gate_window late_margin lead_limit
+    set_propagated_clock [all_clocks]
+    for {set round 1} {$round <= 8} {incr round} {
+        estimate_parasitics -placement
+        set moved 0
+        set ranges [dict create]
+        set next_trunks {}
+        foreach entry $gate_trunks {
+            lassign $entry trunk chain index trunk_pins
+            set clock [clock_port [[lindex [signal_inputs $trunk] 0] getNet]]
+            if {![dict exists $ranges $clock]} {
+                dict set ranges $clock [concat [register_arrival_range $clock arrival_max_rise] \
+                    [register_arrival_range $clock arrival_min_rise]]
+            }
+            lassign [dict get $ranges $clock] slow_low slow_high fast_low fast_high
+            set late 0
+            set early 0
+            foreach pin $trunk_pins {
+                set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+                set slow [get_property [get_pins $name] arrival_max_rise]
+                set fast [get_property [get_pins $name] arrival_min_rise]
+                if {$slow > $slow_high - $late_margin || $fast > $fast_high - $late_margin} { set late 1 }
+                if {$slow < $slow_low - $lead_limit || $fast < $fast_low - $lead_limit} { set early 1 }
+            }
+            set next $index
+            if {$late && !$early && $index < [llength $chain] - 1} {
+                incr next
+            } elseif {$early && !$late && $index > 0} {
+                incr next -1
+            }
+            if {$next != $index} {
+                set new_net [[lindex [signal_inputs [lindex $chain $next]] 0] getNet]
+                set input [lindex [signal_inputs $trunk] 0]
+                $input disconnect
+                $input connect $new_net
+                lassign [[[driver_of $new_net] getInst] getLocation] trunk_x trunk_y
+                $trunk setLocation $trunk_x $trunk_y
+                puts [format "Clock tree: %s moved %s to %s, round %d" [$trunk getName] \
+                    [expr {$next > $index ? "up" : "down"}] [$new_net getName] $round]
+                set index $next
+                incr moved
+            } elseif {$late || $early} {
+                puts [format "Clock tree: %s stays on %s, %s with no level left" [$trunk getName] \
+                    [[[lindex [signal_inputs $trunk] 0] getNet] getName] [expr {$late ? "late" : "early"}]]
+            }
+            lappend next_trunks [list $trunk $chain $index $trunk_pins]
+        }
+        set gate_trunks $next_trunks
+        if {$moved == 0} break
     }
 }
 # Hang each spare flop on the ungated leaf of its clock's nearest register

@@ -1,6 +1,10 @@
 # Final views of quartzite_sgm
 
+# A revision may read a stage after the route, such as its power recovery
 set previous_stage route
+if {[info exists ::env(FINAL_INPUT)]} {
+    set previous_stage $::env(FINAL_INPUT)
+}
 set stage_corners {ss ff}
 set stage_modes {func shift}
 set stage_has_tree 1

@@ -133,7 +133,7 @@ proc clock_spread {leaves} {
     return $spread
 }
 
-if {$clock_leaf_window ne ""} {
+for {set pass 1} {$clock_leaf_window ne "" && $pass <= $clock_leaf_passes} {incr pass} {
     set leaves [clock_leaf_arrivals]
     set spread [clock_spread $leaves]
     set flavour_order {R L SL}

@@ -233,8 +233,15 @@ set sram_clock_tap_levels 2
 # Levels for the SRAMs whose names match a pattern, the first match counting
 set sram_clock_tap_overrides {}
 set sram_pin_buffer BUFx12_ASAP7_75t_L
+# Master of a clock gate that clocks only SRAMs, or the RTL's own
+set sram_gate_cell {}
 # The trunk buffer at the tap is a copy of the tap's own driver, or this master
 set sram_trunk_buffer {}
+# Farthest that a trunk runs to an SRAM clock gate without a repeater, in um, or no limit
+set sram_trunk_reach {}
+# Window of an SRAM clock gate's pins, in ps before the latest register and of lead on the
+# earliest, into which its trunk is moved along the tree, or none
+set sram_gate_window {}
 
 # Timing repair
 # Setup repair keeps the margin that the 1.0 GHz revision needs, so that its timing ECO
@@ -246,8 +253,10 @@ set setup_margin 40.0
 set hold_margin -0.1
 set hold_beyond 5.1
 
-# Leaves of the clock tree evened out on the routed wires, a window in ps at FF, or none
+# Leaves of the clock tree evened out on the routed wires, a window in ps at FF, or none,
+# and the passes, each of which moves a leaf's buffer by one flavour
 set clock_leaf_window {}
+set clock_leaf_passes 1
 
 # Hold margin on extracted wires after routing
 # With sign-off's extraction the flow read the worst hold end 0.75 ps above sign-off on the

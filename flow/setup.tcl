@@ -307,3 +307,31 @@ proc scan_successor {net} {
     }
     return $found
 }
+
+# Compare two masters' outlines and pins
+# A swap within the same footprint and pins keeps the cell's wires.
+proc same_layout {old new} {
+    if {[$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight]} {
+        return 0
+    }
+    foreach mterm [$old getMTerms] {
+        set other [$new findMTerm [$mterm getName]]
+        if {$other eq "NULL"} {
+            return 0
+        }
+        set shapes {}
+        foreach pin [list $mterm $other] {
+            set boxes {}
+            foreach mpin [$pin getMPins] {
+                foreach box [$mpin getGeometry] {
+                    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+                }
+            }
+            lappend shapes [lsort $boxes]
+        }
+        if {[lindex $shapes 0] ne [lindex $shapes 1]} {
+            return 0
+        }
+    }
+    return 1
+}
