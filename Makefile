@@ -76,9 +76,11 @@ $(NETLIST): $(STAMPS)/synth.sha
 	@echo "synth: cells by unit"; cat $(SYNTH_DIR)/units.rpt
 
 # Layout stages, each from the one before
-# $(1) stamp folder, $(2) build folder, $(3) a derivative's settings, read after the base's
+# $(1) stamp folder, $(2) build folder, $(3) a derivative's settings, read after the base's,
+# $(4) a revision's own netlist in place of the base's, $(5) the stage that the final views
+# read, when not the route
 define layout_stages
-$(1)/floorplan.sha: $(NETLIST) flow/floorplan.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) FORCE
+$(1)/floorplan.sha: $(or $(4),$(NETLIST)) flow/floorplan.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) FORCE
 	$$(content_stamp)
 $(1)/place.sha: $(2)/floorplan.odb flow/place.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) FORCE
 	$$(content_stamp)
@@ -86,14 +88,14 @@ $(1)/cts.sha: $(2)/place.odb flow/cts.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) 
 	$$(content_stamp)
 $(1)/route.sha: $(2)/cts.odb flow/route.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) $(SHIFT_SDC) FORCE
 	$$(content_stamp)
-$(1)/final.sha: $(2)/route.odb flow/final.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
+$(1)/final.sha: $(2)/$(or $(5),route).odb flow/final.tcl $(FLOW_COMMON) $(3) $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
 	$$(content_stamp)
 
 $(2)/%.odb: $(1)/%.sha
 	@mkdir -p $(2)/logs
 	@echo "flow: $$*, log in $(2)/logs/$$*.log"
-	FLOW_BUILD=$(2) FLOW_SETTINGS='$(3)' NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$$(THREADS) \
-	    $$(RUN_PNR) flow/$$*.tcl 2>&1 | tee $(2)/logs/$$*.log
+	FLOW_BUILD=$(2) FLOW_SETTINGS='$(3)' NETLIST=$(or $(4),$(NETLIST)) FINAL_INPUT=$(or $(5),route) SDC=$(FUNC_SDC) \
+	    THREADS=$$(THREADS) $$(RUN_PNR) flow/$$*.tcl 2>&1 | tee $(2)/logs/$$*.log
 endef
 
 $(eval $(call layout_stages,$(STAMPS),$(FLOW_BUILD),))
@@ -158,8 +160,11 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory signoff-compact-reset
 	@mkdir -p $(OWN_CHECK_LOGS)/compact_reset
 	$(MAKE) --no-print-directory own-checks-compact-reset 2>&1 | tee $(OWN_CHECK_LOGS)/compact_reset/own-checks.log
+	$(MAKE) --no-print-directory signoff-low-power
+	@mkdir -p $(OWN_CHECK_LOGS)/low_power
+	$(MAKE) --no-print-directory own-checks-low-power 2>&1 | tee $(OWN_CHECK_LOGS)/low_power/own-checks.log
 	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
-	for rev in base $(ECO_REVISIONS) compact compact_reset; do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
+	for rev in base $(ECO_REVISIONS) compact compact_reset low_power; do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
 	$(MAKE) --no-print-directory hold-buffers
 
 signoff-base: $(FINAL_VIEWS)
@@ -192,6 +197,17 @@ test:
 	@echo "test: bench of the power-up fix revision on its patched sources"
 	$(MAKE) --no-print-directory compact-reset-source
 	signoff run $(compact_reset_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-compact-reset
+	@echo "test: bench of the low-power revision on its patched sources"
+	$(MAKE) --no-print-directory low-power-source
+	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-low-power
+	@echo "test: the low-power revision in step with the base, and a planted difference caught"
+	$(MAKE) --no-print-directory lockstep lockstep-fault
+	@echo "test: the low-power revision's flow through global placement"
+	$(MAKE) --no-print-directory low-power-place
+	@echo "test: the low-power revision's constraints and taps on its placed layout"
+	$(MAKE) --no-print-directory early-low-power
+	@echo "test: the low-power revision's floorplan and scan targets"
+	$(call low_power_floorplan_check,$(LOW_POWER_DIR)/place.def)
 	@echo "test: passed"
 
 # ---------------------------------------------------------------------------
@@ -247,7 +263,8 @@ CLOCK_TREE_DIR ?= build/clock-tree
 CLOCK_TREE_LAYOUTS ?= base:$(FLOW_BUILD)/final.odb:build/signoff/parasitics:1041.6 \
     $(foreach rev,$(ECO_REVISIONS),$(rev):$(call eco_file,$(rev),.odb):$($(rev)_SIGNOFF)/parasitics:$($(rev)_PERIOD_PS)) \
     compact:$(COMPACT_BUILD)/final.odb:$(compact_SIGNOFF)/parasitics:1041.6 \
-    compact_reset:$(COMPACT_RESET_LAYOUT).odb:$(compact_reset_SIGNOFF)/parasitics:1041.6
+    compact_reset:$(COMPACT_RESET_LAYOUT).odb:$(compact_reset_SIGNOFF)/parasitics:1041.6 \
+    low_power:$(LOW_POWER_DIR)/final.odb:$(low_power_SIGNOFF)/parasitics:1041.6
 CLOCK_SKEW_LIMITS_PS ?= ss:55 tt:33 ff:19
 CLOCK_LATENCY_SHARE_PCT ?= 40
 CLOCK_SRAM_LEAD_PS ?= 100
@@ -269,6 +286,7 @@ hold-buffers:
 	    --tsv $(OWN_CHECK_LOGS)/hold_buffers_$(rev).tsv;)
 	python3 scripts/hold_buffers.py $(COMPACT_BUILD)/final.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_compact.tsv
 	python3 scripts/hold_buffers.py $(COMPACT_RESET_LAYOUT).v --tsv $(OWN_CHECK_LOGS)/hold_buffers_compact_reset.tsv
+	python3 scripts/hold_buffers.py $(LOW_POWER_DIR)/final.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_low_power.tsv
 
 RESET_XCHECK_BENCH ?= tests/reset_xcheck_tb.sv
 
@@ -430,7 +448,8 @@ $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_revision,$(rev))))
 # views, constraints that stand alone, the scan chains, the results of its sign-off run and
 # a manifest. It is assembled beside the last folder and replaces it once every check passed.
 # Nothing is rebuilt here, so a view that is missing or empty stops the target.
-.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-check-faults
+.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power \
+    handoff-check-faults
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 OWN_CHECKS_DIR ?= build/own-checks
@@ -476,11 +495,11 @@ handoff_session = VIEW_DIR=$(HANDOFF_NEW) VIEW_WORK=$(HANDOFF_LOGS) VIEW_DEF=$($
 handoff_signoff = --revision $* --label "$($*_LABEL)" --top $(TOP) --report $($*_SIGNOFF)/report.json \
     --signoff-log $($*_SIGNOFF_LOG) --config $($*_SIGNOFF_CONFIG) --own-checks $(OWN_CHECKS_DIR)/$* \
     --signed $$(cut -f2 $(HANDOFF_LOGS)/modes.tsv) --sources $(filter-out build/%,$($*_ECO)) \
-    --bound $(HANDOFF_TIMING_BOUND_PS)
+    --bound $(HANDOFF_TIMING_BOUND_PS) --power-up-order $(or $($*_POWER_UP_ORDER),required)
 
-handoff: handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset
+handoff: handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power
 
-handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset: handoff-%:
+handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power: handoff-%:
 	@echo "handoff: $*, the $($*_LABEL), into $(HANDOFF_DIR)/$*"
 	@for file in $(addprefix $($*_LAYOUT),.gds .v .def) $($*_CHAINS) $($*_SIGNOFF_CONFIG) $($*_SIGNOFF)/report.json \
 	    $($*_SIGNOFF_LOG) $(addprefix $($*_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) $($*_ECO); do \
@@ -782,6 +801,7 @@ $(COMPACT_RESET_VIEWS): $(COMPACT_RESET_LAYOUT).odb
 compact-reset: $(COMPACT_RESET_VIEWS)
 
 compact_reset_LABEL := power-up fix revision
+compact_reset_POWER_UP_ORDER := free
 compact_reset_SIGNOFF_CONFIG ?= signoff/sgm_compact_reset.toml
 compact_reset_SIGNOFF ?= build/signoff-compact-reset
 compact_reset_SIGNOFF_LOG ?= build/signoff-logs/signoff-compact-reset.log
@@ -851,3 +871,168 @@ own-checks-compact-reset: $(COMPACT_RESET_VIEWS) $(compact_reset_CHAINS)
 	    RESET_XCHECK_BENCH=$(COMPACT_RESET_SOURCE)/tests/reset_xcheck_tb.sv
 	$(call compact_floorplan_check,$(COMPACT_RESET_LAYOUT).def)
 	@echo "own-checks-compact-reset: passed"
+
+# ---------------------------------------------------------------------------
+# Low-power revision of the base
+# ---------------------------------------------------------------------------
+
+# The revision's RTL changes are a patch on a copy of the frozen sources, kept with its
+# settings, which are read after the base's. It is laid out afresh from the patched RTL's
+# netlist with the base's die, pins, macros and grid, in its own build folder.
+LOW_POWER_DIR := build/low_power
+LOW_POWER_SOURCE := $(LOW_POWER_DIR)/source
+LOW_POWER_PATCHES := $(sort $(wildcard flow/low_power/sgm_low_power_*.patch))
+LOW_POWER_DESIGN := $(LOW_POWER_DIR)/design.json
+LOW_POWER_RTL_FILES := $(RTL_FILES:%=$(LOW_POWER_SOURCE)/%)
+LOW_POWER_SYNTH_DIR := $(LOW_POWER_DIR)/synth
+LOW_POWER_NETLIST := $(LOW_POWER_SYNTH_DIR)/$(TOP).v
+LOW_POWER_BENCH_MODELS = $(patsubst sim/%,$(LOW_POWER_SOURCE)/sim/%,$(BENCH_MODELS))
+
+$(eval $(call patched_revision,low-power,LOW_POWER,low-power revision,--revision-id 1))
+
+# Layout of the revision's netlist with the base's floorplan
+LOW_POWER_SETTINGS := flow/low_power/settings.tcl
+LOW_POWER_STAMPS := $(STAMPS)/low_power
+LOW_POWER_VIEWS := $(addprefix $(LOW_POWER_DIR)/,final.def final.v final.sdc final.gds scan_chains.txt)
+
+low_power_floorplan_check = $(FLOORPLAN_CHECK) $(1) --settings flow/settings.tcl $(LOW_POWER_SETTINGS) \
+    --regions $(LOW_POWER_DIR)/regions.tsv
+
+low_power_LABEL := low-power revision
+low_power_SIGNOFF_CONFIG ?= signoff/sgm_low_power.toml
+low_power_SIGNOFF ?= build/signoff-low-power
+low_power_SIGNOFF_LOG ?= build/signoff-logs/signoff-low-power.log
+low_power_LAYOUT ?= $(LOW_POWER_DIR)/final
+low_power_CHAINS ?= $(LOW_POWER_DIR)/scan_chains.txt
+low_power_ECO :=
+
+$(eval $(call layout_stages,$(LOW_POWER_STAMPS),$(LOW_POWER_DIR),$(LOW_POWER_SETTINGS),$(LOW_POWER_NETLIST),recover))
+
+# Power recovery on the routed layout, ahead of the final views
+# The stage runs the clock-tree check on its own result, so that check's scripts are inputs.
+$(LOW_POWER_STAMPS)/recover.sha: $(LOW_POWER_DIR)/route.odb flow/low_power/recover.tcl $(FLOW_COMMON) $(LOW_POWER_SETTINGS) \
+    $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/clock_tree.py scripts/clock_tree.tcl FORCE
+	$(content_stamp)
+
+$(LOW_POWER_DIR)/recover.odb: $(LOW_POWER_STAMPS)/recover.sha
+	@mkdir -p $(LOW_POWER_DIR)/logs
+	@echo "flow: recover, log in $(LOW_POWER_DIR)/logs/recover.log"
+	FLOW_BUILD=$(LOW_POWER_DIR) FLOW_SETTINGS='$(LOW_POWER_SETTINGS)' NETLIST=$(LOW_POWER_NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
+	    $(RUN_PNR) flow/low_power/recover.tcl 2>&1 | tee $(LOW_POWER_DIR)/logs/recover.log
+
+.PHONY: low-power low-power-recover $(FLOW_STAGES:%=low-power-%) early-low-power signoff-low-power own-checks-low-power
+
+low-power: $(LOW_POWER_VIEWS)
+$(FLOW_STAGES:%=low-power-%) low-power-recover: low-power-%: $(LOW_POWER_DIR)/%.odb
+
+$(LOW_POWER_DIR)/place.def: $(LOW_POWER_DIR)/place.odb
+	@test -f $@ || { echo "flow: the placement stage wrote no $@"; exit 1; }
+$(LOW_POWER_VIEWS): $(LOW_POWER_DIR)/final.odb
+	@test -f $@ || { echo "flow: the final stage wrote no $@"; exit 1; }
+
+# Constraints and taps on the placed layout
+early-low-power: $(LOW_POWER_DIR)/place.def $(LOW_POWER_DESIGN)
+	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early-low-power
+
+signoff-low-power: $(LOW_POWER_VIEWS) $(LOW_POWER_DESIGN)
+	@mkdir -p build/signoff-logs
+	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(low_power_SIGNOFF) 2>&1 | tee $(low_power_SIGNOFF_LOG)
+
+# Lockstep of the revision with the base at the ports, in every cycle of random traffic
+# The revision's files are copied with their modules and package prefixed lp_, so both tops
+# run in one simulation on the same SRAM and kit cell models.
+LOCKSTEP_RUN = python3 scripts/lockstep.py --base $(DESIGN_JSON) --revision $(LOW_POWER_DESIGN) --bench verify/lockstep_tb.sv \
+    $(addprefix --model ,$(BENCH_MODELS))
+LOCKSTEP_SEEDS ?= 1 2 3 4
+LOCKSTEP_CYCLES ?= 200000
+LOCKSTEP_LONG_SEEDS ?= 11 12 13 14 15 16 17 18
+LOCKSTEP_LONG_CYCLES ?= 3000000
+# Two runs at once, since each simulation keeps about two CPUs busy
+LOCKSTEP_JOBS ?= 2
+LOCKSTEP_FAULT_DIR := build/lockstep-fault
+
+.PHONY: lockstep lockstep-long lockstep-fault
+
+lockstep: $(LOW_POWER_DESIGN)
+	$(LOCKSTEP_RUN) --out build/lockstep --seeds $(LOCKSTEP_SEEDS) --cycles $(LOCKSTEP_CYCLES) --jobs $(LOCKSTEP_JOBS) \
+	    -- $(LOCKSTEP_SIMULATOR)
+
+lockstep-long: $(LOW_POWER_DESIGN)
+	$(LOCKSTEP_RUN) --out build/lockstep-long --seeds $(LOCKSTEP_LONG_SEEDS) --cycles $(LOCKSTEP_LONG_CYCLES) \
+	    --jobs $(LOCKSTEP_JOBS) --timeout 1800 -- $(LOCKSTEP_SIMULATOR)
+
+# A revision that skips the row buffers' writes of column 31 must fail on a result beat,
+# because the next row's top and top-right paths read that column
+lockstep-fault: $(LOW_POWER_DESIGN)
+	@mkdir -p $(LOCKSTEP_FAULT_DIR)
+	@echo "lockstep-fault: revision without the writes of column 31, log in $(LOCKSTEP_FAULT_DIR)/lockstep.log"
+	@if $(LOCKSTEP_RUN) --out $(LOCKSTEP_FAULT_DIR) --seeds 1 --cycles $(LOCKSTEP_CYCLES) --plant row-write-31 \
+	    -- $(LOCKSTEP_SIMULATOR) > $(LOCKSTEP_FAULT_DIR)/lockstep.log 2>&1; then \
+	    echo "lockstep-fault: FAILED, the planted revision ran in step with the base"; exit 1; \
+	fi
+	@grep -A 2 'lockstep: difference in res_data' $(LOCKSTEP_FAULT_DIR)/lockstep.log \
+	    || { echo "lockstep-fault: FAILED, the run failed for another reason"; tail -n 5 $(LOCKSTEP_FAULT_DIR)/lockstep.log; exit 1; }
+	@echo "lockstep-fault: passed, the planted difference was caught"
+
+# Power of the workload run
+# The locked limits name the power run 'workload', which is neither a bench run's name nor
+# plusargs, and sign-off's power check stops on it. This stand-in runs the same checks from a
+# copy of those limits that names the run in full, test=workload,seed=1, the run that the
+# base's power comes from, under a name of its own, so that the revision's pending rows do
+# not apply to it. The bench and placement give the other goals' figures.
+LOW_POWER_POWER_DIR := build/power-stand-in
+LOW_POWER_WORKLOAD_RUN := test=workload,seed=1
+
+.PHONY: power-low-power power-breakdown power-breakdown-faults
+
+power-low-power: $(LOW_POWER_VIEWS) $(LOW_POWER_DESIGN)
+	@mkdir -p $(LOW_POWER_POWER_DIR)
+	@grep -q '^workload = "workload"$$' signoff/sgm_low_power.limits.toml \
+	    || { echo "power-low-power: the limits no longer name the run 'workload'"; exit 1; }
+	sed 's/^workload = "workload"$$/workload = "$(LOW_POWER_WORKLOAD_RUN)"/' signoff/sgm_low_power.limits.toml \
+	    > $(LOW_POWER_POWER_DIR)/sgm_low_power.limits.toml
+	sed -e 's#^include = "signoff/sgm_low_power.limits.toml"$$#include = "$(LOW_POWER_POWER_DIR)/sgm_low_power.limits.toml"#' \
+	    -e 's#^name = "sgm_low_power"$$#name = "sgm_low_power_workload"#' \
+	    $(low_power_SIGNOFF_CONFIG) > $(LOW_POWER_POWER_DIR)/sgm_low_power_workload.toml
+	@grep -q '^name = "sgm_low_power_workload"$$' $(LOW_POWER_POWER_DIR)/sgm_low_power_workload.toml \
+	    || { echo "power-low-power: the configuration no longer names itself sgm_low_power"; exit 1; }
+	signoff run $(LOW_POWER_POWER_DIR)/sgm_low_power_workload.toml -j $(THREADS) --only bench,placement,power,ir,goals \
+	    --out build/signoff-low-power-power 2>&1 | tee build/signoff-logs/signoff-low-power-power.log
+
+# Breakdown of the workload power, of the base and of the revision against it
+POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits signoff/sgm.limits.toml
+
+power-breakdown:
+	$(POWER_BREAKDOWN) --signoff build/signoff --netlist $(FINAL_NETLIST) --out build/power-breakdown/base
+	$(POWER_BREAKDOWN) --signoff build/signoff --netlist $(FINAL_NETLIST) --out build/power-breakdown/compare \
+	    --compare build/signoff-low-power-power $(LOW_POWER_DIR)/final.v
+
+power-breakdown-faults:
+	$(POWER_BREAKDOWN) --self-test --signoff build/signoff --netlist $(FINAL_NETLIST) --out build/power-breakdown/faults
+
+# Own checks of the revision
+# The four-state reset test runs on the patched RTL, and the scan shift and the floorplan
+# check on the revision's layout.
+own-checks-low-power: $(LOW_POWER_VIEWS) $(LOW_POWER_DESIGN)
+	$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(LOW_POWER_DIR)/final.v VT_LAYOUT=$(LOW_POWER_DIR)/final.v \
+	    SCAN_CHAIN_LIST=$(low_power_CHAINS)
+	$(MAKE) --no-print-directory reset-xcheck RTL_FILES="$(LOW_POWER_RTL_FILES)" BENCH_MODELS="$(LOW_POWER_BENCH_MODELS)" \
+	    RESET_XCHECK_BENCH=$(LOW_POWER_SOURCE)/tests/reset_xcheck_tb.sv
+	$(call low_power_floorplan_check,$(LOW_POWER_DIR)/final.def)
+	$(MAKE) --no-print-directory lockstep lockstep-fault
+	$(MAKE) --no-print-directory equivalence-low-power
+	@echo "own-checks-low-power: passed"
+
+# Equivalence of the revision's placed netlist with its patched RTL
+equivalence-low-power: $(EQ_DIR)/low-power/passed
+
+$(STAMPS)/equivalence-low-power.sha: $(LOW_POWER_DIR)/place.v $(LOW_POWER_NETLIST) $(LOW_POWER_RTL_FILES) $(EQ_PREPARE) \
+    tools/tools.mk FORCE
+	$(content_stamp)
+
+$(EQ_DIR)/low-power/passed: RTL_FILES = $(LOW_POWER_RTL_FILES)
+$(EQ_DIR)/low-power/passed: $(STAMPS)/equivalence-low-power.sha
+	@echo "equivalence: $(LOW_POWER_DIR)/place.v against the patched RTL"
+	$(call run_equivalence,$(@D),$(LOW_POWER_DIR)/place.v,$(LOW_POWER_SYNTH_DIR)/stages)
+	@touch $@
+

@@ -95,6 +95,8 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--revision", required=True)
     parser.add_argument("--label", required=True)
+    parser.add_argument("--power-up-order", choices=("required", "free"), required=True,
+                        help="whether the revision needs core_rst_n released after reg_rst_n has acted")
     parser.add_argument("--top", default="quartzite_sgm")
     parser.add_argument("--report", type=Path, required=True)
     parser.add_argument("--signoff-log", type=Path, required=True)
@@ -290,6 +292,16 @@ def main():
         f"at ``scan_in[N]`` and leaves at ``scan_out[N]``. The hand-off traced every chain again through "
         f"``{top}.v``.",
         table(("Chain", "Clock", "Flip-flops"), chain_rows),
+        "Resets\n------",
+        ("Hold both resets low at power-up, and keep ``core_rst_n`` low until ``reg_rst_n`` has been low for 5 "
+         "rising edges of ``reg_clk``. A core released first can serve a register request that power-up left "
+         "high, with the address, write flag and data that power-up left. After that first reset of the "
+         "register side, either reset may be asserted and released alone. The interface description gives "
+         "the rule in its section Resets."
+         if args.power_up_order == "required" else
+         "The resets may be asserted and released in any order, at power-up too: the core makes no register "
+         "access while ``reg_rst_n`` is low. The interface description gives the outcome of an access that "
+         "a reset cuts in its section Resets."),
     ]
     if eco_counts:
         paragraphs += [
