@@ -25,7 +25,19 @@ def sha256(path):
     return digest.hexdigest()
 
 
-def check_log(log, report):
+def pending_rows(path, name):
+    """Rows of a pending list for one configuration, as (key, reason)"""
+    rows = []
+    if path is None:
+        return rows
+    for line in path.read_text().splitlines():
+        key, _, reason = line.strip().partition(" ")
+        if key.startswith(f"{name}:"):
+            rows.append((key, reason.strip()))
+    return rows
+
+
+def check_log(log, report, pending):
     """The log must be the record of the run that wrote report.json"""
     problems = []
     lines = [line.rstrip("\n") for line in log.read_text().splitlines() if line.strip()]
@@ -35,9 +47,18 @@ def check_log(log, report):
     if end is None:
         return ["the sign-off log gives no verdict"], []
     verdict = lines[end]
-    if not verdict.startswith(f"SIGNOFF PASS {report.get('name')}:"):
-        problems.append(f"the log's verdict is '{verdict[:80]}', not SIGNOFF PASS {report.get('name')}")
-    if report.get("verdict") != "PASS":
+
+    # Take OPEN only where every open check has a pending row
+    name = report.get("name")
+    open_checks = sorted(check for check, entry in report.get("checks", {}).items() if entry.get("status") == "open")
+    covered = sorted({key.split(":")[1] for key, reason in pending})
+    if report.get("verdict") == "OPEN" and re.match(rf"SIGNOFF OPEN {re.escape(name)}\b", verdict):
+        if not open_checks or open_checks != covered:
+            problems.append(f"open checks {', '.join(open_checks) or 'none'} do not match the pending rows' "
+                            f"{', '.join(covered) or 'none'}")
+    elif not verdict.startswith(f"SIGNOFF PASS {name}:"):
+        problems.append(f"the log's verdict is '{verdict[:80]}', not SIGNOFF PASS {name}")
+    elif report.get("verdict") != "PASS":
         problems.append(f"report.json gives the verdict {report.get('verdict')}")
     start = next((index for index, line in enumerate(lines) if SUMMARY_LINE.match(line)), None)
     if start is None or start > end:
@@ -95,6 +116,7 @@ def main():
     parser.add_argument("folder", type=Path)
     parser.add_argument("--revision", required=True)
     parser.add_argument("--label", required=True)
+    parser.add_argument("--pending", type=Path, help="the pending list, for a run whose open checks stand in it")
     parser.add_argument("--power-up-order", choices=("required", "free"), required=True,
                         help="whether the revision needs core_rst_n released after reg_rst_n has acted")
     parser.add_argument("--top", default="quartzite_sgm")
@@ -113,7 +135,8 @@ def main():
     folder = args.folder
     report = json.loads(args.report.read_text())
     print(f"handoff_manifest: {args.revision}, sign-off run {report.get('name')} in {args.report}")
-    problems, summary = check_log(args.signoff_log, report)
+    pending = pending_rows(args.pending, report.get("name", ""))
+    problems, summary = check_log(args.signoff_log, report, pending)
 
     # Compare the files that sign-off read with the ones delivered
     recorded = report.get("inputs", {})
@@ -313,7 +336,12 @@ def main():
         "Sign-off\n--------",
         f"The folder comes from sign-off run {run}, verdict {report.get('verdict')}. "
         "``signoff/summary.txt`` holds the check summary and the verdict from the run's log, which the "
-        "hand-off compared with ``report.json``.",
+        "hand-off compared with ``report.json``."]
+    if report.get("verdict") == "OPEN":
+        paragraphs += [
+            "The block is not signed off while these items stand open in the project's pending list:",
+            table(("Item", "Reason"), [(f"``{key}``", reason) for key, reason in pending])]
+    paragraphs += [
         "Manifest\n--------",
         f"``manifest.tsv`` gives the size and sha256 of every other file. The folder was written at commit "
         f"``{commit}``, and the working tree was {state}."
