@@ -311,12 +311,74 @@ compact settings and sign-off configurations. Its findings are H1 to H5.
        on ``scan_en``), the scan shift through every chain, and sign-off's
        crossings item on the revision
 
+Low-power revision
+------------------
+
+The plan for the low-power revision ``sgm_low_power`` was read by a
+reviewer who had no part in it and was given the requirements, the plan,
+the kit's SRAM views and the sign-off command's help. The reviewer worked
+the macro access patterns, the enable registers cycle by cycle, the
+recovery floor against the 1.0 GHz step, the clock tree's bounds and the
+power aim, and found L1 to L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - A recovery floor of 30 ps leaves a path at -11.7 ps after the
+       1.0 GHz step, which takes 41.7 ps from every path at SS, with about
+       1,500 cells to mend under the ECO's 3% cap.
+     - high
+     - The recovery stage keeps every path through a changed cell at
+       50 ps or more at SS.
+     - The recovery stage's setup histogram at SS in run low-power-1: no
+       end under 41.7 ps
+   * - L2
+     - A leaf buffer resized after routing breaks the FF skew bound, or
+       moves the latest register ahead of an SRAM tapped under it, and
+       moves shift-mode hold.
+     - high
+     - Recovery leaves every clock-tree cell alone. The leaf buffers are
+       sized while the tree is built, and the stage runs the clock-tree
+       check and hold in both modes again, undoing any change that fails
+       them.
+     - ``make clock-tree`` and sign-off's hold items on the revision, and
+       the stage's list of undone changes (run low-power-1)
+   * - L3
+     - An enable register that loads only on an access loads 0 at the
+       access and never again, because the macro's gate is shut in the
+       cycles after it. The clear write of an aggregating slot is lost.
+     - high
+     - Enable registers load in every cycle. Only address and write data
+       hold between accesses.
+     - ``make lockstep`` and the locked testbench on the revision's RTL
+       and netlists
+   * - L4
+     - With the base's function and ID 0x01 the revision serves a random
+       register request when ``core_rst_n`` is released before
+       ``reg_rst_n`` has acted (P1).
+     - low
+     - The power-up order rule applies to the revision. The interface
+       notes, the integration notes and the hand-off manifest say so. The
+       fix of ``sgm_compact_reset`` stays out, so that the revision stays
+       equal to the base cycle for cycle.
+     - The integration notes' table of revisions that need the power-up
+       order
+
 Found by verification
 ---------------------
 
 Sign-off's gate-level check of the tolerance revision, on its synthesized
 netlist from one of three random start states, showed a fault that the
-plan's reviews had not. It is in every revision.
+plan's reviews had not. It is in every revision (P1). The locked testbench
+and sign-off's power check on the low-power revision showed two more
+(L5 and L6).
 
 .. list-table::
    :header-rows: 1
@@ -347,3 +409,28 @@ plan's reviews had not. It is in every revision.
        order). Fixed in ``sgm_compact_reset`` only (H1 to H5), whose
        ``power_up`` run releases the core first and fails on the unfixed
        RTL. Every other revision keeps the power-up order rule
+   * - L5
+     - The plan's row-buffer gates: a read clock that opens only for a
+       read, and no write of row 7. The locked SRAM model checks the row
+       buffers' accesses at the edges of ``rclk`` alone, and requires a
+       write within 123 edges of every read. With either change every run
+       of the locked testbench failed with "read 124 edges ago has no
+       write within 123 edges, 125 reads waiting".
+     - high
+     - Row 7 is written as in the base. The read clock opens at an edge
+       with a read or a write, and the write clock at an edge with a
+       write. The read clock's saving falls to the edges with neither.
+     - The locked testbench on the revision's RTL and netlists, with
+       ``SGM_MACRO_CHECKS``
+   * - L6
+     - The locked limits name the power run ``workload``, which is neither
+       a run of the bench (``test=workload,seed=1``) nor plusargs, so
+       sign-off's power check, and the drop and power goal that follow
+       from it, stop before they measure anything.
+     - medium
+     - The three items stand in ``signoff/pending``. ``make
+       power-low-power`` runs sign-off's own power, drop and goal checks
+       from a copy of the locked limits that names the run in full, the
+       run that the base's power comes from.
+     - ``make power-low-power`` (run low-power-1)
+

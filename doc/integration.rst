@@ -2,18 +2,22 @@ Integration notes
 =================
 
 Quartzite-SGM is delivered as one hard block, placed twice in the
-processor, once for each sensor pair. It comes in four revisions with the
+processor, once for each sensor pair. It comes in five revisions with the
 same outline and pins, and in a compact derivative with a smaller outline
 and the same pins in the same order. The base revision is signed off at 960 MHz. The
 1.0 GHz and 1.1 GHz revisions are timing ECOs on its routed database with
 its grid and clock tree. The tolerance revision is a functional ECO on the
 same database that runs at 960 MHz and makes the tolerance of the
-left-right check a register field. This page gives what you need to place
-the block, connect it and time it at the chip level. ``make handoff``
+left-right check a register field. The low-power revision replaces the
+base at the same footprint and pins: it has the base's function at the
+ports in every cycle and is laid out afresh with gated SRAM and register
+clocks, for less power on the same workload. This page gives what you need
+to place the block, connect it and time it at the chip level. ``make handoff``
 writes the views of each revision into ``build/handoff/base``,
-``build/handoff/ghz``, ``build/handoff/1100`` and
-``build/handoff/tolerance``, and those of the compact derivative into
-``build/handoff/compact``. The README in each folder lists its files.
+``build/handoff/ghz``, ``build/handoff/1100``,
+``build/handoff/tolerance`` and ``build/handoff/low_power``, those of the
+compact derivative into ``build/handoff/compact`` and those of its
+power-up fix into ``build/handoff/compact_reset``. The README in each folder lists its files.
 
 Outline and pins
 ----------------
@@ -133,8 +137,8 @@ assert both, and release ``core_rst_n`` no earlier than 5 rising edges of
 ``reg_clk`` after ``reg_rst_n`` went low. A core that leaves reset before
 the register side's reset has acted can serve a request that power-up left
 high, and write a random value into a configuration register. The base,
-1.0 GHz, 1.1 GHz and tolerance revisions and the compact derivative behave
-so. After that first reset of the register side, either reset may be
+1.0 GHz, 1.1 GHz, tolerance and low-power revisions and the compact
+derivative behave so. After that first reset of the register side, either reset may be
 asserted alone.
 
 The power-up fix revision (``sgm_compact_reset``) needs no order: its core
@@ -184,6 +188,7 @@ Figures by revision
      - Tolerance, 960 MHz (tolerance-1)
      - Compact, 960 MHz (compact-s13)
      - Power-up fix, 960 MHz (reset-1)
+     - Low-power, 960 MHz (low-power-1)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
@@ -191,6 +196,7 @@ Figures by revision
      - +34.7 ps
      - +145.6 ps
      - +145.6 ps
+     - +51.2 ps
    * - Hold slack, worst corner (FF)
      - +1.4 ps
      - +2.0 ps
@@ -198,6 +204,7 @@ Figures by revision
      - +2.2 ps
      - +1.7 ps
      - +1.7 ps
+     - +1.6 ps
    * - Power on the bench's workload, TT
      - 111.8 mW
      - 114.8 mW
@@ -205,6 +212,7 @@ Figures by revision
      - 111.9 mW
      - 112.5 mW
      - 112.5 mW
+     - 94.1 mW
    * - Static drop, worst rail
      - 1.07% (7.5 mV)
      - 1.09% (7.7 mV)
@@ -212,6 +220,7 @@ Figures by revision
      - 1.07% (7.5 mV)
      - 1.15% (8.0 mV)
      - 1.15% (8.0 mV)
+     - 1.01% (7.1 mV)
    * - Placed standard cells
      - 52,729
      - 52,795
@@ -219,6 +228,7 @@ Figures by revision
      - 53,101
      - 53,687
      - 53,687
+     - 51,388
    * - Hold buffers
      - 567
      - 633
@@ -226,11 +236,14 @@ Figures by revision
      - 625
      - 268
      - 268
+     - 1,000
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
 the specification assigns to them, so they are estimates. The 1.1 GHz power
 was measured again in run tolerance-1, once the workload ran at 909.1 ps
-instead of 910 ps (121.9 mW before).
+instead of 910 ps (121.9 mW before). The low-power revision's power and
+drop come from ``make power-low-power``, because the locked limits name its
+power run in a way that sign-off refuses (run low-power-1).
 
 SRAM timing
 -----------
@@ -242,7 +255,9 @@ SRAM pin reaches a block pin, so the chip's own timing never crosses an
 SRAM. What the estimate leaves to the chip is the block as a whole: if the
 SRAMs' real views are slower than the derated ones, the block's internal
 setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz, 6 ps at 1.1 GHz, 35 ps in
-the tolerance revision, 89 ps in the compact derivative) is what absorbs it, and the block must be timed again with those views. The 1.1 GHz
+the tolerance revision, 146 ps in the compact derivative, 51 ps in the
+low-power revision) is what absorbs it, and the block must be timed again
+with those views. The 1.1 GHz
 revision has almost none of that room left.
 
 Test
@@ -278,16 +293,19 @@ and the inversion between that position and the previous one (1 at every
 position). The 1.0 GHz and 1.1 GHz revisions have the same chains as the
 base. The tolerance revision adds one flip-flop to each of two chains of
 1,819, which then hold 1,820 like chains 0 and 1, and its chain list names
-the two.
+the two. The low-power revision has chains of its own, ordered by clock
+leaf: its five more flip-flops (the slots' ``read_done``) make chains 0 to
+6 hold 1,820 each.
 
 Telling the revisions apart
 ---------------------------
 
 Firmware tells the revisions apart by the revision byte of ``ID``
 (bits [15:8]). The base, 1.0 GHz and 1.1 GHz revisions and the compact
-derivative have the same function and registers and read 0x01, so they
-differ only in the clock that the chip runs them at, and the derivative in
-its outline. The tolerance revision reads 0x02 and has
+derivative and the low-power revision have the same function and
+registers and read 0x01, so they differ only in the clock that the chip
+runs them at, the derivative in its outline and the low-power revision in
+its power. The tolerance revision reads 0x02 and has
 ``CHECK``. The power-up fix revision reads 0x03, has the base's registers
 and needs no power-up order of the resets. The register map is in the
 interface description, section Register port.
@@ -322,6 +340,10 @@ interface description, section Register port.
    * - Power-up fix (``sgm_compact_reset``)
      - 960 MHz
      - 0x03
+     - None, 0x20 reads 0
+   * - Low-power (``sgm_low_power``)
+     - 960 MHz
+     - 0x01
      - None, 0x20 reads 0
 
 The 1.0 GHz revision

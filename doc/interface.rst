@@ -237,12 +237,13 @@ All registers are in the core domain. Reads have no side effects, so
 every access can safely be made twice. Unused addresses read as 0 and
 ignore writes, and so do writes to read-only registers.
 
-The base, 1.0 GHz and 1.1 GHz revisions and the compact derivative share
-one register map. The tolerance revision (``sgm_tolerance``) adds
+The base, 1.0 GHz and 1.1 GHz revisions, the compact derivative and the
+low-power revision (``sgm_low_power``) share one register map and read
+revision 0x01 in ``ID``. The tolerance revision (``sgm_tolerance``) adds
 ``CHECK`` at 0x20 and reads revision 0x02 in ``ID``. The power-up fix
 revision (``sgm_compact_reset``) reads revision 0x03 in ``ID`` and
 otherwise has the base's map. Outside the tolerance revision, 0x20 is an
-unused address. ``PENALTY`` has the same layout in all six.
+unused address. ``PENALTY`` has the same layout in all seven.
 
 .. list-table::
    :header-rows: 1
@@ -395,7 +396,9 @@ when it leaves reset. A core released first can therefore take a request
 that power-up left high, and make an access with whatever address, write
 flag and data power-up left in the held command, so that a configuration
 register may hold a random value. Once the register side has been reset,
-the resets may again be asserted and released in any order.
+the resets may again be asserted and released in any order. The rule holds
+for every revision but the power-up fix, the low-power revision included,
+whose ports behave as the base's in every cycle.
 
 The power-up fix revision (``sgm_compact_reset``, ``ID`` revision 0x03)
 removes this rule. Its core makes no register access while ``reg_rst_n``

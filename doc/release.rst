@@ -1,6 +1,68 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds a seventh configuration, the low-power revision
+``sgm_low_power``: the base's function at the ports in every cycle, with
+the base's die, pins, macros, grid and register map, laid out afresh from
+its own synthesis with gated SRAM and flip-flop clocks and a power
+recovery stage after routing (run low-power-1,
+``runs/r018-sgm-low-power.rst``). Its workload power is 94.1 mW against
+the base's 111.8 mW. The six earlier configurations are unchanged and
+rebuild to the same layouts.
+
+What changed
+~~~~~~~~~~~~
+
+* The revision's RTL is ``flow/low_power/sgm_low_power_rtl.patch`` on a
+  copy of the frozen sources. It gates each volume slot's clock, each
+  row-buffer path's read and write clocks, the WTA's drain buffer, drain
+  stages and the output stage, and holds the SRAMs' addresses and write
+  data between accesses (specification, section Low-power revision).
+* The flow takes an SRAM clock gate off the tree while it is built, hangs
+  it beside its SRAM on a trunk that moves along its branch until the SRAM
+  sits in its window, repeats long trunks, and evens out the leaves in up
+  to three passes. These steps act only where a revision's settings ask
+  for them; the base and the derivative rebuild byte for byte.
+* ``flow/low_power/recover.tcl`` moves cells to a slower flavour or a
+  smaller drive where paths keep 50 ps of setup at SS and 1 ps of hold at
+  FF, undoes what fails, pads hold that no change answers for, and runs the
+  clock-tree check again.
+* ``make lockstep`` runs the base and the revision side by side on random
+  traffic and compares every port in every cycle; ``make lockstep-fault``
+  must fail on a planted difference. ``scripts/power_breakdown.py`` breaks
+  a sign-off run's power down by group, unit, macro pin kind and gate.
+* ``make signoff`` signs off seven configurations and ``make handoff``
+  writes ``build/handoff/low_power``. Each hand-off README now states
+  whether its revision needs the power-up order of the resets. CI adds the
+  revision's bench, a short lockstep with its planted fault, and its flow
+  through placement with the early sign-off and the floorplan check.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The revision's sign-off is OPEN: the power check, the drop and the power
+  goal stand in ``signoff/pending``, because the locked limits name the
+  power run ``workload``, which sign-off refuses as neither a run of the
+  bench nor plusargs (design review L6). ``make power-low-power`` measures
+  them with sign-off's own checks from a copy of the limits that names the
+  run in full. With ``--release`` the revision cannot pass while the rows
+  stand.
+* The row buffers' read clock carries the write edges too, and row 7 is
+  written, because the locked SRAM model checks the write port at the read
+  clock's edges (L5). That costs about 0.9 mW of the read clock's saving.
+* Power recovery saved 0.06 mW on the workload. The workload's standard
+  cells leak 0.01 mW at TT, so the stage mostly keeps the 1.0 GHz margin
+  while it changes 3,779 cells.
+* The revision keeps the power-up order rule (L4), as the base does.
+* The revision's hold buffers are 1,000 against the base's 567, most on
+  SRAM inputs and logic, because its SRAM branches pass a gate.
+* The recovery stage's routing loop and the lockstep bench's register
+  tasks repeat blocks of the route stage and of the locked testbench.
+* The open points of release 1.4 below still hold.
+
 Release 1.4
 -----------
 

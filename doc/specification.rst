@@ -668,6 +668,133 @@ With the spare cells the placement changed, and the tree builder made
 Register skew is then 16.9, 14.7 and 18.0 ps at SS, TT and FF, and the
 SRAM pins come before the latest register at every corner.
 
+Low-power revision
+------------------
+
+The low-power revision ``sgm_low_power`` is the base's function at the
+ports, cycle for cycle, with the base's registers, ``ID`` (revision 0x01),
+die, pins, macros, grid, clocks, modes and constraints. Its RTL is the
+base's with ``flow/low_power/sgm_low_power_rtl.patch``, and it is laid out
+afresh from its own synthesis with the base's flow and the settings in
+``flow/low_power/settings.tcl``. It gates the SRAM clocks and the clocks of
+the idle flip-flop banks, holds the SRAM inputs between accesses, and
+recovers power on paths with slack after routing.
+
+Clock gates
+~~~~~~~~~~~
+
+Every new gate is an ``sgm_clock_gate``. Its enable is ORed with the core
+domain's ``logic_reset``, so that a reset reaches the flip-flops and SRAMs
+behind it, and ``scan_en`` drives its test enable. A gate passes the rising
+edge at which its enable is high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 30 22
+
+   * - Gate
+     - Clock
+     - Enable
+     - Behind it
+   * - ``u_path_{tl,t,tr}.u_gate_read``
+     - array clock
+     - ``read_enable`` or ``write_enable``
+     - ``rclk`` of the path's three row buffers
+   * - ``u_path_{tl,t,tr}.u_gate_write``
+     - array clock
+     - ``write_enable``
+     - ``wclk`` of the path's three row buffers
+   * - ``u_volume.g_slot[n].u_sram.u_gate_macro``
+     - ``core_clk``
+     - ``request_enable``
+     - ``clk`` of slot n
+   * - ``u_volume.g_slot[n].u_sram.u_gate_request``
+     - ``core_clk``
+     - the slot's access in the next cycle
+     - the slot's address and write data registers
+   * - ``u_volume.g_slot[n].u_sram.u_gate_read``
+     - ``core_clk``
+     - ``read_done``, a read at the previous edge
+     - the slot's read data register
+   * - ``u_wta.g_buffer[b].g_lane[l].g_group[g].u_gate``
+     - ``core_clk``
+     - ``row_write[b][l][g]``
+     - one group of the drain buffer's store (104 flip-flops)
+   * - ``u_wta.g_buffer[b].g_lane[l].u_gate_header``
+     - ``core_clk``
+     - ``lane_write[b][l]``
+     - the lane's header and valid flag
+   * - ``u_wta.g_buffer[b].u_gate_right``
+     - ``core_clk``
+     - ``last_write[b]``
+     - the buffer's right winners
+   * - ``u_wta.u_gate_read``
+     - ``core_clk``
+     - a beat issued while the read stage is free
+     - the read stage's beat
+   * - ``u_wta.u_gate_output``
+     - ``core_clk``
+     - a valid read beat while the output stage is free
+     - the output beat
+   * - ``u_out.u_gate_skid``, ``u_out.u_gate_data``
+     - ``core_clk``
+     - a load of the skid or of the port data
+     - ``skid_data``, ``res_data``
+
+An SRAM gate's enable is the flip-flop that the SRAM samples at the same
+edge, so the enable path is one register. The enable flip-flops
+(``read_enable``, ``write_enable``, ``request_enable``, ``request_write``)
+load in every cycle, because they must fall in the cycle after an access,
+when the SRAM's gate is shut. The address and write-data registers of the
+volume slots, and the row buffers' address registers, load only for an
+access, so those SRAM pins stay quiet between accesses. The row buffers'
+write data are the path cost registers, which the WTA reads in every
+cycle, so they are not held.
+
+The read clock of a row buffer carries every write edge as well as the
+read edges, and row 7 is written as in the base. The SRAM model checks the
+write port at the read clock's edges and requires a write after every
+read, so a read clock for reads alone, or no write of row 7, fails it
+(design review L5). The write clock carries the write edges alone. The
+volume slot's read data register loads in the cycle after a read, which is
+what it would load in any cycle, because the SRAM's output changes only at
+a read. The drain's read and output stages load only a beat that leaves,
+and hold between beats.
+
+The array clock's bounds at the row buffers (section Clocks) keep holding,
+because the new gates only remove edges and are open during a core reset.
+
+SRAM clock branches
+~~~~~~~~~~~~~~~~~~~
+
+An SRAM gate takes the place of the base's pin buffer in the SRAM's clock
+branch. Before the tree is built the SRAM gates leave their clocks, and
+once it stands each is hung on a trunk buffer from a tap of the register
+tree, sized to ``ICGx4_ASAP7_75t_SL`` and placed beside its SRAM's clock
+pin. A row-buffer gate drives its three SRAMs through a pin buffer each. A
+volume gate drives its SRAM directly. A trunk that runs farther than 80 um
+gets a repeater midway. The gates start a level higher than the base's
+SRAMs, and each trunk then moves up or down its branch, on placement wires,
+until its SRAMs come at least 8 ps before the latest register and lead the
+earliest by at most 70 ps, at SS and at FF. On the routed wires, up to
+three passes of leaf flavours hold the registers' early arrivals at FF in
+a 17 ps window. The chains are ordered by clock leaf, as in the compact
+derivative.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+After routing, ``flow/low_power/recover.tcl`` moves standard cells to a
+slower flavour or a smaller drive where every path through the cell keeps
+50 ps of setup slack at SS and 1 ps of hold slack at FF in both modes. The
+1.0 GHz step takes 41.7 ps from every path (the period falls by 41.7 ps
+and the uncertainty stays), so the floor keeps the revision able to take
+the base's timing ECO (design review L1). Clock-tree cells, registers,
+scan enable trees, port buffers and tie cells are left alone (L2). The
+stage times the result on fresh extraction, takes back every change on a
+failing path, pads hold at an end that no change answers for, and runs the
+clock-tree check in both modes again.
+
 RTL freeze
 ----------
 

@@ -495,6 +495,46 @@ for M1. The ECO's own views stage runs the router's wiring check on the
 spliced routes, which found 17 overlaps and a loop on a first splice that
 let new branches run over old wires.
 
+Low-power revision
+------------------
+
+The low-power revision is verified on a patched copy of the sources.
+``make low-power-source`` applies ``flow/low_power/sgm_low_power_rtl.patch``
+under ``build/low_power/source`` and writes the cases again, which match
+the base's in every line. The locked testbench runs unchanged on the
+revision's RTL, and sign-off runs it again on the synthesized and the
+routed netlists from random and all-ones start states, with the row-buffer
+access checks and the array clock check on.
+
+Lockstep with the base
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make lockstep`` runs the base and the revision side by side in one
+simulation (``verify/lockstep_tb.sv``, prepared by ``scripts/lockstep.py``,
+which prefixes the revision's modules and package with ``lp_``). Both take
+the same random traffic: opens, events and closes of regions with random
+stalls on both streams, register reads and writes of every address,
+``CONTROL`` turned off and on while traffic runs, and resets of each
+domain alone and of both, after the power-up order of the interface
+description. Every output port is compared at every falling edge of both
+clocks. Four seeds of 200,000 core cycles run in CI, and ``make
+lockstep-long`` runs eight seeds of 3,000,000 cycles. ``make
+lockstep-fault`` plants a revision that drops the row buffers' writes of
+column 31 and must fail on a result beat.
+
+Power
+~~~~~
+
+``scripts/power_breakdown.py`` breaks a sign-off run's workload power down
+by group, unit, macro pin kind and clock gate, from the run's figures, its
+per-instance table and the activity of every pin. It checks that the
+groups add up to ``power_mw`` and that each macro's pins add up to its
+instance's power, and stops on a missing file, figure or column and on a
+line that it cannot read. ``make power-breakdown-faults`` feeds it nine
+broken inputs, each of which must stop it. ``make power-low-power`` runs
+sign-off's power, drop and goal checks on the revision from a copy of the
+locked limits that names the workload run in full (design review L6).
+
 Known weaknesses
 ----------------
 
@@ -542,3 +582,22 @@ Known weaknesses
   the first 3 edges of a register reset, after the master dropped
   ``reg_req``, is not counted. The other monitors cover ``reg_ack`` from
   the fourth edge on.
+* The lockstep bench drives the reset order of the interface description
+  at power-up only, and holds ``scan_en`` and ``scan_mode`` at 0. It
+  compares ports, so an internal difference that never reaches a port in
+  the runs goes unseen.
+* A mutant that holds one of the low-power revision's SRAM gates open, or
+  the gate of a slot's address and data, of a slot's read data or of the
+  output port's data, is equal in function and changes only power: an
+  SRAM ignores an edge without its enable, so its address and data matter
+  only at an access, the slot's read data register would load the value
+  that it holds, and the port data register still loads only under the
+  conditions inside its gate. No bench can catch such a mutant. The other
+  new gates are not of this kind: held open, a WTA store group shifts in
+  every cycle, which ``traffic`` catches (mutant 6 of run low-power-1),
+  and the drain stages and the skid would load while stalled.
+* The locked testbench's row-buffer checks see the write port at the read
+  clock's edges, so the revision's read clock carries every write edge.
+  Gating the read clock for reads alone could not be checked by that bench
+  and was left out (design review L5).
+

@@ -344,3 +344,29 @@ are placed standard cells, taps and macros excluded.
      - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078
      - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687
      - `r017-release-1.4 <r017-release-1.4.rst>`__
+   * - low-power-p1 to p9
+     - 4e20f40
+     - low-power revision, SRAM gate taps, trunks, leaf passes and recovery
+       aims; each failed the own clock-tree check or the recovery stage,
+       flow's timer
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - `r018-sgm-low-power <r018-sgm-low-power.rst>`__
+   * - low-power-1
+     - 4e20f40
+     - low-power revision with power recovery; sign-off with ``--record``,
+       OPEN on the three pending power rows, every own check passed, and
+       94.1 mW by ``make power-low-power``
+     - +51.2
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 7,765
+     - 51,388
+     - `r018-sgm-low-power <r018-sgm-low-power.rst>`__
