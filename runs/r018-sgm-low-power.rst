@@ -310,7 +310,9 @@ checks passed: the scan shift through all eight chains (longest 1,820
 flip-flops), the four-state reset test on the patched RTL, the floorplan
 check, ``make lockstep`` (four seeds of 200,000 core cycles; seed 1 took
 17,269 beats in, gave 10,557 result beats and made 1,241 register
-accesses and 8 resets) and ``make lockstep-fault``, and the equivalence of
+accesses and 8 resets) and ``make lockstep-fault``, ``make lockstep-long``
+(eight seeds of 3,000,000 core cycles, over 130,000 result beats and 120
+resets each), and the equivalence of
 the placed netlist with the patched RTL. Sign-off's mutant check drew one
 mutant of a new gate's enable, a WTA store group's gate held open, which
 shifts that group in every cycle and was caught by ``traffic``. Its
