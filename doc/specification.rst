@@ -293,7 +293,9 @@ Clock gates, each an ``ICGx*`` cell behind ``sgm_clock_gate``, stop the
 clocks of idle units. Each gate's enable is ORed with its domain's
 ``logic_reset``, because a synchronous reset could otherwise never reach
 the flip-flops behind a closed gate. ``scan_en`` drives the test enable of
-every gate.
+every gate. The low-power revision adds gates on the SRAM clocks and on
+idle flip-flop banks, listed with their enables in section Low-power
+revision.
 
 The array clock drives the four paths and the nine row buffers. It runs
 while a row round is in the array and during a core reset, and it is
