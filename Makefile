@@ -943,7 +943,7 @@ low_power_SIGNOFF_FLAGS = $(if $(filter-out 0,$(LOW_POWER_PENDING)),$(filter-out
 signoff-low-power: $(LOW_POWER_VIEWS) $(LOW_POWER_DESIGN)
 	@mkdir -p build/signoff-logs
 	$(if $(filter --release,$(SIGNOFF_FLAGS)),$(if $(filter-out 0,$(LOW_POWER_PENDING)),@echo \
-	    "signoff-low-power: $(LOW_POWER_PENDING) pending rows in signoff/pending, which --release refuses; signed off without it"))
+	    "signoff-low-power: $(LOW_POWER_PENDING) pending rows in signoff/pending and --release refuses them. Signed off without it."))
 	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) $(low_power_SIGNOFF_FLAGS) --out $(low_power_SIGNOFF) 2>&1 \
 	    | tee $(low_power_SIGNOFF_LOG)
 
