@@ -11,7 +11,12 @@ its own synthesis with gated SRAM and flip-flop clocks and a power
 recovery stage after routing (run low-power-1,
 ``runs/r018-sgm-low-power.rst``). Its workload power is 94.1 mW against
 the base's 111.8 mW. The six earlier configurations are unchanged and
-rebuild to the same layouts.
+rebuild to the same layouts. From a clean checkout of 43e51dc beside the
+locked limits, the six pass the whole sign-off with ``--release`` and every
+own check, and the low-power revision passes every check but the three
+that its pending rows hold open, and every own check (run release-1.5,
+``runs/r019-release-1.5.rst``). The run stopped once on a broken line of
+the Makefile, mended in 7c0741e, and its last steps ran from that commit.
 
 What changed
 ~~~~~~~~~~~~
@@ -56,6 +61,8 @@ What stays open
 * Power recovery saved 0.06 mW on the workload. The workload's standard
   cells leak 0.01 mW at TT, so the stage mostly keeps the 1.0 GHz margin
   while it changes 3,779 cells.
+* The release ran from two commits, 43e51dc and 7c0741e, which differ in
+  one recipe line of the Makefile, and not from one.
 * The revision keeps the power-up order rule (L4), as the base does.
 * The revision's hold buffers are 1,000 against the base's 567, most on
   SRAM inputs and logic, because its SRAM branches pass a gate.

@@ -370,3 +370,16 @@ are placed standard cells, taps and macros excluded.
      - 7,765
      - 51,388
      - `r018-sgm-low-power <r018-sgm-low-power.rst>`__
+   * - release-1.5
+     - 43e51dc, 7c0741e
+     - seven sign-offs: six with ``--release``, PASS; the low-power
+       revision OPEN on its pending rows; every own check and the hand-off
+     - +113.1, +71.5, +5.6, +34.7, +145.6, +145.6, +51.2
+     - 0
+     - +15.8, +16.0, +16.0, +16.1, +14.9, +14.9, +14.5
+     - 0
+     - 0
+     - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078, 7,765
+     - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687, 51,388
+     - `r019-release-1.5 <r019-release-1.5.rst>`__
+
