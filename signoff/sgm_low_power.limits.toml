@@ -13,11 +13,12 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# Macro power for the static drop; power from the whole workload run in func
+# Macro power for the static drop; power from the bench's workload run, whole, in func
+# The run is left to the default, the bench run named after the workload, so that a
+# revision at another period can give its run that period.
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeregfile_128x64 = 2.0 }
 mode = "func"
-workload = "workload"
 
 # Core clock, 960 MHz
 [[timing.clock]]
