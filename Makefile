@@ -906,24 +906,12 @@ low_power_LAYOUT ?= $(LOW_POWER_DIR)/final
 low_power_CHAINS ?= $(LOW_POWER_DIR)/scan_chains.txt
 low_power_ECO :=
 
-$(eval $(call layout_stages,$(LOW_POWER_STAMPS),$(LOW_POWER_DIR),$(LOW_POWER_SETTINGS),$(LOW_POWER_NETLIST),recover))
+$(eval $(call layout_stages,$(LOW_POWER_STAMPS),$(LOW_POWER_DIR),$(LOW_POWER_SETTINGS),$(LOW_POWER_NETLIST)))
 
-# Power recovery on the routed layout, ahead of the final views
-# The stage runs the clock-tree check on its own result, so that check's scripts are inputs.
-$(LOW_POWER_STAMPS)/recover.sha: $(LOW_POWER_DIR)/route.odb flow/low_power/recover.tcl $(FLOW_COMMON) $(LOW_POWER_SETTINGS) \
-    $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/clock_tree.py scripts/clock_tree.tcl FORCE
-	$(content_stamp)
-
-$(LOW_POWER_DIR)/recover.odb: $(LOW_POWER_STAMPS)/recover.sha
-	@mkdir -p $(LOW_POWER_DIR)/logs
-	@echo "flow: recover, log in $(LOW_POWER_DIR)/logs/recover.log"
-	FLOW_BUILD=$(LOW_POWER_DIR) FLOW_SETTINGS='$(LOW_POWER_SETTINGS)' NETLIST=$(LOW_POWER_NETLIST) SDC=$(FUNC_SDC) THREADS=$(THREADS) \
-	    $(RUN_PNR) flow/low_power/recover.tcl 2>&1 | tee $(LOW_POWER_DIR)/logs/recover.log
-
-.PHONY: low-power low-power-recover $(FLOW_STAGES:%=low-power-%) early-low-power signoff-low-power own-checks-low-power
+.PHONY: low-power $(FLOW_STAGES:%=low-power-%) early-low-power signoff-low-power own-checks-low-power
 
 low-power: $(LOW_POWER_VIEWS)
-$(FLOW_STAGES:%=low-power-%) low-power-recover: low-power-%: $(LOW_POWER_DIR)/%.odb
+$(FLOW_STAGES:%=low-power-%): low-power-%: $(LOW_POWER_DIR)/%.odb
 
 $(LOW_POWER_DIR)/place.def: $(LOW_POWER_DIR)/place.odb
 	@test -f $@ || { echo "flow: the placement stage wrote no $@"; exit 1; }
@@ -934,17 +922,9 @@ $(LOW_POWER_VIEWS): $(LOW_POWER_DIR)/final.odb
 early-low-power: $(LOW_POWER_DIR)/place.def $(LOW_POWER_DESIGN)
 	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early-low-power
 
-# A release bar admits no pending row, and the revision's power rows stand until the locked
-# limits name its power run as the bench does, so while they stand it is signed off without
-# --release, and says so.
-LOW_POWER_PENDING = $(shell grep -c '^sgm_low_power:' signoff/pending 2>/dev/null)
-low_power_SIGNOFF_FLAGS = $(if $(filter-out 0,$(LOW_POWER_PENDING)),$(filter-out --release,$(SIGNOFF_FLAGS)),$(SIGNOFF_FLAGS))
-
 signoff-low-power: $(LOW_POWER_VIEWS) $(LOW_POWER_DESIGN)
 	@mkdir -p build/signoff-logs
-	$(if $(filter --release,$(SIGNOFF_FLAGS)),$(if $(filter-out 0,$(LOW_POWER_PENDING)),@echo \
-	    "signoff-low-power: $(LOW_POWER_PENDING) pending rows in signoff/pending and --release refuses them. Signed off without it."))
-	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) $(low_power_SIGNOFF_FLAGS) --out $(low_power_SIGNOFF) 2>&1 \
+	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(low_power_SIGNOFF) 2>&1 \
 	    | tee $(low_power_SIGNOFF_LOG)
 
 # Lockstep of the revision with the base at the ports, in every cycle of random traffic
@@ -983,30 +963,7 @@ lockstep-fault: $(LOW_POWER_DESIGN)
 	    || { echo "lockstep-fault: FAILED, the run failed for another reason"; tail -n 5 $(LOCKSTEP_FAULT_DIR)/lockstep.log; exit 1; }
 	@echo "lockstep-fault: passed, the planted difference was caught"
 
-# Power of the workload run
-# The locked limits name the power run 'workload', which is neither a bench run's name nor
-# plusargs, and sign-off's power check stops on it. This stand-in runs the same checks from a
-# copy of those limits that names the run in full, test=workload,seed=1, the run that the
-# base's power comes from, under a name of its own, so that the revision's pending rows do
-# not apply to it. The bench and placement give the other goals' figures.
-LOW_POWER_POWER_DIR := build/power-stand-in
-LOW_POWER_WORKLOAD_RUN := test=workload,seed=1
-
-.PHONY: power-low-power power-breakdown power-breakdown-faults
-
-power-low-power: $(LOW_POWER_VIEWS) $(LOW_POWER_DESIGN)
-	@mkdir -p $(LOW_POWER_POWER_DIR)
-	@grep -q '^workload = "workload"$$' signoff/sgm_low_power.limits.toml \
-	    || { echo "power-low-power: the limits no longer name the run 'workload'"; exit 1; }
-	sed 's/^workload = "workload"$$/workload = "$(LOW_POWER_WORKLOAD_RUN)"/' signoff/sgm_low_power.limits.toml \
-	    > $(LOW_POWER_POWER_DIR)/sgm_low_power.limits.toml
-	sed -e 's#^include = "signoff/sgm_low_power.limits.toml"$$#include = "$(LOW_POWER_POWER_DIR)/sgm_low_power.limits.toml"#' \
-	    -e 's#^name = "sgm_low_power"$$#name = "sgm_low_power_workload"#' \
-	    $(low_power_SIGNOFF_CONFIG) > $(LOW_POWER_POWER_DIR)/sgm_low_power_workload.toml
-	@grep -q '^name = "sgm_low_power_workload"$$' $(LOW_POWER_POWER_DIR)/sgm_low_power_workload.toml \
-	    || { echo "power-low-power: the configuration no longer names itself sgm_low_power"; exit 1; }
-	signoff run $(LOW_POWER_POWER_DIR)/sgm_low_power_workload.toml -j $(THREADS) --only bench,placement,power,ir,goals \
-	    --out build/signoff-low-power-power 2>&1 | tee build/signoff-logs/signoff-low-power-power.log
+.PHONY: power-breakdown power-breakdown-faults
 
 # Breakdown of the workload power, of the base and of the revision against it
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits signoff/sgm.limits.toml
@@ -1014,7 +971,7 @@ POWER_BREAKDOWN = python3 scripts/power_breakdown.py --limits signoff/sgm.limits
 power-breakdown:
 	$(POWER_BREAKDOWN) --signoff build/signoff --netlist $(FINAL_NETLIST) --out build/power-breakdown/base
 	$(POWER_BREAKDOWN) --signoff build/signoff --netlist $(FINAL_NETLIST) --out build/power-breakdown/compare \
-	    --compare build/signoff-low-power-power $(LOW_POWER_DIR)/final.v
+	    --compare $(low_power_SIGNOFF) $(LOW_POWER_DIR)/final.v
 
 power-breakdown-faults:
 	$(POWER_BREAKDOWN) --self-test --signoff build/signoff --netlist $(FINAL_NETLIST) --out build/power-breakdown/faults

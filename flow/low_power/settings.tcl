@@ -35,27 +35,3 @@ set sram_trunk_reach 80.0
 # 29 ps, and one pass of flavours brought that only to 23 ps.
 set clock_leaf_window 17.0
 set clock_leaf_passes 3
-
-# Power recovery after routing
-# Every path through a changed cell keeps this setup slack at SS, because the 1.0 GHz timing
-# ECO later takes the period's difference from every path.
-set recovery_setup_floor 50.0
-set recovery_eco_step 41.7
-# Hold at FF keeps a margin for the flow's reading above sign-off's (0.75 ps on the base).
-# With hold only kept positive, the first recovered layout ended at 0.7 ps. At the routed
-# margin of 2 ps, two SRAM inputs at 1.9 ps before recovery fell to 1.3 ps through their
-# neighbours' new wires, with no change of their own to take back.
-set recovery_hold_floor 1.0
-# An end under the floor with no change to take back is padded this far over it
-set recovery_hold_pad 1.0
-# Aim recovery this far over the floor
-# The router's recovery pass overshoots its aim and then takes back every change. On the
-# first routed layout, aimed 2 or 10 ps over the floor, it ended at 49.7 ps and kept
-# nothing; aimed 20 ps over, it kept 3,766 changes and ended at 67.4 ps.
-set recovery_setup_guard 20.0
-set recovery_undo_rounds 4
-
-# Limits of the project's clock tree check, as the clock-tree target gives them
-set recovery_clock_skew_limits {ss:55 tt:33 ff:19}
-set recovery_clock_latency_share 40
-set recovery_clock_sram_lead 100
