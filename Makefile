@@ -288,6 +288,21 @@ hold-buffers:
 	python3 scripts/hold_buffers.py $(COMPACT_RESET_LAYOUT).v --tsv $(OWN_CHECK_LOGS)/hold_buffers_compact_reset.tsv
 	python3 scripts/hold_buffers.py $(LOW_POWER_DIR)/final.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_low_power.tsv
 
+# Cause of the hold buffers of a layout: for each padded end, the registers that launch and
+# capture it, their clock arrivals at FF, the hold time and the delay that the buffers add
+HOLD_CAUSE_DIR ?= build/hold-cause
+HOLD_CAUSE_LAYOUTS ?= base:$(FLOW_BUILD)/final low_power:$(LOW_POWER_DIR)/final
+.PHONY: hold-cause
+hold-cause:
+	@for entry in $(HOLD_CAUSE_LAYOUTS); do \
+	    name=$${entry%%:*}; layout=$${entry#*:}; mkdir -p $(HOLD_CAUSE_DIR)/$$name; \
+	    echo "hold-cause: $$name from $$layout.odb, log in $(HOLD_CAUSE_DIR)/$$name.log"; \
+	    HOLD_CAUSE_LAYOUT=$$layout.odb HOLD_CAUSE_SPEF=$$layout.spef HOLD_CAUSE_SDC=$(FUNC_SDC) HOLD_CAUSE_CORNER=ff \
+	        HOLD_CAUSE_OUT=$(HOLD_CAUSE_DIR)/$$name $(RUN_PNR) scripts/hold_cause.tcl > $(HOLD_CAUSE_DIR)/$$name.log 2>&1 \
+	        || { tail -n 5 $(HOLD_CAUSE_DIR)/$$name.log; echo "hold-cause: $$name failed"; exit 1; }; \
+	    python3 scripts/hold_cause.py $(HOLD_CAUSE_DIR)/$$name/ends.tsv || exit 1; \
+	done
+
 RESET_XCHECK_BENCH ?= tests/reset_xcheck_tb.sv
 
 reset-xcheck:

@@ -419,6 +419,75 @@ proc register_arrival_range {clock property} {
     return [list $low $high]
 }
 
+# A trunk also moves up while more than a share of its SRAMs' data inputs miss hold, the
+# early arrivals at FF against its SRAMs' late ones. Each such input costs one or two hold
+# buffers later. Where the level above led too far, the trunk goes back up behind pads
+# until it leads no longer, and down again for good if the pads run out.
+proc sram_hold_misses {trunk_pins} {
+    set inputs 0
+    set misses 0
+    foreach inst [lsort -unique [lmap pin $trunk_pins {$pin getInst}]] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[get_property [get_property $pin liberty_port] is_clock]} continue
+            set slack [get_property $pin slack_min]
+            if {![string is double -strict $slack] || abs($slack) > 1e12} continue
+            incr inputs
+            if {$slack < 0} {
+                incr misses
+            }
+        }
+    }
+    return [list $misses $inputs]
+}
+
+# Pads: clock buffers in series ahead of a trunk, the first one on the tap
+# A level of the tree can span 90 ps at SS, so an SRAM that leads too far on one level and
+# misses hold on the next goes back up behind buffers that delay it.
+proc trunk_pads {name} {
+    if {[info exists ::trunk_pad_list($name)]} {
+        return $::trunk_pad_list($name)
+    }
+    return {}
+}
+
+proc trunk_head {trunk} {
+    set pads [trunk_pads [$trunk getName]]
+    if {[llength $pads] == 0} {
+        return $trunk
+    }
+    return [lindex $pads end]
+}
+
+proc add_trunk_pad {trunk} {
+    set name [$trunk getName]
+    set head [trunk_head $trunk]
+    set input [lindex [signal_inputs $head] 0]
+    set source [$input getNet]
+    lassign [$head getLocation] x y
+    set pad_name [format "%s_pad_%d" [string map {_buffer {}} $name] [expr {[llength [trunk_pads $name]] + 1}]]
+    set net [clock_buffer [$::db findMaster $::sram_trunk_pad_cell] $pad_name $source $x $y]
+    $input disconnect
+    $input connect $net
+    lappend ::trunk_pad_list($name) [$::block findInst ${pad_name}_buffer]
+}
+
+proc remove_trunk_pad {trunk} {
+    set name [$trunk getName]
+    set pads [trunk_pads $name]
+    set pad [lindex $pads end]
+    set source [[lindex [signal_inputs $pad] 0] getNet]
+    set next [expr {[llength $pads] > 1 ? [lindex $pads end-1] : $trunk}]
+    set input [lindex [signal_inputs $next] 0]
+    set pad_net [$input getNet]
+    $input disconnect
+    $input connect $source
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $pad_net
+    set ::trunk_pad_list($name) [lrange $pads 0 end-1]
+}
+
 if {$sram_gate_window ne "" && [llength $gate_trunks] > 0} {
     lassign $sram_gate_window late_margin lead_limit
     set_propagated_clock [all_clocks]
@@ -437,33 +506,93 @@ if {$sram_gate_window ne "" && [llength $gate_trunks] > 0} {
             lassign [dict get $ranges $clock] slow_low slow_high fast_low fast_high
             set late 0
             set early 0
+            set slow_pins {}
+            set fast_pins {}
             foreach pin $trunk_pins {
                 set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
                 set slow [get_property [get_pins $name] arrival_max_rise]
                 set fast [get_property [get_pins $name] arrival_min_rise]
                 if {$slow > $slow_high - $late_margin || $fast > $fast_high - $late_margin} { set late 1 }
                 if {$slow < $slow_low - $lead_limit || $fast < $fast_low - $lead_limit} { set early 1 }
+                lappend slow_pins $slow
+                lappend fast_pins $fast
+            }
+            puts [format "Clock tree: %s round %d, SRAM pins %.1f to %.1f ps at SS and %.1f to %.1f at FF,\
+                registers %.1f to %.1f at SS and %.1f to %.1f at FF" [$trunk getName] $round \
+                [tcl::mathfunc::min {*}$slow_pins] [tcl::mathfunc::max {*}$slow_pins] \
+                [tcl::mathfunc::min {*}$fast_pins] [tcl::mathfunc::max {*}$fast_pins] \
+                $slow_low $slow_high $fast_low $fast_high]
+            set name [$trunk getName]
+            set hold_late 0
+            if {$sram_gate_hold_share ne "" && ![info exists trunk_done($name)]} {
+                lassign [sram_hold_misses $trunk_pins] misses inputs
+                if {$misses > $sram_gate_hold_share * $inputs} {
+                    set hold_late 1
+                    puts [format "Clock tree: %s feeds SRAMs with %d of %d data inputs missing hold, round %d" \
+                        $name $misses $inputs $round]
+                }
             }
             set next $index
-            if {$late && !$early && $index < [llength $chain] - 1} {
-                incr next
-            } elseif {$early && !$late && $index > 0} {
-                incr next -1
+            set pad_change 0
+            if {$early && !$late} {
+                if {[info exists trunk_padding($name)] && [llength [trunk_pads $name]] < $sram_trunk_pad_limit} {
+                    set pad_change 1
+                } elseif {$index > 0} {
+                    incr next -1
+                    if {[info exists trunk_padding($name)]} {
+                        set trunk_done($name) 1
+                    } else {
+                        set trunk_early_at($name) $index
+                    }
+                }
+            } elseif {$late && !$early} {
+                if {[llength [trunk_pads $name]] > 0} {
+                    set pad_change -1
+                } elseif {$index < [llength $chain] - 1} {
+                    incr next
+                }
+            } elseif {$hold_late && !$early && ![info exists trunk_padding($name)]} {
+                if {[info exists trunk_early_at($name)]} {
+                    # The level above leads too far: go back to it behind a pad
+                    if {$sram_trunk_pad_cell ne "" && $trunk_early_at($name) == $index + 1} {
+                        incr next
+                        set trunk_padding($name) 1
+                        set pad_change 1
+                    } else {
+                        set trunk_done($name) 1
+                    }
+                } elseif {$index < [llength $chain] - 1} {
+                    incr next
+                }
             }
             if {$next != $index} {
                 set new_net [[lindex [signal_inputs [lindex $chain $next]] 0] getNet]
+                foreach pad [trunk_pads $name] {
+                    remove_trunk_pad $trunk
+                }
                 set input [lindex [signal_inputs $trunk] 0]
                 $input disconnect
                 $input connect $new_net
                 lassign [[[driver_of $new_net] getInst] getLocation] trunk_x trunk_y
                 $trunk setLocation $trunk_x $trunk_y
-                puts [format "Clock tree: %s moved %s to %s, round %d" [$trunk getName] \
+                puts [format "Clock tree: %s moved %s to %s, round %d" $name \
                     [expr {$next > $index ? "up" : "down"}] [$new_net getName] $round]
                 set index $next
                 incr moved
             } elseif {$late || $early} {
-                puts [format "Clock tree: %s stays on %s, %s with no level left" [$trunk getName] \
-                    [[[lindex [signal_inputs $trunk] 0] getNet] getName] [expr {$late ? "late" : "early"}]]
+                if {$pad_change == 0} {
+                    puts [format "Clock tree: %s stays on %s, %s with no level left" $name \
+                        [[[lindex [signal_inputs [trunk_head $trunk]] 0] getNet] getName] [expr {$late ? "late" : "early"}]]
+                }
+            }
+            if {$pad_change > 0} {
+                add_trunk_pad $trunk
+                puts [format "Clock tree: %s padded, %d pads, round %d" $name [llength [trunk_pads $name]] $round]
+                incr moved
+            } elseif {$pad_change < 0} {
+                remove_trunk_pad $trunk
+                puts [format "Clock tree: %s unpadded, %d pads, round %d" $name [llength [trunk_pads $name]] $round]
+                incr moved
             }
             lappend next_trunks [list $trunk $chain $index $trunk_pins]
         }

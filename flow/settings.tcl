@@ -242,6 +242,12 @@ set sram_trunk_reach {}
 # Window of an SRAM clock gate's pins, in ps before the latest register and of lead on the
 # earliest, into which its trunk is moved along the tree, or none
 set sram_gate_window {}
+# Share of an SRAM's data inputs that may miss hold on placement wires before its gate's
+# trunk moves up a level inside the window, or none
+set sram_gate_hold_share {}
+# Master of the pads ahead of such a trunk, or none, and the most pads on one trunk
+set sram_trunk_pad_cell {}
+set sram_trunk_pad_limit 4
 
 # Timing repair
 # Setup repair keeps the margin that the 1.0 GHz revision needs, so that its timing ECO

@@ -25,6 +25,18 @@ set sram_clock_tap_overrides {
     u_volume.*         3
 }
 set sram_gate_window {8.0 70.0}
+# Trunks judged by the hold of their own SRAMs' inputs
+# In run low-power-1 the window alone took the volume slots 0 and 1 two levels down, since
+# one level up they led the earliest register by 107 ps at SS. Routed, their SRAMs came 4 ps
+# after the mean of the request flip-flops that feed them at FF, and those of slots 2 and
+# 3 only 19 ps before, against the SRAMs' 48 ps hold time, so their write data took most of
+# the revision's 1,000 hold buffers (the base has 567). A trunk whose SRAMs see more than a
+# tenth of their data inputs miss hold on placement wires now moves up a level, and where
+# that level leads too far it stays there behind LVT buffers, the register tree's flavour,
+# one more each round until it no longer does. In run low-power-2 the volume SRAMs so came
+# 24 to 34 ps before their request flip-flops at FF, and the hold buffers fell to 265.
+set sram_gate_hold_share 0.1
+set sram_trunk_pad_cell BUFx4_ASAP7_75t_L
 # The top-right path's gates lie 108 um from the array clock gate, and its SRAMs came 4 ps
 # after the latest register at FF, 54 ps of it on the trunk's wire and the gate.
 set sram_trunk_reach 80.0
