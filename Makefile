@@ -163,6 +163,8 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory signoff-low-power
 	@mkdir -p $(OWN_CHECK_LOGS)/low_power
 	$(MAKE) --no-print-directory own-checks-low-power 2>&1 | tee $(OWN_CHECK_LOGS)/low_power/own-checks.log
+	$(MAKE) --no-print-directory signoff-low_power_ghz
+	$(MAKE) --no-print-directory own-checks-low_power_ghz 2>&1 | tee $(OWN_CHECK_LOGS)/low_power_ghz/own-checks.log
 	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
 	for rev in base $(ECO_REVISIONS) compact compact_reset low_power; do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
 	$(MAKE) --no-print-directory hold-buffers
@@ -408,14 +410,15 @@ equivalence-eco: $(ECO_REVISIONS:%=equivalence-eco-%)
 # which carry no logic, as the taps do. The own checks trace the scan chains through its
 # netlist and count its flavours.
 define eco_revision
-$(STAMPS)/eco-$(1).sha: $($(1)_START)/final.odb $($(1)_ECO_SCRIPT) eco/timing_eco.tcl $(FLOW_COMMON) $(FUNC_SDC_FILES) \
-    $(SHIFT_SDC) scripts/def_to_gds.py FORCE
+$(STAMPS)/eco-$(1).sha: $($(1)_START)/final.odb $($(1)_ECO_SCRIPT) eco/timing_eco.tcl $(FLOW_COMMON) $($(1)_SETTINGS) \
+    $(FUNC_SDC_FILES) $(SHIFT_SDC) scripts/def_to_gds.py FORCE
 	$$(content_stamp)
 
 $(call eco_file,$(1),.odb): $(STAMPS)/eco-$(1).sha
 	@mkdir -p $($(1)_ECO_BUILD)/logs
 	@echo "eco: $($(1)_LABEL) from $($(1)_START)/final.odb, log in $($(1)_ECO_BUILD)/logs/$($(1)_ECO_NAME).log"
-	FLOW_BUILD=$($(1)_START) ECO_BUILD=$($(1)_ECO_BUILD) NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$$(THREADS) \
+	FLOW_BUILD=$($(1)_START) $(if $($(1)_SETTINGS),FLOW_SETTINGS='$($(1)_SETTINGS)') ECO_BUILD=$($(1)_ECO_BUILD) \
+	    NETLIST=$(NETLIST) SDC=$(FUNC_SDC) THREADS=$$(THREADS) \
 	    $$(RUN_PNR) $($(1)_ECO_SCRIPT) 2>&1 | tee $($(1)_ECO_BUILD)/logs/$($(1)_ECO_NAME).log
 
 $(foreach view,.def .v .spef .sdc .gds _changes.txt,$(call eco_file,$(1),$(view))): $(call eco_file,$(1),.odb)
@@ -423,8 +426,8 @@ $(foreach view,.def .v .spef .sdc .gds _changes.txt,$(call eco_file,$(1),$(view)
 
 eco-$(1): $(call eco_file,$(1),.odb)
 
-eco-changes-$(1): $(FLOW_BUILD)/final.def $(call eco_file,$(1),.def)
-	python3 scripts/eco_changes.py $(FLOW_BUILD)/final.def $(call eco_file,$(1),.def) \
+eco-changes-$(1): $(or $($(1)_CHANGE_BASE),$(FLOW_BUILD)/final.def) $(call eco_file,$(1),.def)
+	python3 scripts/eco_changes.py $(or $($(1)_CHANGE_BASE),$(FLOW_BUILD)/final.def) $(call eco_file,$(1),.def) \
 	    --limit $(ECO_CHANGE_LIMIT_PCT) --list $($(1)_ECO_BUILD)/changes.tsv
 
 signoff-$(1): $(foreach view,.def .v .spef .sdc .gds _changes.txt,$(call eco_file,$(1),$(view)))
@@ -436,7 +439,7 @@ own-checks-$(1): $(call eco_file,$(1),.v) $(call eco_file,$(1),.def) $($(1)_CHAI
 	$$(MAKE) --no-print-directory equivalence-eco-$(1)
 	$$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(call eco_file,$(1),.v) VT_LAYOUT=$(call eco_file,$(1),.v) \
 	    SCAN_CHAIN_LIST=$($(1)_CHAINS)
-	$$(FLOORPLAN_CHECK) $(call eco_file,$(1),.def)
+	$$(FLOORPLAN_CHECK) $(call eco_file,$(1),.def) $($(1)_FLOORPLAN_ARGS)
 	$(if $($(1)_OWN_EXTRA),$$(MAKE) --no-print-directory $($(1)_OWN_EXTRA))
 	@echo "own-checks-$(1): passed"
 
@@ -463,7 +466,7 @@ $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_revision,$(rev))))
 # views, constraints that stand alone, the scan chains, the results of its sign-off run and
 # a manifest. It is assembled beside the last folder and replaces it once every check passed.
 # Nothing is rebuilt here, so a view that is missing or empty stops the target.
-.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power \
+.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power handoff-low_power_ghz \
     handoff-check-faults
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
@@ -512,9 +515,10 @@ handoff_signoff = --revision $* --label "$($*_LABEL)" --top $(TOP) --report $($*
     --signed $$(cut -f2 $(HANDOFF_LOGS)/modes.tsv) --sources $(filter-out build/%,$($*_ECO)) \
     --bound $(HANDOFF_TIMING_BOUND_PS) --power-up-order $(or $($*_POWER_UP_ORDER),required) --pending signoff/pending
 
-handoff: handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power
+handoff: handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power \
+    handoff-low_power_ghz
 
-handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power: handoff-%:
+handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power handoff-low_power_ghz: handoff-%:
 	@echo "handoff: $*, the $($*_LABEL), into $(HANDOFF_DIR)/$*"
 	@for file in $(addprefix $($*_LAYOUT),.gds .v .def) $($*_CHAINS) $($*_SIGNOFF_CONFIG) $($*_SIGNOFF)/report.json \
 	    $($*_SIGNOFF_LOG) $(addprefix $($*_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) $($*_ECO); do \
@@ -1017,3 +1021,40 @@ $(EQ_DIR)/low-power/passed: $(STAMPS)/equivalence-low-power.sha
 	$(call run_equivalence,$(@D),$(LOW_POWER_DIR)/place.v,$(LOW_POWER_SYNTH_DIR)/stages)
 	@touch $@
 
+
+# ---------------------------------------------------------------------------
+# 1.0 GHz low-power revision
+# ---------------------------------------------------------------------------
+
+# A timing ECO of the low-power revision's routed layout, made as the base's: same script,
+# its placement, pins, grid, clock tree and SRAM clock gates held. Its changes are counted
+# against the revision's own cells, and its equivalence, scan shift and floorplan checks
+# take the revision's patched RTL, netlist, chains and settings.
+low_power_ghz_LABEL := 1.0 GHz low-power revision
+low_power_ghz_ECO_BUILD := build/low_power_eco
+low_power_ghz_ECO_NAME := sgm_low_power_ghz
+low_power_ghz_ECO_SCRIPT := eco/sgm_low_power_ghz.tcl
+low_power_ghz_PERIOD_PS := 1000
+low_power_ghz_SIGNOFF_CONFIG ?= signoff/sgm_low_power_ghz.toml
+low_power_ghz_SIGNOFF ?= build/signoff-low-power-ghz
+low_power_ghz_SIGNOFF_LOG ?= build/signoff-logs/signoff-low-power-ghz.log
+low_power_ghz_START := $(LOW_POWER_DIR)
+low_power_ghz_SETTINGS := $(LOW_POWER_SETTINGS)
+low_power_ghz_CHANGE_BASE := $(LOW_POWER_DIR)/final.def
+low_power_ghz_RTL := $(LOW_POWER_RTL_FILES)
+low_power_ghz_REFERENCE := $(LOW_POWER_NETLIST)
+low_power_ghz_STAGES := $(LOW_POWER_SYNTH_DIR)/stages
+low_power_ghz_CHAINS ?= $(LOW_POWER_DIR)/scan_chains.txt
+low_power_ghz_FLOORPLAN_ARGS := --settings flow/settings.tcl $(LOW_POWER_SETTINGS) --regions $(LOW_POWER_DIR)/regions.tsv
+low_power_ghz_LAYOUT ?= $(call eco_file,low_power_ghz)
+low_power_ghz_ECO ?= eco/sgm_low_power_ghz.tcl eco/timing_eco.tcl $(call eco_file,low_power_ghz,_changes.txt) \
+    $(low_power_ghz_ECO_BUILD)/changes.tsv
+
+ECO_REVISIONS += low_power_ghz
+$(eval $(call eco_revision,low_power_ghz))
+
+.PHONY: low-power-ghz
+low-power-ghz: eco-low_power_ghz
+eco: eco-low_power_ghz
+eco-changes: eco-changes-low_power_ghz
+equivalence-eco: equivalence-eco-low_power_ghz
