@@ -480,6 +480,62 @@ if {$antenna_count > 0 || $drc_count > 0} {
     error "the ECO layout has $antenna_count antenna and $drc_count routing violations"
 }
 
+# Extract the routed layout
+extract_layout $eco_build/${eco_name}.spef
+
+# Mend the slew and load on the wires of changed cells
+# A new cell is placed where the repair found room, so on its routed wires a weak hold
+# buffer can miss the slew limit: one of the 1.0 GHz low-power revision's, 41 um from its
+# row buffer's pin, read 332 ps against 320 at SS. The driver of each pin that misses a
+# slew or load limit, where the ECO added or changed it, goes to the next faster flavour of
+# its footprint, which keeps its place and wires and most of its delay. What still misses
+# after two rounds, or hold that the swaps break, stops the stage.
+proc electrical_violators {} {
+    set pins {}
+    foreach kind {-max_slew -max_capacitance} {
+        with_output_to_variable text {report_check_types $kind -violators}
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+                lappend pins $pin
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set mended 0
+for {set round 1} {$round <= 2} {incr round} {
+    set swaps 0
+    foreach pin [electrical_violators] {
+        set net [get_nets -quiet -of_objects [get_pins $pin]]
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+            set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_property $driver instance]]]]
+            if {$inst eq "NULL" || ([info exists base_master([$inst getName])] &&
+                                    [$inst getMaster] eq $base_master([$inst getName]))} continue
+            set faster [faster_flavor [$inst getMaster]]
+            if {$faster eq "NULL"} continue
+            puts [format "Electrical mend, round %d: %s %s to %s, for %s" $round [$inst getName] \
+                      [[$inst getMaster] getName] [$faster getName] $pin]
+            $inst swapMaster $faster
+            incr swaps
+        }
+    }
+    incr mended $swaps
+    if {$swaps == 0} break
+}
+set violators [electrical_violators]
+if {[llength $violators] > 0} {
+    error "slew or load limits missed on the routed wires at [join $violators {, }]"
+}
+if {$mended > 0} {
+    foreach scene $stage_scenes {
+        if {[worst_slack -min -scene $scene] < 0} {
+            error [format "hold misses in %s after the electrical mends: %.1f ps" $scene [worst_slack -min -scene $scene]]
+        }
+    }
+}
+puts "Electrical mends: $mended changed cells moved to a faster flavour; no slew or load limit missed"
+
 # Record the changes against the base
 set change_file [open $eco_build/${eco_name}_changes.txt w]
 puts $change_file "# kind instance base_master eco_master base_place eco_place"
@@ -527,8 +583,7 @@ write_def $eco_build/${eco_name}.def
 write_verilog $eco_build/${eco_name}.v
 write_sdc -mode func $eco_build/${eco_name}.sdc
 
-# Extract and time the ECO layout in every scene
-extract_layout $eco_build/${eco_name}.spef
+# Time the ECO layout in every scene
 foreach scene $stage_scenes {
     report_checks -path_delay max -scenes $scene -group_path_count 20 -digits 1 > $reports/${eco_name}_setup_$scene.rpt
     report_checks -path_delay min -scenes $scene -group_path_count 20 -digits 1 > $reports/${eco_name}_hold_$scene.rpt
