@@ -70,18 +70,33 @@ sgm_ghz,synth_cells,47701
 sgm_ghz,timed_endpoints,53844
 sgm_ghz,wire_length_um,376642
 sgm_low_power,bench_cycles_per_region,256
-sgm_low_power,cell_area_um2,7765.02
+sgm_low_power,cell_area_um2,7740.94
 sgm_low_power,core_area_um2,33179.4
 sgm_low_power,die_area_um2,34863.9
 sgm_low_power,excepted_endpoints,838
 sgm_low_power,exceptions,10
-sgm_low_power,hold_slack_ns,0.001598
+sgm_low_power,hold_slack_ns,0.001786
 sgm_low_power,max_delays_ns,11.0416
 sgm_low_power,period_ns,1.0416
-sgm_low_power,setup_slack_ns,0.051152
+sgm_low_power,power_mw,94.1254
+sgm_low_power,setup_slack_ns,0.110994
 sgm_low_power,synth_cells,46382
 sgm_low_power,timed_endpoints,53986
-sgm_low_power,wire_length_um,393227
+sgm_low_power,wire_length_um,388485
+sgm_low_power_ghz,bench_cycles_per_region,256
+sgm_low_power_ghz,cell_area_um2,7741.64
+sgm_low_power_ghz,core_area_um2,33179.4
+sgm_low_power_ghz,die_area_um2,34863.9
+sgm_low_power_ghz,excepted_endpoints,838
+sgm_low_power_ghz,exceptions,10
+sgm_low_power_ghz,hold_slack_ns,0.001692
+sgm_low_power_ghz,max_delays_ns,11
+sgm_low_power_ghz,period_ns,1
+sgm_low_power_ghz,power_mw,96.3542
+sgm_low_power_ghz,setup_slack_ns,0.069393
+sgm_low_power_ghz,synth_cells,46382
+sgm_low_power_ghz,timed_endpoints,53986
+sgm_low_power_ghz,wire_length_um,388628
 sgm_tolerance,bench_cycles_per_region,256
 sgm_tolerance,cell_area_um2,7993.16
 sgm_tolerance,core_area_um2,33179.4
