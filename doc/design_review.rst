@@ -338,7 +338,9 @@ power aim, and found L1 to L4.
      - The recovery stage keeps every path through a changed cell at
        50 ps or more at SS.
      - The recovery stage's setup histogram at SS in run low-power-1: no
-       end under 41.7 ps
+       end under 41.7 ps. The stage has since left the flow (run
+       low-power-2), and the 1.0 GHz revision's ECO found every path met
+       at 1.0 ns (run low-power-ghz-2)
    * - L2
      - A leaf buffer resized after routing breaks the FF skew bound, or
        moves the latest register ahead of an SRAM tapped under it, and
@@ -349,7 +351,9 @@ power aim, and found L1 to L4.
        check and hold in both modes again, undoing any change that fails
        them.
      - ``make clock-tree`` and sign-off's hold items on the revision, and
-       the stage's list of undone changes (run low-power-1)
+       the stage's list of undone changes (run low-power-1). With no
+       recovery stage nothing changes the tree after routing (runs
+       low-power-2 and low-power-ghz-2)
    * - L3
      - An enable register that loads only on an access loads 0 at the
        access and never again, because the macro's gate is shut in the
@@ -378,7 +382,8 @@ Sign-off's gate-level check of the tolerance revision, on its synthesized
 netlist from one of three random start states, showed a fault that the
 plan's reviews had not. It is in every revision (P1). The locked testbench
 and sign-off's power check on the low-power revision showed two more
-(L5 and L6).
+(L5 and L6). Both are closed: L5 by the row-buffer clocks as built, L6 by
+the locked limits as they now stand.
 
 .. list-table::
    :header-rows: 1
@@ -421,16 +426,27 @@ and sign-off's power check on the low-power revision showed two more
        with a read or a write, and the write clock at an edge with a
        write. The read clock's saving falls to the edges with neither.
      - The locked testbench on the revision's RTL and netlists, with
-       ``SGM_MACRO_CHECKS``
+       ``SGM_MACRO_CHECKS``: sign-off's bench, gate-level and mutant checks
+       in runs low-power-2 and low-power-ghz-2 and in release 1.6
    * - L6
      - The locked limits name the power run ``workload``, which is neither
        a run of the bench (``test=workload,seed=1``) nor plusargs, so
        sign-off's power check, and the drop and power goal that follow
        from it, stop before they measure anything.
      - medium
-     - The three items stand in ``signoff/pending``. ``make
-       power-low-power`` runs sign-off's own power, drop and goal checks
-       from a copy of the locked limits that names the run in full, the
-       run that the base's power comes from.
-     - ``make power-low-power`` (run low-power-1)
+     - The locked limits now leave the power run to sign-off's default,
+       the bench run named after the workload (``test=workload,seed=1``),
+       the run that the base's power comes from. The 1.0 GHz revision
+       gives that run its own period. The stand-in target and the three
+       pending rows are gone.
+     - Sign-off's power, drop and power-goal checks with ``--release`` on
+       both low-power revisions in release 1.6 (runs low-power-2 and
+       low-power-ghz-2 recorded them: 94.1 mW and 96.35 mW)
 
+
+1.0 GHz low-power revision
+--------------------------
+
+The plan for ``sgm_low_power_ghz`` changes no architecture: it repeats the
+base's timing ECO on the low-power revision's routed layout, with the same
+stage, limits and checks, so it was not reviewed again.

@@ -2,7 +2,7 @@ Integration notes
 =================
 
 Quartzite-SGM is delivered as one hard block, placed twice in the
-processor, once for each sensor pair. It comes in five revisions with the
+processor, once for each sensor pair. It comes in six revisions with the
 same outline and pins, and in a compact derivative with a smaller outline
 and the same pins in the same order. The base revision is signed off at 960 MHz. The
 1.0 GHz and 1.1 GHz revisions are timing ECOs on its routed database with
@@ -11,11 +11,13 @@ same database that runs at 960 MHz and makes the tolerance of the
 left-right check a register field. The low-power revision replaces the
 base at the same footprint and pins: it has the base's function at the
 ports in every cycle and is laid out afresh with gated SRAM and register
-clocks, for less power on the same workload. This page gives what you need
+clocks, for less power on the same workload, and its 1.0 GHz revision is a
+timing ECO on its routed database with its grid and clock tree. This page gives what you need
 to place the block, connect it and time it at the chip level. ``make handoff``
 writes the views of each revision into ``build/handoff/base``,
 ``build/handoff/ghz``, ``build/handoff/1100``,
-``build/handoff/tolerance`` and ``build/handoff/low_power``, those of the
+``build/handoff/tolerance``, ``build/handoff/low_power`` and
+``build/handoff/low_power_ghz``, those of the
 compact derivative into ``build/handoff/compact`` and those of its
 power-up fix into ``build/handoff/compact_reset``. The README in each folder lists its files.
 
@@ -53,8 +55,9 @@ Clocks
      - Functional
      - Scan shift
    * - ``core_clk``
-     - 960 MHz in the base and tolerance revisions, 1.0 GHz and 1.1 GHz
-       in the timing ECO revisions
+     - 960 MHz in the base, tolerance and low-power revisions, 1.0 GHz
+       and 1.1 GHz in the timing ECO revisions, 1.0 GHz in the 1.0 GHz
+       low-power revision
      - 100 MHz
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``core_clk``
@@ -137,8 +140,8 @@ assert both, and release ``core_rst_n`` no earlier than 5 rising edges of
 ``reg_clk`` after ``reg_rst_n`` went low. A core that leaves reset before
 the register side's reset has acted can serve a request that power-up left
 high, and write a random value into a configuration register. The base,
-1.0 GHz, 1.1 GHz, tolerance and low-power revisions and the compact
-derivative behave so. After that first reset of the register side, either reset may be
+1.0 GHz, 1.1 GHz, tolerance, low-power and 1.0 GHz low-power revisions and
+the compact derivative behave so. After that first reset of the register side, either reset may be
 asserted alone.
 
 The power-up fix revision (``sgm_compact_reset``) needs no order: its core
@@ -155,8 +158,9 @@ The streams leave 40% of the core period to the outside, the register port
 all counted from the mean clock arrival. The hand-off folders hold the
 constraints of each mode with every budget resolved into numbers and a
 reference pin, so that you can time the block's netlist with its SPEF
-without this repository. In the 1.0 GHz folder ``core_clk`` is timed at
-1000 ps, and in the 1.1 GHz folder at 909.1 ps. The project's own
+without this repository. In the two 1.0 GHz folders (``ghz`` and
+``low_power_ghz``) ``core_clk`` is timed at 1000 ps, and in the 1.1 GHz
+folder at 909.1 ps. The project's own
 constraints are in ``constraints/``:
 
 .. list-table::
@@ -188,7 +192,8 @@ Figures by revision
      - Tolerance, 960 MHz (tolerance-1)
      - Compact, 960 MHz (compact-s13)
      - Power-up fix, 960 MHz (reset-1)
-     - Low-power, 960 MHz (low-power-1)
+     - Low-power, 960 MHz (low-power-2)
+     - Low-power, 1.0 GHz (low-power-ghz-2)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
@@ -196,7 +201,8 @@ Figures by revision
      - +34.7 ps
      - +145.6 ps
      - +145.6 ps
-     - +51.2 ps
+     - +111.0 ps
+     - +69.4 ps
    * - Hold slack, worst corner (FF)
      - +1.4 ps
      - +2.0 ps
@@ -204,7 +210,8 @@ Figures by revision
      - +2.2 ps
      - +1.7 ps
      - +1.7 ps
-     - +1.6 ps
+     - +1.8 ps
+     - +1.7 ps
    * - Power on the bench's workload, TT
      - 111.8 mW
      - 114.8 mW
@@ -213,6 +220,7 @@ Figures by revision
      - 112.5 mW
      - 112.5 mW
      - 94.1 mW
+     - 96.35 mW
    * - Static drop, worst rail
      - 1.07% (7.5 mV)
      - 1.09% (7.7 mV)
@@ -221,6 +229,7 @@ Figures by revision
      - 1.15% (8.0 mV)
      - 1.15% (8.0 mV)
      - 1.01% (7.1 mV)
+     - 1.03% (7.2 mV)
    * - Placed standard cells
      - 52,729
      - 52,795
@@ -228,7 +237,8 @@ Figures by revision
      - 53,101
      - 53,687
      - 53,687
-     - 51,388
+     - 50,855
+     - 50,867
    * - Hold buffers
      - 567
      - 633
@@ -236,14 +246,16 @@ Figures by revision
      - 625
      - 268
      - 268
-     - 1,000
+     - 265
+     - 277
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
 the specification assigns to them, so they are estimates. The 1.1 GHz power
 was measured again in run tolerance-1, once the workload ran at 909.1 ps
-instead of 910 ps (121.9 mW before). The low-power revision's power and
-drop come from ``make power-low-power``, because the locked limits name its
-power run in a way that sign-off refuses (run low-power-1).
+instead of 910 ps (121.9 mW before). Both low-power revisions take their
+power from the bench's workload run, the 1.0 GHz one at 1.0 ns; run
+low-power-1, with the power recovery stage that the revision no longer
+has, measured 94.1 mW and 1,000 hold buffers.
 
 SRAM timing
 -----------
@@ -255,8 +267,8 @@ SRAM pin reaches a block pin, so the chip's own timing never crosses an
 SRAM. What the estimate leaves to the chip is the block as a whole: if the
 SRAMs' real views are slower than the derated ones, the block's internal
 setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz, 6 ps at 1.1 GHz, 35 ps in
-the tolerance revision, 146 ps in the compact derivative, 51 ps in the
-low-power revision) is what absorbs it, and the block must be timed again
+the tolerance revision, 146 ps in the compact derivative, 111 ps in the
+low-power revision, 69 ps in its 1.0 GHz revision) is what absorbs it, and the block must be timed again
 with those views. The 1.1 GHz
 revision has almost none of that room left.
 
@@ -295,17 +307,17 @@ base. The tolerance revision adds one flip-flop to each of two chains of
 1,819, which then hold 1,820 like chains 0 and 1, and its chain list names
 the two. The low-power revision has chains of its own, ordered by clock
 leaf: its five more flip-flops (the slots' ``read_done``) make chains 0 to
-6 hold 1,820 each.
+6 hold 1,820 each. Its 1.0 GHz revision has the same chains.
 
 Telling the revisions apart
 ---------------------------
 
 Firmware tells the revisions apart by the revision byte of ``ID``
 (bits [15:8]). The base, 1.0 GHz and 1.1 GHz revisions and the compact
-derivative and the low-power revision have the same function and
+derivative and the two low-power revisions have the same function and
 registers and read 0x01, so they differ only in the clock that the chip
-runs them at, the derivative in its outline and the low-power revision in
-its power. The tolerance revision reads 0x02 and has
+runs them at, the derivative in its outline and the low-power revisions in
+their power. The tolerance revision reads 0x02 and has
 ``CHECK``. The power-up fix revision reads 0x03, has the base's registers
 and needs no power-up order of the resets. The register map is in the
 interface description, section Register port.
@@ -345,6 +357,10 @@ interface description, section Register port.
      - 960 MHz
      - 0x01
      - None, 0x20 reads 0
+   * - Low-power, 1.0 GHz (``sgm_low_power_ghz``)
+     - 1.0 GHz
+     - 0x01
+     - None, 0x20 reads 0
 
 The 1.0 GHz revision
 --------------------
@@ -373,6 +389,24 @@ with the base's LEF, pins and clock insertion; only its timing views and GDS
 differ. Its worst setup slack at SS is +5.6 ps, inside the block; its
 worst output path keeps +140.4 ps within the 60% of the period that its
 budget leaves the block.
+
+The 1.0 GHz low-power revision
+------------------------------
+
+``sgm_low_power_ghz`` is the low-power revision at 1.0 GHz. The ECO stage
+``eco/sgm_low_power_ghz.tcl`` runs the base's timing ECO steps on the
+low-power revision's routed database, with the clock tree, its SRAM clock
+gates and their trunk pads held. At 1000 ps the revision already met setup
+by 68.7 ps on the flow's timing, so nothing was swapped, resized or moved
+for setup, and the stage padded the 11 hold ends under its 3 ps margin with
+12 hold buffers (0.02% of the revision's standard cells, run
+low-power-ghz-2, ``runs/r021-sgm-low-power-ghz.rst``), one of which it
+moved to LVT to keep the slew limit on its 41 um wire. Ports, pins,
+outline, grid, clock tree and every register are those of the 960 MHz
+low-power layout, as sign-off's frozen check confirms, so a chip built
+with the low-power revision's LEF, pins and clock insertion takes it
+without change, apart from its timing views and GDS. Its scan chains are
+the low-power revision's, and it needs the power-up order of the resets.
 
 The tolerance revision
 ----------------------

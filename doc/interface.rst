@@ -397,8 +397,9 @@ that power-up left high, and make an access with whatever address, write
 flag and data power-up left in the held command, so that a configuration
 register may hold a random value. Once the register side has been reset,
 the resets may again be asserted and released in any order. The rule holds
-for every revision but the power-up fix, the low-power revision included,
-whose ports behave as the base's in every cycle.
+for every revision but the power-up fix, the low-power revision and its
+1.0 GHz revision included, whose ports behave as the base's in every
+cycle.
 
 The power-up fix revision (``sgm_compact_reset``, ``ID`` revision 0x03)
 removes this rule. Its core makes no register access while ``reg_rst_n``

@@ -367,6 +367,12 @@ In ``scan_mode`` both synchronizers are bypassed, and each pin drives
 built from kit gates, an AND of ``scan_mode`` and the pin, so that
 ``scan_mode`` at 0 cuts the pin from the logic in every netlist.
 
+At power-up ``core_rst_n`` must stay low until ``reg_rst_n`` has been low
+for 5 rising edges of ``reg_clk`` (interface, section Resets). Every
+revision needs that order but the power-up fix ``sgm_compact_reset``: the
+base, the 1.0 GHz and 1.1 GHz revisions, the tolerance revision, the
+compact derivative, and both low-power revisions, 960 MHz and 1.0 GHz.
+
 Timing plan
 ~~~~~~~~~~~
 
@@ -679,8 +685,10 @@ die, pins, macros, grid, clocks, modes and constraints. Its RTL is the
 base's with ``flow/low_power/sgm_low_power_rtl.patch``, and it is laid out
 afresh from its own synthesis with the base's flow and the settings in
 ``flow/low_power/settings.tcl``. It gates the SRAM clocks and the clocks of
-the idle flip-flop banks, holds the SRAM inputs between accesses, and
-recovers power on paths with slack after routing.
+the idle flip-flop banks, and holds the SRAM inputs between accesses. Its
+1.0 GHz revision ``sgm_low_power_ghz`` is a timing ECO of its routed
+layout, as ``sgm_ghz`` is of the base's (section 1.0 GHz low-power
+revision).
 
 Clock gates
 ~~~~~~~~~~~
@@ -778,24 +786,36 @@ volume gate drives its SRAM directly. A trunk that runs farther than 80 um
 gets a repeater midway. The gates start a level higher than the base's
 SRAMs, and each trunk then moves up or down its branch, on placement wires,
 until its SRAMs come at least 8 ps before the latest register and lead the
-earliest by at most 70 ps, at SS and at FF. On the routed wires, up to
-three passes of leaf flavours hold the registers' early arrivals at FF in
-a 17 ps window. The chains are ordered by clock leaf, as in the compact
-derivative.
+earliest by at most 70 ps, at SS and at FF. A trunk also moves up while
+more than a tenth of its SRAMs' data inputs miss hold at FF, and where the
+level above leads too far it goes back to that level behind LVT clock
+buffers (``BUFx4_ASAP7_75t_L``, the register tree's flavour), one more each
+round until it no longer leads too far, at most four. The volume SRAMs so
+come 24 to 34 ps before the request flip-flops that feed them at FF, and
+the revision needs 265 hold buffers where the base needs 567 (run
+low-power-2). On the routed wires, up to three passes of leaf flavours hold
+the registers' early arrivals at FF in a 17 ps window. The chains are
+ordered by clock leaf, as in the compact derivative.
 
-Power recovery
-~~~~~~~~~~~~~~
+The revision has no power recovery stage. Run low-power-1 had one after
+routing, which moved 3,779 cells to a slower flavour or a smaller drive,
+took the worst setup end at SS from over 100 ps to 51.1 ps and saved
+0.06 mW of 94.17 mW. The slack is worth more to the 1.0 GHz revision.
 
-After routing, ``flow/low_power/recover.tcl`` moves standard cells to a
-slower flavour or a smaller drive where every path through the cell keeps
-50 ps of setup slack at SS and 1 ps of hold slack at FF in both modes. The
-1.0 GHz step takes 41.7 ps from every path (the period falls by 41.7 ps
-and the uncertainty stays), so the floor keeps the revision able to take
-the base's timing ECO (design review L1). Clock-tree cells, registers,
-scan enable trees, port buffers and tie cells are left alone (L2). The
-stage times the result on fresh extraction, takes back every change on a
-failing path, pads hold at an end that no change answers for, and runs the
-clock-tree check in both modes again.
+1.0 GHz low-power revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sgm_low_power_ghz`` runs the low-power revision at a 1.0 ns core clock
+in ``func``. It is the base's timing ECO stage (``eco/timing_eco.tcl``,
+called by ``eco/sgm_low_power_ghz.tcl`` with the revision's settings) on
+the revision's routed database: sizing, buffering and flavour swaps, with
+the clock tree's cells, the SRAM clock gates and the trunk pads held, and
+at most 3% of the revision's standard cells added, resized or moved. Its
+function, pins, pin order, outline, grid and clock tree are those of the
+960 MHz low-power layout, which sign-off holds by its [frozen] table, and
+its workload power is measured on the same bench run at the 1.0 ns period.
+The revision keeps the power-up order of the resets (interface, section
+Resets).
 
 RTL freeze
 ----------

@@ -522,6 +522,16 @@ lockstep-long`` runs eight seeds of 3,000,000 cycles. ``make
 lockstep-fault`` plants a revision that drops the row buffers' writes of
 column 31 and must fail on a result beat.
 
+1.0 GHz low-power revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO netlist of ``sgm_low_power_ghz`` is proved equal to the
+revision's patched RTL (``make equivalence-eco-low_power_ghz``, on the
+revision's synthesis stages), the scan shift runs through all eight chains
+of its netlist, and sign-off runs the locked testbench on it from random
+and all-ones start states, with the row-buffer access
+checks on (runs low-power-ghz-2 and release-1.6).
+
 Power
 ~~~~~
 
@@ -531,9 +541,9 @@ per-instance table and the activity of every pin. It checks that the
 groups add up to ``power_mw`` and that each macro's pins add up to its
 instance's power, and stops on a missing file, figure or column and on a
 line that it cannot read. ``make power-breakdown-faults`` feeds it nine
-broken inputs, each of which must stop it. ``make power-low-power`` runs
-sign-off's power, drop and goal checks on the revision from a copy of the
-locked limits that names the workload run in full (design review L6).
+broken inputs, each of which must stop it. The workload power of both
+low-power revisions comes from sign-off's own power check on the bench's
+workload run, at 1.0416 ns and at 1.0 ns (design review L6, closed).
 
 Known weaknesses
 ----------------

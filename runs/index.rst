@@ -382,4 +382,40 @@ are placed standard cells, taps and macros excluded.
      - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078, 7,765
      - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687, 51,388
      - `r019-release-1.5 <r019-release-1.5.rst>`__
-
+   * - low-power-2
+     - f7ee71c
+     - low-power revision without recovery, SRAM trunks moved by their
+       inputs' hold; sign-off PASS with ``--record``, 94.1 mW, 265 hold
+       buffers, every own check passed
+     - +111.0
+     - 0
+     - +17.1
+     - 0
+     - 0
+     - 7,741
+     - 50,855
+     - `r020-sgm-low-power-2 <r020-sgm-low-power-2.rst>`__
+   * - low-power-ghz-1
+     - 2d42244
+     - 1.0 GHz timing ECO of low-power-2; sign-off FAIL on one slew at SS
+       (332 ps against 320, a new hold buffer 41 um from its row buffer)
+     - +69.4
+     - 0
+     - +23.2
+     - 0
+     - 0
+     - 7,742
+     - 50,867
+     - `r021-sgm-low-power-ghz <r021-sgm-low-power-ghz.rst>`__
+   * - low-power-ghz-2
+     - 94b441f
+     - the same with the ECO's slew mend (one hold buffer to LVT); sign-off
+       PASS with ``--record``, 96.35 mW, 12 cells added (0.02%)
+     - +69.4
+     - 0
+     - +23.2
+     - 0
+     - 0
+     - 7,742
+     - 50,867
+     - `r021-sgm-low-power-ghz <r021-sgm-low-power-ghz.rst>`__

@@ -9,6 +9,12 @@ the goal of 100.0 mW. Sign-off is OPEN, with every check passed but the
 three that the locked limits' name of the power run stops (design review
 L6).
 
+This run decided that the power recovery stage does not pay for itself:
+it left the revision's flow afterwards, and run low-power-2
+(``runs/r020-sgm-low-power-2.rst``) lays the revision out without it. The
+commands below that name ``flow/low_power/recover.tcl`` and ``make
+power-low-power`` refer to commit 4e20f40.
+
 Breakdown of the base
 ---------------------
 
