@@ -1,6 +1,81 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 signs the low-power revision off with ``--release`` and adds
+an eighth configuration, its 1.0 GHz revision ``sgm_low_power_ghz``. The
+locked limits of the low-power revision now leave the power run to the
+bench's workload run, so the revision's power, drop and power goal are
+sign-off's own again (design review L6). From a clean checkout of b19d013
+beside the locked limits, all eight configurations pass the whole sign-off
+with ``--release`` and every own check, and ``make handoff`` wrote the
+eight folders once every sign-off had ended, all from that one commit (run
+release-1.6, ``runs/r022-release-1.6.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* ``signoff/sgm_low_power.limits.toml`` is the locked file as it now
+  stands. The stand-in target ``make power-low-power``, its copy of the
+  limits and the three ``sgm_low_power:`` rows of ``signoff/pending`` are
+  gone; ``signoff/pending`` is empty.
+* The low-power revision has no power recovery stage: run low-power-1's
+  stage changed 3,779 cells for 0.06 mW and took the worst setup end at SS
+  to 51.1 ps. Laid out again without it (run low-power-2,
+  ``runs/r020-sgm-low-power-2.rst``), the revision has +111.0 ps of setup
+  at SS, +1.8 ps of hold at FF and 94.1 mW on the workload, with
+  50,855 cells.
+* The revision's hold buffers fell from 1,000 to 265 (the base has 567).
+  ``make hold-cause`` showed that the volume slots' write data took most of
+  them, because the window had moved the trunks of slots 0 and 1 down to
+  where their SRAMs trailed the request flip-flops that feed them at FF.
+  Each SRAM gate's trunk now also moves up while a tenth of its SRAMs'
+  inputs miss hold, behind LVT pads where the level above leads too far.
+  The base and the derivative set none of it and rebuild as before.
+* ``sgm_low_power_ghz`` (``signoff/sgm_low_power_ghz.toml``,
+  ``make low-power-ghz``, run low-power-ghz-2,
+  ``runs/r021-sgm-low-power-ghz.rst``) is the base's timing ECO stage on the
+  revision's routed layout. At 1.0 ns the revision already met setup by
+  68.7 ps at SS on the flow's timing, so nothing needed repair for setup;
+  the stage padded the 11 hold ends under its 3 ps margin with 12 buffers,
+  0.02% of the revision's cells. Its workload power at 1.0 GHz is
+  96.35 mW against about 96.4 mW expected.
+* The timing ECO stage now checks slew and load on its routed wires. The
+  first 1.0 GHz low-power layout (run low-power-ghz-1) failed sign-off's
+  slew limit at one new hold buffer, 41 um from its row buffer's pin
+  (332 ps against 320 at SS). The stage moves such a driver, where the ECO
+  added or changed it, to the next faster flavour of its footprint, which
+  keeps its place and wires, and stops if a limit is still missed. The
+  base's three ECOs rebuild to the same layouts.
+* ``make signoff`` signs off eight configurations and ``make handoff``
+  writes ``build/handoff/low_power_ghz`` as well.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* No sign-off item is pending, and ``signoff/pending`` is empty.
+* ``hold5469``, one of the 1.0 GHz low-power revision's new hold buffers,
+  is 6 ps under the slew limit at SS. The ECO stage's check acts only on a
+  miss.
+* The SRAM trunks' hold share of a tenth and the pad cell were tried on
+  one placement of the low-power revision.
+* The row buffers' read clock carries the write edges too, and row 7 is
+  written, because the locked SRAM model checks the write port at the read
+  clock's edges (L5). That costs about 0.9 mW of the read clock's saving.
+* Both low-power revisions keep the power-up order rule (L4), as the base
+  does; only the power-up fix revision is free of it.
+* The low-power revision's remaining hold buffers sit mostly on
+  ``cin_data`` into the fill unit's held registers, which its gated tree
+  clocks 36 ps after the port budget's reference at FF (21 ps in the
+  base), and on the top-right path's row-buffer inputs, whose trunk has no
+  level left above it.
+* The lockstep bench's register tasks repeat blocks of the locked
+  testbench, and ``scripts/hold_cause.tcl`` reads its settings as
+  ``scripts/clock_tree.tcl`` does, in lines of the same shape.
+* The open points of release 1.4 below still hold.
+
 Release 1.5
 -----------
 

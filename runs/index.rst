@@ -419,3 +419,15 @@ are placed standard cells, taps and macros excluded.
      - 7,742
      - 50,867
      - `r021-sgm-low-power-ghz <r021-sgm-low-power-ghz.rst>`__
+   * - release-1.6
+     - b19d013
+     - eight sign-offs with ``--release``, PASS; every own check and the
+       hand-off of all eight
+     - +113.1, +71.5, +5.6, +34.7, +145.6, +145.6, +111.0, +69.4
+     - 0
+     - +15.8, +16.0, +16.0, +16.1, +14.9, +14.9, +17.1, +23.2
+     - 0
+     - 0
+     - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078, 7,741, 7,742
+     - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687, 50,855, 50,867
+     - `r022-release-1.6 <r022-release-1.6.rst>`__

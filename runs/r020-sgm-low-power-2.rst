@@ -30,7 +30,9 @@ that it pads, takes the worst hold path to each at FF in ``func`` on the
 layout's own extraction, and gives its launching and capturing registers,
 the early clock arrival at the launch, the late one at the capture, the
 hold time, the data path's own delay without the buffers, and the delay
-that the buffers add. Grouped by launch and capture, the largest groups:
+that the buffers add. Low-power-1's layout was read from release 1.5's
+build folder, by naming it in ``HOLD_CAUSE_LAYOUTS``. Grouped by launch and
+capture, the largest groups:
 
 .. list-table::
    :header-rows: 1
