@@ -18,13 +18,16 @@ foreach vt {R L} {
         read_liberty $lib_dir/asap7sc7p5t_$name
     }
 }
-read_liberty $lib_dir/fakeram_256x128.lib
-read_liberty $lib_dir/fakeregfile_128x64.lib
+foreach macro $::env(SYNTH_MACROS) {
+    read_liberty $lib_dir/$macro.lib
+}
 
 # Read the wires of the kit
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
-read_lef $platform/lef/fakeram_256x128.lef $platform/lef/fakeregfile_128x64.lef
+foreach macro $::env(SYNTH_MACROS) {
+    read_lef $platform/lef/$macro.lef
+}
 flow_source $platform/setRC.tcl
 
 # Bar cells that scan insertion or layout can't take

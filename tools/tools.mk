@@ -8,12 +8,14 @@ LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 CELL_LIBS := $(foreach vt,RVT LVT SLVT,$(addprefix $(LIB_DIR)/asap7sc7p5t_, \
     AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
     SIMPLE_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib))
-MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib
+# Macros of the design, as its design file lists them; a derivative with other macros sets its own
+MACROS := $(call json," ".join(d["macros"]))
+MACRO_LIBS = $(MACROS:%=$(LIB_DIR)/%.lib)
 
 # Synthesis: gatesyn runs tools/synth.tcl
 define run_synthesis
 SYNTH_TOP='$(TOP)' SYNTH_FILES='$(RTL_FILES)' SYNTH_INCLUDES='$(RTL_INCLUDES)' SYNTH_SDC='$(FUNC_SDC)' \
-SYNTH_DIR='$(SYNTH_DIR)' SYNTH_THREADS='$(THREADS)' gatesyn tools/synth.tcl
+SYNTH_MACROS='$(MACROS)' SYNTH_DIR='$(SYNTH_DIR)' SYNTH_THREADS='$(THREADS)' gatesyn tools/synth.tcl
 endef
 
 # Place and route: laypnr runs one stage script, with its own options from pnr_options.tcl
