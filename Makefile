@@ -1058,3 +1058,30 @@ low-power-ghz: eco-low_power_ghz
 eco: eco-low_power_ghz
 eco-changes: eco-changes-low_power_ghz
 equivalence-eco: equivalence-eco-low_power_ghz
+
+# ---------------------------------------------------------------------------
+# 16-disparity derivative
+# ---------------------------------------------------------------------------
+
+# The derivative is the low-power revision with the power-up fix, at 16 disparities on
+# memories sized for them: one fakeram_256x64 a volume slot and two row buffers a path. Its
+# RTL, benches and cases are one patch series on a copy of the frozen sources: the
+# low-power revision's patch, the power-up fix's patches, then the derivative's top, its
+# memories and its benches. Its top is quartzite_sgm_d16, so that its views can sit in one
+# library beside the base's, and it is laid out afresh in an outline of its own.
+D16_DIR := build/d16
+D16_SOURCE := $(D16_DIR)/source
+D16_TOP := quartzite_sgm_d16
+D16_MACROS := fakeram_256x64 fakeregfile_128x64
+D16_OWN_PATCHES := flow/d16/sgm_d16_rtl.patch flow/d16/sgm_d16_memory.patch flow/d16/sgm_d16_tests.patch
+D16_PATCHES := $(LOW_POWER_PATCHES) $(COMPACT_RESET_PATCHES) $(D16_OWN_PATCHES)
+D16_DESIGN := $(D16_DIR)/design.json
+D16_RTL_FILES := $(RTL_FILES:%=$(D16_SOURCE)/%)
+D16_SYNTH_DIR := $(D16_DIR)/synth
+D16_NETLIST := $(D16_SYNTH_DIR)/$(D16_TOP).v
+D16_BENCH_MODELS = $(patsubst sim/%,$(D16_SOURCE)/sim/%,$(BENCH_MODELS)) $(D16_SOURCE)/sim/fakeram_256x64.sv
+
+$(eval $(call patched_revision,d16,D16,16-disparity derivative,--revision-id 3))
+
+$(D16_NETLIST): TOP = $(D16_TOP)
+$(D16_NETLIST): MACROS = $(D16_MACROS)

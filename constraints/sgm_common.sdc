@@ -16,13 +16,13 @@ set_timing_derate -late 1.05
 # SRAM views are typical only, so their cells get 10%
 # The timer leaves check arcs underated unless -cell_check names them. It derates a setup
 # check by the late factor and a hold check by the early one, so both are 1.10 to lengthen
-# the SRAMs' setup and hold times alike.
-foreach macro {fakeram_256x128 fakeregfile_128x64} {
-    set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
-    set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
-    set_timing_derate -early -cell_check 1.10 [get_lib_cells */$macro]
-    set_timing_derate -late -cell_check 1.10 [get_lib_cells */$macro]
-}
+# the SRAMs' setup and hold times alike. The SRAMs are those of the design's libraries, so
+# that a derivative on other SRAMs takes the same rule.
+set sram_cells [get_lib_cells {*/fakeram_* */fakeregfile_*}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+set_timing_derate -early -cell_check 1.10 $sram_cells
+set_timing_derate -late -cell_check 1.10 $sram_cells
 
 # Drivers and loads
 # The timing views for the chip leave the drivers out, because a model written with them

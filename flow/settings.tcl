@@ -8,6 +8,7 @@ set cell_lefs {}
 foreach vt $vt_flavors {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
+set design_top quartzite_sgm
 set macro_masters {fakeram_256x128 fakeregfile_128x64}
 set macro_lefs {}
 set macro_liberty {}

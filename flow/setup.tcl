@@ -10,7 +10,7 @@ if {[info exists ::env(FLOW_SETTINGS)]} {
     }
 }
 
-set top quartzite_sgm
+set top $design_top
 set build $::env(FLOW_BUILD)
 file mkdir $build
 
