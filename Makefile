@@ -16,6 +16,10 @@ FLOORPLAN_CHECK ?= python3 scripts/floorplan_check.py --regions build/flow/regio
 # Make build/ where a fresh clone lacks it
 $(shell if [ -L build ]; then mkdir -p "$$(readlink build)"; elif [ ! -e build ]; then mkdir build; fi)
 
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
 # Design facts from design.json
 json = $(shell python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); print($(1))' 2>/dev/null)
 TOP := $(call json,d["top"])
@@ -99,6 +103,25 @@ $(2)/%.odb: $(1)/%.sha
 endef
 
 $(eval $(call layout_stages,$(STAMPS),$(FLOW_BUILD),))
+
+# Targets of a layout made afresh in a folder of its own: its views, each stage, and the
+# early sign-off of its placement
+# $(1) name, $(2) build folder, $(3) sign-off configuration, $(4) more inputs of the early run
+define layout_targets
+.PHONY: $(1) $(FLOW_STAGES:%=$(1)-%) early-$(1)
+
+$(1): $(addprefix $(2)/,final.def final.v final.sdc final.gds scan_chains.txt)
+$(FLOW_STAGES:%=$(1)-%): $(1)-%: $(2)/%.odb
+
+$(2)/place.def: $(2)/place.odb
+	@test -f $$@ || { echo "flow: the placement stage wrote no $$@"; exit 1; }
+$(addprefix $(2)/,final.def final.v final.sdc final.gds scan_chains.txt): $(2)/final.odb
+	@test -f $$@ || { echo "flow: the final stage wrote no $$@"; exit 1; }
+
+# Constraints and taps on the placed layout
+early-$(1): $(2)/place.def $(4)
+	signoff run $(3) -j $$(THREADS) --early $$< --out build/signoff-early-$(1)
+endef
 
 $(FLOW_STAGES): %: $(FLOW_BUILD)/%.odb
 
@@ -228,9 +251,11 @@ SLVT_LIMIT_PCT := 35
 KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
     $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
 
+MACRO_MODELS ?= $(wildcard sim/*.sv)
+
 # $(1) netlist, $(2) output folder, $(3) more options
 scan_shift = python3 scripts/scan_shift.py $(1) --design $(DESIGN_JSON) --chains $(SCAN_CHAINS) \
-    --cell-models $(KIT_CELL_MODELS) --macro-models $(wildcard sim/*.sv) --out $(2) $(3) -- $(SCAN_SIMULATOR)
+    --cell-models $(KIT_CELL_MODELS) --macro-models $(MACRO_MODELS) --out $(2) $(3) -- $(SCAN_SIMULATOR)
 
 own-checks: scan-shift vt-share reset-xcheck
 	$(FLOORPLAN_CHECK) $(FINAL_DEF)
@@ -294,12 +319,15 @@ hold-buffers:
 # capture it, their clock arrivals at FF, the hold time and the delay that the buffers add
 HOLD_CAUSE_DIR ?= build/hold-cause
 HOLD_CAUSE_LAYOUTS ?= base:$(FLOW_BUILD)/final low_power:$(LOW_POWER_DIR)/final
+# A derivative's settings files, for layouts on other SRAMs
+HOLD_CAUSE_SETTINGS ?=
 .PHONY: hold-cause
 hold-cause:
 	@for entry in $(HOLD_CAUSE_LAYOUTS); do \
 	    name=$${entry%%:*}; layout=$${entry#*:}; mkdir -p $(HOLD_CAUSE_DIR)/$$name; \
 	    echo "hold-cause: $$name from $$layout.odb, log in $(HOLD_CAUSE_DIR)/$$name.log"; \
-	    HOLD_CAUSE_LAYOUT=$$layout.odb HOLD_CAUSE_SPEF=$$layout.spef HOLD_CAUSE_SDC=$(FUNC_SDC) HOLD_CAUSE_CORNER=ff \
+	    FLOW_SETTINGS='$(HOLD_CAUSE_SETTINGS)' HOLD_CAUSE_LAYOUT=$$layout.odb HOLD_CAUSE_SPEF=$$layout.spef HOLD_CAUSE_SDC=$(FUNC_SDC) \
+	    HOLD_CAUSE_CORNER=ff \
 	        HOLD_CAUSE_OUT=$(HOLD_CAUSE_DIR)/$$name $(RUN_PNR) scripts/hold_cause.tcl > $(HOLD_CAUSE_DIR)/$$name.log 2>&1 \
 	        || { tail -n 5 $(HOLD_CAUSE_DIR)/$$name.log; echo "hold-cause: $$name failed"; exit 1; }; \
 	    python3 scripts/hold_cause.py $(HOLD_CAUSE_DIR)/$$name/ends.tsv || exit 1; \
@@ -701,20 +729,9 @@ compact_CHAINS ?= $(COMPACT_BUILD)/scan_chains.txt
 compact_ECO :=
 
 $(eval $(call layout_stages,$(COMPACT_STAMPS),$(COMPACT_BUILD),$(COMPACT_SETTINGS)))
+$(eval $(call layout_targets,compact,$(COMPACT_BUILD),$(compact_SIGNOFF_CONFIG)))
 
-.PHONY: compact $(FLOW_STAGES:%=compact-%) early-compact signoff-compact own-checks-compact compact-region-fault
-
-compact: $(COMPACT_VIEWS)
-$(FLOW_STAGES:%=compact-%): compact-%: $(COMPACT_BUILD)/%.odb
-
-$(COMPACT_BUILD)/place.def: $(COMPACT_BUILD)/place.odb
-	@test -f $@ || { echo "flow: the placement stage wrote no $@"; exit 1; }
-$(COMPACT_VIEWS): $(COMPACT_BUILD)/final.odb
-	@test -f $@ || { echo "flow: the final stage wrote no $@"; exit 1; }
-
-# Constraints and taps on the placed layout
-early-compact: $(COMPACT_BUILD)/place.def
-	signoff run $(compact_SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early-compact
+.PHONY: signoff-compact own-checks-compact compact-region-fault
 
 signoff-compact: $(COMPACT_VIEWS)
 	@mkdir -p build/signoff-logs
@@ -926,20 +943,9 @@ low_power_CHAINS ?= $(LOW_POWER_DIR)/scan_chains.txt
 low_power_ECO :=
 
 $(eval $(call layout_stages,$(LOW_POWER_STAMPS),$(LOW_POWER_DIR),$(LOW_POWER_SETTINGS),$(LOW_POWER_NETLIST)))
+$(eval $(call layout_targets,low-power,$(LOW_POWER_DIR),$(low_power_SIGNOFF_CONFIG),$(LOW_POWER_DESIGN)))
 
-.PHONY: low-power $(FLOW_STAGES:%=low-power-%) early-low-power signoff-low-power own-checks-low-power
-
-low-power: $(LOW_POWER_VIEWS)
-$(FLOW_STAGES:%=low-power-%): low-power-%: $(LOW_POWER_DIR)/%.odb
-
-$(LOW_POWER_DIR)/place.def: $(LOW_POWER_DIR)/place.odb
-	@test -f $@ || { echo "flow: the placement stage wrote no $@"; exit 1; }
-$(LOW_POWER_VIEWS): $(LOW_POWER_DIR)/final.odb
-	@test -f $@ || { echo "flow: the final stage wrote no $@"; exit 1; }
-
-# Constraints and taps on the placed layout
-early-low-power: $(LOW_POWER_DIR)/place.def $(LOW_POWER_DESIGN)
-	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) --early $< --out build/signoff-early-low-power
+.PHONY: signoff-low-power own-checks-low-power
 
 signoff-low-power: $(LOW_POWER_VIEWS) $(LOW_POWER_DESIGN)
 	@mkdir -p build/signoff-logs
@@ -1085,3 +1091,77 @@ $(eval $(call patched_revision,d16,D16,16-disparity derivative,--revision-id 3))
 
 $(D16_NETLIST): TOP = $(D16_TOP)
 $(D16_NETLIST): MACROS = $(D16_MACROS)
+
+# Layout of the derivative in its own outline, with the low-power revision's settings and its own
+D16_SETTINGS := $(LOW_POWER_SETTINGS) flow/d16/settings.tcl
+D16_STAMPS := $(STAMPS)/d16
+D16_VIEWS := $(addprefix $(D16_DIR)/,final.def final.v final.sdc final.gds scan_chains.txt)
+D16_UTILIZATION_PCT := 52.0
+D16_ASPECT := 1.893
+d16_floorplan_check = $(FLOORPLAN_CHECK) $(1) --settings flow/settings.tcl $(D16_SETTINGS) \
+    --utilization $(D16_UTILIZATION_PCT) --aspect $(D16_ASPECT) --regions $(D16_DIR)/regions.tsv
+
+d16_LABEL := 16-disparity derivative
+d16_POWER_UP_ORDER := free
+d16_SIGNOFF_CONFIG ?= signoff/sgm_d16.toml
+d16_SIGNOFF ?= build/signoff-d16
+d16_SIGNOFF_LOG ?= build/signoff-logs/signoff-d16.log
+d16_LAYOUT ?= $(D16_DIR)/final
+d16_CHAINS ?= $(D16_DIR)/scan_chains.txt
+d16_ECO :=
+
+$(eval $(call layout_stages,$(D16_STAMPS),$(D16_DIR),$(D16_SETTINGS),$(D16_NETLIST)))
+$(eval $(call layout_targets,d16,$(D16_DIR),$(d16_SIGNOFF_CONFIG),$(D16_DESIGN)))
+
+.PHONY: signoff-d16 own-checks-d16 equivalence-d16
+
+signoff-d16: $(D16_VIEWS) $(D16_DESIGN)
+	@mkdir -p build/signoff-logs
+	signoff run $(d16_SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out $(d16_SIGNOFF) 2>&1 | tee $(d16_SIGNOFF_LOG)
+
+# Equivalence of every netlist of the derivative's flow with its patched RTL
+# The routed netlist holds the fill cells, which carry no logic, as the taps do.
+D16_EQUIVALENCE := synth:$(D16_NETLIST) place:$(D16_DIR)/place.v final:$(D16_DIR)/final.v
+
+define d16_equivalence
+$(STAMPS)/equivalence-d16-$(1).sha: $(2) $(D16_NETLIST) $(D16_RTL_FILES) $(EQ_PREPARE) tools/tools.mk FORCE
+	$$(content_stamp)
+
+$(EQ_DIR)/d16-$(1)/passed: TOP = $(D16_TOP)
+$(EQ_DIR)/d16-$(1)/passed: MACROS = $(D16_MACROS)
+$(EQ_DIR)/d16-$(1)/passed: RTL_FILES = $(D16_RTL_FILES)
+$(EQ_DIR)/d16-$(1)/passed: PHYSICAL_CELLS += $(if $(filter final,$(1)),$(foreach vt,R L SL,FILLER_ASAP7_75t_$(vt) FILLERxp5_ASAP7_75t_$(vt)))
+$(EQ_DIR)/d16-$(1)/passed: $(STAMPS)/equivalence-d16-$(1).sha
+	@echo "equivalence: $(2) against the patched RTL"
+	$$(call run_equivalence,$$(@D),$(2),$(D16_SYNTH_DIR)/stages)
+	@touch $$@
+endef
+
+$(foreach entry,$(D16_EQUIVALENCE),$(eval $(call d16_equivalence,$(word 1,$(subst :, ,$(entry))),$(word 2,$(subst :, ,$(entry))))))
+
+equivalence-d16: $(foreach entry,$(D16_EQUIVALENCE),$(EQ_DIR)/d16-$(word 1,$(subst :, ,$(entry)))/passed)
+
+# Own checks of the derivative
+# The scan shift, the flavour count and the four-state reset test read the derivative's design
+# file, whose top, sources and SRAMs are the patched copy's.
+D16_OWN_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(D16_DESIGN) BENCH_MODELS="$(D16_BENCH_MODELS)" \
+    MACRO_MODELS="$(filter $(D16_SOURCE)/sim/%,$(D16_BENCH_MODELS))"
+
+own-checks-d16: $(D16_VIEWS) $(D16_DESIGN)
+	$(D16_OWN_MAKE) scan-shift vt-share SCAN_NETLIST=$(D16_DIR)/final.v VT_LAYOUT=$(D16_DIR)/final.v SCAN_CHAIN_LIST=$(d16_CHAINS)
+	$(D16_OWN_MAKE) reset-xcheck RESET_XCHECK_BENCH=$(D16_SOURCE)/tests/reset_xcheck_tb.sv
+	$(call d16_floorplan_check,$(D16_DIR)/final.def)
+	$(MAKE) --no-print-directory equivalence-d16
+	$(MAKE) --no-print-directory clock-tree-d16 hold-buffers-d16
+	@echo "own-checks-d16: passed"
+
+# Clock tree, hold buffers by class and their cause, on sign-off's parasitics
+.PHONY: clock-tree-d16 hold-buffers-d16
+clock-tree-d16:
+	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_DIR=build/clock-tree-d16 \
+	    CLOCK_TREE_LAYOUTS=d16:$(D16_DIR)/final.odb:$(d16_SIGNOFF)/parasitics:1041.6:$(subst $(space),$(comma),$(D16_SETTINGS))
+
+hold-buffers-d16:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	python3 scripts/hold_buffers.py $(D16_DIR)/final.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_d16.tsv
+	$(MAKE) --no-print-directory hold-cause HOLD_CAUSE_LAYOUTS=d16:$(D16_DIR)/final HOLD_CAUSE_SETTINGS='$(D16_SETTINGS)'

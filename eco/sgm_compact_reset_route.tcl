@@ -1,11 +1,6 @@
 # Routing of the power-up fix's changed nets, every other net held
 
 source [file join [file dirname [info script]] .. flow settings.tcl]
-if {[info exists ::env(FLOW_SETTINGS)]} {
-    foreach file $::env(FLOW_SETTINGS) {
-        source $file
-    }
-}
 set eco_build $::env(ECO_BUILD)
 set reports $eco_build/reports
 set_thread_count [expr {min($::env(THREADS), 6)}]

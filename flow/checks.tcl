@@ -10,17 +10,18 @@ foreach line [split $setup_text "\n"] {
     set line [string trim $line]
     if {$line eq ""} continue
     if {[regexp {^Warning: There (are|is) \d+ unconstrained endpoints?\.$} $line]} continue
-    if {[regexp {^u_(core|reg)_reset\.u_sync\.first_stage\S*/D$} $line]} {
+    if {[regexp {^(\S+)\.first_stage\S*/D$} $line -> synchronizer] && $synchronizer in $reset_synchronizers} {
         incr reset_inputs
         continue
     }
     lappend findings $line
 }
-if {[llength $findings] || $reset_inputs != 2} {
+set expected [llength $reset_synchronizers]
+if {[llength $findings] || $reset_inputs != $expected} {
     puts $setup_text
-    error "check_setup: [llength $findings] findings, $reset_inputs of 2 reset synchronizer inputs"
+    error "check_setup: [llength $findings] findings, $reset_inputs of $expected reset synchronizer inputs"
 }
-puts "Checks: every endpoint is timed, apart from the two reset synchronizer inputs"
+puts "Checks: every endpoint is timed, apart from the $expected reset synchronizer inputs"
 
 # Fail on a macro off the grid, outside the core or over another
 set block [ord::get_db_block]

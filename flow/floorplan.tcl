@@ -235,7 +235,7 @@ puts [format "North band %.2f um, west strip %.2f um" $north_band $west_strip]
 
 # Place the volume SRAMs in a row under the north band
 # The last slot faces east, toward the array that reads the volume.
-set volume_macros [macros_of fakeram_256x128]
+set volume_macros [macros_of $volume_master]
 set volume_height [microns [[[lindex $volume_macros 0] getMaster] getHeight]]
 set volume_y [snap_down [expr {$core_ury - $north_band - $volume_height}] 0 $macro_step]
 if {$volume_y < $core_lly} {
@@ -247,34 +247,69 @@ set last_volume [lindex $volume_macros end]
 set volume_east [expr {$core_llx + $west_strip + $volume_width \
     + [channel_width [pin_logic_area $last_volume] $volume_height]}]
 
-# Place the row buffers of each downward path as one row against the east edge
-# The first macro of a path faces west, toward the path's logic, and the other two share a
-# channel; the paths stack from the south edge.
 set path_rows [dict create]
-foreach inst [macros_of fakeregfile_128x64] {
+foreach inst [macros_of $row_buffer_master] {
     dict lappend path_rows [unit_of [$inst getName]] $inst
 }
-set row_buffer_west $core_urx
-set row_y $core_lly
-foreach path [lsort [dict keys $path_rows]] {
-    set macros [dict get $path_rows $path]
-    lassign [macro_row $macros west] layout width
-    set x_origin [snap_down [expr {$core_urx - $width}] $core_llx $site_width]
-    set y [snap_up $row_y 0 $macro_step]
-    place_row $layout $x_origin $y
-    set row_buffer_west [expr {min($row_buffer_west, $x_origin)}]
-    set row_y [expr {$y + [microns [[[lindex $macros 0] getMaster] getHeight]]}]
-}
-if {$row_y > $core_ury - $north_band} {
-    puts [format "Warning: the row buffers reach %.2f um into the north band" [expr {$row_y - $core_ury + $north_band}]]
-}
+if {$row_buffer_layout eq "east_stack"} {
+    # Place the row buffers of each downward path as one row against the east edge
+    # The first macro of a path faces west, toward the path's logic, and the other two share a
+    # channel; the paths stack from the south edge.
+    set row_buffer_west $core_urx
+    set row_y $core_lly
+    foreach path [lsort [dict keys $path_rows]] {
+        set macros [dict get $path_rows $path]
+        lassign [macro_row $macros west] layout width
+        set x_origin [snap_down [expr {$core_urx - $width}] $core_llx $site_width]
+        set y [snap_up $row_y 0 $macro_step]
+        place_row $layout $x_origin $y
+        set row_buffer_west [expr {min($row_buffer_west, $x_origin)}]
+        set row_y [expr {$y + [microns [[[lindex $macros 0] getMaster] getHeight]]}]
+    }
+    if {$row_y > $core_ury - $north_band} {
+        puts [format "Warning: the row buffers reach %.2f um into the north band" [expr {$row_y - $core_ury + $north_band}]]
+    }
 
-# Report the room left for the array
-set array_width [expr {$row_buffer_west - $volume_east - $macro_halo}]
-if {$array_width <= 0} {
-    error "The volume row and the row buffers overlap"
+    # Report the room left for the array
+    set array_width [expr {$row_buffer_west - $volume_east - $macro_halo}]
+    if {$array_width <= 0} {
+        error "The volume row and the row buffers overlap"
+    }
+    puts [format "Array: %.2f um wide between the volume row and the row buffers" $array_width]
+} elseif {$row_buffer_layout eq "south_row"} {
+    # Place the row-buffer groups side by side along the south edge under the volume row
+    # Each group's macros face a channel of their own, and the last group ends at the
+    # volume row's east edge.
+    set group_east [expr {$volume_east - $macro_halo}]
+    set group_y [snap_up $core_lly 0 $macro_step]
+    foreach path [lreverse $row_buffer_groups] {
+        if {![dict exists $path_rows $path]} {
+            error "No row buffers in $path"
+        }
+        set macros [dict get $path_rows $path]
+        lassign [macro_row $macros east] layout width
+        set x_origin [snap_down [expr {$group_east - $width}] $core_llx $site_width]
+        if {$x_origin < $core_llx + $west_strip} {
+            error [format "The row buffers of %s reach %.2f um into the west strip" $path \
+                [expr {$core_llx + $west_strip - $x_origin}]]
+        }
+        place_row $layout $x_origin $group_y
+        set group_east [expr {$x_origin - 2 * $macro_halo}]
+        set group_top [expr {$group_y + [microns [[[lindex $macros 0] getMaster] getHeight]]}]
+    }
+    if {[llength $row_buffer_groups] != [dict size $path_rows]} {
+        error "Row-buffer groups [dict keys $path_rows], placed [llength $row_buffer_groups]"
+    }
+
+    # Report the room left under the volume row
+    set under_height [expr {$volume_y - $group_top - 2 * $macro_halo}]
+    if {$under_height <= 0} {
+        error "The volume row and the row buffers overlap"
+    }
+    puts [format "Array: %.2f um high between the row buffers and the volume row" $under_height]
+} else {
+    error "Unknown row-buffer layout $row_buffer_layout"
 }
-puts [format "Array: %.2f um wide between the volume row and the row buffers" $array_width]
 
 # Insert taps and end caps
 # Rows are cut a halo away from every macro, and row pieces left without a tap are dropped.

@@ -149,6 +149,15 @@ set spare_targets {}
 set spare_target_groups 2
 set spare_target_distance 10.0
 
+# Macros of the volume slots and the row buffers
+# The row buffers of each downward path stand as one row against the east edge, the paths
+# stacked from the south edge (east_stack), or as groups side by side along the south edge
+# under the volume row, west to east in the order given (south_row).
+set volume_master fakeram_256x128
+set row_buffer_master fakeregfile_128x64
+set row_buffer_layout east_stack
+set row_buffer_groups {}
+
 # Bands of logic around the macros, sized from their units at this density
 set band_density 0.5
 set north_band_minimum 10.8
@@ -212,6 +221,8 @@ set place_density 0.62
 set place_dont_use {HB*_ASAP7_75t_*}
 set chain_clocks {core_clk 7 reg_clk 1}
 set synchronizer_patterns {*u_core_reset* *u_reg_reset* *sync*}
+# Reset synchronizers, whose first stages only set_max_delay times from the reset ports
+set reset_synchronizers {u_core_reset.u_sync u_reg_reset.u_sync}
 set port_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R
@@ -280,3 +291,11 @@ set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # The platform gives M8 and M9 no resistance, which stops the drop analysis; these are the
 # extraction rules' values.
 set upper_layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# A derivative's settings, read after the base's, state only what differs from them
+# Every script that reads these settings, the extraction's among them, reads the derivative's.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+    foreach file $::env(FLOW_SETTINGS) {
+        source $file
+    }
+}

@@ -3,13 +3,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source [file join $flow_dir settings.tcl]
 
-# A derivative's settings, read after the base's, state only what differs from them
-if {[info exists ::env(FLOW_SETTINGS)]} {
-    foreach file $::env(FLOW_SETTINGS) {
-        source $file
-    }
-}
-
 set top $design_top
 set build $::env(FLOW_BUILD)
 file mkdir $build

@@ -136,8 +136,9 @@ def print_table(revision, layout, rows, path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--layout", action="append", required=True, metavar="NAME:LAYOUT:PARASITICS:PERIOD",
-                        help="revision, layout (.odb or .def), folder of the corners' SPEF files, core_clk period in ps")
+    parser.add_argument("--layout", action="append", required=True, metavar="NAME:LAYOUT:PARASITICS:PERIOD[:SETTINGS]",
+                        help="revision, layout (.odb or .def), folder of the corners' SPEF files, core_clk period in ps, "
+                             "and a derivative's settings files, comma-separated")
     parser.add_argument("--mode", action="append", required=True, metavar="MODE:SDC", help="mode and its constraints")
     parser.add_argument("--corners", nargs="+", default=["ss", "ff", "tt"])
     parser.add_argument("--skew-limit", nargs="+", required=True, metavar="CORNER:PS", help="largest global skew by corner")
@@ -169,9 +170,13 @@ def main():
 
     for entry in args.layout:
         fields = entry.split(":")
-        if len(fields) != 4:
-            sys.exit(f"clock-tree: FAILED, layout {entry!r} is not NAME:LAYOUT:PARASITICS:PERIOD")
-        revision, layout, parasitics, period = fields
+        if len(fields) not in (4, 5):
+            sys.exit(f"clock-tree: FAILED, layout {entry!r} is not NAME:LAYOUT:PARASITICS:PERIOD[:SETTINGS]")
+        revision, layout, parasitics, period = fields[:4]
+        settings = fields[4].split(",") if len(fields) == 5 else []
+        missing = [name for name in settings if not Path(name).is_file()]
+        if missing:
+            sys.exit(f"clock-tree: FAILED, settings of {revision} are missing: {' '.join(missing)}")
         folder = out / revision
         rows = []
         periods = {}
@@ -196,6 +201,8 @@ def main():
                     "CLOCK_TREE_FAULT": args.fault or "",
                     "CORE_PERIOD": period,
                 }
+                if settings:
+                    environment["FLOW_SETTINGS"] = " ".join(settings)
                 result, reason = run_session(args.router, environment, folder / f"{mode}_{corner}", args.timeout)
                 if reason:
                     failures.append((label, [reason]))

@@ -61,9 +61,9 @@ def read_settings(paths):
     settings = {}
     for name in ("core_utilization", "place_density", "macro_halo", "site", "signal_layers",
                  "clock_layers", "north_pin_layer", "west_pin_layer", "chain_clocks", "tap_distance",
-                 "north_west_half", "north_east_half", "west_pins", "platform_dir", "macro_pin_track"):
+                 "north_west_half", "north_east_half", "west_pins", "platform_dir", "macro_pin_track", "macro_masters"):
         settings[name] = interpreter.eval(f"set {name}")
-    for name in ("north_west_half", "north_east_half", "west_pins", "chain_clocks", "macro_pin_track"):
+    for name in ("north_west_half", "north_east_half", "west_pins", "chain_clocks", "macro_pin_track", "macro_masters"):
         settings[name] = list(interpreter.splitlist(settings[name]))
 
     # Spare groups, their kinds and targets
@@ -363,7 +363,7 @@ def main():
     platform = Path(settings["platform_dir"])
     lefs = [platform / "lef" / "asap7_tech_1x_201209.lef",
             *(platform / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")),
-            platform / "lef" / "fakeram_256x128.lef", platform / "lef" / "fakeregfile_128x64.lef"]
+            *(platform / "lef" / f"{master}.lef" for master in settings["macro_masters"])]
     print(f"Reading {args.def_file}", flush=True)
     masters, sites = read_lef(lefs)
     design = read_def(args.def_file)

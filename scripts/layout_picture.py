@@ -16,6 +16,7 @@ LEFS = [
     PLATFORM / "lef" / "asap7_tech_1x_201209.lef",
     *(PLATFORM / "lef" / f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("R", "L", "SL")),
     PLATFORM / "lef" / "fakeram_256x128.lef",
+    PLATFORM / "lef" / "fakeram_256x64.lef",
     PLATFORM / "lef" / "fakeregfile_128x64.lef",
 ]
 
