@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Lockstep of a revision's RTL against the base on random traffic"""
+"""Lockstep of a revision's RTL against a reference on random traffic"""
 
 import argparse
 import json
@@ -13,12 +13,12 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
-PREFIX = "lp_"
 BENCH_TOP = "lockstep_tb"
 KIT_CELL = re.compile(r"_ASAP7_75t_[A-Z]+$")
 DEFINITION = re.compile(r"^\s*(?:module|macromodule|package|interface|program)\s+(?:(?:automatic|static)\s+)?(\w+)", re.M)
 QUIET = re.compile(r"//[^\n]*|/\*.*?\*/|\"(?:\\.|[^\"\\\n])*\"", re.S)
 TROUBLE = re.compile(r"\b(error|fatal)\b", re.I)
+TOP_MACROS = ("LOCKSTEP_BASE", "LOCKSTEP_REVISION")
 
 # Planted differences: file, text to replace, replacement
 PLANTS = {
@@ -26,6 +26,16 @@ PLANTS = {
         "sgm_path_down.sv",
         "assign write_next = valid[LAST];",
         "assign write_next = valid[LAST] && address[LAST][4:0] != 5'd31;",
+    ),
+    "row-mask-short": (
+        "sgm_path_down.sv",
+        "localparam logic [63:0] MASK = (USED == 64) ? '1 : ((64'd1 << USED) - 64'd1);",
+        "localparam logic [63:0] MASK = (USED == 64) ? '1 : ((64'd1 << (USED - 1)) - 64'd1);",
+    ),
+    "volume-bit-0": (
+        "sgm_volume.sv",
+        ".write_data(slot_data[WORD_BITS-1:0]),",
+        ".write_data({slot_data[WORD_BITS-1:1], slot_data[WORD_BITS-1]}),",
     ),
 }
 
@@ -52,7 +62,7 @@ def strip_quiet(text):
     return QUIET.sub(lambda match: " " * len(match.group()), text)
 
 
-def rename_copy(files, folder, macros):
+def rename_copy(files, folder, macros, prefix):
     """Copy the files into folder with every module and package defined there prefixed"""
     texts = {path: path.read_text() for path in files}
     defined = set()
@@ -61,7 +71,7 @@ def rename_copy(files, folder, macros):
     kept = sorted(name for name in defined if KIT_CELL.search(name) or name in macros)
     renamed = sorted(defined - set(kept))
     if not renamed:
-        fail("the revision's files define no module")
+        fail(f"the files for {folder} define no module")
     if kept:
         print(f"lockstep: left unrenamed, as kit cells or macros: {' '.join(kept)}", flush=True)
 
@@ -72,8 +82,8 @@ def rename_copy(files, folder, macros):
     for path, text in texts.items():
         copy = folder / path.name
         if copy in copies:
-            fail(f"two revision files share the name {path.name}")
-        copy.write_text(pattern.sub(lambda match: match.group("quiet") or PREFIX + match.group("name"), text))
+            fail(f"two files for {folder} share the name {path.name}")
+        copy.write_text(pattern.sub(lambda match: match.group("quiet") or prefix + match.group("name"), text))
         copies.append(copy)
     return copies, renamed
 
@@ -147,7 +157,10 @@ def main():
     parser.add_argument("--cycles", type=int, default=40000, help="core cycles of traffic a run")
     parser.add_argument("--jobs", type=int, default=1, help="runs at once")
     parser.add_argument("--timeout", type=int, default=900, help="seconds a run")
-    parser.add_argument("--plant", choices=sorted(PLANTS), help="edit the renamed copy to make a known difference")
+    parser.add_argument("--plant", choices=sorted(PLANTS), help="edit the revision's copy to make a known difference")
+    parser.add_argument("--base-prefix", default="", help="prefix of the base's modules, none to run its files as they are")
+    parser.add_argument("--revision-prefix", default="lp_", help="prefix of the revision's modules")
+    parser.add_argument("--plusarg", action="append", default=[], help="more plusargs of every run, such as +pair_disparities=18")
     parser.add_argument("simulator", nargs="+", help="the simulator's command line, after --")
     args = parser.parse_args()
 
@@ -162,25 +175,40 @@ def main():
     top = base["top"]
     if revision["top"] != top:
         fail(f"the revision's top is {revision['top']}, the base's {top}")
-    if PREFIX + top not in args.bench.read_text():
-        fail(f"{args.bench} does not instantiate {PREFIX}{top}")
+    if not args.revision_prefix or args.revision_prefix == args.base_prefix:
+        fail(f"the revision's prefix '{args.revision_prefix}' must differ from the base's '{args.base_prefix}'")
+    bench_text = strip_quiet(args.bench.read_text())
+    missing = [macro for macro in TOP_MACROS if f"`{macro} " not in bench_text]
+    if missing:
+        fail(f"{args.bench} does not instantiate its tops through `{' and `'.join(missing)}")
+    bad = [word for word in args.plusarg if not word.startswith("+")]
+    if bad:
+        fail(f"plusargs must start with +: {' '.join(bad)}")
     period = base["clocks"][0]["period_ns"]
 
-    # Make the renamed copy
-    folder = args.out / "revision"
-    if folder.exists():
-        shutil.rmtree(folder)
-    copies, renamed = rename_copy(revision_files, folder, set(revision.get("macros") or []))
-    if top not in renamed:
-        fail(f"the revision's files do not define {top}")
-    print(f"lockstep: {len(copies)} revision files in {folder}, {len(renamed)} modules and packages prefixed {PREFIX}",
-          flush=True)
+    # Make the renamed copies
+    def renamed_copy(label, files, design, prefix):
+        folder = args.out / label
+        if folder.exists():
+            shutil.rmtree(folder)
+        if not prefix:
+            return files
+        copies, renamed = rename_copy(files, folder, set(design.get("macros") or []), prefix)
+        if top not in renamed:
+            fail(f"the {label}'s files do not define {top}")
+        print(f"lockstep: {len(copies)} {label} files in {folder}, {len(renamed)} modules and packages prefixed {prefix}",
+              flush=True)
+        return copies
+
+    base_copies = renamed_copy("base", base_files, base, args.base_prefix)
+    copies = renamed_copy("revision", revision_files, revision, args.revision_prefix)
     if args.plant:
         plant(copies, args.plant)
 
-    # List the sources once for every run
+    # List the sources and the two tops once for every run
+    tops = [f"+define+{TOP_MACROS[0]}={args.base_prefix}{top}", f"+define+{TOP_MACROS[1]}={args.revision_prefix}{top}"]
     files = args.out / "files.f"
-    files.write_text("\n".join(str(path) for path in base_files + copies + [args.bench]) + "\n")
+    files.write_text("\n".join(tops + [str(path) for path in base_copies + copies + [args.bench]]) + "\n")
     words = []
     for model in args.model:
         words += ["-v", str(model)]
@@ -188,7 +216,7 @@ def main():
     def one(seed):
         log = args.out / f"seed-{seed}.log"
         command = args.simulator + words + ["-f", str(files), "--top", BENCH_TOP,
-                                            f"+seed={seed}", f"+cycles={args.cycles}", f"+period_ns={period:g}"]
+                                            f"+seed={seed}", f"+cycles={args.cycles}", f"+period_ns={period:g}"] + args.plusarg
         print(f"lockstep: seed {seed}, {args.cycles} core cycles, log in {log} ...", flush=True)
         code, text, seconds = run(command, log, args.timeout)
         passed, verdict, report = judge(code, text)

@@ -1,4 +1,4 @@
-// Lockstep of the base and the low-power revision
+// Lockstep of a revision and its base
 `timescale 1ns/1fs
 
 module lockstep_tb;
@@ -56,7 +56,8 @@ module lockstep_tb;
   logic [31:0] revision_reg_rdata;
   logic [7:0] revision_scan_out;
 
-  quartzite_sgm base (
+  // Tops as the lockstep script names them
+  `LOCKSTEP_BASE base (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .reg_clk(reg_clk),
@@ -79,7 +80,7 @@ module lockstep_tb;
     .scan_out(base_scan_out)
   );
 
-  lp_quartzite_sgm revision (
+  `LOCKSTEP_REVISION revision (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .reg_clk(reg_clk),
@@ -108,6 +109,7 @@ module lockstep_tb;
   real core_period = 1.0416;
   real reg_period = 10.0;
   real reg_phase;
+  int pair_disparities = 24;
 
   // Run state
   logic [31:0] random_state [5];
@@ -171,6 +173,7 @@ module lockstep_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("pair_disparities=%d", pair_disparities));
     for (int stream = 0; stream < 5; stream++) begin
       random_state[stream] = 32'h9E37_79B9 * (seed + 1) ^ 32'h85EB_CA6B * (stream + 1);
       if (random_state[stream] == 0) random_state[stream] = 32'h2545_F491;
@@ -269,8 +272,8 @@ module lockstep_tb;
   // reset may then be released first.
   initial begin
     #0.1;
-    $display("[%t] lockstep: seed %0d, %0d core cycles, core_clk %0.4f ns, reg_clk %0.1f ns from %0.6f ns",
-             $realtime, seed, cycles, core_period, reg_period, reg_phase);
+    $display("[%t] lockstep: seed %0d, %0d core cycles, core_clk %0.4f ns, reg_clk %0.1f ns from %0.6f ns, pair disparities 0 to %0d",
+             $realtime, seed, cycles, core_period, reg_period, reg_phase, pair_disparities - 1);
     fork
       begin
         repeat (draw_range(3, 5, 14)) @(posedge reg_clk);
@@ -343,7 +346,7 @@ module lockstep_tb;
     beat = region_beat(KIND_EVENT, open_region.region, pixel);
     if (chance(0, 90)) beat[29:22] = beat[29:22] | 8'(1 << draw_range(0, 0, 7));
     for (int pair = 0; pair < 8; pair++) begin
-      if (chance(0, 92)) beat[30 + 9 * pair +: 5] = 5'(draw_range(0, 0, 23));
+      if (chance(0, 92)) beat[30 + 9 * pair +: 5] = 5'(draw_range(0, 0, pair_disparities - 1));
     end
     return beat;
   endfunction
