@@ -227,6 +227,8 @@ test:
 	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-low-power
 	@echo "test: the low-power revision in step with the base, and a planted difference caught"
 	$(MAKE) --no-print-directory lockstep lockstep-fault
+	@echo "test: the 16-disparity derivative in step with its reference, and planted differences caught"
+	$(MAKE) --no-print-directory lockstep-d16 lockstep-d16-fault
 	@echo "test: the low-power revision's flow through global placement"
 	$(MAKE) --no-print-directory low-power-place
 	@echo "test: the low-power revision's constraints and taps on its placed layout"
@@ -1165,3 +1167,59 @@ hold-buffers-d16:
 	@mkdir -p $(OWN_CHECK_LOGS)
 	python3 scripts/hold_buffers.py $(D16_DIR)/final.v --tsv $(OWN_CHECK_LOGS)/hold_buffers_d16.tsv
 	$(MAKE) --no-print-directory hold-cause HOLD_CAUSE_LAYOUTS=d16:$(D16_DIR)/final HOLD_CAUSE_SETTINGS='$(D16_SETTINGS)'
+
+# Reference of the derivative for the lockstep: the derivative's patch series without its
+# memory patch, so the low-power revision with the power-up fix at 16 disparities on the
+# base's memories (fakeram_256x128 volume slots, three row buffers a path). Its design
+# file still lists fakeram_256x64, from the derivative's test patch.
+D16_REFERENCE_DIR := build/d16_reference
+D16_REFERENCE_SOURCE := $(D16_REFERENCE_DIR)/source
+D16_REFERENCE_PATCHES := $(filter-out flow/d16/sgm_d16_memory.patch,$(D16_PATCHES))
+D16_REFERENCE_DESIGN := $(D16_REFERENCE_DIR)/design.json
+D16_REFERENCE_RTL_FILES := $(RTL_FILES:%=$(D16_REFERENCE_SOURCE)/%)
+D16_REFERENCE_SYNTH_DIR := $(D16_REFERENCE_DIR)/synth
+D16_REFERENCE_NETLIST := $(D16_REFERENCE_SYNTH_DIR)/$(D16_TOP).v
+D16_REFERENCE_BENCH_MODELS = $(patsubst sim/%,$(D16_REFERENCE_SOURCE)/sim/%,$(BENCH_MODELS))
+
+$(eval $(call patched_revision,d16-reference,D16_REFERENCE,16-disparity reference,--revision-id 3))
+
+$(D16_REFERENCE_NETLIST): TOP = $(D16_TOP)
+
+# Lockstep of the derivative with its reference
+# Both copies share module names, so each is prefixed. Event pairs draw disparities up to
+# 17, so that some fall at or above DISPARITIES and are ignored.
+D16_LOCKSTEP_RUN = python3 scripts/lockstep.py --base $(D16_REFERENCE_DESIGN) --base-prefix ref_ \
+    --revision $(D16_DESIGN) --revision-prefix d16_ --bench verify/lockstep_tb.sv \
+    $(addprefix --model ,$(D16_BENCH_MODELS)) --plusarg +pair_disparities=18
+D16_LOCKSTEP_SEEDS ?= 1 2 3 4
+D16_LOCKSTEP_CYCLES ?= 2000000
+D16_LOCKSTEP_LONG_SEEDS ?= 11 12 13 14 15 16 17 18 19 20 21 22
+D16_LOCKSTEP_LONG_CYCLES ?= 10000000
+D16_LOCKSTEP_FAULT_DIR := build/lockstep-d16-fault
+D16_LOCKSTEP_PLANTS := row-mask-short volume-bit-0
+
+.PHONY: lockstep-d16 lockstep-d16-long lockstep-d16-fault
+
+lockstep-d16: $(D16_DESIGN) $(D16_REFERENCE_DESIGN)
+	$(D16_LOCKSTEP_RUN) --out build/lockstep-d16 --seeds $(D16_LOCKSTEP_SEEDS) --cycles $(D16_LOCKSTEP_CYCLES) \
+	    --jobs $(LOCKSTEP_JOBS) -- $(LOCKSTEP_SIMULATOR)
+
+lockstep-d16-long: $(D16_DESIGN) $(D16_REFERENCE_DESIGN)
+	$(D16_LOCKSTEP_RUN) --out build/lockstep-d16-long --seeds $(D16_LOCKSTEP_LONG_SEEDS) --cycles $(D16_LOCKSTEP_LONG_CYCLES) \
+	    --jobs $(LOCKSTEP_JOBS) --timeout 3600 -- $(LOCKSTEP_SIMULATOR)
+
+# Each planted fault in the derivative's memories must fail on a result beat: the last row
+# buffer's mask one bit short, so lane 15 keeps bit 5 of its path cost unwritten, and bit 0
+# of the volume word taken from bit 63, so lane 0 stores a cost bit of lane 15
+lockstep-d16-fault: $(D16_DESIGN) $(D16_REFERENCE_DESIGN)
+	@for plant in $(D16_LOCKSTEP_PLANTS); do \
+	    folder=$(D16_LOCKSTEP_FAULT_DIR)/$$plant; mkdir -p $$folder; \
+	    echo "lockstep-d16-fault: derivative with $$plant, log in $$folder/lockstep.log"; \
+	    if $(D16_LOCKSTEP_RUN) --out $$folder --seeds 1 --cycles $(LOCKSTEP_CYCLES) --plant $$plant \
+	        -- $(LOCKSTEP_SIMULATOR) > $$folder/lockstep.log 2>&1; then \
+	        echo "lockstep-d16-fault: FAILED, the derivative with $$plant ran in step with its reference"; exit 1; \
+	    fi; \
+	    grep -A 2 'lockstep: difference in res_data' $$folder/lockstep.log \
+	        || { echo "lockstep-d16-fault: FAILED, $$plant failed for another reason"; tail -n 5 $$folder/lockstep.log; exit 1; }; \
+	done
+	@echo "lockstep-d16-fault: passed, every planted difference was caught"
