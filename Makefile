@@ -1223,3 +1223,10 @@ lockstep-d16-fault: $(D16_DESIGN) $(D16_REFERENCE_DESIGN)
 	        || { echo "lockstep-d16-fault: FAILED, $$plant failed for another reason"; tail -n 5 $$folder/lockstep.log; exit 1; }; \
 	done
 	@echo "lockstep-d16-fault: passed, every planted difference was caught"
+
+# Four-state reset test on the derivative's patched RTL
+.PHONY: reset-xcheck-d16
+
+reset-xcheck-d16: $(D16_DESIGN)
+	$(MAKE) --no-print-directory reset-xcheck RTL_FILES="$(D16_RTL_FILES)" BENCH_MODELS="$(D16_BENCH_MODELS)" \
+	    RESET_XCHECK_BENCH=$(D16_SOURCE)/tests/reset_xcheck_tb.sv
