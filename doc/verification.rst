@@ -545,6 +545,127 @@ broken inputs, each of which must stop it. The workload power of both
 low-power revisions comes from sign-off's own power check on the bench's
 workload run, at 1.0416 ns and at 1.0 ns (design review L6, closed).
 
+16-disparity derivative
+-----------------------
+
+The derivative is verified on its patched copy under ``build/d16/source``,
+which ``make d16-source`` builds from its patch series, with the cases
+written again at 16 disparities. ``make bench-d16`` runs the twelve runs of
+the testbench on it in the simulator, and sign-off's bench check runs them
+again (``signoff run signoff/sgm_d16.toml --only design,bench``). Both
+pass. The derivative's testbench differs from the locked one only in the
+name of the top and the folder of its cases.
+
+Volume slot access checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative's model of ``fakeram_256x64`` checks the pins of every volume
+slot under ``SGM_MACRO_CHECKS``, as the row-buffer model does. Fill writes
+back every word that it reads and the array clears every word that it
+reads, so no word may be read a third time before it is written. The
+second read comes from a beat that merges into the previous beat's pixel.
+The checks arm when word 0 is written at four edges in a row, which only a
+core reset does, and the clear after the reset writes every word, which
+ends the reads that the reset cut. A run in which no reset arms them fails.
+
+With slot 3's enable held high, every run of ``make bench-d16`` failed at
+333 ns with ``word 0 read 3 times with no write of it``. Two lockstep seeds
+of 1,000,000 cycles with the checks compiled in saw no violation.
+
+Lockstep with its reference
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference is the derivative's patch series without its memory patch,
+which gives the low-power revision with the power-up fix at 16 disparities
+on the base's memories (``fakeram_256x128`` slots and three row buffers a
+path). ``make d16-reference-source`` builds it under
+``build/d16_reference``. Both copies have the top ``quartzite_sgm_d16``, so
+``scripts/lockstep.py`` prefixes the reference's modules with ``ref_`` and
+the derivative's with ``d16_``. The SRAM models and kit cells stay shared.
+The testbench and traffic are those of the low-power revision's lockstep,
+so every port is compared at every falling edge of both clocks, ``ID`` and
+every other register is read, and both resets are pulsed during traffic.
+Event pairs draw disparities 0 to 17, so that some fall at or above
+``DISPARITIES`` and are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Target
+     - Runs
+     - Result
+   * - ``make lockstep-d16``, in CI
+     - 4 seeds of 2,000,000 core cycles
+     - Passed, 29 to 36 s a seed, 86,823 to 92,924 result beats and 80
+       resets each
+   * - ``make lockstep-d16-long``
+     - 12 seeds of 10,000,000 core cycles
+     - Passed, 132 to 166 s a seed, 441,607 to 459,405 result beats and
+       400 resets each
+   * - ``make lockstep-d16-fault``, in CI
+     - Two planted faults in the derivative, one seed each
+     - Both failed on ``res_data``, as required
+
+The planted faults are in the memory mapping. With the last row buffer's
+write mask one bit short, lane 15 never writes bit 5 of its path cost, and
+the first difference came at core cycle 944. With bit 0 of the volume word
+taken from bit 63, it came at core cycle 1,585. The
+target fails when a planted run passes or fails for another reason than a
+difference in ``res_data``. Both targets together take about 70 s with two
+jobs (``LOCKSTEP_JOBS=2``).
+
+Four-state reset test
+~~~~~~~~~~~~~~~~~~~~~
+
+``make reset-xcheck-d16`` runs the four-state reset test on the
+derivative's RTL with its copy of the reset testbench. It passes. ``ID``
+reads revision 3 after 307 core cycles, and the 32 result beats of one
+region have no unknown bit. On a scratch copy with ``logic_reset`` tied
+low it failed with ``cin_ready``, ``res_valid`` and ``res_data`` unknown.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+The figures come from ``signoff run signoff/sgm_d16.toml --only
+coverage,mutants``, and the base's from the same run on
+``signoff/sgm.toml``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Base
+     - Derivative, first run
+     - Derivative, with the volume checks
+   * - Lines
+     - 701 of 701
+     - 698 of 698
+     - 698 of 698
+   * - Branches
+     - 201 of 201
+     - 192 of 193
+     - 192 of 193
+   * - Mutants caught (bar 26 of 30)
+     - 30 of 30
+     - 29 of 30
+     - 30 of 30
+   * - Control mutants caught (bar 14 of 20)
+     - 19 of 20
+     - 19 of 20
+     - 19 of 20
+
+The missed branch is the arm of the output data register that loads
+nothing (``sgm_out.sv``, line 75). The low-power revision clocks that
+register only when it loads, so the arm is reached only with the gate held
+open in test mode, and the low-power revision's coverage misses the same
+branch. The control survivor is the base's, a released slot's state stuck
+at 0, which is the code of the free state. Mutant 5, slot 3's enable term
+stuck at 1, is set aside in the base as a change of a RAM's idle pins. For
+the derivative that proof ran out of time and the mutant survived, until
+the volume slot access checks caught it in ``traffic`` (seed 1).
+
 Known weaknesses
 ----------------
 
@@ -610,4 +731,16 @@ Known weaknesses
   clock's edges, so the revision's read clock carries every write edge.
   Gating the read clock for reads alone could not be checked by that bench
   and was left out (design review L5).
-
+* The derivative's lockstep compares it with a reference built from the
+  same patches, so a fault in the shared low-power, power-up fix or top
+  patches shows in neither copy. The reference's design file lists
+  ``fakeram_256x64``, from the derivative's test patch, while its RTL uses
+  ``fakeram_256x128``. Only the lockstep reads that file.
+* The four-state reset test does not see unknown row-buffer contents. With
+  the last row buffer's mask at 0, so that lanes 11 to 15 and two bits
+  of lane 10 are never written, it passed, because the RTL's comparisons take an unknown
+  condition as false. The lockstep's planted short mask is caught.
+* The volume slot access checks are in the derivative's model alone,
+  because the base's model is locked. They bound the reads of a word
+  against its writes and do not check the data that a read returns. The
+  gate-level runs with these checks wait for the derivative's layout.
