@@ -601,7 +601,7 @@ Event pairs draw disparities 0 to 17, so that some fall at or above
        resets each
    * - ``make lockstep-d16-long``
      - 12 seeds of 10,000,000 core cycles
-     - Passed, 132 to 166 s a seed, 441,607 to 459,405 result beats and
+     - Passed, 132 to 170 s a seed, 441,607 to 459,405 result beats and
        400 resets each
    * - ``make lockstep-d16-fault``, in CI
      - Two planted faults in the derivative, one seed each
