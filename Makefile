@@ -227,14 +227,23 @@ test:
 	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-low-power
 	@echo "test: the low-power revision in step with the base, and a planted difference caught"
 	$(MAKE) --no-print-directory lockstep lockstep-fault
-	@echo "test: the 16-disparity derivative in step with its reference, and planted differences caught"
-	$(MAKE) --no-print-directory lockstep-d16 lockstep-d16-fault
 	@echo "test: the low-power revision's flow through global placement"
 	$(MAKE) --no-print-directory low-power-place
 	@echo "test: the low-power revision's constraints and taps on its placed layout"
 	$(MAKE) --no-print-directory early-low-power
 	@echo "test: the low-power revision's floorplan and scan targets"
 	$(call low_power_floorplan_check,$(LOW_POWER_DIR)/place.def)
+	@echo "test: bench of the 16-disparity derivative on its patched sources"
+	$(MAKE) --no-print-directory d16-source
+	signoff run $(d16_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-d16
+	@echo "test: the 16-disparity derivative in step with its reference, and planted differences caught"
+	$(MAKE) --no-print-directory lockstep-d16 lockstep-d16-fault
+	@echo "test: the 16-disparity derivative's flow through global placement"
+	$(MAKE) --no-print-directory d16-place
+	@echo "test: the 16-disparity derivative's constraints and taps on its placed layout"
+	$(MAKE) --no-print-directory early-d16
+	@echo "test: the 16-disparity derivative's floorplan, region and scan targets"
+	$(call d16_floorplan_check,$(D16_DIR)/place.def)
 	@echo "test: passed"
 
 # ---------------------------------------------------------------------------
@@ -1087,7 +1096,9 @@ D16_DESIGN := $(D16_DIR)/design.json
 D16_RTL_FILES := $(RTL_FILES:%=$(D16_SOURCE)/%)
 D16_SYNTH_DIR := $(D16_DIR)/synth
 D16_NETLIST := $(D16_SYNTH_DIR)/$(D16_TOP).v
-D16_BENCH_MODELS = $(patsubst sim/%,$(D16_SOURCE)/sim/%,$(BENCH_MODELS)) $(D16_SOURCE)/sim/fakeram_256x64.sv
+# The volume slots' model and the checker bound to it come from the test patch
+D16_BENCH_MODELS = $(patsubst sim/%,$(D16_SOURCE)/sim/%,$(BENCH_MODELS)) $(D16_SOURCE)/sim/fakeram_256x64.sv \
+    $(D16_SOURCE)/sim/volume_access_check.sv
 
 $(eval $(call patched_revision,d16,D16,16-disparity derivative,--revision-id 3))
 
@@ -1144,14 +1155,13 @@ $(foreach entry,$(D16_EQUIVALENCE),$(eval $(call d16_equivalence,$(word 1,$(subs
 equivalence-d16: $(foreach entry,$(D16_EQUIVALENCE),$(EQ_DIR)/d16-$(word 1,$(subst :, ,$(entry)))/passed)
 
 # Own checks of the derivative
-# The scan shift, the flavour count and the four-state reset test read the derivative's design
-# file, whose top, sources and SRAMs are the patched copy's.
-D16_OWN_MAKE = $(MAKE) --no-print-directory DESIGN_JSON=$(D16_DESIGN) BENCH_MODELS="$(D16_BENCH_MODELS)" \
-    MACRO_MODELS="$(filter $(D16_SOURCE)/sim/%,$(D16_BENCH_MODELS))"
-
+# The scan shift and the flavour count read the derivative's design file, whose top and SRAMs
+# are the patched copy's.
 own-checks-d16: $(D16_VIEWS) $(D16_DESIGN)
-	$(D16_OWN_MAKE) scan-shift vt-share SCAN_NETLIST=$(D16_DIR)/final.v VT_LAYOUT=$(D16_DIR)/final.v SCAN_CHAIN_LIST=$(d16_CHAINS)
-	$(D16_OWN_MAKE) reset-xcheck RESET_XCHECK_BENCH=$(D16_SOURCE)/tests/reset_xcheck_tb.sv
+	$(MAKE) --no-print-directory scan-shift vt-share DESIGN_JSON=$(D16_DESIGN) \
+	    MACRO_MODELS="$(filter $(D16_SOURCE)/sim/%,$(D16_BENCH_MODELS))" SCAN_NETLIST=$(D16_DIR)/final.v \
+	    VT_LAYOUT=$(D16_DIR)/final.v SCAN_CHAIN_LIST=$(d16_CHAINS)
+	$(MAKE) --no-print-directory reset-xcheck-d16
 	$(call d16_floorplan_check,$(D16_DIR)/final.def)
 	$(MAKE) --no-print-directory equivalence-d16
 	$(MAKE) --no-print-directory clock-tree-d16 hold-buffers-d16

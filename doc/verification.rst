@@ -553,14 +553,20 @@ which ``make d16-source`` builds from its patch series, with the cases
 written again at 16 disparities. ``make bench-d16`` runs the twelve runs of
 the testbench on it in the simulator, and sign-off's bench check runs them
 again (``signoff run signoff/sgm_d16.toml --only design,bench``). Both
-pass. The derivative's testbench differs from the locked one only in the
-name of the top and the folder of its cases.
+pass. The testbench is the locked one as the power-up fix's test patch
+leaves it (``ID`` revision 0x03 and the ``power_up`` run), and the
+derivative's own test patch changes it in two places only: the module it
+instantiates and the folder of its cases.
 
 Volume slot access checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The derivative's model of ``fakeram_256x64`` checks the pins of every volume
-slot under ``SGM_MACRO_CHECKS``, as the row-buffer model does. Fill writes
+The derivative's model of ``fakeram_256x64`` is written as the locked
+``fakeram_256x128`` model is, with no checks of its own. A checker in the
+test patch, ``sim/volume_access_check.sv``, is bound to every instance of
+it and checks its pins under ``SGM_MACRO_CHECKS``, as the row-buffer model
+checks its own. Sign-off's bench, gate-level and mutant checks read it as
+part of the SRAM's model (``signoff/sgm_d16.toml``). Fill writes
 back every word that it reads and the array clears every word that it
 reads, so no word may be read a third time before it is written. The
 second read comes from a beat that merges into the previous beat's pixel.
@@ -740,7 +746,7 @@ Known weaknesses
   the last row buffer's mask at 0, so that lanes 11 to 15 and two bits
   of lane 10 are never written, it passed, because the RTL's comparisons take an unknown
   condition as false. The lockstep's planted short mask is caught.
-* The volume slot access checks are in the derivative's model alone,
-  because the base's model is locked. They bound the reads of a word
-  against its writes and do not check the data that a read returns. The
-  gate-level runs with these checks wait for the derivative's layout.
+* The volume slot access checks watch the derivative's SRAMs alone. The
+  released configurations keep their sign-off as it was released.
+  They bound the reads of a word against its writes and do not check the
+  data that a read returns.

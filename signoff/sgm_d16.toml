@@ -23,7 +23,7 @@ sdc = ["constraints/sgm_shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["$build/source/sim/fakeram_256x64.sv"]
+model = ["$build/source/sim/fakeram_256x64.sv", "$build/source/sim/volume_access_check.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"
