@@ -450,3 +450,54 @@ the locked limits as they now stand.
 The plan for ``sgm_low_power_ghz`` changes no architecture: it repeats the
 base's timing ECO on the low-power revision's routed layout, with the same
 stage, limits and checks, so it was not reviewed again.
+
+16-disparity derivative
+-----------------------
+
+The review of the plan for ``sgm_d16`` found two faults in how the
+derivative is verified. Both are fixed in its patch series and make
+targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 32 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - A lockstep against the low-power RTL differs wherever a register
+       reset meets an access, not only at power-up. With ``reg_rst_n``
+       falling as the master starts a ``PENALTY`` write, the register side
+       still raises its request at ``reg_clk`` edges 1 to 3 and the core
+       sees it about 12 ns after the fall. The low-power RTL makes the
+       write and the derivative drops it, so later reads and results
+       differ, and every ``ID`` read differs (0x5347_0310 against
+       0x5347_0110).
+     - medium
+     - The lockstep's reference is the derivative's own patch series
+       without its memory patch: the low-power revision with the power-up
+       fix at 16 disparities on the base's memories, built by ``make
+       d16-reference-source``. Each copy takes its own module prefix, so
+       only the memory mapping differs, and every output, ``ID`` and the
+       register resets included, must be equal in every cycle. The fix's
+       own behaviour stays covered by the power-up fix's tests.
+     - ``make lockstep-d16`` (4 seeds of 2,000,000 core cycles, in CI) and
+       ``make lockstep-d16-long`` (12 seeds of 10,000,000), both passed
+       with 80 and 400 resets a seed; ``make lockstep-d16-fault``, whose
+       short row-buffer mask and mis-wired volume bit each fail on
+       ``res_data``
+   * - D2
+     - Both locked benches instantiate ``quartzite_sgm``, so with the top
+       renamed every bench-based check of ``sgm_d16`` (bench, coverage,
+       mutants, gate-level simulation, four-state reset test) fails to
+       elaborate.
+     - low
+     - The derivative's test patch changes the module that the copy's
+       testbench and reset testbench instantiate, and the folder from
+       which the testbench reads its cases, and nothing else in them. The
+       lockstep script names both tops for the lockstep bench.
+     - Sign-off's bench, gate-level, coverage and mutant checks on
+       ``sgm_d16`` (run d16-1), and ``make reset-xcheck-d16``

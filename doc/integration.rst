@@ -12,7 +12,10 @@ left-right check a register field. The low-power revision replaces the
 base at the same footprint and pins: it has the base's function at the
 ports in every cycle and is laid out afresh with gated SRAM and register
 clocks, for less power on the same workload, and its 1.0 GHz revision is a
-timing ECO on its routed database with its grid and clock tree. This page gives what you need
+timing ECO on its routed database with its grid and clock tree. The
+16-disparity derivative is a block of its own for a stereo pair whose
+disparities stay below 16, with its own top module, outline and memories
+and the same pins in the same order. This page gives what you need
 to place the block, connect it and time it at the chip level. ``make handoff``
 writes the views of each revision into ``build/handoff/base``,
 ``build/handoff/ghz``, ``build/handoff/1100``,
@@ -55,9 +58,9 @@ Clocks
      - Functional
      - Scan shift
    * - ``core_clk``
-     - 960 MHz in the base, tolerance and low-power revisions, 1.0 GHz
-       and 1.1 GHz in the timing ECO revisions, 1.0 GHz in the 1.0 GHz
-       low-power revision
+     - 960 MHz in the base, tolerance and low-power revisions and the
+       16-disparity derivative, 1.0 GHz and 1.1 GHz in the timing ECO
+       revisions, 1.0 GHz in the 1.0 GHz low-power revision
      - 100 MHz
    * - ``reg_clk``
      - 100 MHz, asynchronous to ``core_clk``
@@ -135,7 +138,8 @@ says in section Resets. Neither reset has a timing path to the chip's
 registers: each is bounded to one period of its own clock from the pin to
 the first synchronizer flip-flop.
 
-Sequence the two at power-up in every revision but the power-up fix:
+Sequence the two at power-up in every revision but the power-up fix and
+the 16-disparity derivative:
 assert both, and release ``core_rst_n`` no earlier than 5 rising edges of
 ``reg_clk`` after ``reg_rst_n`` went low. A core that leaves reset before
 the register side's reset has acted can serve a request that power-up left
@@ -144,9 +148,9 @@ high, and write a random value into a configuration register. The base,
 the compact derivative behave so. After that first reset of the register side, either reset may be
 asserted alone.
 
-The power-up fix revision (``sgm_compact_reset``) needs no order: its core
-makes no register access while ``reg_rst_n`` is low, so the resets may be
-released in any order. A request that is in flight when ``reg_rst_n`` is
+The power-up fix revision (``sgm_compact_reset``) and the 16-disparity
+derivative (``sgm_d16``) need no order: their core makes no register access
+while ``reg_rst_n`` is low, so the resets may be released in any order. A request that is in flight when ``reg_rst_n`` is
 asserted alone may be served without an acknowledge, or dropped, as the
 interface description's Resets section gives.
 
@@ -194,6 +198,7 @@ Figures by revision
      - Power-up fix, 960 MHz (reset-1)
      - Low-power, 960 MHz (low-power-2)
      - Low-power, 1.0 GHz (low-power-ghz-2)
+     - 16-disparity, 960 MHz (d16-1, open)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
@@ -203,6 +208,7 @@ Figures by revision
      - +145.6 ps
      - +111.0 ps
      - +69.4 ps
+     - +117.5 ps
    * - Hold slack, worst corner (FF)
      - +1.4 ps
      - +2.0 ps
@@ -212,6 +218,7 @@ Figures by revision
      - +1.7 ps
      - +1.8 ps
      - +1.7 ps
+     - +1.5 ps
    * - Power on the bench's workload, TT
      - 111.8 mW
      - 114.8 mW
@@ -221,6 +228,7 @@ Figures by revision
      - 112.5 mW
      - 94.1 mW
      - 96.35 mW
+     - 74.3 mW
    * - Static drop, worst rail
      - 1.07% (7.5 mV)
      - 1.09% (7.7 mV)
@@ -230,6 +238,7 @@ Figures by revision
      - 1.15% (8.0 mV)
      - 1.01% (7.1 mV)
      - 1.03% (7.2 mV)
+     - 0.81% (5.7 mV)
    * - Placed standard cells
      - 52,729
      - 52,795
@@ -239,6 +248,7 @@ Figures by revision
      - 53,687
      - 50,855
      - 50,867
+     - 43,010
    * - Hold buffers
      - 567
      - 633
@@ -248,6 +258,7 @@ Figures by revision
      - 268
      - 265
      - 277
+     - 116
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
 the specification assigns to them, so they are estimates. The 1.1 GHz power
@@ -319,7 +330,9 @@ registers and read 0x01, so they differ only in the clock that the chip
 runs them at, the derivative in its outline and the low-power revisions in
 their power. The tolerance revision reads 0x02 and has
 ``CHECK``. The power-up fix revision reads 0x03, has the base's registers
-and needs no power-up order of the resets. The register map is in the
+and needs no power-up order of the resets. The 16-disparity derivative
+reads 0x03 as well, since it has the same function and fix, and 16 in the
+disparity byte (``ID`` 0x5347_0310), which tells it apart. The register map is in the
 interface description, section Register port.
 
 .. list-table::
@@ -360,6 +373,10 @@ interface description, section Register port.
    * - Low-power, 1.0 GHz (``sgm_low_power_ghz``)
      - 1.0 GHz
      - 0x01
+     - None, 0x20 reads 0
+   * - 16-disparity derivative (``sgm_d16``)
+     - 960 MHz
+     - 0x03, with 16 in ``ID`` [7:0]
      - None, 0x20 reads 0
 
 The 1.0 GHz revision
@@ -545,3 +562,55 @@ What else differs for chip integration:
 - Firmware cannot tell the derivative from the base: both read revision
   0x01 in ``ID`` and behave alike.
 
+
+The 16-disparity derivative
+---------------------------
+
+The 16-disparity derivative (``sgm_d16``) is a block of its own for a
+stereo pair whose disparities stay below 16. Its top module is
+``quartzite_sgm_d16``, so its GDS, LEF and Liberty can sit in one library
+beside the base's ``quartzite_sgm``. It has the low-power revision's
+gated clocks, the power-up fix's register port, and five volume SRAMs and
+six row buffers sized for 16 disparities (specification, section
+16-disparity derivative). Its ports, register map and budgets are the
+base's, ``ID`` reads 0x5347_0310, and the resets may be released in any
+order at power-up. Event pairs with a disparity of 16 or more are ignored,
+as pairs at or above ``DISPARITIES`` are in every revision.
+
+The derivative is open: its first pass is signed off (run d16-1,
+``runs/r023-sgm-d16.rst``), and its hand-off folder follows once its
+outline has joined its locked limits as a die-area goal. The outline is
+fixed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base
+     - 16-disparity derivative
+   * - Die
+     - 260.334 by 133.920 um, 34,864 um2
+     - 212.652 by 112.320 um, 23,885 um2 (69%)
+   * - Core, 2.16 um inside the die
+     - 256.014 by 129.600 um
+     - 208.332 by 108.000 um
+   * - ``cin_*`` on the north edge, west half
+     - 4.33 to 125.87 um, 1.08 um apart
+     - 4.33 to 102.01 um, 0.86 to 0.91 um apart
+   * - ``res_*`` on the north edge, east half
+     - 134.51 to 256.00 um, 0.84 um apart
+     - 110.65 to 208.33 um, 0.67 to 0.72 um apart
+   * - West edge, 97 pins from ``reg_clk`` down to ``scan_out[0]``
+     - 129.61 to 4.33 um, 1.31 um apart
+     - 108.01 to 4.33 um, 1.06 to 1.10 um apart
+   * - SRAMs
+     - 5 ``fakeram_256x128``, 9 ``fakeregfile_128x64``
+     - 5 ``fakeram_256x64``, 6 ``fakeregfile_128x64``
+
+The pins keep their order, edges and layers, so the matcher still abuts
+the north edge. The ``core_clk`` insertion delay is 311.1 ps at SS on
+average (320.6 ps at the latest register), against the low-power
+revision's 389.4 ps at the latest, so a chip tree balanced to another
+revision must be balanced again for the derivative. The scan chains are
+the derivative's own, ordered by clock leaf: 1,642 flip-flops on chains 0
+to 2, 1,641 on chains 3 to 6 and 78 on chain 7.

@@ -241,9 +241,11 @@ The base, 1.0 GHz and 1.1 GHz revisions, the compact derivative and the
 low-power revision (``sgm_low_power``) share one register map and read
 revision 0x01 in ``ID``. The tolerance revision (``sgm_tolerance``) adds
 ``CHECK`` at 0x20 and reads revision 0x02 in ``ID``. The power-up fix
-revision (``sgm_compact_reset``) reads revision 0x03 in ``ID`` and
-otherwise has the base's map. Outside the tolerance revision, 0x20 is an
-unused address. ``PENALTY`` has the same layout in all seven.
+revision (``sgm_compact_reset``) and the 16-disparity derivative
+(``sgm_d16``) read revision 0x03 in ``ID`` and otherwise have the base's
+map. The derivative reads 16 in the disparity byte. Outside the tolerance
+revision, 0x20 is an unused address. ``PENALTY`` has the same layout in all
+nine.
 
 .. list-table::
    :header-rows: 1
@@ -258,10 +260,10 @@ unused address. ``PENALTY`` has the same layout in all seven.
      - ``ID``
      - RO
      - 0x5347_0118, tolerance revision 0x5347_0218, power-up fix
-       revision 0x5347_0318
+       revision 0x5347_0318, 16-disparity derivative 0x5347_0310
      - [31:16] 0x5347, [15:8] revision (0x01, 0x02 in the tolerance
-       revision, 0x03 in the power-up fix revision), [7:0]
-       ``DISPARITIES``
+       revision, 0x03 in the power-up fix revision and the 16-disparity
+       derivative), [7:0] ``DISPARITIES``
    * - 0x04
      - ``CONTROL``
      - RW
@@ -312,9 +314,9 @@ unused address. ``PENALTY`` has the same layout in all seven.
        consistent bit of the result beat. T = 0 demands equal winners.
 
 Unused bits read as 0. The reset values of ``ID`` show ``DISPARITIES`` =
-24, the size that every revision is built at. A build at 32 reads
-0x5347_0120, or 0x5347_0220 and 0x5347_0320 in the tolerance and power-up
-fix revisions. ``STATUS`` bit 16
+24, the size that every revision but the 16-disparity derivative is built
+at, and 16 in the derivative. A build at 32 reads 0x5347_0120, or
+0x5347_0220 and 0x5347_0320 in the tolerance and power-up fix revisions. ``STATUS`` bit 16
 is set from the core reset until 256 cycles after its release. An error is
 counted within 16 ``core_clk`` cycles of the beat's acceptance.
 
@@ -397,13 +399,14 @@ that power-up left high, and make an access with whatever address, write
 flag and data power-up left in the held command, so that a configuration
 register may hold a random value. Once the register side has been reset,
 the resets may again be asserted and released in any order. The rule holds
-for every revision but the power-up fix, the low-power revision and its
-1.0 GHz revision included, whose ports behave as the base's in every
-cycle.
+for every revision but the power-up fix and the 16-disparity derivative,
+the low-power revision and its 1.0 GHz revision included, whose ports
+behave as the base's in every cycle.
 
 The power-up fix revision (``sgm_compact_reset``, ``ID`` revision 0x03)
-removes this rule. Its core makes no register access while ``reg_rst_n``
-is low, as seen through a two-stage synchronizer in ``core_clk``, so the
+and the 16-disparity derivative (``sgm_d16``), which carries the same fix
+in its RTL, remove this rule. Their core makes no register access while
+``reg_rst_n`` is low, as seen through a two-stage synchronizer in ``core_clk``, so the
 resets may be released in any order at power-up too. The port takes
 ``reg_req`` at a rising edge of ``reg_clk``, and the request reaches the
 core at the second rising edge of ``core_clk`` after that edge. When

@@ -1,6 +1,36 @@
 Releases
 ========
 
+Since release 1.6
+-----------------
+
+The 16-disparity derivative ``sgm_d16`` (top ``quartzite_sgm_d16``) is in
+work and not yet released. Its RTL is the low-power revision with the
+power-up fix at ``DISPARITIES`` = 16, on one ``fakeram_256x64`` a volume
+slot and two row buffers a path, as one patch series on a copy of the
+frozen sources. Its RTL and its outline of 212.652 by 112.320 um are
+frozen, and its first full pass passes sign-off with every own check (run
+d16-1, ``runs/r023-sgm-d16.rst``). Its locked limits have no die-area goal
+yet, so it has no hand-off folder and is not part of ``make signoff``.
+
+The changes made for it leave every released layout as it was: a clean
+clone rebuilt all eight with the same DEF, netlist, GDS, SDC and chain
+lists, and SPEF apart from its date line.
+
+Open for the derivative:
+
+* The die-area goal of its locked limits, its hand-off folder, and its
+  sign-off with ``--release`` among nine configurations from one commit.
+* Its SRAM views are typical-only, as every revision's are, so its power
+  (74.3 mW on the workload) and drop are estimates.
+* Its volume access checks watch its own SRAMs, not the released
+  revisions', whose sign-off stays as released.
+* The lockstep's reference shares the low-power, power-up fix and top
+  patches with it, so a fault in those shows in neither copy. The power-up
+  fix's own tests and the locked testbench cover them.
+* Sign-off's control mutant 95 survives, as in the base. It replaces the
+  free state's code with the same value.
+
 Release 1.6
 -----------
 

@@ -817,12 +817,202 @@ its workload power is measured on the same bench run at the 1.0 ns period.
 The revision keeps the power-up order of the resets (interface, section
 Resets).
 
+16-disparity derivative
+-----------------------
+
+The 16-disparity derivative ``sgm_d16`` serves a stereo pair whose
+disparities stay below 16. Its top module is ``quartzite_sgm_d16``, so its
+views can sit in one library beside the base's. It is the low-power
+revision with the power-up fix of ``sgm_compact_reset``, at
+``DISPARITIES`` = 16, on memories sized for that range. It has the base's
+ports, pin order, edges, pin layers, clocks, modes, constraints and register
+map, and ``ID`` reads 0x5347_0310 (revision 0x03, 16 disparities). Because
+it carries the power-up fix, the resets may be released in any order
+(interface, section Resets).
+
+Its RTL, benches and cases are one patch series applied by make to a copy
+of the frozen sources: ``flow/low_power/sgm_low_power_rtl.patch``, the
+power-up fix's ``eco/sgm_compact_reset_rtl.patch`` and
+``eco/sgm_compact_reset_tests.patch``, then ``flow/d16/sgm_d16_rtl.patch``
+(the top's name and ``DISPARITIES``), ``flow/d16/sgm_d16_memory.patch``
+(the memories) and ``flow/d16/sgm_d16_tests.patch`` (benches, cases and
+the SRAM model). The released sources are not edited. It is laid out
+afresh with the base's flow and the settings of the low-power revision and
+of ``flow/d16/settings.tcl``, read in that order.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Memory
+     - Word
+     - SRAMs
+     - Mapping
+   * - Volume slot
+     - 16 lanes of 4 bits, 64 bits
+     - one ``fakeram_256x64`` a slot (16.72 x 42.0 um), 5 in all
+     - word 32y + x holds pixel (x, y), lane d at bits [4d+3:4d]
+   * - Row buffer
+     - 16 lanes of 6 bits, 96 bits
+     - two ``fakeregfile_128x64`` a path (8.36 x 33.6 um), 6 in all
+     - entry 32k + x, lane d at bits [6d+5:6d] of the 128 bits across
+       both SRAMs, bits [127:96] never written
+
+The volume wrapper takes the narrowest SRAM that holds the pixel word
+(``fakeram_256x64`` for 64 bits or less), and its read data above the word
+read as zero. A path keeps as many row buffers as its entry needs in
+64-bit words, rounded up. The last row buffer's write mask is 0 on the 32
+bits that no lane uses, so they are never written and never read. The 11
+SRAMs take 5,197 um2 against the base's 9,551 um2 in 14. The low-power
+revision's gates stay on every SRAM clock pin: one gate a volume slot, and
+a read and a write gate a path, each of which now clocks two row buffers.
+The row-buffer clock rules stay as in the low-power revision, the read
+clock with every write edge and row 7 written (design review L5).
+
+Size
+~~~~
+
+The units that scale with the lanes shrink by about a third, and the
+winner-take-all unit grows, because at 16 disparities it checks the right
+pixels 0 to 16 of each row. The first synthesis gave 39,620 cells against
+the low-power revision's 46,396, and placement 42,030 standard cells and
+3,766 taps (run d16-1). Placed, routed and repaired, the derivative has
+43,010 standard cells. That is about 7% under the plan's estimate of 46,000
+cells, which this section replaces, and well inside the ceiling of
+92,000.
+
+Outline
+~~~~~~~
+
+The outline follows the base's rule on the derivative's first synthesis:
+cells, the growth from scan flip-flops, an estimate of the taps and the
+macros at 52% of the core, half as high as wide, rounded up to whole steps
+of eight rows (2.16 um) and whole sites (0.054 um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Area
+   * - Cells of the first synthesis
+     - 5,537.8 um2
+   * - Growth from DFFHQN to SDFH scan flip-flops
+     - 843.3 um2
+   * - Taps (two end caps a row and one every 25 um)
+     - 120.5 um2
+   * - SRAMs
+     - 5,196.6 um2
+   * - Total
+     - 11,698.2 um2
+
+At 52% the core needs 22,497 um2. Half as high as wide that is 106.06 um
+high, which rounds up to 50 steps, 108.000 um. The width is then
+208.30 um, which rounds up to 3,858 sites, 208.332 um. The core is
+208.332 by 108.000 um (22,500 um2), 2.16 um inside a die of 212.652 by
+112.320 um, 23,885 um2 at 1.893:1. The outline is fixed from the
+derivative's RTL freeze on, and joins its limits as a die-area goal.
+
+The pins keep the base's order, edges and layers, and the edges are
+shorter, so the pitch narrows. On the north edge the 114 ``cin_*`` pins
+lie 0.864 to 0.912 um apart in the west half and the 146 ``res_*`` pins
+0.672 to 0.720 um apart in the east half, on M5 tracks. The 97 west-edge
+pins lie 1.056 to 1.104 um apart on M4.
+
+Floorplan
+~~~~~~~~~
+
+The floorplan keeps the base's topology: fill under the ``cin_*`` pins,
+output staging under the ``res_*`` pins, the five volume SRAMs in a row
+under the 10.8 um north band in R0 and MY pairs with shared channels
+(x 10.80 to 117.80 um, bottom at 56.16 um), and the register port, clocks
+and scan on the west edge beside the 8.64 um west strip.
+
+The base stacks its three row-buffer groups of 33.6 um at the east edge,
+102.72 um high, which no longer fits under the band of a 108 um core. The
+derivative's groups stand side by side along the south edge under the
+volume row, west to east ``u_path_tl``, ``u_path_t`` and ``u_path_tr``,
+each group's two SRAMs facing a channel of their own (x 36.39 to 122.52 um,
+y 2.16 to 35.76 um). Each downward path then sits between the pixel bus,
+which leaves the volume row above it, and its own row buffers below, so
+its read, recursion and write-back stay a short loop. The winner-take-all
+unit and the left-right path fill the array region east of the volume
+row, between the paths' outputs and the output staging under the
+``res_*`` pins.
+
+The compact derivative's region budget (section Regions) is used on the
+new die, with the downward paths planned under the volume row:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 14 14 12 10
+
+   * - Region
+     - Units
+     - Free um2
+     - Planned um2
+     - Planned
+     - Placed
+   * - North band
+     - ``u_fill``, ``u_gate_fill``, ``u_out``
+     - 2,250
+     - 582
+     - 0.259
+     - 0.474
+   * - West strip
+     - ``u_regs``, ``u_region``, resets
+     - 790
+     - 335
+     - 0.424
+     - 0.242
+   * - Volume channels
+     - ``u_volume``
+     - 858
+     - 440
+     - 0.513
+     - 0.450
+   * - Under the volume row
+     - ``u_path_tl``, ``u_path_t``, ``u_path_tr``
+     - 3,766
+     - 1,554
+     - 0.413
+     - 0.456
+   * - Array
+     - ``u_path_lr``, ``u_wta``, ``u_gate_path``, top level
+     - 8,441
+     - 3,581
+     - 0.424
+     - 0.409
+
+The placed densities are those of the routed layout (run d16-1). Every
+planned density is under the placement density of 0.62.
+
+Clocks
+~~~~~~
+
+The clocks, modes and uncertainties are the base's, and the tree follows
+the low-power revision's rules: the SRAM gates are set aside while the
+tree is built and hung on trunks that move along their branch by arrival
+and by the hold of their SRAMs' inputs, and the chains are ordered by
+clock leaf. The power-up fix adds a third reset synchronizer,
+``u_regs.u_reg_reset_sync``, whose first stage the constraints bound by
+``set_max_delay`` from ``reg_rst_n``, as they do the other two.
+
 RTL freeze
 ----------
 
 The RTL is frozen from the first full pass to GDS on. A change to it needs
 a reason from a sign-off report, a review or a failing test, and the reason
 goes into its commit message.
+
+The 16-disparity derivative's RTL, its whole patch series, is frozen from
+its first full pass on (run d16-1, commit 35f18ab), and so is its outline
+of 212.652 by 112.320 um. A change to the series follows the same rule,
+and a fault that is found only at 16 disparities is fixed in the series
+with its reason and a test.
 
 Test
 ----

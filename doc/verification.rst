@@ -574,9 +574,12 @@ The checks arm when word 0 is written at four edges in a row, which only a
 core reset does, and the clear after the reset writes every word, which
 ends the reads that the reset cut. A run in which no reset arms them fails.
 
-With slot 3's enable held high, every run of ``make bench-d16`` failed at
-333 ns with ``word 0 read 3 times with no write of it``. Two lockstep seeds
-of 1,000,000 cycles with the checks compiled in saw no violation.
+Sign-off's mutant 5, slot 3's enable held high, fails the ``traffic`` run
+(seed 1) on these checks (``signoff run signoff/sgm_d16.toml --only
+design,bench,coverage,mutants``). Written first inside the model, the same
+checks failed every run of ``make bench-d16`` under that mutant at 333 ns
+with ``word 0 read 3 times with no write of it``, and saw no violation in
+two lockstep seeds of 1,000,000 cycles compiled with them.
 
 Lockstep with its reference
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

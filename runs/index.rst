@@ -431,3 +431,27 @@ are placed standard cells, taps and macros excluded.
      - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078, 7,741, 7,742
      - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687, 50,855, 50,867
      - `r022-release-1.6 <r022-release-1.6.rst>`__
+   * - d16-place
+     - 35f18ab
+     - placement of the 16-disparity derivative in its 208.332 x 108.000 um
+       core, row-buffer groups along the south edge; early sign-off PASS
+     - +14.3
+     - 0
+     - +32.1
+     - 0
+     - not routed
+     - 6,581
+     - 42,030
+     - `r023-sgm-d16 <r023-sgm-d16.rst>`__
+   * - d16-1
+     - 35f18ab
+     - first full pass of the 16-disparity derivative; sign-off PASS with
+       ``--record``, 74.3 mW, 116 hold buffers, every own check passed
+     - +117.5
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 6,702
+     - 43,010
+     - `r023-sgm-d16 <r023-sgm-d16.rst>`__

@@ -55,6 +55,20 @@ sgm_compact_reset,setup_slack_ns,0.145625
 sgm_compact_reset,synth_cells,47650
 sgm_compact_reset,timed_endpoints,54125
 sgm_compact_reset,wire_length_um,398280
+sgm_d16,bench_cycles_per_region,256
+sgm_d16,cell_area_um2,6701.61
+sgm_d16,core_area_um2,22499.9
+sgm_d16,die_area_um2,23885.1
+sgm_d16,excepted_endpoints,842
+sgm_d16,exceptions,10
+sgm_d16,hold_slack_ns,0.001512
+sgm_d16,max_delays_ns,11.0416
+sgm_d16,period_ns,1.0416
+sgm_d16,power_mw,74.3007
+sgm_d16,setup_slack_ns,0.117505
+sgm_d16,synth_cells,39609
+sgm_d16,timed_endpoints,48281
+sgm_d16,wire_length_um,289038
 sgm_ghz,bench_cycles_per_region,256
 sgm_ghz,cell_area_um2,7967.93
 sgm_ghz,core_area_um2,33179.4
