@@ -170,6 +170,24 @@ DEF, netlist and GDS.
    PASS  mutants      2 of 2 items passed, 587 s
    SIGNOFF PASS sgm_d16: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+In this run sign-off's mutant 5, slot 3's enable held high, survived: the
+proof that sets it aside in the base ran out of time at 16 disparities.
+The volume slots' access checks, bound to the SRAM model by the test
+patch (verification, section 16-disparity derivative), now catch it. The
+whole sign-off then ran again on the same layout at commit a899426, with
+the checks in its bench, gate-level and mutant runs:
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 485 s
+   PASS  mutants      2 of 2 items passed, 576 s
+           note: survivor 95 (control): ...sgm_region.sv:303: the value after 'slot_state[s] <= FILLING;' stuck at 0 in 'slot_state[s] <= FREE;', in the logic of u_region.slot_state
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS sgm_d16: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Survivor 95 is the base's own: ``FREE`` is 0, so the mutant changes
+nothing.
+
 .. list-table::
    :header-rows: 1
 
@@ -252,6 +270,10 @@ netlist, GDS, SDC and chain list of the base, the compact derivative and
 the low-power revision, and the DEF, netlist, GDS, SDC and SPEF of the five
 ECO layouts. The SPEF files differ only in their ``*DATE`` line, which
 the extraction writes.
+
+The same clone, pulled to commit a899426, rebuilt none of them, and built
+the derivative with the same synthesized netlist, DEF, netlist, GDS, SDC
+and chain list as the working build.
 
 .. code-block:: text
 
