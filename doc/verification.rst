@@ -749,6 +749,11 @@ Known weaknesses
   the last row buffer's mask at 0, so that lanes 11 to 15 and two bits
   of lane 10 are never written, it passed, because the RTL's comparisons take an unknown
   condition as false. The lockstep's planted short mask is caught.
+* The four-state reset test writes its whole log before it is judged,
+  with no cap on its size. Run on a scratch copy of the derivative with
+  ``logic_reset`` tied low, it wrote assertion messages into an 11 GB log
+  until its 600 s limit stopped it, with no ``BENCH FAIL`` line. The
+  target counts a run that its limit stops as a failure.
 * The volume slot access checks watch the derivative's SRAMs alone. The
   released configurations keep their sign-off as it was released.
   They bound the reads of a word against its writes and do not check the
