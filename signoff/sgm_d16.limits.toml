@@ -65,6 +65,12 @@ name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Outline, fixed at RTL freeze: a 212.652 x 112.320 um die, about 2:1, at 52% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 23850
+max = 23920
+
 # Throughput, one region per 256 cycles
 [[goal]]
 figure = "bench_cycles_per_region"
