@@ -43,6 +43,12 @@ beside the locked limits, all eight configurations pass the whole sign-off
 with ``--release`` and every own check, and ``make handoff`` wrote the
 eight folders once every sign-off had ended, all from that one commit (run
 release-1.6, ``runs/r022-release-1.6.rst``).
+On eight threads ``make signoff`` took about 2 hours 20 minutes from the
+clean checkout, and ``make handoff`` about 45 minutes more. The own checks
+cover the scan shift through all eight chains, the four-state reset test,
+the ``REGIONS`` wrap, the floorplan, spare and scan targets, the SLVT
+share, each ECO's changed cells and equivalence, the fix's mask layers, the
+lockstep of the low-power revision with the base, and the clock tree.
 
 What changed
 ~~~~~~~~~~~~
@@ -277,8 +283,9 @@ What changed
   one planned over the placement density. With the base's plan the array
   region came to 0.718 (design review finding K1). The derivative plans the
   left-right path under the volume row and its channels at the placement
-  density: 0.607 at most. ``make compact-region-fault`` sees the stage stop
-  on a planted over-full region, in CI.
+  density: 0.607 at most (``runs/r013-sgm-compact.rst``).
+  ``make compact-region-fault`` sees the stage stop on a planted over-full
+  region, in CI.
 * Two clock-tree steps: a register left alone on a leaf below a buffer of
   its own joins its nearest leaf, and with a window set the routed leaves
   outside it take a faster or slower buffer flavour. The derivative's FF
@@ -348,7 +355,8 @@ What changed
   ``eco/sgm_tolerance.tcl`` adds 381 cells and removes 332 on the routed
   base, hangs the two new flip-flops on an ungated clock leaf and stitches
   each into its own chain. The timing steps of the timing ECOs then close
-  it, with 1,214 standard cells changed in all, 2.30% (run tolerance-1).
+  it, with 1,214 standard cells changed in all, 2.30% (run tolerance-1,
+  ``runs/r011-sgm-tolerance.rst``).
 * The testbench gains the array clock check, which catches the mutant of
   the array clock gate's reset term that survived release 1.1, and steps
   time in femtoseconds. The 1.1 GHz revision's workload now runs at
@@ -399,7 +407,8 @@ What changed
   threshold flavour of the cells that the most missing setup ends share.
   At 909.1 ps the base missed setup at 15 ends, by 26.0 ps at worst; 23
   swapped cells (21 LVT, 2 SLVT) and 67 hold buffers closed it, 0.17% of
-  the standard cells (run eco1100-1).
+  the standard cells (run eco1100-1,
+  ``runs/r009-sgm-1100.rst``).
 * ``make signoff`` builds and signs off the three revisions, and ``make
   handoff`` writes ``build/handoff/1100`` beside the other two folders,
   with the ECO scripts and the change list.
@@ -425,7 +434,10 @@ ASAP7, built from the same RTL and floorplan. The base revision is signed
 off at 960 MHz at SS, and the 1.0 GHz revision is a timing ECO on its routed
 database that only adds hold buffers. Both pass the whole sign-off with
 ``--release`` and the project's own checks, from a clean checkout of the
-release commit (run release-1, recorded in ``runs/``).
+release commit (run release-1, recorded in ``runs/``). It closed the SRAM
+check derate, extraction that matches sign-off's, the clock tree's own
+check and the hold buffers (run closure-1, ``runs/r007-closure.rst``), the
+hand-off folders and the testbench's listed gaps.
 
 Deliverables
 ~~~~~~~~~~~~
@@ -487,3 +499,327 @@ Known limits
   SRAM pin changes. Another, a released slot's value stuck at 0, is
   equivalent. The verification page lists them with the testbench's other
   gaps.
+
+Targets by configuration
+------------------------
+
+The table gives each target with its limit, the figure measured and the
+run that made it, as they stood at release 1.6 and run d16-1. Figures on
+paths that touch the SRAMs, and the power and drop, rest on the SRAMs'
+typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run, commit
+   * - Core clock, base revision
+     - 1041.6 ps at SS, both modes, SS and FF
+     - setup +113.1 ps, hold +1.4 ps (FF)
+     - closure-1, d267c8f
+   * - Core clock after the ECO
+     - 1000 ps at SS
+     - setup +71.5 ps, hold +2.0 ps (FF)
+     - eco-2, d267c8f
+   * - Core clock after the 1.1 GHz ECO
+     - 909.1 ps at SS
+     - setup +5.6 ps, hold +2.4 ps (FF)
+     - eco1100-1, bb5f388
+   * - Throughput
+     - 256 cycles a region
+     - 256
+     - bench ``workload``, closure-1, d267c8f
+   * - Utilization
+     - about 52%
+     - 53.2% routed
+     - closure-1, d267c8f
+   * - Outline
+     - 34,800 to 34,900 um2, about 2:1
+     - 260.334 x 133.920 um die, 34,864 um2
+     - closure-1, d267c8f
+   * - Placed cells
+     - about 50,000
+     - 52,729
+     - closure-1, d267c8f
+   * - SLVT share
+     - at most 35% of cells
+     - 0.8%
+     - closure-1, d267c8f
+   * - Static IR drop
+     - 3% a rail
+     - 1.07% (estimate: typical-only SRAM views)
+     - closure-1, d267c8f
+   * - Clock skew (registers)
+     - 55, 33 and 19 ps at SS, TT and FF
+     - 22.4, 18.9 and 18.3 ps
+     - closure-1, d267c8f
+   * - Clock insertion delay
+     - 40% of the period (416.6 ps at 960 MHz, 363.6 ps at 1.1 GHz)
+     - 355.3 ps at SS
+     - closure-1, d267c8f; eco1100-1, bb5f388
+   * - Routing layers
+     - signals on M1 to M7
+     - signals on M2 to M7 (none on M1); power grid on M1, M2 and M5 to M9
+     - closure-1, d267c8f
+   * - ECO changed cells, 1.0 GHz
+     - under 3%
+     - 66 cells added, 0.13%
+     - eco-2, d267c8f
+   * - ECO changed cells, 1.1 GHz
+     - under 3%
+     - 67 cells added and 23 swapped to a faster flavour, 0.17%
+     - eco1100-1, bb5f388
+   * - SLVT share, 1.1 GHz
+     - at most 35% of cells
+     - 0.8%
+     - eco1100-1, bb5f388
+   * - Core clock, check-tolerance revision
+     - 1041.6 ps at SS
+     - setup +34.7 ps, hold +2.2 ps (FF)
+     - tolerance-1, fc4b7fd
+   * - ECO changed cells, check-tolerance revision
+     - under 3%
+     - 704 added, 332 removed, 32 resized, 145 swapped to a faster
+       flavour, 16 moved: 1,214 cells, 2.30%
+     - tolerance-1, fc4b7fd
+   * - SLVT share, check-tolerance revision
+     - at most 35% of cells
+     - 1.2%
+     - tolerance-1, fc4b7fd
+   * - Static IR drop, check-tolerance revision
+     - 3% a rail
+     - 1.07% (estimate)
+     - tolerance-1, fc4b7fd
+   * - Static IR drop, 1.1 GHz
+     - 3% a rail
+     - 1.16% (estimate)
+     - eco1100-1, bb5f388
+   * - Core clock, compact derivative
+     - 1041.6 ps at SS, both modes, SS and FF
+     - setup +145.6 ps, hold +1.7 ps (FF)
+     - compact-s13, b9bfb26
+   * - Outline, compact derivative
+     - 28,000 to 28,400 um2, about 2:1
+     - 233.334 x 120.960 um die, 28,224 um2, 1.929:1
+     - compact-s13, b9bfb26
+   * - Utilization, compact derivative
+     - about 65%
+     - 66.5% routed; every region planned at or under 0.62
+     - compact-s13, b9bfb26
+   * - Placed cells, compact derivative
+     - about 50,000
+     - 53,687, of which 870 spare cells in 61 groups
+     - compact-s13, b9bfb26
+   * - Spare groups, compact derivative
+     - at least two in each region, two within 10 um of each target
+     - 11, 6, 13, 5 and 26 by region; two beside each target
+     - compact-s13, b9bfb26
+   * - Clock skew, compact derivative
+     - 55, 33 and 19 ps at SS, TT and FF
+     - 16.9, 14.7 and 18.0 ps
+     - compact-s13, b9bfb26
+   * - Clock insertion delay, compact derivative
+     - 40% of the period (416.6 ps)
+     - 348.3 ps at SS
+     - compact-s13, b9bfb26
+   * - SLVT share, compact derivative
+     - at most 35% of cells
+     - 2.2%
+     - compact-s13, b9bfb26
+   * - Static IR drop, compact derivative
+     - 3% a rail
+     - 1.15% (estimate)
+     - compact-s13, b9bfb26
+   * - Power on the bench's workload, base and compact derivative
+     - none (the base's 111.8 mW is the low-power revision's reference)
+     - 111.8 mW and 112.5 mW (estimates)
+     - closure-1, d267c8f; compact-s13, b9bfb26
+   * - Core clock, low-power revision
+     - 1041.6 ps at SS, both modes, SS and FF
+     - setup +111.0 ps, hold +1.8 ps (FF)
+     - low-power-2, f7ee71c
+   * - Power on the bench's workload, low-power revision
+     - at most 100.0 mW
+     - 94.1 mW against the base's 111.8 mW (estimate)
+     - low-power-2, f7ee71c
+   * - Clock skew, low-power revision
+     - 55, 33 and 19 ps at SS, TT and FF; SRAM pins no later than the
+       latest register
+     - 33.1, 20.1 and 15.7 ps; every SRAM pin 11.0 ps or more before the latest register
+     - low-power-2, f7ee71c
+   * - Hold buffers, low-power revision
+     - none; the cause found in the paths and fixed in the tree
+     - 265 (base 567; 1,000 in run low-power-1)
+     - low-power-2, f7ee71c
+   * - Placed cells and SLVT share, low-power revision
+     - about 50,000; at most 35% SLVT
+     - 50,855; 0.9%
+     - low-power-2, f7ee71c
+   * - Static IR drop, low-power revision
+     - 3% a rail
+     - 1.01% (estimate)
+     - low-power-2, f7ee71c
+   * - Core clock, 1.0 GHz low-power revision
+     - 1000 ps at SS
+     - setup +69.4 ps, hold +1.7 ps (FF)
+     - low-power-ghz-2, 94b441f
+   * - ECO changed cells, 1.0 GHz low-power revision
+     - under 3%
+     - 12 cells added, 0.02%
+     - low-power-ghz-2, 94b441f
+   * - Power on the bench's workload at 1.0 GHz, low-power revision
+     - at most 100.0 mW
+     - 96.35 mW (about 96.4 mW expected; estimate)
+     - low-power-ghz-2, 94b441f
+   * - Clock insertion delay, 1.0 GHz low-power revision
+     - 40% of the period (400 ps)
+     - 389.4 ps at SS
+     - low-power-ghz-2, 94b441f
+   * - Static IR drop, 1.0 GHz low-power revision
+     - 3% a rail
+     - 1.03% (estimate)
+     - low-power-ghz-2, 94b441f
+   * - Core clock, power-up fix revision
+     - 1041.6 ps at SS
+     - setup +145.6 ps, hold +1.7 ps (FF)
+     - reset-1, df683c1
+   * - ECO changed cells, power-up fix revision
+     - under 3%, metal only
+     - 0 cells added, removed, resized or moved; 17 spares rewired,
+       34 nets routed again
+     - reset-1, df683c1
+   * - Changed mask layers, power-up fix revision
+     - M1, the layers under it and V4 up held
+     - M2, V1, V2, M3, V3 and M4 changed
+     - reset-1, df683c1
+   * - Core clock, 16-disparity derivative
+     - 1041.6 ps at SS, both modes, SS and FF
+     - setup +117.5 ps, hold +1.5 ps (FF)
+     - d16-1, 35f18ab
+   * - Outline, 16-disparity derivative
+     - 23,850 to 23,920 um2, about 2:1 at 52%, fixed at RTL freeze
+     - 212.652 x 112.320 um die, 23,885 um2, 1.893:1; 53.4% routed
+     - d16-1, 35f18ab
+   * - Placed cells, 16-disparity derivative
+     - about 46,000 planned; at most 92,000
+     - 43,010; SLVT 0.7%
+     - d16-1, 35f18ab
+   * - Clock tree, 16-disparity derivative
+     - skew 55, 33 and 19 ps at SS, TT and FF; insertion 416.6 ps; SRAM
+       pins no later than the latest register
+     - skew 30.3, 20.7 and 16.5 ps; insertion 320.6 ps at SS; SRAM pins
+       50.9 ps or more before the latest register
+     - d16-1, 35f18ab
+   * - Hold buffers, 16-disparity derivative
+     - none; by class and cause
+     - 116, none on an SRAM input
+     - d16-1, 35f18ab
+   * - Power and static IR drop, 16-disparity derivative
+     - drop 3% a rail
+     - 74.3 mW on the bench's workload, 0.81% (estimates)
+     - d16-1, 35f18ab
+
+Make targets
+------------
+
+Stages take the thread count from ``THREADS`` (8 by default), and
+``build/`` can be a link to a roomy folder.
+
+Each configuration has a sign-off file of its own in ``signoff/``:
+``sgm.toml``, ``sgm_ghz.toml``, ``sgm_1100.toml``, ``sgm_tolerance.toml``,
+``sgm_compact.toml``, ``sgm_compact_reset.toml``, ``sgm_low_power.toml``,
+``sgm_low_power_ghz.toml`` and ``sgm_d16.toml``. To sign one off by hand,
+you run for example ``signoff run signoff/sgm.toml --release``. With
+``--record`` in place of ``--release``, sign-off writes the new figures to
+``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Result
+   * - ``make test``
+     - The CI test: bench, coverage and mutants, the flow through
+       placement, equivalence of the placed netlist with the RTL, the
+       early sign-off and the floorplan check, the check-tolerance
+       revision's bench, the compact derivative's region budget fault,
+       flow through placement, early sign-off and floorplan and spare
+       check, the power-up fix revision's bench, and the low-power
+       revision's bench, lockstep with the base, planted lockstep fault,
+       flow through placement, early sign-off and floorplan check, and the
+       16-disparity derivative's bench, lockstep with its reference and
+       planted faults, flow through placement, early sign-off and floorplan
+       and region check
+   * - ``make synth``, ``make place``, ``make route``, ``make final``
+     - One stage and those before it, each rebuilt when its inputs'
+       content changes
+   * - ``make signoff``
+     - Every stage to GDS and the four ECOs, the compact derivative's
+       layout and its power-up fix, the low-power revision's layout, the
+       16-disparity derivative's layout, the whole sign-off of the nine
+       configurations, and the project's own checks
+   * - ``make compact``, ``make signoff-compact``, ``make own-checks-compact``
+     - The compact derivative's layout in ``build/compact`` from
+       ``flow/compact/settings.tcl``, its sign-off and its own checks
+   * - ``make tolerance-source``, ``make bench-tolerance``
+     - The check-tolerance revision's patched copy of the sources under
+       ``build/eco-tolerance/source``, and its testbench
+   * - ``make compact-reset``, ``make signoff-compact-reset``,
+       ``make own-checks-compact-reset``
+     - The power-up fix revision in ``build/compact_reset``: its patched
+       sources and synthesis, the changed cones, the spares rewired on the
+       derivative's routed layout, the changed nets routed with every other
+       net held, and its views; its sign-off and its own checks
+   * - ``make low-power``, ``make signoff-low-power``,
+       ``make own-checks-low-power``
+     - The low-power revision in ``build/low_power``: its patched sources
+       and synthesis, the base's flow with ``flow/low_power/settings.tcl``,
+       its sign-off and its own checks
+   * - ``make low-power-ghz``, ``make signoff-low_power_ghz``,
+       ``make own-checks-low_power_ghz``
+     - The 1.0 GHz low-power revision in ``build/low_power_eco``: the
+       timing ECO on the low-power revision's routed layout, its sign-off,
+       and its own checks (changed cells, equivalence with the patched RTL,
+       scan shift, flavours, floorplan)
+   * - ``make power-breakdown``, ``make hold-cause``
+     - The breakdown of the base's workload power and of the low-power
+       revision's against it; and for each hold-buffer end of a layout, the
+       registers that launch and capture it, their clock arrivals at FF,
+       the hold time and the delay that the buffers add
+   * - ``make lockstep``, ``make lockstep-fault``, ``make lockstep-long``
+     - The base and the low-power revision side by side on random traffic,
+       every port compared in every cycle, a planted difference that must
+       fail, and a long run
+   * - ``make synth-d16``, ``make d16``, ``make signoff-d16``,
+       ``make own-checks-d16``
+     - The 16-disparity derivative in ``build/d16``: its synthesis with its
+       own SRAMs, the base's flow with the low-power revision's settings and
+       ``flow/d16/settings.tcl``, its sign-off, and its own checks (scan
+       shift, flavours, four-state reset test, floorplan and regions,
+       equivalence of every netlist of its flow, clock tree, hold buffers
+       by class and cause)
+   * - ``make d16-source``, ``make bench-d16``, ``make reset-xcheck-d16``
+     - The 16-disparity derivative's patched copy of the sources under
+       ``build/d16/source``, its testbench, and the four-state reset test on
+       its RTL
+   * - ``make lockstep-d16``, ``make lockstep-d16-fault``,
+       ``make lockstep-d16-long``
+     - The 16-disparity derivative and its reference in
+       ``build/d16_reference`` (its patch series without the memory patch)
+       side by side on random traffic, planted faults in its memory mapping
+       that must fail, and a long run
+   * - ``make mask-layers``, ``make mask-layers-fault``
+     - The fix revision's GDS against the derivative's, layer by layer, and
+       the same with a square planted on M1, which must fail
+   * - ``make handoff``
+     - One folder a revision under ``build/handoff/``, for chip integration
+       without this repository: GDS, LEF, Liberty at SS, TT and FF, netlist,
+       DEF, SPEF, constraints by mode with every budget in numbers, the scan
+       chain list, the sign-off results and own checks, a manifest, and for
+       the ECO revisions the ECO scripts, patches and change lists
+   * - ``make clock-tree``, ``make hold-buffers``, ``make bench-long``
+     - Own checks that ``make signoff`` runs: the clock tree of every
+       revision against its bounds, the hold buffers by class, and the
+       ``REGIONS`` wrap, which is too long for the bench's 40 s
