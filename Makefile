@@ -188,6 +188,9 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory own-checks-low-power 2>&1 | tee $(OWN_CHECK_LOGS)/low_power/own-checks.log
 	$(MAKE) --no-print-directory signoff-low_power_ghz
 	$(MAKE) --no-print-directory own-checks-low_power_ghz 2>&1 | tee $(OWN_CHECK_LOGS)/low_power_ghz/own-checks.log
+	$(MAKE) --no-print-directory signoff-d16
+	@mkdir -p $(OWN_CHECK_LOGS)/d16
+	$(MAKE) --no-print-directory own-checks-d16 2>&1 | tee $(OWN_CHECK_LOGS)/d16/own-checks.log
 	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
 	for rev in base $(ECO_REVISIONS) compact compact_reset low_power; do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
 	$(MAKE) --no-print-directory hold-buffers
@@ -197,6 +200,31 @@ signoff-base: $(FINAL_VIEWS)
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff 2>&1 | tee build/signoff-logs/signoff.log
 
 # Continuous integration
+# Revisions with a bench on their patched sources, and revisions laid out through placement
+CI_BENCH_REVISIONS := tolerance compact_reset low_power d16
+CI_LAYOUT_REVISIONS := compact low_power d16
+compact_PLACED_DEF = $(COMPACT_BUILD)/place.def
+low_power_PLACED_DEF = $(LOW_POWER_DIR)/place.def
+d16_PLACED_DEF = $(D16_DIR)/place.def
+
+# $(1) revision
+define ci_bench
+	@echo "test: bench of the $($(1)_LABEL) on its patched sources"
+	$(MAKE) --no-print-directory $(subst _,-,$(1))-source
+	signoff run $($(1)_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-$(subst _,-,$(1))
+
+endef
+
+define ci_layout
+	@echo "test: the $($(1)_LABEL)'s flow through global placement"
+	$(MAKE) --no-print-directory $(subst _,-,$(1))-place
+	@echo "test: the $($(1)_LABEL)'s constraints and taps on its placed layout"
+	$(MAKE) --no-print-directory early-$(subst _,-,$(1))
+	@echo "test: the $($(1)_LABEL)'s floorplan, region, spare and scan targets"
+	$(call $(1)_floorplan_check,$($(1)_PLACED_DEF))
+
+endef
+
 test:
 	@echo "test: sign-off of lock, design, bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-ci
@@ -208,42 +236,14 @@ test:
 	$(MAKE) --no-print-directory early
 	@echo "test: floorplan and scan targets"
 	$(FLOORPLAN_CHECK) $(PLACED_DEF)
-	@echo "test: bench of the check-tolerance revision on its patched sources"
-	$(MAKE) --no-print-directory tolerance-source
-	signoff run $(tolerance_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-tolerance
+	$(foreach revision,$(CI_BENCH_REVISIONS),$(call ci_bench,$(revision)))
+	@echo "test: the low-power revision in step with the base, the derivative with its reference, and planted differences caught"
+	$(MAKE) --no-print-directory lockstep lockstep-fault lockstep-d16 lockstep-d16-fault
+	@echo "test: the derivative's four-state reset test, seen to stop a failing run at its log's cap"
+	$(MAKE) --no-print-directory reset-xcheck-d16-fault
 	@echo "test: the compact derivative's region budget, seen to stop an over-full floorplan"
 	$(MAKE) --no-print-directory compact-region-fault
-	@echo "test: the compact derivative's flow through global placement"
-	$(MAKE) --no-print-directory compact-place
-	@echo "test: the compact derivative's constraints and taps on its placed layout"
-	$(MAKE) --no-print-directory early-compact
-	@echo "test: the compact derivative's floorplan, spare and scan targets"
-	$(call compact_floorplan_check,$(COMPACT_BUILD)/place.def)
-	@echo "test: bench of the power-up fix revision on its patched sources"
-	$(MAKE) --no-print-directory compact-reset-source
-	signoff run $(compact_reset_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-compact-reset
-	@echo "test: bench of the low-power revision on its patched sources"
-	$(MAKE) --no-print-directory low-power-source
-	signoff run $(low_power_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-low-power
-	@echo "test: the low-power revision in step with the base, and a planted difference caught"
-	$(MAKE) --no-print-directory lockstep lockstep-fault
-	@echo "test: the low-power revision's flow through global placement"
-	$(MAKE) --no-print-directory low-power-place
-	@echo "test: the low-power revision's constraints and taps on its placed layout"
-	$(MAKE) --no-print-directory early-low-power
-	@echo "test: the low-power revision's floorplan and scan targets"
-	$(call low_power_floorplan_check,$(LOW_POWER_DIR)/place.def)
-	@echo "test: bench of the 16-disparity derivative on its patched sources"
-	$(MAKE) --no-print-directory d16-source
-	signoff run $(d16_SIGNOFF_CONFIG) -j $(THREADS) --only design,bench --out build/signoff-ci-d16
-	@echo "test: the 16-disparity derivative in step with its reference, and planted differences caught"
-	$(MAKE) --no-print-directory lockstep-d16 lockstep-d16-fault
-	@echo "test: the 16-disparity derivative's flow through global placement"
-	$(MAKE) --no-print-directory d16-place
-	@echo "test: the 16-disparity derivative's constraints and taps on its placed layout"
-	$(MAKE) --no-print-directory early-d16
-	@echo "test: the 16-disparity derivative's floorplan, region and scan targets"
-	$(call d16_floorplan_check,$(D16_DIR)/place.def)
+	$(foreach revision,$(CI_LAYOUT_REVISIONS),$(call ci_layout,$(revision)))
 	@echo "test: passed"
 
 # ---------------------------------------------------------------------------
@@ -345,14 +345,32 @@ hold-cause:
 	done
 
 RESET_XCHECK_BENCH ?= tests/reset_xcheck_tb.sv
+RESET_XCHECK_DIR ?= build/reset-xcheck
+RESET_XCHECK_LOG := $(RESET_XCHECK_DIR)/simulation.log
+
+# Cap the log
+# A model's assertion can fire in every cycle of a failing run, which once wrote 11 GB in
+# the 600 s limit, and the simulator keeps running when its output is cut. So the log's size
+# is polled, a run that reaches the cap is stopped and fails, and the log is cut to the cap.
+# A passing run writes under a kilobyte.
+RESET_XCHECK_LOG_BYTES ?= 1000000
 
 reset-xcheck:
-	@mkdir -p build/reset-xcheck
-	@echo "reset-xcheck: log in build/reset-xcheck/simulation.log"
-	@timeout 600 $(run_reset_xcheck) > build/reset-xcheck/simulation.log 2>&1 \
-	    || { tail -n 20 build/reset-xcheck/simulation.log; echo "reset-xcheck: FAILED"; exit 1; }
-	@grep -v '^\s*$$' build/reset-xcheck/simulation.log | tail -n 6
-	@test "$$(grep -v '^\s*$$' build/reset-xcheck/simulation.log | tail -n 1)" = "BENCH PASS" \
+	@mkdir -p $(RESET_XCHECK_DIR)
+	@echo "reset-xcheck: log in $(RESET_XCHECK_LOG)"
+	@: > $(RESET_XCHECK_LOG); timeout 600 $(run_reset_xcheck) >> $(RESET_XCHECK_LOG) 2>&1 & simulation=$$!; capped=0; status=0; \
+	while kill -0 $$simulation 2> /dev/null; do \
+	    if [ "$$(stat -c %s $(RESET_XCHECK_LOG))" -ge $(RESET_XCHECK_LOG_BYTES) ]; then capped=1; kill $$simulation; break; fi; \
+	    sleep 1; \
+	done; \
+	wait $$simulation || status=$$?; \
+	if [ $$capped = 1 ]; then \
+	    truncate -s $(RESET_XCHECK_LOG_BYTES) $(RESET_XCHECK_LOG); head -n 10 $(RESET_XCHECK_LOG); \
+	    echo "reset-xcheck: FAILED, the log reached its cap of $(RESET_XCHECK_LOG_BYTES) bytes and the run was stopped"; exit 1; \
+	fi; \
+	if [ $$status -ne 0 ]; then tail -n 20 $(RESET_XCHECK_LOG); echo "reset-xcheck: FAILED, exit status $$status"; exit 1; fi
+	@grep -v '^\s*$$' $(RESET_XCHECK_LOG) | tail -n 6
+	@test "$$(grep -v '^\s*$$' $(RESET_XCHECK_LOG) | tail -n 1)" = "BENCH PASS" \
 	    || { echo "reset-xcheck: FAILED, the last line is not BENCH PASS"; exit 1; }
 
 # Long bench runs, outside the 40 s that sign-off allows the bench
@@ -505,8 +523,8 @@ $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_revision,$(rev))))
 # views, constraints that stand alone, the scan chains, the results of its sign-off run and
 # a manifest. It is assembled beside the last folder and replaces it once every check passed.
 # Nothing is rebuilt here, so a view that is missing or empty stops the target.
-.PHONY: handoff handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power handoff-low_power_ghz \
-    handoff-check-faults
+HANDOFF_TARGETS := $(addprefix handoff-,base ghz 1100 tolerance compact compact_reset low_power low_power_ghz d16)
+.PHONY: handoff $(HANDOFF_TARGETS) handoff-check-faults
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
 OWN_CHECKS_DIR ?= build/own-checks
@@ -547,17 +565,18 @@ tolerance_ECO ?= $(TOLERANCE_PATCHES) eco/sgm_tolerance.tcl eco/sgm_tolerance_ti
 HANDOFF_NEW = $(HANDOFF_DIR)/$*.new
 HANDOFF_LOGS = $(HANDOFF_WORK)/$*
 HANDOFF_SPEF = $($*_SIGNOFF)/parasitics/SS.spef
+# A derivative on other SRAMs or under another top reads its own layout settings
+HANDOFF_SETTINGS ?=
 handoff_session = VIEW_DIR=$(HANDOFF_NEW) VIEW_WORK=$(HANDOFF_LOGS) VIEW_DEF=$($*_LAYOUT).def \
-    VIEW_SPEF=$(HANDOFF_SPEF) FLOW_BUILD=$(FLOW_BUILD) $(RUN_PNR) flow/handoff.tcl
+    VIEW_SPEF=$(HANDOFF_SPEF) FLOW_BUILD=$(FLOW_BUILD) FLOW_SETTINGS='$(HANDOFF_SETTINGS)' $(RUN_PNR) flow/handoff.tcl
 handoff_signoff = --revision $* --label "$($*_LABEL)" --top $(TOP) --report $($*_SIGNOFF)/report.json \
     --signoff-log $($*_SIGNOFF_LOG) --config $($*_SIGNOFF_CONFIG) --own-checks $(OWN_CHECKS_DIR)/$* \
     --signed $$(cut -f2 $(HANDOFF_LOGS)/modes.tsv) --sources $(filter-out build/%,$($*_ECO)) \
     --bound $(HANDOFF_TIMING_BOUND_PS) --power-up-order $(or $($*_POWER_UP_ORDER),required) --pending signoff/pending
 
-handoff: handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power \
-    handoff-low_power_ghz
+handoff: $(HANDOFF_TARGETS)
 
-handoff-base $(ECO_REVISIONS:%=handoff-%) handoff-compact handoff-compact_reset handoff-low_power handoff-low_power_ghz: handoff-%:
+$(HANDOFF_TARGETS): handoff-%:
 	@echo "handoff: $*, the $($*_LABEL), into $(HANDOFF_DIR)/$*"
 	@for file in $(addprefix $($*_LAYOUT),.gds .v .def) $($*_CHAINS) $($*_SIGNOFF_CONFIG) $($*_SIGNOFF)/report.json \
 	    $($*_SIGNOFF_LOG) $(addprefix $($*_SIGNOFF)/parasitics/,SS.spef TT.spef FF.spef) $($*_ECO); do \
@@ -1123,6 +1142,10 @@ d16_LAYOUT ?= $(D16_DIR)/final
 d16_CHAINS ?= $(D16_DIR)/scan_chains.txt
 d16_ECO :=
 
+# The hand-off folder names the derivative's top, and its views read its own SRAMs' timing
+handoff-d16: TOP = $(D16_TOP)
+handoff-d16: HANDOFF_SETTINGS = $(D16_SETTINGS)
+
 $(eval $(call layout_stages,$(D16_STAMPS),$(D16_DIR),$(D16_SETTINGS),$(D16_NETLIST)))
 $(eval $(call layout_targets,d16,$(D16_DIR),$(d16_SIGNOFF_CONFIG),$(D16_DESIGN)))
 
@@ -1156,12 +1179,14 @@ equivalence-d16: $(foreach entry,$(D16_EQUIVALENCE),$(EQ_DIR)/d16-$(word 1,$(sub
 
 # Own checks of the derivative
 # The scan shift and the flavour count read the derivative's design file, whose top and SRAMs
-# are the patched copy's.
+# are the patched copy's. The lockstep with its reference runs here too, so that a release
+# run covers it.
 own-checks-d16: $(D16_VIEWS) $(D16_DESIGN)
 	$(MAKE) --no-print-directory scan-shift vt-share DESIGN_JSON=$(D16_DESIGN) \
 	    MACRO_MODELS="$(filter $(D16_SOURCE)/sim/%,$(D16_BENCH_MODELS))" SCAN_NETLIST=$(D16_DIR)/final.v \
 	    VT_LAYOUT=$(D16_DIR)/final.v SCAN_CHAIN_LIST=$(d16_CHAINS)
 	$(MAKE) --no-print-directory reset-xcheck-d16
+	$(MAKE) --no-print-directory lockstep-d16
 	$(call d16_floorplan_check,$(D16_DIR)/final.def)
 	$(MAKE) --no-print-directory equivalence-d16
 	$(MAKE) --no-print-directory clock-tree-d16 hold-buffers-d16
@@ -1180,8 +1205,8 @@ hold-buffers-d16:
 
 # Reference of the derivative for the lockstep: the derivative's patch series without its
 # memory patch, so the low-power revision with the power-up fix at 16 disparities on the
-# base's memories (fakeram_256x128 volume slots, three row buffers a path). Its design
-# file still lists fakeram_256x64, from the derivative's test patch.
+# base's memories (fakeram_256x128 volume slots, three row buffers a path), which its
+# design file lists.
 D16_REFERENCE_DIR := build/d16_reference
 D16_REFERENCE_SOURCE := $(D16_REFERENCE_DIR)/source
 D16_REFERENCE_PATCHES := $(filter-out flow/d16/sgm_d16_memory.patch,$(D16_PATCHES))
@@ -1239,4 +1264,27 @@ lockstep-d16-fault: $(D16_DESIGN) $(D16_REFERENCE_DESIGN)
 
 reset-xcheck-d16: $(D16_DESIGN)
 	$(MAKE) --no-print-directory reset-xcheck RTL_FILES="$(D16_RTL_FILES)" BENCH_MODELS="$(D16_BENCH_MODELS)" \
-	    RESET_XCHECK_BENCH=$(D16_SOURCE)/tests/reset_xcheck_tb.sv
+	    RESET_XCHECK_BENCH=$(D16_SOURCE)/tests/reset_xcheck_tb.sv RESET_XCHECK_DIR=build/reset-xcheck-d16
+
+# Planted failure of the reset test: logic_reset tied low in a copy of the synchronizer, so
+# the volume slots' access checks fire in every cycle. The run must stop at the log's cap.
+RESET_XCHECK_FAULT_DIR := build/reset-xcheck-d16-fault
+RESET_XCHECK_FAULT_RTL := $(RESET_XCHECK_FAULT_DIR)/rtl/sgm_reset_sync.sv
+
+.PHONY: reset-xcheck-d16-fault
+reset-xcheck-d16-fault: $(D16_DESIGN)
+	@rm -rf $(RESET_XCHECK_FAULT_DIR) && mkdir -p $(dir $(RESET_XCHECK_FAULT_RTL))
+	@sed -e 's/\.Y(logic_reset)/.Y()/' -e "s/^endmodule/    assign logic_reset = 1'b0;\n\nendmodule/" \
+	    $(D16_SOURCE)/rtl/sgm_reset_sync.sv > $(RESET_XCHECK_FAULT_RTL)
+	@grep -q "assign logic_reset = 1'b0" $(RESET_XCHECK_FAULT_RTL) && ! grep -q '\.Y(logic_reset)' $(RESET_XCHECK_FAULT_RTL) \
+	    || { echo "reset-xcheck-d16-fault: the synchronizer copy was not changed"; exit 1; }
+	@echo "reset-xcheck-d16-fault: logic_reset tied low, log in $(RESET_XCHECK_FAULT_DIR)/make.log"
+	@if $(MAKE) --no-print-directory reset-xcheck RESET_XCHECK_DIR=$(RESET_XCHECK_FAULT_DIR) \
+	    RTL_FILES="$(patsubst $(D16_SOURCE)/rtl/sgm_reset_sync.sv,$(RESET_XCHECK_FAULT_RTL),$(D16_RTL_FILES))" \
+	    BENCH_MODELS="$(D16_BENCH_MODELS)" RESET_XCHECK_BENCH=$(D16_SOURCE)/tests/reset_xcheck_tb.sv \
+	    > $(RESET_XCHECK_FAULT_DIR)/make.log 2>&1; then \
+	    echo "reset-xcheck-d16-fault: FAILED, the planted fault passed"; exit 1; \
+	fi
+	@grep 'the log reached its cap' $(RESET_XCHECK_FAULT_DIR)/make.log \
+	    || { echo "reset-xcheck-d16-fault: FAILED, the run failed for another reason"; tail -n 5 $(RESET_XCHECK_FAULT_DIR)/make.log; exit 1; }
+	@echo "reset-xcheck-d16-fault: passed, the log stopped at $$(stat -c %s $(RESET_XCHECK_FAULT_DIR)/simulation.log) bytes"

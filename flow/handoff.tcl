@@ -1,4 +1,4 @@
-# Hand-off views of quartzite_sgm
+# Hand-off views of the block
 
 set out $::env(VIEW_DIR)
 set work [file normalize $::env(VIEW_WORK)]
@@ -113,9 +113,9 @@ if {[info exists ::env(VIEW_MODE)]} {
     write_sdc -mode $mode -digits 4 $work/written_$mode.sdc
 } else {
     set view_corner [lindex $view_corners 0]
-    write_timing_model -library_name quartzite_sgm_$view_corner -cell_name quartzite_sgm \
-        $out/quartzite_sgm_$view_corner.lib
+    write_timing_model -library_name ${design_top}_$view_corner -cell_name $design_top \
+        $out/${design_top}_$view_corner.lib
     if {$view_corner eq "ss"} {
-        write_abstract_lef -bloat_occupied_layers $out/quartzite_sgm.lef
+        write_abstract_lef -bloat_occupied_layers $out/$design_top.lef
     }
 }
