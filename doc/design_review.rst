@@ -484,20 +484,28 @@ targets.
        only the memory mapping differs, and every output, ``ID`` and the
        register resets included, must be equal in every cycle. The fix's
        own behaviour stays covered by the power-up fix's tests.
-     - ``make lockstep-d16`` (4 seeds of 2,000,000 core cycles, in CI) and
-       ``make lockstep-d16-long`` (12 seeds of 10,000,000), both passed
-       with 80 and 400 resets a seed; ``make lockstep-d16-fault``, whose
-       short row-buffer mask and mis-wired volume bit each fail on
-       ``res_data``
+     - ``make lockstep-d16`` (4 seeds of 2,000,000 core cycles, in CI and
+       in the derivative's own checks of run release-1.7) and
+       ``make lockstep-d16-long`` (12 seeds of 10,000,000, run d16-1), both
+       passed with 80 and 400 resets a seed; ``make lockstep-d16-fault``
+       (in CI), whose short row-buffer mask and mis-wired volume bit each
+       fail on ``res_data``
    * - D2
      - Both locked benches instantiate ``quartzite_sgm``, so with the top
        renamed every bench-based check of ``sgm_d16`` (bench, coverage,
        mutants, gate-level simulation, four-state reset test) fails to
        elaborate.
      - low
-     - The derivative's test patch changes the module that the copy's
-       testbench and reset testbench instantiate, and the folder from
-       which the testbench reads its cases, and nothing else in them. The
-       lockstep script names both tops for the lockstep bench.
+     - The derivative's test patch makes three changes for the benches.
+       It changes the module that the copy's testbench and reset testbench
+       instantiate, and the folder from which the testbench reads its
+       cases, and nothing else in them. It also adds a checker of the
+       volume slots' accesses (``sim/volume_access_check.sv``), bound to
+       the derivative's SRAM model under ``SGM_MACRO_CHECKS``, because
+       the base's access checks live in the row-buffer model alone and a
+       slot's enable held high survived the mutant check. The lockstep
+       script names both tops for the lockstep bench.
      - Sign-off's bench, gate-level, coverage and mutant checks on
-       ``sgm_d16`` (run d16-1), and ``make reset-xcheck-d16``
+       ``sgm_d16`` (runs d16-1, d16-2 and release-1.7), and
+       ``make reset-xcheck-d16`` in the derivative's own checks of the same
+       runs

@@ -21,8 +21,9 @@ writes the views of each revision into ``build/handoff/base``,
 ``build/handoff/ghz``, ``build/handoff/1100``,
 ``build/handoff/tolerance``, ``build/handoff/low_power`` and
 ``build/handoff/low_power_ghz``, those of the
-compact derivative into ``build/handoff/compact`` and those of its
-power-up fix into ``build/handoff/compact_reset``. The README in each folder lists its files.
+compact derivative into ``build/handoff/compact``, those of its
+power-up fix into ``build/handoff/compact_reset`` and those of the
+16-disparity derivative into ``build/handoff/d16``. The README in each folder lists its files.
 
 Outline and pins
 ----------------
@@ -198,7 +199,7 @@ Figures by revision
      - Power-up fix, 960 MHz (reset-1)
      - Low-power, 960 MHz (low-power-2)
      - Low-power, 1.0 GHz (low-power-ghz-2)
-     - 16-disparity, 960 MHz (d16-1, open)
+     - 16-disparity, 960 MHz (d16-1)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
@@ -577,10 +578,13 @@ base's, ``ID`` reads 0x5347_0310, and the resets may be released in any
 order at power-up. Event pairs with a disparity of 16 or more are ignored,
 as pairs at or above ``DISPARITIES`` are in every revision.
 
-The derivative is open: its first pass is signed off (run d16-1,
-``runs/r023-sgm-d16.rst``), and its hand-off folder follows once its
-outline has joined its locked limits as a die-area goal. The outline is
-fixed.
+The derivative is signed off with ``--release`` (run d16-2,
+``runs/r024-sgm-d16-release.rst``, and run release-1.7), and its views are
+in ``build/handoff/d16`` under the top's name: ``quartzite_sgm_d16.gds``,
+``.lef``, ``.v``, ``.def`` and ``.spef``, Liberty at SS, TT and FF, and
+constraints by mode. The layout is that of its first pass (run d16-1,
+``runs/r023-sgm-d16.rst``), and its die is the die-area goal of its
+limits (23,850 to 23,920 um2).
 
 .. list-table::
    :header-rows: 1
@@ -606,6 +610,18 @@ fixed.
    * - SRAMs
      - 5 ``fakeram_256x128``, 9 ``fakeregfile_128x64``
      - 5 ``fakeram_256x64``, 6 ``fakeregfile_128x64``
+   * - SRAM power that the grid carries
+     - 4 mW a volume SRAM, 2 mW a row buffer, 38 mW in all
+     - 4 mW a volume SRAM, 2 mW a row buffer, 32 mW in all
+   * - Standard cells, placed and routed
+     - 52,729
+     - 43,010
+   * - Power on the bench's workload, TT
+     - 111.8 mW
+     - 74.3 mW
+   * - Static drop, worst rail
+     - 1.07%
+     - 0.81%
 
 The pins keep their order, edges and layers, so the matcher still abuts
 the north edge. The ``core_clk`` insertion delay is 311.1 ps at SS on
@@ -614,3 +630,9 @@ revision's 389.4 ps at the latest, so a chip tree balanced to another
 revision must be balanced again for the derivative. The scan chains are
 the derivative's own, ordered by clock leaf: 1,642 flip-flops on chains 0
 to 2, 1,641 on chains 3 to 6 and 78 on chain 7.
+
+The supplies are ``VDD`` and ``VSS`` on the M9 straps, as in every
+revision, and signals stay on M2 to M7. Sign-off's drop analysis draws
+the SRAM power of the table above at each SRAM, as the specification
+assigns it, so plan the chip's grid over the block for that load.
+The resets need no order at power-up, as in the power-up fix revision.

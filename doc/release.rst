@@ -750,8 +750,8 @@ you run for example ``signoff run signoff/sgm.toml --release``. With
        revision's bench, lockstep with the base, planted lockstep fault,
        flow through placement, early sign-off and floorplan check, and the
        16-disparity derivative's bench, lockstep with its reference and
-       planted faults, flow through placement, early sign-off and floorplan
-       and region check
+       planted faults, four-state reset test stopped at its log's cap, flow
+       through placement, early sign-off and floorplan and region check
    * - ``make synth``, ``make place``, ``make route``, ``make final``
      - One stage and those before it, each rebuilt when its inputs'
        content changes
@@ -797,13 +797,15 @@ you run for example ``signoff run signoff/sgm.toml --release``. With
      - The 16-disparity derivative in ``build/d16``: its synthesis with its
        own SRAMs, the base's flow with the low-power revision's settings and
        ``flow/d16/settings.tcl``, its sign-off, and its own checks (scan
-       shift, flavours, four-state reset test, floorplan and regions,
-       equivalence of every netlist of its flow, clock tree, hold buffers
-       by class and cause)
-   * - ``make d16-source``, ``make bench-d16``, ``make reset-xcheck-d16``
+       shift, flavours, four-state reset test, lockstep with its
+       reference, floorplan and regions, equivalence of every netlist of its
+       flow, clock tree, hold buffers by class and cause)
+   * - ``make d16-source``, ``make bench-d16``, ``make reset-xcheck-d16``,
+       ``make reset-xcheck-d16-fault``
      - The 16-disparity derivative's patched copy of the sources under
-       ``build/d16/source``, its testbench, and the four-state reset test on
-       its RTL
+       ``build/d16/source``, its testbench, the four-state reset test on
+       its RTL, and the same test with ``logic_reset`` tied low, which must
+       stop at the log's cap of 1,000,000 bytes
    * - ``make lockstep-d16``, ``make lockstep-d16-fault``,
        ``make lockstep-d16-long``
      - The 16-disparity derivative and its reference in
@@ -814,7 +816,7 @@ you run for example ``signoff run signoff/sgm.toml --release``. With
      - The fix revision's GDS against the derivative's, layer by layer, and
        the same with a square planted on M1, which must fail
    * - ``make handoff``
-     - One folder a revision under ``build/handoff/``, for chip integration
+     - One folder a configuration under ``build/handoff/``, nine in all, for chip integration
        without this repository: GDS, LEF, Liberty at SS, TT and FF, netlist,
        DEF, SPEF, constraints by mode with every budget in numbers, the scan
        chain list, the sign-off results and own checks, a manifest, and for

@@ -914,7 +914,8 @@ high, which rounds up to 50 steps, 108.000 um. The width is then
 208.30 um, which rounds up to 3,858 sites, 208.332 um. The core is
 208.332 by 108.000 um (22,500 um2), 2.16 um inside a die of 212.652 by
 112.320 um, 23,885 um2 at 1.893:1. The outline is fixed from the
-derivative's RTL freeze on, and joins its limits as a die-area goal.
+derivative's RTL freeze on, and its limits hold the die to 23,850 to
+23,920 um2.
 
 The pins keep the base's order, edges and layers, and the edges are
 shorter, so the pitch narrows. On the north edge the 114 ``cin_*`` pins

@@ -308,8 +308,9 @@ fail on a spoiled input.
      - ``make compact-region-fault``, in CI: the WTA planned under the
        compact derivative's volume row as well stops at 1.611
    * - ``tests/reset_xcheck_tb.sv``
-     - The four-state reset test above
-     - ``logic_reset`` tied low
+     - The four-state reset test above, its log capped at 1,000,000 bytes
+     - ``logic_reset`` tied low, and on the derivative the same fault
+       stopped at the cap (``make reset-xcheck-d16-fault``, in CI)
 
 Mutants and coverage
 --------------------
@@ -588,7 +589,8 @@ The reference is the derivative's patch series without its memory patch,
 which gives the low-power revision with the power-up fix at 16 disparities
 on the base's memories (``fakeram_256x128`` slots and three row buffers a
 path). ``make d16-reference-source`` builds it under
-``build/d16_reference``. Both copies have the top ``quartzite_sgm_d16``, so
+``build/d16_reference``, and its design file lists the SRAMs that its RTL
+uses. Both copies have the top ``quartzite_sgm_d16``, so
 ``scripts/lockstep.py`` prefixes the reference's modules with ``ref_`` and
 the derivative's with ``d16_``. The SRAM models and kit cells stay shared.
 The testbench and traffic are those of the low-power revision's lockstep,
@@ -604,7 +606,7 @@ Event pairs draw disparities 0 to 17, so that some fall at or above
    * - Target
      - Runs
      - Result
-   * - ``make lockstep-d16``, in CI
+   * - ``make lockstep-d16``, in CI and in ``make own-checks-d16``
      - 4 seeds of 2,000,000 core cycles
      - Passed, 29 to 36 s a seed, 86,823 to 92,924 result beats and 80
        resets each
@@ -632,6 +634,15 @@ derivative's RTL with its copy of the reset testbench. It passes. ``ID``
 reads revision 3 after 307 core cycles, and the 32 result beats of one
 region have no unknown bit. On a scratch copy with ``logic_reset`` tied
 low it failed with ``cin_ready``, ``res_valid`` and ``res_data`` unknown.
+
+The target polls the size of its log and stops a run whose log reaches
+1,000,000 bytes (``RESET_XCHECK_LOG_BYTES``), which then fails with the log
+cut to that size. A passing run writes about 320 bytes. The cap is needed
+because a failing run can fire the volume slots' access checks in every
+cycle, and the simulator keeps running when its output is cut off.
+``make reset-xcheck-d16-fault``, in CI, ties ``logic_reset`` low in a copy
+of the synchronizer and must fail at the cap. It does so within seconds,
+with the checks' assertion messages in the first lines of the log.
 
 Coverage and mutants
 ~~~~~~~~~~~~~~~~~~~~
@@ -742,18 +753,15 @@ Known weaknesses
   and was left out (design review L5).
 * The derivative's lockstep compares it with a reference built from the
   same patches, so a fault in the shared low-power, power-up fix or top
-  patches shows in neither copy. The reference's design file lists
-  ``fakeram_256x64``, from the derivative's test patch, while its RTL uses
-  ``fakeram_256x128``. Only the lockstep reads that file.
+  patches shows in neither copy.
 * The four-state reset test does not see unknown row-buffer contents. With
   the last row buffer's mask at 0, so that lanes 11 to 15 and two bits
   of lane 10 are never written, it passed, because the RTL's comparisons take an unknown
   condition as false. The lockstep's planted short mask is caught.
-* The four-state reset test writes its whole log before it is judged,
-  with no cap on its size. Run on a scratch copy of the derivative with
-  ``logic_reset`` tied low, it wrote assertion messages into an 11 GB log
-  until its 600 s limit stopped it, with no ``BENCH FAIL`` line. The
-  target counts a run that its limit stops as a failure.
+* A four-state reset test that reaches its log's cap is stopped before the
+  testbench prints its verdict, so the log shows the first assertion
+  messages and not the count of unknown outputs. Before the cap, such a
+  run on a scratch copy of the derivative wrote an 11 GB log.
 * The volume slot access checks watch the derivative's SRAMs alone. The
   released configurations keep their sign-off as it was released.
   They bound the reads of a word against its writes and do not check the

@@ -455,3 +455,16 @@ are placed standard cells, taps and macros excluded.
      - 6,702
      - 43,010
      - `r023-sgm-d16 <r023-sgm-d16.rst>`__
+   * - d16-2
+     - 7bd2153
+     - sign-off of run d16-1's layout with ``--release`` and its die-area
+       goal; sign-off PASS, every own check passed, hand-off folder
+       ``build/handoff/d16`` within 3 ps of sign-off
+     - +117.5
+     - 0
+     - +18.6
+     - 0
+     - 0
+     - 6,702
+     - 43,010
+     - `r024-sgm-d16-release <r024-sgm-d16-release.rst>`__
