@@ -1,35 +1,71 @@
 Releases
 ========
 
-Since release 1.6
------------------
+Release 1.7
+-----------
 
-The 16-disparity derivative ``sgm_d16`` (top ``quartzite_sgm_d16``) is in
-work and not yet released. Its RTL is the low-power revision with the
+Release 1.7 adds a ninth configuration, the 16-disparity derivative
+``sgm_d16`` (top ``quartzite_sgm_d16``): the low-power revision with the
 power-up fix at ``DISPARITIES`` = 16, on one ``fakeram_256x64`` a volume
-slot and two row buffers a path, as one patch series on a copy of the
-frozen sources. Its RTL and its outline of 212.652 by 112.320 um are
-frozen, and its first full pass passes sign-off with every own check (run
-d16-1, ``runs/r023-sgm-d16.rst``). Its locked limits have no die-area goal
-yet, so it has no hand-off folder and is not part of ``make signoff``.
+slot and two row buffers a path, in a die of 212.652 by 112.320 um. Its
+RTL is one patch series on a copy of the frozen sources, and its layout is
+that of its first full pass (run d16-1, ``runs/r023-sgm-d16.rst``), signed
+off with ``--release`` once its locked limits held its die-area goal (run
+d16-2, ``runs/r024-sgm-d16-release.rst``). From a clean checkout of
+RELEASE_COMMIT beside the locked limits, all nine configurations pass the
+whole sign-off with ``--release`` and every own check, and ``make handoff``
+writes the nine folders (run release-1.7, ``runs/r025-release-1.7.rst``).
+On eight threads ``make signoff`` took SIGNOFF_TIME from the clean
+checkout, and ``make handoff`` HANDOFF_TIME more. The eight released
+layouts are those of release 1.6, byte for byte.
 
-The changes made for it leave every released layout as it was: a clean
-clone rebuilt all eight with the same DEF, netlist, GDS, SDC and chain
-lists, and SPEF apart from its date line.
+What changed
+~~~~~~~~~~~~
 
-Open for the derivative:
+* ``signoff/sgm_d16.limits.toml`` is the locked file as it now stands,
+  with ``die_area_um2`` from 23,850 to 23,920 um2. The derivative's die is
+  23,885 um2. ``signoff/pending`` is still empty.
+* ``make signoff`` signs off the derivative after the other eight and runs
+  its own checks, and ``make handoff`` writes ``build/handoff/d16``. The
+  hand-off session reads a derivative's layout settings and names the
+  abstract and timing models after the settings' top, so the folder's
+  views are ``quartzite_sgm_d16.*`` and can sit in one library beside
+  ``quartzite_sgm``. The base's folders keep their names.
+* The derivative's own checks run its lockstep with its reference too, so
+  that the release run covers design review D1.
+* The four-state reset test stops a run whose log reaches 1,000,000 bytes
+  and fails it. ``make reset-xcheck-d16-fault``, in CI, ties
+  ``logic_reset`` low and must stop at the cap, where such a run had
+  written 11 GB before.
+* The derivative's design-file line for its volume SRAM moved from its
+  test patch to its memory patch, so the lockstep reference's design file
+  lists the ``fakeram_256x128`` that its RTL uses.
+* The CI recipe runs its bench and layout steps once over the lists of
+  revisions, with the same steps and checks.
+* The README gives one row per configuration. The full table of targets
+  and the make targets are below, in sections Targets by configuration and
+  Make targets.
 
-* The die-area goal of its locked limits, its hand-off folder, and its
-  sign-off with ``--release`` among nine configurations from one commit.
-* Its SRAM views are typical-only, as every revision's are, so its power
-  (74.3 mW on the workload) and drop are estimates.
-* Its volume access checks watch its own SRAMs, not the released
-  revisions', whose sign-off stays as released.
-* The lockstep's reference shares the low-power, power-up fix and top
-  patches with it, so a fault in those shows in neither copy. The power-up
-  fix's own tests and the locked testbench cover them.
-* Sign-off's control mutant 95 survives, as in the base. It replaces the
-  free state's code with the same value.
+What stays open
+~~~~~~~~~~~~~~~
+
+* The SRAM views are typical-only in every configuration, so figures on
+  paths that touch the SRAMs, and power and drop, are estimates. The
+  derivative draws 74.3 mW on the workload.
+* The derivative's lockstep reference shares the low-power, power-up fix
+  and top patches with it, so a fault in those shows in neither copy. The
+  power-up fix's own tests and the locked testbench cover them.
+* The volume access checks watch the derivative's SRAMs only. The released
+  configurations keep their sign-off as released.
+* The four-state reset test does not see unknown row-buffer contents, and
+  a run stopped at the log's cap prints no verdict line of the testbench.
+* Sign-off's control mutant 95 survives in the derivative as in the base.
+  It replaces the free state's code with the same value.
+* The derivative's worst hold end at FF, ``res_ready`` into
+  ``u_out.res_valid``, has 1.5 ps in both modes, and 62 of its 80 padded
+  ends are ``cin_data`` into the fill unit's held registers, as in the
+  low-power revision.
+* The open points of release 1.6 below still hold.
 
 Release 1.6
 -----------
@@ -504,7 +540,7 @@ Targets by configuration
 ------------------------
 
 The table gives each target with its limit, the figure measured and the
-run that made it, as they stood at release 1.6 and run d16-1. Figures on
+run that made it, as they stood at release 1.7. Figures on
 paths that touch the SRAMs, and the power and drop, rest on the SRAMs'
 typical-only views and are estimates.
 
