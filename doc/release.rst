@@ -12,11 +12,11 @@ RTL is one patch series on a copy of the frozen sources, and its layout is
 that of its first full pass (run d16-1, ``runs/r023-sgm-d16.rst``), signed
 off with ``--release`` once its locked limits held its die-area goal (run
 d16-2, ``runs/r024-sgm-d16-release.rst``). From a clean checkout of
-RELEASE_COMMIT beside the locked limits, all nine configurations pass the
+d79db26 beside the locked limits, all nine configurations pass the
 whole sign-off with ``--release`` and every own check, and ``make handoff``
 writes the nine folders (run release-1.7, ``runs/r025-release-1.7.rst``).
-On eight threads ``make signoff`` took SIGNOFF_TIME from the clean
-checkout, and ``make handoff`` HANDOFF_TIME more. The eight released
+On eight threads ``make signoff`` took 2 hours 36 minutes from the clean
+checkout, and ``make handoff`` 46 minutes more. The eight released
 layouts are those of release 1.6, byte for byte.
 
 What changed

@@ -468,3 +468,18 @@ are placed standard cells, taps and macros excluded.
      - 6,702
      - 43,010
      - `r024-sgm-d16-release <r024-sgm-d16-release.rst>`__
+   * - release-1.7
+     - d79db26
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+       clean checkout: nine configurations PASS with every own check, eight
+       layouts byte for byte those of release 1.6 and the derivative's
+       those of run d16-1; setup at SS, sgm, ghz, 1100, tolerance,
+       compact, compact_reset, low_power, low_power_ghz, d16
+     - +113.1, +71.5, +5.6, +34.7, +145.6, +145.6, +111.0, +69.4, +117.5
+     - 0
+     - +15.8, +16.0, +16.0, +16.1, +14.9, +14.9, +17.1, +23.2, +18.6
+     - 0
+     - 0
+     - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078, 7,741, 7,742, 6,702
+     - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687, 50,855, 50,867, 43,010
+     - `r025-release-1.7 <r025-release-1.7.rst>`__
