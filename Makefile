@@ -351,9 +351,11 @@ RESET_XCHECK_LOG := $(RESET_XCHECK_DIR)/simulation.log
 # Cap the log
 # A model's assertion can fire in every cycle of a failing run, which once wrote 11 GB in
 # the 600 s limit, and the simulator keeps running when its output is cut. So the log's size
-# is polled, a run that reaches the cap is stopped and fails, and the log is cut to the cap.
-# A passing run writes under a kilobyte.
+# is polled, a run that reaches the cap is stopped and fails, and the log is cut back to
+# whole lines under the cap and ends with the target's own verdict, since the bench's was
+# never written. A passing run writes under a kilobyte.
 RESET_XCHECK_LOG_BYTES ?= 1000000
+RESET_XCHECK_CAPPED = reset-xcheck: FAILED, the run was stopped when its log reached the cap of $(RESET_XCHECK_LOG_BYTES) bytes
 
 reset-xcheck:
 	@mkdir -p $(RESET_XCHECK_DIR)
@@ -365,8 +367,9 @@ reset-xcheck:
 	done; \
 	wait $$simulation || status=$$?; \
 	if [ $$capped = 1 ]; then \
-	    truncate -s $(RESET_XCHECK_LOG_BYTES) $(RESET_XCHECK_LOG); head -n 10 $(RESET_XCHECK_LOG); \
-	    echo "reset-xcheck: FAILED, the log reached its cap of $(RESET_XCHECK_LOG_BYTES) bytes and the run was stopped"; exit 1; \
+	    truncate -s $$(( $(RESET_XCHECK_LOG_BYTES) - 200 )) $(RESET_XCHECK_LOG); sed -i '$$d' $(RESET_XCHECK_LOG); \
+	    echo "$(RESET_XCHECK_CAPPED)" >> $(RESET_XCHECK_LOG); head -n 10 $(RESET_XCHECK_LOG); \
+	    echo "$(RESET_XCHECK_CAPPED)"; exit 1; \
 	fi; \
 	if [ $$status -ne 0 ]; then tail -n 20 $(RESET_XCHECK_LOG); echo "reset-xcheck: FAILED, exit status $$status"; exit 1; fi
 	@grep -v '^\s*$$' $(RESET_XCHECK_LOG) | tail -n 6
@@ -1223,7 +1226,7 @@ $(D16_REFERENCE_NETLIST): TOP = $(D16_TOP)
 # Lockstep of the derivative with its reference
 # Both copies share module names, so each is prefixed. Event pairs draw disparities up to
 # 17, so that some fall at or above DISPARITIES and are ignored.
-D16_LOCKSTEP_RUN = python3 scripts/lockstep.py --base $(D16_REFERENCE_DESIGN) --base-prefix ref_ \
+D16_LOCKSTEP_RUN = python3 scripts/lockstep.py --base $(D16_REFERENCE_DESIGN) --base-prefix ref_ --reference-name reference \
     --revision $(D16_DESIGN) --revision-prefix d16_ --bench verify/lockstep_tb.sv \
     $(addprefix --model ,$(D16_BENCH_MODELS)) --plusarg +pair_disparities=18
 D16_LOCKSTEP_SEEDS ?= 1 2 3 4
@@ -1285,6 +1288,7 @@ reset-xcheck-d16-fault: $(D16_DESIGN)
 	    > $(RESET_XCHECK_FAULT_DIR)/make.log 2>&1; then \
 	    echo "reset-xcheck-d16-fault: FAILED, the planted fault passed"; exit 1; \
 	fi
-	@grep 'the log reached its cap' $(RESET_XCHECK_FAULT_DIR)/make.log \
+	@grep -Fxq '$(RESET_XCHECK_CAPPED)' $(RESET_XCHECK_FAULT_DIR)/make.log \
+	    && tail -n 1 $(RESET_XCHECK_FAULT_DIR)/simulation.log | grep -Fx '$(RESET_XCHECK_CAPPED)' \
 	    || { echo "reset-xcheck-d16-fault: FAILED, the run failed for another reason"; tail -n 5 $(RESET_XCHECK_FAULT_DIR)/make.log; exit 1; }
 	@echo "reset-xcheck-d16-fault: passed, the log stopped at $$(stat -c %s $(RESET_XCHECK_FAULT_DIR)/simulation.log) bytes"

@@ -160,6 +160,7 @@ def main():
     parser.add_argument("--plant", choices=sorted(PLANTS), help="edit the revision's copy to make a known difference")
     parser.add_argument("--base-prefix", default="", help="prefix of the base's modules, none to run its files as they are")
     parser.add_argument("--revision-prefix", default="lp_", help="prefix of the revision's modules")
+    parser.add_argument("--reference-name", default="base", help="name of the first copy in the messages, such as reference")
     parser.add_argument("--plusarg", action="append", default=[], help="more plusargs of every run, such as +pair_disparities=18")
     parser.add_argument("simulator", nargs="+", help="the simulator's command line, after --")
     args = parser.parse_args()
@@ -181,6 +182,8 @@ def main():
     missing = [macro for macro in TOP_MACROS if f"`{macro} " not in bench_text]
     if missing:
         fail(f"{args.bench} does not instantiate its tops through `{' and `'.join(missing)}")
+    if not re.fullmatch(r"[a-z]+", args.reference_name) or args.reference_name == "revision":
+        fail(f"the reference's name '{args.reference_name}' must be one lower-case word")
     bad = [word for word in args.plusarg if not word.startswith("+")]
     if bad:
         fail(f"plusargs must start with +: {' '.join(bad)}")
@@ -200,7 +203,7 @@ def main():
               flush=True)
         return copies
 
-    base_copies = renamed_copy("base", base_files, base, args.base_prefix)
+    base_copies = renamed_copy(args.reference_name, base_files, base, args.base_prefix)
     copies = renamed_copy("revision", revision_files, revision, args.revision_prefix)
     if args.plant:
         plant(copies, args.plant)
@@ -216,7 +219,7 @@ def main():
     def one(seed):
         log = args.out / f"seed-{seed}.log"
         command = args.simulator + words + ["-f", str(files), "--top", BENCH_TOP,
-                                            f"+seed={seed}", f"+cycles={args.cycles}", f"+period_ns={period:g}"] + args.plusarg
+                                            f"+seed={seed}", f"+cycles={args.cycles}", f"+period_ns={period:g}", f"+reference_name={args.reference_name}"] + args.plusarg
         print(f"lockstep: seed {seed}, {args.cycles} core cycles, log in {log} ...", flush=True)
         code, text, seconds = run(command, log, args.timeout)
         passed, verdict, report = judge(code, text)
@@ -231,7 +234,7 @@ def main():
     failed = [str(seed) for seed, passed in results.items() if not passed]
     if failed:
         fail(f"{len(failed)} of {len(results)} runs, seeds {' '.join(failed)}")
-    print(f"lockstep: passed, {len(results)} runs of {args.cycles} core cycles in step with the base", flush=True)
+    print(f"lockstep: passed, {len(results)} runs of {args.cycles} core cycles in step with the {args.reference_name}", flush=True)
 
 
 if __name__ == "__main__":

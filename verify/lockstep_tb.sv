@@ -110,6 +110,8 @@ module lockstep_tb;
   real reg_period = 10.0;
   real reg_phase;
   int pair_disparities = 24;
+  // Name of the first top in the messages: the base, or a derivative's reference
+  string reference_name = "base";
 
   // Run state
   logic [31:0] random_state [5];
@@ -174,6 +176,7 @@ module lockstep_tb;
     void'($value$plusargs("cycles=%d", cycles));
     void'($value$plusargs("period_ns=%f", core_period));
     void'($value$plusargs("pair_disparities=%d", pair_disparities));
+    void'($value$plusargs("reference_name=%s", reference_name));
     for (int stream = 0; stream < 5; stream++) begin
       random_state[stream] = 32'h9E37_79B9 * (seed + 1) ^ 32'h85EB_CA6B * (stream + 1);
       if (random_state[stream] == 0) random_state[stream] = 32'h2545_F491;
@@ -217,23 +220,23 @@ module lockstep_tb;
     finished = 1'b1;
     $display("[%t] lockstep: difference in %s at the falling edge of %s, core cycle %0d, reg_clk cycle %0d",
              $realtime, port, clock, core_cycle, reg_cycle);
-    $display("  base      %s", base_value);
+    $display("  %-9s %s", reference_name, base_value);
     $display("  revision  %s", revision_value);
     if (port == "res_data") begin
-      $display("  base beat: region %03x row %0d group %0d, end of region %b, res_valid %b, res_ready %b",
-               base_res_data[131:120], base_res_data[134:132], base_res_data[136:135], base_res_data[137],
+      $display("  %s beat: region %03x row %0d group %0d, end of region %b, res_valid %b, res_ready %b",
+               reference_name, base_res_data[131:120], base_res_data[134:132], base_res_data[136:135], base_res_data[137],
                base_res_valid, res_ready);
       for (int i = 0; i < 8; i++) begin
         if (base_res_data[15 * i +: 15] !== revision_res_data[15 * i +: 15]) begin
-          $display("  pixel %0d: base d %0d cost %0d checked %b consistent %b, revision d %0d cost %0d checked %b consistent %b",
-                   i, base_res_data[15 * i +: 5], base_res_data[15 * i + 5 +: 8], base_res_data[15 * i + 13],
+          $display("  pixel %0d: %s d %0d cost %0d checked %b consistent %b, revision d %0d cost %0d checked %b consistent %b",
+                   i, reference_name, base_res_data[15 * i +: 5], base_res_data[15 * i + 5 +: 8], base_res_data[15 * i + 13],
                    base_res_data[15 * i + 14], revision_res_data[15 * i +: 5], revision_res_data[15 * i + 5 +: 8],
                    revision_res_data[15 * i + 13], revision_res_data[15 * i + 14]);
         end
       end
     end
     print_counts();
-    $error("%s differs between the base and the revision", port);
+    $error("%s differs between the %s and the revision", port, reference_name);
     $display("LOCKSTEP FAIL");
     $finish;
   endtask
