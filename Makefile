@@ -191,6 +191,9 @@ signoff: signoff-base
 	$(MAKE) --no-print-directory signoff-d16
 	@mkdir -p $(OWN_CHECK_LOGS)/d16
 	$(MAKE) --no-print-directory own-checks-d16 2>&1 | tee $(OWN_CHECK_LOGS)/d16/own-checks.log
+	$(MAKE) --no-print-directory signoff-d16_ghz
+	@mkdir -p $(OWN_CHECK_LOGS)/d16_ghz
+	$(MAKE) --no-print-directory own-checks-d16_ghz 2>&1 | tee $(OWN_CHECK_LOGS)/d16_ghz/own-checks.log
 	$(MAKE) --no-print-directory clock-tree 2>&1 | tee $(OWN_CHECK_LOGS)/clock-tree.log
 	for rev in base $(ECO_REVISIONS) compact compact_reset low_power; do cp $(OWN_CHECK_LOGS)/clock-tree.log $(OWN_CHECK_LOGS)/$$rev/clock-tree.log; done
 	$(MAKE) --no-print-directory hold-buffers
@@ -498,7 +501,7 @@ own-checks-$(1): $(call eco_file,$(1),.v) $(call eco_file,$(1),.def) $($(1)_CHAI
 	$$(MAKE) --no-print-directory eco-changes-$(1)
 	$$(MAKE) --no-print-directory equivalence-eco-$(1)
 	$$(MAKE) --no-print-directory scan-shift vt-share SCAN_NETLIST=$(call eco_file,$(1),.v) VT_LAYOUT=$(call eco_file,$(1),.v) \
-	    SCAN_CHAIN_LIST=$($(1)_CHAINS)
+	    SCAN_CHAIN_LIST=$($(1)_CHAINS) $($(1)_SCAN_ARGS)
 	$$(FLOORPLAN_CHECK) $(call eco_file,$(1),.def) $($(1)_FLOORPLAN_ARGS)
 	$(if $($(1)_OWN_EXTRA),$$(MAKE) --no-print-directory $($(1)_OWN_EXTRA))
 	@echo "own-checks-$(1): passed"
@@ -526,7 +529,8 @@ $(foreach rev,$(ECO_REVISIONS),$(eval $(call eco_revision,$(rev))))
 # views, constraints that stand alone, the scan chains, the results of its sign-off run and
 # a manifest. It is assembled beside the last folder and replaces it once every check passed.
 # Nothing is rebuilt here, so a view that is missing or empty stops the target.
-HANDOFF_TARGETS := $(addprefix handoff-,base ghz 1100 tolerance compact compact_reset low_power low_power_ghz d16)
+HANDOFF_TARGETS := $(addprefix handoff-,base ghz 1100 tolerance compact compact_reset low_power low_power_ghz d16 \
+    d16_ghz)
 .PHONY: handoff $(HANDOFF_TARGETS) handoff-check-faults
 HANDOFF_DIR ?= build/handoff
 HANDOFF_WORK ?= build/handoff-work
@@ -1292,3 +1296,55 @@ reset-xcheck-d16-fault: $(D16_DESIGN)
 	    && tail -n 1 $(RESET_XCHECK_FAULT_DIR)/simulation.log | grep -Fx '$(RESET_XCHECK_CAPPED)' \
 	    || { echo "reset-xcheck-d16-fault: FAILED, the run failed for another reason"; tail -n 5 $(RESET_XCHECK_FAULT_DIR)/make.log; exit 1; }
 	@echo "reset-xcheck-d16-fault: passed, the log stopped at $$(stat -c %s $(RESET_XCHECK_FAULT_DIR)/simulation.log) bytes"
+
+
+# ---------------------------------------------------------------------------
+# 1.0 GHz revision of the 16-disparity derivative
+# ---------------------------------------------------------------------------
+
+# A timing ECO of the derivative's routed layout, made as the base's: same stage, with the
+# derivative's settings, so that it reads its top and SRAM views, and its placement, pins,
+# grid, clock tree and SRAM clock gates held. Its changes are counted against the
+# derivative's own cells, and its equivalence, scan shift, vt, floorplan, clock-tree and
+# hold-buffer checks take the derivative's patched RTL, netlist, models, chains and settings.
+d16_ghz_LABEL := 1.0 GHz revision of the 16-disparity derivative
+d16_ghz_ECO_BUILD := build/d16_eco
+d16_ghz_ECO_NAME := sgm_d16_ghz
+d16_ghz_ECO_SCRIPT := eco/sgm_d16_ghz.tcl
+d16_ghz_PERIOD_PS := 1000
+d16_ghz_POWER_UP_ORDER := free
+d16_ghz_SIGNOFF_CONFIG ?= signoff/sgm_d16_ghz.toml
+d16_ghz_SIGNOFF ?= build/signoff-d16-ghz
+d16_ghz_SIGNOFF_LOG ?= build/signoff-logs/signoff-d16-ghz.log
+d16_ghz_START := $(D16_DIR)
+d16_ghz_SETTINGS := $(D16_SETTINGS)
+d16_ghz_CHANGE_BASE := $(D16_DIR)/final.def
+d16_ghz_RTL := $(D16_RTL_FILES)
+d16_ghz_REFERENCE := $(D16_NETLIST)
+d16_ghz_STAGES := $(D16_SYNTH_DIR)/stages
+d16_ghz_CHAINS ?= $(D16_DIR)/scan_chains.txt
+d16_ghz_SCAN_ARGS = DESIGN_JSON=$(D16_DESIGN) MACRO_MODELS="$(filter $(D16_SOURCE)/sim/%,$(D16_BENCH_MODELS))"
+d16_ghz_FLOORPLAN_ARGS := --settings flow/settings.tcl $(D16_SETTINGS) --utilization $(D16_UTILIZATION_PCT) \
+    --aspect $(D16_ASPECT) --regions $(D16_DIR)/regions.tsv
+d16_ghz_OWN_EXTRA := clock-tree-d16_ghz hold-buffers-d16_ghz
+d16_ghz_LAYOUT ?= $(call eco_file,d16_ghz)
+d16_ghz_ECO ?= eco/sgm_d16_ghz.tcl eco/timing_eco.tcl $(call eco_file,d16_ghz,_changes.txt) \
+    $(d16_ghz_ECO_BUILD)/changes.tsv
+
+$(eval $(call eco_revision,d16_ghz))
+
+$(EQ_DIR)/eco-d16_ghz/passed: TOP = $(D16_TOP)
+$(EQ_DIR)/eco-d16_ghz/passed: MACROS = $(D16_MACROS)
+handoff-d16_ghz: TOP = $(D16_TOP)
+handoff-d16_ghz: HANDOFF_SETTINGS = $(D16_SETTINGS)
+
+.PHONY: d16-ghz clock-tree-d16_ghz hold-buffers-d16_ghz
+d16-ghz: eco-d16_ghz
+
+clock-tree-d16_ghz:
+	$(MAKE) --no-print-directory clock-tree CLOCK_TREE_DIR=build/clock-tree-d16-ghz \
+	    CLOCK_TREE_LAYOUTS=d16_ghz:$(call eco_file,d16_ghz,.odb):$(d16_ghz_SIGNOFF)/parasitics:$(d16_ghz_PERIOD_PS):$(subst $(space),$(comma),$(D16_SETTINGS))
+
+hold-buffers-d16_ghz:
+	@mkdir -p $(OWN_CHECK_LOGS)
+	python3 scripts/hold_buffers.py $(call eco_file,d16_ghz,.v) --tsv $(OWN_CHECK_LOGS)/hold_buffers_d16_ghz.tsv
