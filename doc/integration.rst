@@ -15,7 +15,8 @@ clocks, for less power on the same workload, and its 1.0 GHz revision is a
 timing ECO on its routed database with its grid and clock tree. The
 16-disparity derivative is a block of its own for a stereo pair whose
 disparities stay below 16, with its own top module, outline and memories
-and the same pins in the same order. This page gives what you need
+and the same pins in the same order, and its 1.0 GHz revision is a timing
+ECO on its routed database with its grid and clock tree. This page gives what you need
 to place the block, connect it and time it at the chip level. ``make handoff``
 writes the views of each revision into ``build/handoff/base``,
 ``build/handoff/ghz``, ``build/handoff/1100``,
@@ -23,7 +24,8 @@ writes the views of each revision into ``build/handoff/base``,
 ``build/handoff/low_power_ghz``, those of the
 compact derivative into ``build/handoff/compact``, those of its
 power-up fix into ``build/handoff/compact_reset`` and those of the
-16-disparity derivative into ``build/handoff/d16``. The README in each folder lists its files.
+16-disparity derivative into ``build/handoff/d16`` and, for its 1.0 GHz
+revision, ``build/handoff/d16_ghz``. The README in each folder lists its files.
 
 Outline and pins
 ----------------
@@ -149,8 +151,8 @@ high, and write a random value into a configuration register. The base,
 the compact derivative behave so. After that first reset of the register side, either reset may be
 asserted alone.
 
-The power-up fix revision (``sgm_compact_reset``) and the 16-disparity
-derivative (``sgm_d16``) need no order: their core makes no register access
+The power-up fix revision (``sgm_compact_reset``) and both revisions of
+the 16-disparity derivative (``sgm_d16`` and ``sgm_d16_ghz``) need no order: their core makes no register access
 while ``reg_rst_n`` is low, so the resets may be released in any order. A request that is in flight when ``reg_rst_n`` is
 asserted alone may be served without an acknowledge, or dropped, as the
 interface description's Resets section gives.
@@ -163,8 +165,8 @@ The streams leave 40% of the core period to the outside, the register port
 all counted from the mean clock arrival. The hand-off folders hold the
 constraints of each mode with every budget resolved into numbers and a
 reference pin, so that you can time the block's netlist with its SPEF
-without this repository. In the two 1.0 GHz folders (``ghz`` and
-``low_power_ghz``) ``core_clk`` is timed at 1000 ps, and in the 1.1 GHz
+without this repository. In the three 1.0 GHz folders (``ghz``,
+``low_power_ghz`` and ``d16_ghz``) ``core_clk`` is timed at 1000 ps, and in the 1.1 GHz
 folder at 909.1 ps. The project's own
 constraints are in ``constraints/``:
 
@@ -200,6 +202,7 @@ Figures by revision
      - Low-power, 960 MHz (low-power-2)
      - Low-power, 1.0 GHz (low-power-ghz-2)
      - 16-disparity, 960 MHz (d16-1)
+     - 16-disparity, 1.0 GHz (d16-ghz-1)
    * - Setup slack, SS, functional mode
      - +113.1 ps
      - +71.5 ps
@@ -210,6 +213,7 @@ Figures by revision
      - +111.0 ps
      - +69.4 ps
      - +117.5 ps
+     - +75.9 ps
    * - Hold slack, worst corner (FF)
      - +1.4 ps
      - +2.0 ps
@@ -220,6 +224,7 @@ Figures by revision
      - +1.8 ps
      - +1.7 ps
      - +1.5 ps
+     - +1.8 ps
    * - Power on the bench's workload, TT
      - 111.8 mW
      - 114.8 mW
@@ -230,6 +235,7 @@ Figures by revision
      - 94.1 mW
      - 96.35 mW
      - 74.3 mW
+     - 75.98 mW
    * - Static drop, worst rail
      - 1.07% (7.5 mV)
      - 1.09% (7.7 mV)
@@ -240,6 +246,7 @@ Figures by revision
      - 1.01% (7.1 mV)
      - 1.03% (7.2 mV)
      - 0.81% (5.7 mV)
+     - 0.83% (5.8 mV)
    * - Placed standard cells
      - 52,729
      - 52,795
@@ -250,6 +257,7 @@ Figures by revision
      - 50,855
      - 50,867
      - 43,010
+     - 43,014
    * - Hold buffers
      - 567
      - 633
@@ -260,6 +268,7 @@ Figures by revision
      - 265
      - 277
      - 116
+     - 120
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
 the specification assigns to them, so they are estimates. The 1.1 GHz power
@@ -280,7 +289,8 @@ SRAM. What the estimate leaves to the chip is the block as a whole: if the
 SRAMs' real views are slower than the derated ones, the block's internal
 setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz, 6 ps at 1.1 GHz, 35 ps in
 the tolerance revision, 146 ps in the compact derivative, 111 ps in the
-low-power revision, 69 ps in its 1.0 GHz revision) is what absorbs it, and the block must be timed again
+low-power revision, 69 ps in its 1.0 GHz revision, 118 ps in the
+16-disparity derivative and 76 ps in its 1.0 GHz revision) is what absorbs it, and the block must be timed again
 with those views. The 1.1 GHz
 revision has almost none of that room left.
 
@@ -333,7 +343,8 @@ their power. The tolerance revision reads 0x02 and has
 ``CHECK``. The power-up fix revision reads 0x03, has the base's registers
 and needs no power-up order of the resets. The 16-disparity derivative
 reads 0x03 as well, since it has the same function and fix, and 16 in the
-disparity byte (``ID`` 0x5347_0310), which tells it apart. The register map is in the
+disparity byte (``ID`` 0x5347_0310), which tells it apart; its 1.0 GHz
+revision reads the same and differs only in its clock. The register map is in the
 interface description, section Register port.
 
 .. list-table::
@@ -377,6 +388,10 @@ interface description, section Register port.
      - None, 0x20 reads 0
    * - 16-disparity derivative (``sgm_d16``)
      - 960 MHz
+     - 0x03, with 16 in ``ID`` [7:0]
+     - None, 0x20 reads 0
+   * - 16-disparity, 1.0 GHz (``sgm_d16_ghz``)
+     - 1.0 GHz
      - 0x03, with 16 in ``ID`` [7:0]
      - None, 0x20 reads 0
 
@@ -636,3 +651,41 @@ revision, and signals stay on M2 to M7. Sign-off's drop analysis draws
 the SRAM power of the table above at each SRAM, as the specification
 assigns it, so plan the chip's grid over the block for that load.
 The resets need no order at power-up, as in the power-up fix revision.
+
+The derivative at 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative comes in two revisions under the one top
+``quartzite_sgm_d16``, which differ only in the clock that the chip runs
+them at:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - ``core_clk``
+     - Hand-off folder
+     - Run
+   * - ``sgm_d16``
+     - 960 MHz (1041.6 ps)
+     - ``build/handoff/d16``
+     - d16-1, signed off in d16-2
+   * - ``sgm_d16_ghz``
+     - 1.0 GHz (1000 ps)
+     - ``build/handoff/d16_ghz``
+     - d16-ghz-1
+
+``sgm_d16_ghz`` is a timing ECO of the derivative's routed database
+(``eco/sgm_d16_ghz.tcl``, run d16-ghz-1, ``runs/r026-sgm-d16-ghz.rst``). At
+1000 ps the derivative already met setup by 75.2 ps on the flow's timing,
+so nothing was swapped, resized or moved, and the stage padded the four
+hold ends under its 3 ps margin with four hold buffers (0.01% of the
+derivative's 43,010 standard cells). Both revisions share the pins and
+their order, the die of 212.652 by 112.320 um, the macros and their
+places, the grid, the clock tree and its insertion delay (320.6 ps at the
+latest register at SS), the scan chains, ``ID`` and the resets' rule: no
+order at power-up. A chip built with the derivative's LEF, pins and clock
+insertion takes the 1.0 GHz revision without change, apart from its
+timing views and GDS. At 1.0 GHz it draws 75.98 mW on the bench's
+workload, against 74.3 mW at 960 MHz; the SRAM power that the grid
+carries stays 32 mW.

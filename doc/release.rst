@@ -756,6 +756,25 @@ typical-only views and are estimates.
      - drop 3% a rail
      - 74.3 mW on the bench's workload, 0.81% (estimates)
      - d16-1, 35f18ab
+   * - Core clock, 1.0 GHz 16-disparity derivative
+     - 1000 ps at SS, both modes, SS and FF
+     - setup +75.9 ps (about +77 ps expected), hold +1.8 ps (FF)
+     - d16-ghz-1, 4145036
+   * - ECO changed cells, 1.0 GHz 16-disparity derivative
+     - under 3% of 43,010
+     - 4 cells added, 0.01%
+     - d16-ghz-1, 4145036
+   * - Clock tree, 1.0 GHz 16-disparity derivative
+     - skew 55, 33 and 19 ps at SS, TT and FF; insertion 400 ps; SRAM pins
+       no later than the latest register
+     - skew 30.3, 20.7 and 16.5 ps; insertion 320.6 ps at SS; SRAM pins
+       50.9 ps or more before the latest register
+     - d16-ghz-1, 4145036
+   * - Power and static IR drop, 1.0 GHz 16-disparity derivative
+     - drop 3% a rail
+     - 75.98 mW on the bench's workload (about 76 mW expected), 0.83%
+       (estimates)
+     - d16-ghz-1, 4145036
 
 Make targets
 ------------
@@ -766,7 +785,8 @@ Stages take the thread count from ``THREADS`` (8 by default), and
 Each configuration has a sign-off file of its own in ``signoff/``:
 ``sgm.toml``, ``sgm_ghz.toml``, ``sgm_1100.toml``, ``sgm_tolerance.toml``,
 ``sgm_compact.toml``, ``sgm_compact_reset.toml``, ``sgm_low_power.toml``,
-``sgm_low_power_ghz.toml`` and ``sgm_d16.toml``. To sign one off by hand,
+``sgm_low_power_ghz.toml``, ``sgm_d16.toml`` and ``sgm_d16_ghz.toml``. To
+sign one off by hand,
 you run for example ``signoff run signoff/sgm.toml --release``. With
 ``--record`` in place of ``--release``, sign-off writes the new figures to
 ``runs/signoff.csv``.
@@ -794,8 +814,8 @@ you run for example ``signoff run signoff/sgm.toml --release``. With
    * - ``make signoff``
      - Every stage to GDS and the four ECOs, the compact derivative's
        layout and its power-up fix, the low-power revision's layout, the
-       16-disparity derivative's layout, the whole sign-off of the nine
-       configurations, and the project's own checks
+       16-disparity derivative's layout and its 1.0 GHz ECO, the whole
+       sign-off of the ten configurations, and the project's own checks
    * - ``make compact``, ``make signoff-compact``, ``make own-checks-compact``
      - The compact derivative's layout in ``build/compact`` from
        ``flow/compact/settings.tcl``, its sign-off and its own checks
@@ -848,11 +868,18 @@ you run for example ``signoff run signoff/sgm.toml --release``. With
        ``build/d16_reference`` (its patch series without the memory patch)
        side by side on random traffic, planted faults in its memory mapping
        that must fail, and a long run
+   * - ``make d16-ghz``, ``make signoff-d16_ghz``,
+       ``make own-checks-d16_ghz``
+     - The 1.0 GHz revision of the 16-disparity derivative in
+       ``build/d16_eco``: the timing ECO on the derivative's routed layout,
+       its sign-off, and its own checks (changed cells, equivalence with the
+       patched RTL, scan shift, flavours, floorplan and regions, clock tree,
+       hold buffers)
    * - ``make mask-layers``, ``make mask-layers-fault``
      - The fix revision's GDS against the derivative's, layer by layer, and
        the same with a square planted on M1, which must fail
    * - ``make handoff``
-     - One folder a configuration under ``build/handoff/``, nine in all, for chip integration
+     - One folder a configuration under ``build/handoff/``, ten in all, for chip integration
        without this repository: GDS, LEF, Liberty at SS, TT and FF, netlist,
        DEF, SPEF, constraints by mode with every budget in numbers, the scan
        chain list, the sign-off results and own checks, a manifest, and for

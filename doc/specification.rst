@@ -1002,6 +1002,22 @@ clock leaf. The power-up fix adds a third reset synchronizer,
 ``u_regs.u_reg_reset_sync``, whose first stage the constraints bound by
 ``set_max_delay`` from ``reg_rst_n``, as they do the other two.
 
+1.0 GHz revision of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``sgm_d16_ghz`` runs the derivative at a 1.0 ns core clock in ``func``,
+under the same top ``quartzite_sgm_d16``. It is the base's timing ECO stage
+(``eco/timing_eco.tcl``, called by ``eco/sgm_d16_ghz.tcl`` with the
+derivative's settings) on the derivative's routed database: sizing,
+buffering and flavour swaps, with the clock tree's cells, the SRAM clock
+gates and the trunk pads held, and at most 3% of the derivative's 43,010
+standard cells added, resized or moved. Its function, pins, pin order,
+outline, die, macros, grid and clock tree are those of the 960 MHz
+derivative, which sign-off holds by its [frozen] table, and it keeps the
+derivative's locked limits, its die-area goal included. Its workload power
+is measured on the same bench run at the 1.0 ns period. Like the
+derivative, it needs no order of the resets at power-up.
+
 RTL freeze
 ----------
 

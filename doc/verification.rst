@@ -533,6 +533,19 @@ of its netlist, and sign-off runs the locked testbench on it from random
 and all-ones start states, with the row-buffer access
 checks on (runs low-power-ghz-2 and release-1.6).
 
+1.0 GHz revision of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO netlist of ``sgm_d16_ghz`` is proved equal to the derivative's
+patched RTL (``make equivalence-eco-d16_ghz``, on the derivative's
+synthesis stages, the eleven SRAMs compared at their pins), the scan shift
+runs through all eight chains of its netlist against the derivative's
+chain list, and sign-off runs the locked testbench with the derivative's
+cases on it from random and all-ones start states, with the row-buffer and
+volume access checks on (run d16-ghz-1). The bench, the lockstep and the
+four-state reset test are the derivative's, since the ECO leaves its RTL
+unchanged.
+
 Power
 ~~~~~
 
@@ -592,7 +605,9 @@ path). ``make d16-reference-source`` builds it under
 ``build/d16_reference``, and its design file lists the SRAMs that its RTL
 uses. Both copies have the top ``quartzite_sgm_d16``, so
 ``scripts/lockstep.py`` prefixes the reference's modules with ``ref_`` and
-the derivative's with ``d16_``. The SRAM models and kit cells stay shared.
+the derivative's with ``d16_``, and ``--reference-name reference`` makes
+the bench and the script call the first copy the reference in every
+message. The SRAM models and kit cells stay shared.
 The testbench and traffic are those of the low-power revision's lockstep,
 so every port is compared at every falling edge of both clocks, ``ID`` and
 every other register is read, and both resets are pulsed during traffic.
@@ -760,8 +775,11 @@ Known weaknesses
   condition as false. The lockstep's planted short mask is caught.
 * A four-state reset test that reaches its log's cap is stopped before the
   testbench prints its verdict, so the log shows the first assertion
-  messages and not the count of unknown outputs. Before the cap, such a
-  run on a scratch copy of the derivative wrote an 11 GB log.
+  messages and not the count of unknown outputs. The target ends the log
+  with a verdict of its own, ``reset-xcheck: FAILED, the run was stopped
+  when its log reached the cap of 1000000 bytes``, and prints the same
+  line, which ``make reset-xcheck-d16-fault`` checks in CI. Before the cap,
+  such a run on a scratch copy of the derivative wrote an 11 GB log.
 * The volume slot access checks watch the derivative's SRAMs alone. The
   released configurations keep their sign-off as it was released.
   They bound the reads of a word against its writes and do not check the

@@ -483,3 +483,17 @@ are placed standard cells, taps and macros excluded.
      - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078, 7,741, 7,742, 6,702
      - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687, 50,855, 50,867, 43,010
      - `r025-release-1.7 <r025-release-1.7.rst>`__
+   * - d16-ghz-1
+     - 4145036
+     - 1.0 GHz timing ECO of run d16-1's routed layout: 4 hold buffers
+       added (0.01%), nothing resized, swapped or moved; sign-off PASS,
+       every own check passed, hand-off folder ``build/handoff/d16_ghz``
+       within 3 ps of sign-off
+     - +75.9
+     - 0
+     - +22.2
+     - 0
+     - 0
+     - 6,702
+     - 43,014
+     - `r026-sgm-d16-ghz <r026-sgm-d16-ghz.rst>`__

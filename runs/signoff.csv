@@ -69,6 +69,20 @@ sgm_d16,setup_slack_ns,0.117505
 sgm_d16,synth_cells,39609
 sgm_d16,timed_endpoints,48281
 sgm_d16,wire_length_um,289038
+sgm_d16_ghz,bench_cycles_per_region,256
+sgm_d16_ghz,cell_area_um2,6701.84
+sgm_d16_ghz,core_area_um2,22499.9
+sgm_d16_ghz,die_area_um2,23885.1
+sgm_d16_ghz,excepted_endpoints,842
+sgm_d16_ghz,exceptions,10
+sgm_d16_ghz,hold_slack_ns,0.001784
+sgm_d16_ghz,max_delays_ns,11
+sgm_d16_ghz,period_ns,1
+sgm_d16_ghz,power_mw,75.9782
+sgm_d16_ghz,setup_slack_ns,0.075905
+sgm_d16_ghz,synth_cells,39609
+sgm_d16_ghz,timed_endpoints,48281
+sgm_d16_ghz,wire_length_um,289040
 sgm_ghz,bench_cycles_per_region,256
 sgm_ghz,cell_area_um2,7967.93
 sgm_ghz,core_area_um2,33179.4
