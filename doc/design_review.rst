@@ -509,3 +509,10 @@ targets.
        ``sgm_d16`` (runs d16-1, d16-2 and release-1.7), and
        ``make reset-xcheck-d16`` in the derivative's own checks of the same
        runs
+
+1.0 GHz revision of the 16-disparity derivative
+-----------------------------------------------
+
+The plan for ``sgm_d16_ghz`` changes no architecture: it repeats the
+base's timing ECO on the derivative's routed layout, with the same stage,
+the derivative's limits and the same checks, so it was not reviewed again.

@@ -50,7 +50,9 @@ passed:
    own-checks-d16: passed
    clock-tree: passed, every clock within its bounds in every mode and corner
 
-(The derivative's lockstep prints the reference as ``the base``.) Every
+(At d79db26 the derivative's lockstep printed its reference as ``the
+base``; from commit 8ca309e on it names it the reference, ``in step with
+the reference``.) Every
 report says ``release: true``. The derivative's report reads its die-area
 goal and its hold in both modes:
 
