@@ -1,6 +1,71 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 adds a tenth configuration, the 1.0 GHz revision of the
+16-disparity derivative, ``sgm_d16_ghz`` (top ``quartzite_sgm_d16``): the
+base's timing ECO stage on the derivative's routed database, with its pins,
+die, macros, grid and clock tree frozen. At 1000 ps the derivative already
+met setup, so the stage only padded four hold ends with four buffers
+(0.01% of its 43,010 cells), and sign-off passed at once (run d16-ghz-1,
+``runs/r026-sgm-d16-ghz.rst``). From a clean checkout of 1edceb1 beside the
+locked limits, all ten configurations pass the whole sign-off with
+``--release`` and every own check, and ``make handoff`` writes the ten
+folders (run release-1.8, ``runs/r027-release-1.8.rst``). On eight threads
+``make signoff`` took 2 hours 40 minutes from the clean checkout, and
+``make handoff`` 1 hour 1 minute more. The nine layouts of release 1.7 are
+rebuilt byte for byte.
+
+What changed
+~~~~~~~~~~~~
+
+* ``signoff/sgm_d16_ghz.toml`` signs the new revision off against the
+  locked ``signoff/sgm_d16.limits.toml``, with ``core_clk`` at 1.0 ns in
+  ``func``, a period goal of at most 1.0 ns, a [frozen] table against the
+  derivative's routed DEF, and power on the workload run at 1.0 ns. The
+  lock did not change, and ``signoff/pending`` is still empty.
+* ``make d16-ghz`` runs ``eco/sgm_d16_ghz.tcl`` into ``build/d16_eco``.
+  ``make signoff`` signs the revision off after the derivative and runs its
+  own checks: changed cells, equivalence with the derivative's patched
+  RTL, scan shift, vt share, floorplan and regions, the clock tree at the
+  400 ps insertion bound, and hold buffers. ``make handoff`` writes
+  ``build/handoff/d16_ghz`` under the top ``quartzite_sgm_d16``.
+* Setup at SS is +75.9 ps (about +77 ps expected), hold at FF +1.8 ps in
+  both modes, the insertion delay 320.6 ps at SS, and the workload power
+  75.98 mW (about 76 mW expected).
+* The derivative's lockstep names its first copy the reference in every
+  message, where it said "the base" (``scripts/lockstep.py
+  --reference-name``, passed to the bench as ``+reference_name``).
+* A four-state reset run stopped at its log's cap ends its log with the
+  target's own verdict line, which gives the cap and that the run was
+  stopped, and prints it. ``make reset-xcheck-d16-fault`` checks that line
+  and shows it in CI.
+* The integration notes give which revision of the derivative runs at
+  which core clock, and that both share pins, die, macros, tree and the
+  resets' rule.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The SRAM views are typical-only in every configuration, so figures on
+  paths that touch the SRAMs, and power and drop, are estimates.
+* The derivative's lockstep reference shares the low-power, power-up fix
+  and top patches with it, so a fault in those shows in neither copy. The
+  1.0 GHz revision shares the derivative's RTL and so its lockstep.
+* The volume access checks watch the derivative's SRAMs only.
+* The four-state reset test does not see unknown row-buffer contents. A
+  run stopped at the log's cap now ends with the target's verdict, but
+  still without the testbench's count of unknown outputs.
+* Sign-off's control mutant 95 survives in both revisions of the
+  derivative as in the base. It replaces the free state's code with the
+  same value.
+* The hold margins at FF stay small: +1.8 ps in the 1.0 GHz derivative, on
+  ``cin_data`` into the fill unit's held registers, and +1.5 ps in the
+  derivative.
+* The open points of release 1.6 below still hold.
+
 Release 1.7
 -----------
 
@@ -540,7 +605,7 @@ Targets by configuration
 ------------------------
 
 The table gives each target with its limit, the figure measured and the
-run that made it, as they stood at release 1.7. Figures on
+run that made it, as they stood at release 1.8. Figures on
 paths that touch the SRAMs, and the power and drop, rest on the SRAMs'
 typical-only views and are estimates.
 

@@ -497,3 +497,22 @@ are placed standard cells, taps and macros excluded.
      - 6,702
      - 43,014
      - `r026-sgm-d16-ghz <r026-sgm-d16-ghz.rst>`__
+   * - release-1.8
+     - 1edceb1
+     - ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a
+       clean checkout: ten configurations PASS with every own check, nine
+       layouts byte for byte those of release 1.7 and the new one that of
+       run d16-ghz-1; setup at SS, sgm, ghz, 1100, tolerance, compact,
+       compact_reset, low_power, low_power_ghz, d16, d16_ghz
+     - +113.1, +71.5, +5.6, +34.7, +145.6, +145.6, +111.0, +69.4, +117.5,
+       +75.9
+     - 0
+     - +15.8, +16.0, +16.0, +16.1, +14.9, +14.9, +17.1, +23.2, +18.6,
+       +22.2
+     - 0
+     - 0
+     - 7,964, 7,968, 7,968, 7,993, 8,078, 8,078, 7,741, 7,742, 6,702,
+       6,702
+     - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687, 50,855, 50,867,
+       43,010, 43,014
+     - `r027-release-1.8 <r027-release-1.8.rst>`__

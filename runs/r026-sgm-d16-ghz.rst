@@ -199,8 +199,9 @@ order, outline, clock tree or logic against the derivative's routed DEF.
 The locked testbench ran on the synthesized and the ECO netlists in
 sign-off's gate-level check, all twelve of the derivative's cases from
 three random start states and from all ones, and passed. Mutants: 30 of
-30 caught; control mutants 19 of 20, the one left equivalent as in the
-derivative.
+30 caught; control mutants 19 of 20 caught and one more proved
+equivalent. Control mutant 95, which writes ``FREE``'s code (0) as 0,
+survives as in the derivative and the base.
 
 Power against the expected figure
 ---------------------------------
