@@ -46,14 +46,24 @@ module sgm_fill #(
     logic [101:0] held;
     logic accept;
     logic take;
+    logic took;
     logic held_next;
+    logic leaves_next;
     logic ready_target;
     logic pipe_block;
+    logic b_valid;
+    logic b_event;
 
     assign accept = cin_valid & ready;
-    assign take = held_valid & ~pipe_block & ~open_stall;
+    assign take = held_valid & ~took & ~pipe_block & ~open_stall;
     assign held_next = accept | (held_valid & ~take);
-    assign ready_target = enable & ~clearing & ~reset & ~held_next;
+
+    // Open the input in the cycle in which a kept beat is sure to leave at the next edge
+    // Takes stay two cycles apart, so that reads keep their phase against writes. An open
+    // that doesn't stall now can't stall in the next cycle, because no beat is taken in
+    // between and a slot release only frees a slot.
+    assign leaves_next = held_valid & ~take & ~(b_valid & b_event) & ~open_stall;
+    assign ready_target = enable & ~clearing & ~reset & ~accept & (~held_next | leaves_next);
 
     always_ff @(posedge clk) begin
         if (port_reset) begin
@@ -66,8 +76,10 @@ module sgm_fill #(
     always_ff @(posedge clk) begin
         if (reset) begin
             held_valid <= 1'b0;
+            took <= 1'b0;
         end else begin
             held_valid <= held_next;
+            took <= take;
         end
     end
 
@@ -117,8 +129,6 @@ module sgm_fill #(
 
     // Cost table, the whole beat from one table
 
-    logic b_valid;
-    logic b_event;
     logic [4:0] b_select;
     logic [7:0] b_address;
     logic [7:0] b_present;
@@ -268,7 +278,7 @@ module sgm_fill #(
     end
 
     // Keep the clock while a beat is anywhere in the unit or the ready output must change
-    assign busy = cin_valid | held_valid | a_valid | b_valid | c_valid | m_valid | (ready != ready_target);
+    assign busy = cin_valid | held_valid | took | a_valid | b_valid | c_valid | m_valid | (ready != ready_target);
 
     // Value of a thermometer whose bit k says the lowest cost is at most k
     function automatic logic [3:0] thermometer_value(input logic [14:0] at_most);

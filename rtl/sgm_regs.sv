@@ -7,7 +7,8 @@ module sgm_regs #(
     input reg_port_reset,
     input reg_reset,
     input core_clk,
-    input core_reset,
+    input core_logic_reset,
+    input reg_reset_n,
 
     input reg_req,
     input reg_write,
@@ -108,6 +109,29 @@ module sgm_regs #(
         .d(core_ack),
         .q(ack_synced)
     );
+
+    // Register side's reset in the core clock
+
+    logic reg_reset_n_synced;
+
+    sgm_sync #(
+        .WIDTH(1)
+    ) u_reg_reset_sync (
+        .clk(core_clk),
+        .d(reg_reset_n),
+        .q(reg_reset_n_synced)
+    );
+
+    // Core side reset
+    // A core reset waits while an acknowledge is on its way and the register side is out of
+    // reset, so that the request is never served twice and no access completes while the
+    // registers behind it are in reset. The minimum core reset covers this wait.
+
+    logic core_reset;
+    logic ack_in_flight;
+
+    assign ack_in_flight = core_ack & request_synced & reg_reset_n_synced;
+    assign core_reset = core_logic_reset & ~ack_in_flight;
 
     // Core side handshake
 
