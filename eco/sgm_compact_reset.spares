@@ -5,14 +5,10 @@
 # A reference is new:NAME (a patch cell's output, a flop's QN), pin:INSTANCE/PIN (the net
 # that an output drives) or load:INSTANCE/PIN (the net on an input before the patch).
 
-# Synchronize reg_rst_n in the core clock
-register sync_first u_regs.u_reg_reset_sync.first_stage$_DFF_P_ D=load:u_reg_reset.u_sync.first_stage$_DFF_P_/D
-cell sync_between inv A=new:sync_first
-register sync_second u_regs.u_reg_reset_sync.second_stage$_DFF_P_ D=new:sync_between
-cell synced inv A=new:sync_second
-
 # Bypass the synchronizer in scan mode
-# u_reg_reset's own mode inverter gives the functional term.
+# The base's own synchronizer of reg_rst_n in the core clock drives QN, and u_reg_reset's
+# mode inverter gives the functional term.
+cell synced inv A=pin:u_regs.u_reg_reset_sync.second_stage$_DFF_P_/QN
 cell block_pin nand2 A=load:u_reg_reset.u_bypass/A B=load:u_reg_reset.u_sync.first_stage$_DFF_P_/D
 cell block_synced nand2 A=pin:u_reg_reset.u_mode_invert/Y B=new:synced
 

@@ -1,27 +1,25 @@
 # RTL of the power-up fix revision, for patch -p1 on a copy of the sources
 --- a/rtl/quartzite_sgm.sv
 +++ b/rtl/quartzite_sgm.sv
-@@ -108,6 +108,8 @@
-         .reg_reset(reg_logic_reset),
+@@ -109,6 +109,7 @@
          .core_clk(core_clk),
-         .core_reset(core_logic_reset),
-+        .reg_reset_n(reg_rst_n),
+         .core_logic_reset(core_logic_reset),
+         .reg_reset_n(reg_rst_n),
 +        .scan_mode(scan_mode),
          .reg_req(reg_req),
          .reg_write(reg_write),
          .reg_addr(reg_addr[7:2]),
 --- a/rtl/sgm_regs.sv
 +++ b/rtl/sgm_regs.sv
-@@ -8,6 +8,8 @@
-     input reg_reset,
+@@ -9,6 +9,7 @@
      input core_clk,
-     input core_reset,
-+    input reg_reset_n,
+     input core_logic_reset,
+     input reg_reset_n,
 +    input scan_mode,
  
      input reg_req,
      input reg_write,
-@@ -40,7 +42,7 @@
+@@ -41,7 +42,7 @@
      localparam logic [5:0] ADDRESS_ERRORS = 6'h06;
      localparam logic [5:0] ADDRESS_REGIONS = 6'h07;
  
@@ -30,25 +28,13 @@
  
      // Register side
  
-@@ -109,6 +111,53 @@
-         .q(ack_synced)
+@@ -122,6 +123,41 @@
+         .q(reg_reset_n_synced)
      );
  
-+    // Register side's reset in the core clock
++    // Bypass the synchronizer in scan mode
 +    // The core makes no access while reg_reset_n is low, so that a request left high by
 +    // power-up in the register side is never served. Only the access flip-flop is gated.
-+
-+    logic reg_reset_n_synced;
-+
-+    sgm_sync #(
-+        .WIDTH(1)
-+    ) u_reg_reset_sync (
-+        .clk(core_clk),
-+        .d(reg_reset_n),
-+        .q(reg_reset_n_synced)
-+    );
-+
-+    // Bypass the synchronizer in scan mode
 +    // The bypass is built from kit cells for the reason given in sgm_reset_sync.
 +    logic functional;
 +    logic pin_term;
@@ -81,10 +67,10 @@
 +
 +    assign register_side_in_reset = ~register_side_ready;
 +
-     // Core side handshake
- 
-     logic request_taken;
-@@ -127,7 +176,7 @@
+     // Core side reset
+     // A core reset waits while an acknowledge is on its way and the register side is out of
+     // reset, so that the request is never served twice and no access completes while the
+@@ -151,7 +187,7 @@
              core_ack <= 1'b0;
          end else begin
              request_taken <= request_synced;
