@@ -222,7 +222,8 @@ set place_dont_use {HB*_ASAP7_75t_*}
 set chain_clocks {core_clk 7 reg_clk 1}
 set synchronizer_patterns {*u_core_reset* *u_reg_reset* *sync*}
 # Reset synchronizers, whose first stages only set_max_delay times from the reset ports
-set reset_synchronizers {u_core_reset.u_sync u_reg_reset.u_sync}
+# The register port's core side has its own synchronizer of reg_rst_n.
+set reset_synchronizers {u_core_reset.u_sync u_reg_reset.u_sync u_regs.u_reg_reset_sync}
 set port_buffer BUFx2_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_out_buffer BUFx2_ASAP7_75t_R

@@ -38,6 +38,3 @@ set region_units {
     array           {u_path_lr u_wta u_gate_path {}}
 }
 
-# Reset synchronizers
-# The power-up fix adds a synchronizer of reg_rst_n in the core clock.
-set reset_synchronizers {u_core_reset.u_sync u_reg_reset.u_sync u_regs.u_reg_reset_sync}
