@@ -37,4 +37,3 @@ set region_units {
     under_volume    {u_path_tl u_path_t u_path_tr}
     array           {u_path_lr u_wta u_gate_path {}}
 }
-
