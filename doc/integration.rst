@@ -135,9 +135,10 @@ Resets
 ------
 
 Both resets are asynchronous inputs. Each is synchronized inside the block
-for assertion and release, so it may come from any source. Hold each low
-for at least 8 rising edges of its own clock, as the interface description
-says in section Resets. Neither reset has a timing path to the chip's
+for assertion and release, so it may come from any source. Hold
+``reg_rst_n`` low for at least 8 rising edges of ``reg_clk``, and
+``core_rst_n`` for at least 8 rising edges of ``core_clk`` and 5 of
+``reg_clk``, as the interface description says in section Resets. Neither reset has a timing path to the chip's
 registers: each is bounded to one period of its own clock from the pin to
 the first synchronizer flip-flop.
 
@@ -154,8 +155,9 @@ asserted alone.
 The power-up fix revision (``sgm_compact_reset``) and both revisions of
 the 16-disparity derivative (``sgm_d16`` and ``sgm_d16_ghz``) need no order: their core makes no register access
 while ``reg_rst_n`` is low, so the resets may be released in any order. A request that is in flight when ``reg_rst_n`` is
-asserted alone may be served without an acknowledge, or dropped, as the
-interface description's Resets section gives.
+asserted alone may be served, and then acknowledged at one of the first 3
+rising edges of ``reg_clk`` after the fall or not at all, or it may be
+dropped, as the interface description's Resets section gives.
 
 Timing budgets
 --------------

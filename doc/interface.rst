@@ -108,7 +108,10 @@ Streams
 Both streams use the usual valid/ready rule. A beat moves at a rising
 edge of ``core_clk`` at which valid and ready are both high. The sender
 holds valid and the data stable until the beat moves, and ready may fall
-while valid is low. ``cin_ready`` may be high before ``cin_valid`` rises.
+while valid is low. ``cin_ready`` is high while the input is enabled, the
+volume clear after reset is over, and the input holds no beat or holds one
+that leaves at the next edge, so a beat offered then is taken at the next
+edge.
 ``res_valid`` never falls while ``res_ready`` is low. While ``res_valid``
 is low, ``res_data`` holds the last beat that left, and it is 0 from the
 release of the core reset until the first beat.
@@ -116,7 +119,8 @@ release of the core reset until the first beat.
 The coincidence stream takes at most one beat every two cycles.
 ``cin_ready`` is low for at least one cycle after each accepted beat. A beat
 offered as soon as ``cin_ready`` allows is taken two cycles after the
-previous one, unless an open stalls.
+previous one, unless an open stalls. An open that stalls is itself taken,
+and the beat after it waits.
 
 Coincidence beat
 ~~~~~~~~~~~~~~~~
@@ -204,7 +208,9 @@ g is the column group.
 
 Each region gives 32 beats. A region's beats leave in order of row, then
 column group. Beats of up to four regions are interleaved, and the header
-tells them apart.
+tells them apart. Each row round sends its lanes in order, so the first
+beats and the end-of-region beats of regions leave in the order of their
+closes.
 
 Pin order
 ---------
@@ -291,8 +297,9 @@ nine.
      - 0x0001_0000
      - [9:0] state of slot s at [2s+1:2s] (0 free, 1 filling, 2 queued,
        3 aggregating), [16] volume clear after reset in progress,
-       [17] a row round has been issued and has not yet left the
-       output queue
+       [17] a row round has been issued and its last beat has not yet
+       left the winner-take-all unit. Up to two beats can still wait at
+       the output.
    * - 0x18
      - ``ERRORS``
      - RO, W1C
@@ -304,8 +311,8 @@ nine.
      - ``REGIONS``
      - RO
      - 0
-     - [15:0] regions completed, counted at each end-of-region beat and
-       wrapping at 65536
+     - [15:0] regions completed, counted when each end-of-region beat is
+       taken at the pins, and wrapping at 65536
    * - 0x20
      - ``CHECK``
      - RW, tolerance revision only
@@ -372,7 +379,8 @@ Where requests meet
        dropped and counted.
    * - Open while no slot is free
      - Stalls the input until a slot is freed, unless all five slots are
-       filling. Then the open is dropped and counted as rejected.
+       filling. Then an open of a region that is not filling is dropped and
+       counted as rejected.
    * - Close of a region that is not filling
      - Dropped, and counted as a repeated close.
    * - Event for a region that is not filling, or a beat of kind 3
@@ -386,9 +394,10 @@ Resets
 Each reset is active low and may be asserted at any time, with no relation
 to either clock. Inside, each is synchronized to its own clock for both
 assertion and release, so every handshake output changes only at an edge
-of its own clock. A reset must stay low for at least 8 rising edges of
-its own clock. ``core_rst_n`` and ``reg_rst_n`` may be asserted alone or
-together, in any order.
+of its own clock. ``reg_rst_n`` must stay low for at least 8 rising edges
+of ``reg_clk``, and ``core_rst_n`` for at least 8 rising edges of
+``core_clk`` and 5 of ``reg_clk``. ``core_rst_n`` and ``reg_rst_n`` may be
+asserted alone or together, in any order.
 
 At power-up both resets must be low, and ``core_rst_n`` must stay low
 until ``reg_rst_n`` has been low for 5 rising edges of ``reg_clk``. The
@@ -421,15 +430,13 @@ the fall of ``reg_rst_n``:
    * - Request reached the core
      - Outcome
    * - Before the fall, or less than 3 ``core_clk`` edges after it
-     - Order-free. The access may be served (a write may land) and is
-       never acknowledged.
+     - Order-free. The access may be served (a write may land), and it is
+       acknowledged, if at all, at one of the first 3 rising edges of
+       ``reg_clk`` after the fall.
    * - 3 or more ``core_clk`` edges after the fall
      - Dropped. The access is not served and not acknowledged.
    * - ``reg_req`` held high through the register reset
      - The access is made again after the release, and acknowledged.
-
-A core reset alone still serves, after its release, a request that is
-high when the core leaves reset, as in every revision.
 
 A handshake output falls one cycle before the logic behind it enters
 reset. A beat or access that completes in that cycle is taken in by the
@@ -450,16 +457,22 @@ logic behind the port is in reset.
        was offered but not taken is withdrawn. After the release the five
        slots are cleared in 256 cycles, and ``cin_ready`` rises at most
        270 ``core_clk`` cycles after the release. Register accesses wait
-       while the core is in reset. An access whose request was raised
-       when the core reset arrived is served after the release. A write
-       acknowledged within 3 ``reg_clk`` cycles after the core reset is
-       asserted may already have been served and then undone by the reset,
-       so write the configuration again after every core reset.
+       while the core is in reset, and an access that the core has not
+       served when the reset arrives is served after the release. An
+       access that it has served completes at one of the first 5 rising
+       edges of ``reg_clk`` after ``core_rst_n`` falls, before the reset
+       reaches the configuration registers, and is not served again. A
+       write that completes at one of those 5 edges may therefore have
+       been served and then undone by the reset, so write the
+       configuration again after every core reset.
    * - ``reg_rst_n``
      - The register side is reset. ``reg_ack`` falls within 3 ``reg_clk``
-       edges of the assertion, and an access in progress is abandoned. The
-       core keeps its configuration and its traffic. After the release, a
-       request is taken at the first ``reg_clk`` edge at which it is seen.
+       edges of the assertion. An access in progress is abandoned. It may
+       still be served (a write may land), and it is acknowledged, if at
+       all, at one of the first 3 rising edges of ``reg_clk`` after the
+       assertion. The core keeps its configuration and its traffic. After
+       the release, a request is taken at the first ``reg_clk`` edge at
+       which it is seen.
    * - both
      - Each side behaves as above. The block is ready once ``cin_ready``
        rises.

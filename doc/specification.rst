@@ -165,6 +165,11 @@ A slot is one ``fakeram_256x128``. Word 32y + x holds pixel (x, y), lane d
 at bits [4d+3:4d]. Fill reads a word, merges up to eight lane costs by
 minimum and writes it back, one beat every two cycles. The SRAM's inputs
 and outputs are registered, so a write lands after the next beat's read.
+Beats leave the input register at least two cycles apart and never three
+cycles after the previous beat, whose write would then meet their read on
+the one port. ``cin_ready`` rises in the cycle before a kept beat leaves,
+so a beat offered as soon as it allows still follows the previous beat by
+two cycles.
 A beat whose slot and pixel match the previous beat's therefore merges
 into the previous merged word instead of the word just read.
 
@@ -180,7 +185,8 @@ A slot is free, filling, queued or aggregating.
 
 * An open takes the lowest free slot, which becomes filling. While none is
   free, the open stalls the input, unless all five slots are filling. Then
-  it is rejected and counted, since that stall could never end.
+  it is rejected and counted, since that stall could never end. An open
+  that stalls is itself taken, and the beat after it waits.
 * An open for a region that already has a queued or aggregating slot
   stalls the input until that slot is free, and then opens a new pass. An
   open for a region that is filling is dropped and counted as repeated.
@@ -341,9 +347,20 @@ flip-flops, drops the request, and starts the next access only when the
 acknowledge has fallen again. The data held on either side is stable
 whenever the synchronized handshake signal that qualifies it is high.
 
-Each side of the handshake resets with its own domain. A request still
-raised when the core leaves reset is served again, so every access is
-idempotent.
+Each side of the handshake resets with its own domain, but a core reset
+reaches the core side, the configuration registers and the counters only
+once no acknowledge is on its way. While ``core_ack`` and the synchronized
+request are both high, and the register side is out of reset as a
+two-flop synchronizer of ``reg_rst_n`` in ``core_clk`` sees it, the core
+holds its acknowledge and makes no new access. The reset takes effect in
+the cycle after the synchronized request falls. The core therefore never
+serves a request twice, ``read_hold`` is stable while ``ack_synced``
+qualifies it, and no access completes while the registers behind the port
+are in reset. An access that the core served before the reset completes
+at one of the first 5 rising edges of ``reg_clk`` after ``core_rst_n``
+falls, so a write that completes at one of those edges may have been
+undone by the reset. An access that the core had not served when the reset
+arrived is served after the release.
 
 Resets
 ~~~~~~
@@ -361,6 +378,15 @@ The minimum reset length is 8 rising edges of the domain's clock. Two
 clear the synchronizer, one passes to ``logic_reset``, one resets the
 logic, and the rest are margin for the clock gates, which pass their
 first edge one cycle after their enable rises.
+
+The core reset must also span 5 rising edges of ``reg_clk``, for the
+register crossing. An acknowledge raised up to the third ``core_clk`` edge
+after the fall is taken by the register side at the fourth ``reg_clk``
+edge at the latest, and the request falls at that edge. The core sees the
+fall 2 to 3 ``core_clk`` edges later and resets its registers at the next
+edge, which must come before ``logic_reset`` falls 3 edges after the
+release. Five ``reg_clk`` edges span more than 40 ns, which leaves most of
+a ``reg_clk`` period of margin at every core clock of the revisions.
 
 In ``scan_mode`` both synchronizers are bypassed, and each pin drives
 ``port_reset`` and ``logic_reset`` of its domain directly. The bypass is
