@@ -171,9 +171,13 @@ proc has_readers {net} {
 
 proc sweep {nets} {
     set removed {}
+    set destroyed [dict create]
+    set nets [lsort -unique $nets]
     while {[llength $nets] > 0} {
         set next {}
         foreach net $nets {
+            # Skip a net that an earlier round destroyed, since it can come back as an input
+            if {[dict exists $destroyed $net]} continue
             if {[has_readers $net] || [$net getSigType] eq "CLOCK"} continue
             set driver [driver_of $net]
             if {$driver ne "NULL"} {
@@ -185,6 +189,7 @@ proc sweep {nets} {
                 lappend removed "[$inst getName] [[$inst getMaster] getName]"
                 odb::dbInst_destroy $inst
             }
+            dict set destroyed $net 1
             odb::dbNet_destroy $net
         }
         set nets [lsort -unique $next]
