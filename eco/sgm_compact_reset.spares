@@ -14,9 +14,9 @@ cell block_synced nand2 A=pin:u_reg_reset.u_mode_invert/Y B=new:synced
 
 # Gate the access flop
 # access_next = ~(block_pin & block_synced) & old_next, the register side out of reset.
-cell access_held inv A=load:u_regs.access$_SDFF_PP0_/D
+cell access_held inv A=load:u_regs.access$_DFF_P_/D
 cell access_next aoi21 A1=new:block_pin A2=new:block_synced B=new:access_held
-rewire u_regs.access$_SDFF_PP0_/D new:access_next
+rewire u_regs.access$_DFF_P_/D new:access_next
 
 # Set bit 9 of a read of ID
 # The flops drive QN, so address_01 is a0 | a1. hold_next = old_next | (access & read & address 0),
@@ -25,7 +25,7 @@ cell address_01 nand2 A=pin:u_regs.command_address[0]$_DFFE_PP_/QN B=pin:u_regs.
 cell address_23 nand2 A=pin:u_regs.command_address[2]$_DFFE_PP_/QN B=pin:u_regs.command_address[3]$_DFFE_PP_/QN
 cell address_45 nand2 A=pin:u_regs.command_address[4]$_DFFE_PP_/QN B=pin:u_regs.command_address[5]$_DFFE_PP_/QN
 cell address_low nor2 A=new:address_01 B=new:address_23
-cell id_access nor2 A=pin:u_regs.access$_SDFF_PP0_/QN B=new:address_45
+cell id_access nor2 A=pin:u_regs.access$_DFF_P_/QN B=new:address_45
 cell id_select nand2 A=new:address_low B=new:id_access
 cell write_command inv A=pin:u_regs.command_write$_DFFE_PP_/QN
 cell hold_held inv A=load:u_regs.read_hold[9]$_DFFE_PP_/D

@@ -299,7 +299,7 @@ proc ungated {net} {
     }
 }
 
-set config_leaf [[[find_inst {u_regs.p1_register[0]$_SDFFE_PP0P_}] findITerm CLK] getNet]
+set config_leaf [[[find_inst {u_regs.p1_register[0]$_DFFE_PP_}] findITerm CLK] getNet]
 if {![ungated $config_leaf]} {
     error "the configuration registers' leaf [$config_leaf getName] is behind a clock gate"
 }
