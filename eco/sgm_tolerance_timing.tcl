@@ -4,6 +4,8 @@
 
 set CORE_PERIOD 1041.6
 set eco_name sgm_tolerance
+set eco_cell_patterns {eco_tolerance.*}
+set eco_repair_design 1
 source [file join [file dirname [info script]] timing_eco.tcl]
 
 # Report the worst paths through the new logic

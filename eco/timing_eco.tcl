@@ -311,6 +311,14 @@ foreach inst [$block getInsts] {
         lappend held $inst
     }
 }
+# Mend slew and load where a logic stage left long wires
+# The check-tolerance revision places its new cells between readers that lie far apart,
+# and a weak gate there can miss the slew limit on its routed wire. Such a revision sets
+# eco_repair_design, and only nets over a limit get a buffer or a larger driver.
+if {[info exists eco_repair_design] && $eco_repair_design} {
+    repair_design
+}
+
 foreach moves {{sizeup swap} {buffer clone}} {
     if {[worst_slack -max -scene func_ss] >= 0} break
     repair_timing -setup -setup_margin $setup_target -sequence [join $moves ,] -skip_last_gasp
@@ -489,7 +497,23 @@ extract_layout $eco_build/${eco_name}.spef
 # row buffer's pin, read 332 ps against 320 at SS. The driver of each pin that misses a
 # slew or load limit, where the ECO added or changed it, goes to the next faster flavour of
 # its footprint, which keeps its place and wires and most of its delay. What still misses
-# after two rounds, or hold that the swaps break, stops the stage.
+# after two rounds, or hold that the swaps break, stops the stage. A revision whose logic
+# stage ran before this one names that stage's cells in eco_cell_patterns, so that they
+# count as added here too.
+if {![info exists eco_cell_patterns]} {
+    set eco_cell_patterns {}
+}
+
+proc added_by_eco {inst} {
+    foreach pattern $::eco_cell_patterns {
+        if {[string match $pattern [$inst getName]]} {
+            return 1
+        }
+    }
+    return [expr {![info exists ::base_master([$inst getName])] ||
+                  [$inst getMaster] ne $::base_master([$inst getName])}]
+}
+
 proc electrical_violators {} {
     set pins {}
     foreach kind {-max_slew -max_capacitance} {
@@ -510,8 +534,7 @@ for {set round 1} {$round <= 2} {incr round} {
         set net [get_nets -quiet -of_objects [get_pins $pin]]
         foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
             set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_property $driver instance]]]]
-            if {$inst eq "NULL" || ([info exists base_master([$inst getName])] &&
-                                    [$inst getMaster] eq $base_master([$inst getName]))} continue
+            if {$inst eq "NULL" || ![added_by_eco $inst]} continue
             set faster [faster_flavor [$inst getMaster]]
             if {$faster eq "NULL"} continue
             puts [format "Electrical mend, round %d: %s %s to %s, for %s" $round [$inst getName] \
