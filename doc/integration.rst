@@ -137,7 +137,7 @@ Resets
 Both resets are asynchronous inputs. Each is synchronized inside the block
 for assertion and release, so it may come from any source. Hold
 ``reg_rst_n`` low for at least 8 rising edges of ``reg_clk``, and
-``core_rst_n`` for at least 8 rising edges of ``core_clk`` and 5 of
+``core_rst_n`` for at least 8 rising edges of ``core_clk`` and 6 of
 ``reg_clk``, as the interface description says in section Resets. Neither reset has a timing path to the chip's
 registers: each is bounded to one period of its own clock from the pin to
 the first synchronizer flip-flop.

@@ -396,7 +396,7 @@ to either clock. Inside, each is synchronized to its own clock for both
 assertion and release, so every handshake output changes only at an edge
 of its own clock. ``reg_rst_n`` must stay low for at least 8 rising edges
 of ``reg_clk``, and ``core_rst_n`` for at least 8 rising edges of
-``core_clk`` and 5 of ``reg_clk``. ``core_rst_n`` and ``reg_rst_n`` may be
+``core_clk`` and 6 of ``reg_clk``. ``core_rst_n`` and ``reg_rst_n`` may be
 asserted alone or together, in any order.
 
 At power-up both resets must be low, and ``core_rst_n`` must stay low

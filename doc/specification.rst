@@ -343,8 +343,8 @@ side captures the address, write flag and data, then raises its request,
 which a two-flop synchronizer brings to the core. The core makes the access,
 holds the read data, and raises its acknowledge, which a synchronizer
 brings back. The reg side drives ``reg_ack`` and ``reg_rdata`` from its own
-flip-flops, drops the request, and starts the next access only when the
-acknowledge has fallen again. The data held on either side is stable
+flip-flops, drops the request at the edge that completes the access, and
+starts the next access only when the acknowledge has fallen again. The data held on either side is stable
 whenever the synchronized handshake signal that qualifies it is high.
 
 Each side of the handshake resets with its own domain, but a core reset
@@ -379,14 +379,15 @@ clear the synchronizer, one passes to ``logic_reset``, one resets the
 logic, and the rest are margin for the clock gates, which pass their
 first edge one cycle after their enable rises.
 
-The core reset must also span 5 rising edges of ``reg_clk``, for the
+The core reset must also span 6 rising edges of ``reg_clk``, for the
 register crossing. An acknowledge raised up to the third ``core_clk`` edge
-after the fall is taken by the register side at the fourth ``reg_clk``
-edge at the latest, and the request falls at that edge. The core sees the
-fall 2 to 3 ``core_clk`` edges later and resets its registers at the next
-edge, which must come before ``logic_reset`` falls 3 edges after the
-release. Five ``reg_clk`` edges span more than 40 ns, which leaves most of
-a ``reg_clk`` period of margin at every core clock of the revisions.
+after the fall raises ``reg_ack`` at the fourth ``reg_clk`` edge at the
+latest, and the request falls at the next edge, which completes the
+access. The core sees the fall 2 to 3 ``core_clk`` edges later and resets
+its registers at the next edge, which must come before ``logic_reset``
+falls 3 edges after the release. Six ``reg_clk`` edges span more than
+50 ns, which leaves most of a ``reg_clk`` period of margin at every core
+clock of the revisions.
 
 In ``scan_mode`` both synchronizers are bypassed, and each pin drives
 ``port_reset`` and ``logic_reset`` of its domain directly. The bypass is

@@ -28,7 +28,7 @@
  
      // Register side
  
-@@ -122,6 +123,41 @@
+@@ -124,6 +125,41 @@
          .q(reg_reset_n_synced)
      );
  
@@ -70,7 +70,7 @@
      // Core side reset
      // A core reset waits while an acknowledge is on its way and the register side is out of
      // reset, so that the request is never served twice and no access completes while the
-@@ -151,7 +187,7 @@
+@@ -153,7 +189,7 @@
              core_ack <= 1'b0;
          end else begin
              request_taken <= request_synced;

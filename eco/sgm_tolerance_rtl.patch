@@ -9,7 +9,7 @@
      logic [63:0] cost_table;
      logic [9:0] slot_status;
      logic clearing;
-@@ -118,6 +119,7 @@
+@@ -119,6 +120,7 @@
          .penalty_p1(penalty_p1),
          .penalty_p2(penalty_p2),
          .cost_table(cost_table),
@@ -17,7 +17,7 @@
          .slot_status(slot_status),
          .clearing(clearing),
          .array_busy(array_busy),
-@@ -371,6 +373,7 @@
+@@ -372,6 +374,7 @@
          .beat_valid(beat_valid),
          .beat_ready(beat_ready),
          .beat_data(beat_data),
@@ -27,7 +27,7 @@
  
 --- a/rtl/sgm_regs.sv
 +++ b/rtl/sgm_regs.sv
-@@ -20,6 +20,7 @@
+@@ -21,6 +21,7 @@
      output [4:0] penalty_p1,
      output [4:0] penalty_p2,
      output [63:0] cost_table,
@@ -35,7 +35,7 @@
  
      input [9:0] slot_status,
      input clearing,
-@@ -39,8 +40,9 @@
+@@ -40,8 +41,9 @@
      localparam logic [5:0] ADDRESS_STATUS = 6'h05;
      localparam logic [5:0] ADDRESS_ERRORS = 6'h06;
      localparam logic [5:0] ADDRESS_REGIONS = 6'h07;
@@ -46,7 +46,7 @@
  
      // Register side
  
-@@ -176,10 +178,23 @@
+@@ -202,10 +204,23 @@
          end
      end
  
@@ -70,7 +70,7 @@
  
      // Error counters
  
-@@ -228,6 +243,7 @@
+@@ -254,6 +269,7 @@
              ADDRESS_STATUS: read_value = {14'd0, array_busy, clearing, 6'd0, slot_status};
              ADDRESS_ERRORS: read_value = {error_count[3], error_count[2], error_count[1], error_count[0]};
              ADDRESS_REGIONS: read_value = {16'd0, region_count};

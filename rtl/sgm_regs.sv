@@ -55,13 +55,15 @@ module sgm_regs #(
     logic [31:0] rdata_register;
     logic [31:0] read_hold;
 
-    assign ack_seen = request & ack_synced;
+    assign ack_seen = request & ack_synced & ~ack_register;
 
     // Start an access once the previous acknowledge has fallen
+    // The request falls at the edge that completes the access, so that a core reset that
+    // waits for it reaches the registers only after that edge.
     always_ff @(posedge reg_clk) begin
         if (reg_reset) begin
             request <= 1'b0;
-        end else if (ack_seen) begin
+        end else if (ack_register) begin
             request <= 1'b0;
         end else if (reg_req & ~request & ~ack_synced & ~ack_register) begin
             request <= 1'b1;
