@@ -720,9 +720,16 @@ if {$scan_order_by_leaf} {
                 }
             }
             set previous $head
+            set links 0
             foreach flop $ordered {
                 [$flop findITerm SI] connect $previous
                 set previous [[$flop findITerm QN] getNet]
+
+                # Give a new net to a flop whose output fed only a dropped scan buffer
+                if {$previous eq "NULL"} {
+                    set previous [odb::dbNet_create $block scan_chain_${bit}_link_[incr links]]
+                    [$flop findITerm QN] connect $previous
+                }
             }
             $output_pin connect $previous
 
