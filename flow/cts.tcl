@@ -632,20 +632,33 @@ detailed_placement
 # Each chain keeps its flops. Its leaves follow one another in the order of their flops'
 # mean position on the chain, and a leaf's flops keep their order, so neighbours on a chain
 # share a leaf wherever the chain holds more than one of its flops. A chain still never
-# ends on a synchronizer's first stage.
+# ends on a synchronizer's first stage. The buffers of the old links that lose their readers
+# are swept, but the chain's head and a net that a flip-flop drives stay, since they take
+# the new links.
 proc drop_unloaded {net} {
+    if {[dict exists $::dropped_nets $net] || $net eq $::kept_net} return
     set driver [driver_of $net]
     if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] != ($driver ne "NULL")} return
     if {$driver eq "NULL"} {
+        dict set ::dropped_nets $net 1
         odb::dbNet_destroy $net
         return
     }
     set inst [$driver getInst]
-    if {[[$inst getMaster] isSequential]} return
+    if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] || [$inst isDoNotTouch]} return
+    set inputs [lmap iterm [signal_inputs $inst] {$iterm getNet}]
     $driver disconnect
+    dict set ::dropped_nets $net 1
     odb::dbNet_destroy $net
-    remove_dead $inst
+    odb::dbInst_destroy $inst
+    foreach input $inputs {
+        if {$input ne "NULL"} {
+            drop_unloaded $input
+        }
+    }
 }
+set dropped_nets [dict create]
+set kept_net NULL
 
 proc leaf_changes {chain} {
     set changes 0
@@ -714,22 +727,14 @@ if {$scan_order_by_leaf} {
             set output_pin [[$block findInst scan_out_buffer_$bit] findITerm A]
             lappend old_nets [$output_pin getNet]
             $output_pin disconnect
+            set kept_net $head
             foreach net [lsort -unique $old_nets] {
-                if {$net ne $head} {
-                    drop_unloaded $net
-                }
+                drop_unloaded $net
             }
             set previous $head
-            set links 0
             foreach flop $ordered {
                 [$flop findITerm SI] connect $previous
                 set previous [[$flop findITerm QN] getNet]
-
-                # Give a new net to a flop whose output fed only a dropped scan buffer
-                if {$previous eq "NULL"} {
-                    set previous [odb::dbNet_create $block scan_chain_${bit}_link_[incr links]]
-                    [$flop findITerm QN] connect $previous
-                }
             }
             $output_pin connect $previous
 
