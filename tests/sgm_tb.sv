@@ -12,6 +12,10 @@ module sgm_tb;
   localparam longint ACCESS_LIMIT_CYCLES = 400;
   localparam int READY_RISE_LIMIT = 270;
 
+  // Shortest core reset, which must span edges of both clocks
+  localparam int CORE_RESET_CORE_EDGES = 8;
+  localparam int CORE_RESET_REG_EDGES = 5;
+
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
@@ -245,8 +249,12 @@ module sgm_tb;
     core_reset_count++;
   endtask
 
-  task automatic hold_core_reset(input int edges);
-    repeat (edges) @(posedge core_clk);
+  // Hold the core reset for edges of core_clk, and never shorter than the shortest core reset
+  task automatic hold_core_reset(input int edges = CORE_RESET_CORE_EDGES);
+    fork
+      repeat (edges) @(posedge core_clk);
+      repeat (CORE_RESET_REG_EDGES) @(posedge reg_clk);
+    join
     #(core_period * random_fraction(3));
     core_rst_n = 1'b1;
   endtask
@@ -696,7 +704,10 @@ module sgm_tb;
     #(core_period * random_fraction(3));
     $display("[%0t] core reset asserted", $time);
     assert_core_reset();
-    repeat (random_range(3, 8, 12)) @(posedge core_clk);
+    fork
+      repeat (random_range(3, CORE_RESET_CORE_EDGES, CORE_RESET_CORE_EDGES + 4)) @(posedge core_clk);
+      repeat (CORE_RESET_REG_EDGES - 2) @(posedge reg_clk);
+    join
     @(posedge reg_clk);
     #0.5;
     register_start(1'b0, ADDRESS_STATUS, '0, 1'b1);
@@ -750,7 +761,7 @@ module sgm_tb;
       begin
         if (order == 1) #(core_period * random_fraction(3));
         assert_core_reset();
-        hold_core_reset(8);
+        hold_core_reset();
       end
       begin
         if (order == 2) #(core_period * random_fraction(3));
@@ -826,7 +837,7 @@ module sgm_tb;
       #(reg_period * random_fraction(3));
       assert_core_reset();
       assert_cycle = reg_cycle;
-      hold_core_reset(8);
+      hold_core_reset();
       release_cycle = reg_cycle;
       register_finish(data, completed, done_cycle);
       reg_lock = 1'b0;
@@ -894,7 +905,7 @@ module sgm_tb;
     @(posedge core_clk);
     #(core_period / 4.0);
     if (cin_ready !== 1'b0) fail("cin_ready high one edge into a scan-mode core reset");
-    hold_core_reset(7);
+    hold_core_reset();
     repeat (6) @(posedge core_clk);
     scan_mode <= 1'b0;
     $display("[%0t] core reset in scan mode done", $time);
