@@ -112,7 +112,7 @@
  # Runs outside the bench of design.json, for a long make target
 --- a/tests/sgm_tb.sv
 +++ b/tests/sgm_tb.sv
-@@ -44,11 +44,20 @@
+@@ -48,11 +48,20 @@
    localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
    localparam logic [7:0] ADDRESS_PENALTY = 8'h08;
    localparam logic [7:0] ADDRESS_COST_LOW = 8'h0C;
@@ -133,7 +133,7 @@
  
    // Ports
    logic core_clk = 1'b0;
-@@ -141,6 +150,9 @@
+@@ -145,6 +154,9 @@
    bit armed = 1'b0;
    bit finished = 1'b0;
  
@@ -143,7 +143,7 @@
    // Stream state
    logic [111:0] beat_queue [$];
    int beat_op_queue [$];
-@@ -172,6 +184,7 @@
+@@ -176,6 +188,7 @@
      logic [7:0] address;
      logic [31:0] data;
      bit at_release;
@@ -151,7 +151,7 @@
    } access_t;
    typedef struct {
      logic [31:0] data;
-@@ -271,10 +284,12 @@
+@@ -275,10 +288,12 @@
    bit previous_stalled = 1'b0;
    logic [143:0] previous_data = '0;
    logic [143:0] last_result = '0;
@@ -164,7 +164,7 @@
      moved = cin_valid && cin_ready;
  
      if (!core_rst_n) begin
-@@ -550,7 +565,7 @@
+@@ -554,7 +569,7 @@
          end
          reg_active = 1'b0;
          reg_req <= 1'b0;
@@ -173,7 +173,7 @@
          outcome.data = '0;
          outcome.completed = 1'b0;
          outcome.done_cycle = reg_cycle;
-@@ -608,12 +623,13 @@
+@@ -612,12 +627,13 @@
  
    // Register accesses
    task automatic register_start(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -188,7 +188,7 @@
      access_queue.push_back(access);
    endtask
  
-@@ -911,6 +927,296 @@
+@@ -917,6 +933,296 @@
      $display("[%0t] core reset in scan mode done", $time);
    endtask
  
@@ -485,7 +485,7 @@
    task automatic read_value(input logic [7:0] address, output logic [31:0] data);
      bit completed;
      register_access(1'b0, address, '0, data, completed);
-@@ -1215,6 +1521,8 @@
+@@ -1221,6 +1527,8 @@
              3: back_to_back();
              4: scan_mode_reset();
              5: replay_regions(int'(payload[39:8]), int'(payload[55:40]), int'(payload[71:56]));
@@ -494,7 +494,7 @@
              default: fail("unknown hook");
            endcase
          end
-@@ -1250,7 +1558,7 @@
+@@ -1256,7 +1564,7 @@
    // Load the cases of this run
    task automatic load_cases();
      string stem;
@@ -503,7 +503,7 @@
      for (int i = 0; i < INFO_WORDS + 2 * PASS_LIMIT; i++) info[i] = '0;
      $readmemh({stem, ".info"}, info);
      $readmemh({stem, ".stim"}, stim);
-@@ -1297,21 +1605,38 @@
+@@ -1303,21 +1611,38 @@
      int regions;
      #0.1;
      $display("[%0t] %s, seed %0d, core_clk %0.4f ns, reg_clk %0.1f ns", $time, test_name, seed, core_period, reg_period);
@@ -553,7 +553,7 @@
      $display("[%0t] a register access takes %0d reg_clk cycles", $time, access_latency);
      disparities = int'(id_value[7:0]);
      $display("[%0t] ID %08x, DISPARITIES %0d", $time, id_value, disparities);
-@@ -1328,6 +1653,7 @@
+@@ -1334,6 +1659,7 @@
      read_expect(ADDRESS_ERRORS, info[3], 32'hFFFF_FFFF, "final ERRORS");
      read_expect(ADDRESS_REGIONS, eor_count & 32'hFFFF, 32'hFFFF_FFFF, "final REGIONS");
      if (beat_queue.size() > 0 || cin_valid) fail("beats left unsent");

@@ -363,7 +363,7 @@
  # Runs outside the bench of design.json, for a long make target
 --- a/tests/sgm_tb.sv
 +++ b/tests/sgm_tb.sv
-@@ -35,10 +35,12 @@
+@@ -39,10 +39,12 @@
    localparam logic [7:0] OP_SLOTS = 8'h10;
    localparam logic [7:0] FLAG_NO_WAIT = 8'h01;
    localparam logic [7:0] PASS_ALTERNATIVE = 8'h01;
@@ -376,7 +376,7 @@
  
    localparam logic [7:0] ADDRESS_ID = 8'h00;
    localparam logic [7:0] ADDRESS_CONTROL = 8'h04;
-@@ -47,7 +49,8 @@
+@@ -51,7 +53,8 @@
    localparam logic [7:0] ADDRESS_STATUS = 8'h14;
    localparam logic [7:0] ADDRESS_ERRORS = 8'h18;
    localparam logic [7:0] ADDRESS_REGIONS = 8'h1C;
@@ -386,7 +386,7 @@
    localparam logic [31:0] RESET_PENALTY = 32'h0000_1004;
  
    // Ports
-@@ -118,6 +121,7 @@
+@@ -122,6 +125,7 @@
    int pass_received [PASS_LIMIT];
    bit pass_done [PASS_LIMIT];
    int pass_alternative [PASS_LIMIT];
@@ -394,7 +394,7 @@
    int pass_choice [PASS_LIMIT];
    int pass_pending [PASS_LIMIT];
    int pass_completions [PASS_LIMIT];
-@@ -165,6 +169,11 @@
+@@ -169,6 +173,11 @@
    realtime meet_accept_time = -1.0;
    bit control_off = 1'b0;
    int meet_tally [4][4];
@@ -406,7 +406,7 @@
  
    // Register master state
    typedef struct {
-@@ -441,7 +450,12 @@
+@@ -445,7 +454,12 @@
        fail($sformatf("result mismatch in pass %0d of region %03x, row %0d group %0d", p, region, index / 4, index % 4));
        return;
      end
@@ -420,7 +420,7 @@
  
      if (pass_received[p] == 0) begin
        pass_first_beat_time[p] = $realtime;
-@@ -1071,6 +1085,98 @@
+@@ -1077,6 +1091,98 @@
        $display("[%0t] CONTROL meetings: %0d beats accepted before reg_ack, %0d held until enable was set", $time,
                 meet_tally[MEET_CONTROL][1], meet_tally[MEET_CONTROL][0]);
      end
@@ -519,7 +519,7 @@
    endtask
  
    // Send the regions of ops first to last again, count regions in all, cycling through them
-@@ -1219,8 +1325,11 @@
+@@ -1225,8 +1331,11 @@
            endcase
          end
          OP_TRIGGER: trigger_queue.push_back(int'(payload[7:0]));
@@ -533,7 +533,7 @@
          OP_SLOTS: begin
            wait_beats_accepted();
            check_slots(int'(payload[7:0]));
-@@ -1250,7 +1359,7 @@
+@@ -1256,7 +1365,7 @@
    // Load the cases of this run
    task automatic load_cases();
      string stem;
@@ -542,7 +542,7 @@
      for (int i = 0; i < INFO_WORDS + 2 * PASS_LIMIT; i++) info[i] = '0;
      $readmemh({stem, ".info"}, info);
      $readmemh({stem, ".stim"}, stim);
-@@ -1267,6 +1376,7 @@
+@@ -1273,6 +1382,7 @@
        pass_segment[p] = int'(info[INFO_WORDS + 2 * p][23:16]);
        pass_close_op[p] = int'(info[INFO_WORDS + 2 * p + 1]);
        pass_alternative[p] = -1;
@@ -550,7 +550,7 @@
        pass_pending[p] = 0;
        pass_completions[p] = 0;
        close_accepted[p] = 0;
-@@ -1279,6 +1389,7 @@
+@@ -1285,6 +1395,7 @@
        if ((info[INFO_WORDS + 2 * p][31:24] & PASS_ALTERNATIVE) != 0) begin
          if (p == 0) fail("case files start with an alternative pass");
          pass_alternative[p - 1] = p;
@@ -558,7 +558,7 @@
          pass_done[p] = 1'b1;
        end else begin
          pass_next[p] = region_head[pass_region[p]];
-@@ -1311,7 +1422,7 @@
+@@ -1317,7 +1428,7 @@
      read_value(ADDRESS_STATUS, data);
      if (data !== 32'h0001_0000) fail($sformatf("first STATUS read gave %08x, expected 00010000", data));
      read_timed(ADDRESS_ID, id_value, access_latency);

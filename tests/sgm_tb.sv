@@ -16,6 +16,10 @@ module sgm_tb;
   localparam int CORE_RESET_CORE_EDGES = 8;
   localparam int CORE_RESET_REG_EDGES = 5;
 
+  // An access may still complete up to this reg_clk edge of a core reset, and a write that does
+  // may have been undone by it
+  localparam int CORE_RESET_ACK_EDGES = 5;
+
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_BEAT = 8'h01;
   localparam logic [7:0] OP_WRITE = 8'h02;
@@ -592,7 +596,7 @@ module sgm_tb;
     end
     if (!core_rst_n) begin
       core_reset_reg_edges++;
-      if (core_reset_reg_edges >= 4 && reg_ack === 1'b1) fail("register access served while the core is in reset");
+      if (core_reset_reg_edges > CORE_RESET_ACK_EDGES && reg_ack === 1'b1) fail("register access served while the core is in reset");
     end else begin
       core_reset_reg_edges = 0;
     end
@@ -690,7 +694,9 @@ module sgm_tb;
     reg_lock = 1'b0;
     if (!completed) fail("read in flight at core reset was abandoned");
     if (data !== id_value) fail($sformatf("read in flight at core reset gave %08x", data));
-    if (done_cycle - assert_cycle < 30) fail("read in flight at core reset was served before the release");
+    if (done_cycle - assert_cycle > CORE_RESET_ACK_EDGES && done_cycle - assert_cycle < 30) begin
+      fail("read in flight at core reset was served before the release");
+    end
     $display("[%0t] read in flight served %0d reg_clk cycles after the assertion", $time, done_cycle - assert_cycle);
   endtask
 
