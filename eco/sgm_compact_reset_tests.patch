@@ -29,10 +29,10 @@
  HOOK_REPLAY = 5
 +HOOK_POWER_UP = 6
 +HOOK_REG_WINDOW = 7
+ HOOK_PAUSE = 8
+ HOOK_PAUSE_REPORT = 9
  
- INFO_WORDS = 8
- 
-@@ -64,6 +66,9 @@
+@@ -66,6 +68,9 @@
  # Reset rounds in each reset run, each at new random positions
  RESET_ROUNDS = 4
  
@@ -42,9 +42,9 @@
  # Regions that the wrap run sends again and again, enough that no open waits for its last pass
  BODY_REGIONS = 8
  
-@@ -144,6 +149,9 @@
-     def replay(self, count, first, last):
-         self.add(OP_HOOK, (last << 56) | (first << 40) | (count << 8) | HOOK_REPLAY)
+@@ -158,6 +163,9 @@
+         for word in words:
+             self.beat(word)
  
 +    def power_up_starts(self, count):
 +        self.add(OP_HOOK, (count << 8) | HOOK_POWER_UP)
@@ -52,7 +52,7 @@
      def meet(self, kind, offset, address, data, word, field=0):
          """Write and beat at a set distance. The model takes the beat first, and the bench allows both orders."""
          self.add(OP_MEET, (field << 60) | (kind << 56) | ((offset & 0xFFFF) << 40) | (address << 32) | data)
-@@ -768,6 +776,48 @@
+@@ -810,6 +818,48 @@
      return case
  
  
@@ -101,12 +101,12 @@
  def regions_wrap(seed, disparities):
      """REGIONS through 65535, 0 and 1, from eight regions sent again and again"""
      case = Case("regions_wrap", seed, disparities)
-@@ -794,7 +844,7 @@
+@@ -836,7 +886,7 @@
  
  RUNS = [
      (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
--    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1),
-+    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (power_up, 1),
+-    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
++    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1), (power_up, 1),
  ]
  
  # Runs outside the bench of design.json, for a long make target
@@ -143,7 +143,7 @@
    // Stream state
    logic [111:0] beat_queue [$];
    int beat_op_queue [$];
-@@ -176,6 +188,7 @@
+@@ -177,6 +189,7 @@
      logic [7:0] address;
      logic [31:0] data;
      bit at_release;
@@ -151,7 +151,7 @@
    } access_t;
    typedef struct {
      logic [31:0] data;
-@@ -275,10 +288,12 @@
+@@ -276,10 +289,12 @@
    bit previous_stalled = 1'b0;
    logic [143:0] previous_data = '0;
    logic [143:0] last_result = '0;
@@ -164,7 +164,7 @@
      moved = cin_valid && cin_ready;
  
      if (!core_rst_n) begin
-@@ -554,7 +569,7 @@
+@@ -556,7 +571,7 @@
          end
          reg_active = 1'b0;
          reg_req <= 1'b0;
@@ -173,7 +173,7 @@
          outcome.data = '0;
          outcome.completed = 1'b0;
          outcome.done_cycle = reg_cycle;
-@@ -612,12 +627,13 @@
+@@ -614,12 +629,13 @@
  
    // Register accesses
    task automatic register_start(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -188,7 +188,7 @@
      access_queue.push_back(access);
    endtask
  
-@@ -917,6 +933,296 @@
+@@ -919,6 +935,296 @@
      $display("[%0t] core reset in scan mode done", $time);
    endtask
  
@@ -485,16 +485,16 @@
    task automatic read_value(input logic [7:0] address, output logic [31:0] data);
      bit completed;
      register_access(1'b0, address, '0, data, completed);
-@@ -1221,6 +1527,8 @@
+@@ -1288,6 +1594,8 @@
              3: back_to_back();
              4: scan_mode_reset();
              5: replay_regions(int'(payload[39:8]), int'(payload[55:40]), int'(payload[71:56]));
 +            6: power_up_starts(int'(payload[15:8]));
 +            7: sweep_reg_window();
+             8: pause_beats(int'(payload[15:8]), int'(payload[23:16]));
+             9: pause_report();
              default: fail("unknown hook");
-           endcase
-         end
-@@ -1256,7 +1564,7 @@
+@@ -1325,7 +1633,7 @@
    // Load the cases of this run
    task automatic load_cases();
      string stem;
@@ -503,7 +503,7 @@
      for (int i = 0; i < INFO_WORDS + 2 * PASS_LIMIT; i++) info[i] = '0;
      $readmemh({stem, ".info"}, info);
      $readmemh({stem, ".stim"}, stim);
-@@ -1303,21 +1611,38 @@
+@@ -1372,21 +1680,38 @@
      int regions;
      #0.1;
      $display("[%0t] %s, seed %0d, core_clk %0.4f ns, reg_clk %0.1f ns", $time, test_name, seed, core_period, reg_period);
@@ -553,7 +553,7 @@
      $display("[%0t] a register access takes %0d reg_clk cycles", $time, access_latency);
      disparities = int'(id_value[7:0]);
      $display("[%0t] ID %08x, DISPARITIES %0d", $time, id_value, disparities);
-@@ -1334,6 +1659,7 @@
+@@ -1403,6 +1728,7 @@
      read_expect(ADDRESS_ERRORS, info[3], 32'hFFFF_FFFF, "final ERRORS");
      read_expect(ADDRESS_REGIONS, eor_count & 32'hFFFF, 32'hFFFF_FFFF, "final REGIONS");
      if (beat_queue.size() > 0 || cin_valid) fail("beats left unsent");
@@ -563,12 +563,12 @@
      if (test_name == "workload") begin
 --- a/design.json
 +++ b/design.json
-@@ -66,7 +66,8 @@
-       "+test=both_resets +seed=1",
+@@ -67,7 +67,8 @@
        "+test=reset_sweep +seed=1",
        "+test=directed +seed=1",
--      "+test=order_free +seed=1"
-+      "+test=order_free +seed=1",
+       "+test=order_free +seed=1",
+-      "+test=input_pause +seed=1"
++      "+test=input_pause +seed=1",
 +      "+test=power_up +seed=1"
      ]
    },

@@ -47,6 +47,8 @@ HOOK_CORE_SWEEP = 2
 HOOK_BACK_TO_BACK = 3
 HOOK_SCAN_RESET = 4
 HOOK_REPLAY = 5
+HOOK_PAUSE = 8
+HOOK_PAUSE_REPORT = 9
 
 INFO_WORDS = 8
 
@@ -66,6 +68,13 @@ RESET_ROUNDS = 4
 
 # Regions that the wrap run sends again and again, enough that no open waits for its last pass
 BODY_REGIONS = 8
+
+# Pauses on the coincidence port, in cycles after the first edge that could take the next beat
+INPUT_PAUSES = (0, 1, 2, 3, 4)
+
+# Kinds of the beats of a pause group: the beat before the pause, then three back to back
+PAUSE_GROUPS = ("eeee", "eeec", "eece", "ecee", "ceee")
+PAUSE_REGION_EVENTS = 4
 
 
 class Case:
@@ -143,6 +152,11 @@ class Case:
 
     def replay(self, count, first, last):
         self.add(OP_HOOK, (last << 56) | (first << 40) | (count << 8) | HOOK_REPLAY)
+
+    def pause(self, cycles, words):
+        self.add(OP_HOOK, (len(words) << 16) | (cycles << 8) | HOOK_PAUSE)
+        for word in words:
+            self.beat(word)
 
     def meet(self, kind, offset, address, data, word, field=0):
         """Write and beat at a set distance. The model takes the beat first, and the bench allows both orders."""
@@ -706,6 +720,34 @@ def directed(seed, disparities):
     return case
 
 
+def input_pause(seed, disparities):
+    case = Case("input_pause", seed, disparities)
+    case.note()
+    case.gap(0)
+    case.ready(100)
+    case.wait(300)
+    case.write(model.ADDRESS_CONTROL, model.RESET_CONTROL)
+    used = []
+
+    # Open a region for each group, so that no open meets the pause
+    for cycles in INPUT_PAUSES:
+        case.note()
+        for kinds in PAUSE_GROUPS:
+            region = case.pick_region(used)
+            used.append(region)
+            truth = case.random.randrange(disparities)
+            case.beat(model.open_beat(*region))
+            for _ in range(PAUSE_REGION_EVENTS):
+                case.beat(case.event(region, truth))
+            case.pause(cycles, [model.close_beat(*region) if kind == "c" else case.event(region, truth)
+                                for kind in kinds])
+            if "c" not in kinds:
+                case.beat(model.close_beat(*region))
+    case.idle_checks()
+    case.hook(HOOK_PAUSE_REPORT)
+    return case
+
+
 def workload(seed, disparities):
     case = Case("workload", seed, disparities)
     case.note()
@@ -794,7 +836,7 @@ def regions_wrap(seed, disparities):
 
 RUNS = [
     (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
-    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1),
+    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
 ]
 
 # Runs outside the bench of design.json, for a long make target

@@ -153,6 +153,7 @@ module sgm_tb;
   int cin_gap_left = 0;
   int cin_current_op = -1;
   longint cin_accepted = 0;
+  realtime cin_accept_time = 0.0;
   int driver_reset_edges = 0;
   int ready_percent = 100;
   longint ready_low_until = 0;
@@ -492,6 +493,7 @@ module sgm_tb;
     moved = cin_valid && cin_ready;
     if (moved) begin
       cin_accepted++;
+      cin_accept_time = $realtime;
       if (cin_current_op >= 0 && op_pass[cin_current_op] >= 0) close_accepted[op_pass[cin_current_op]]++;
       if (cin_current_op == meet_op) meet_accept_time = $realtime;
       if (verbose) $display("[%0t] cin beat of op %0d: %028x", $time, cin_current_op, cin_data);
@@ -1135,6 +1137,71 @@ module sgm_tb;
     if (count != filling) fail($sformatf("STATUS %08x: %0d slots filling, expected %0d", data, count, filling));
   endtask
 
+  // Beats around a pause on the coincidence port
+  // The hook's op is followed by count beats. The first is offered with the port idle, the second
+  // pause cycles after the first edge that could take it, and the rest back to back behind it.
+  int pause_groups = 0;
+  int pause_wrong = 0;
+
+  task automatic pause_beats(input int pause, input int count);
+    realtime taken [$];
+    longint seen;
+    string kinds;
+    string apart;
+    int cycles;
+    bit wrong;
+
+    for (int i = 1; i <= count; i++) begin
+      if (stim[pc + i][127:120] != OP_BEAT) fail($sformatf("op %0d: a pause needs %0d beats after it", pc, count));
+      kinds = {kinds, stim[pc + i][1:0] == 2'd2 ? "c" : stim[pc + i][1:0] == 2'd0 ? "e" : "?"};
+    end
+
+    // Offer the first beat with the port idle
+    wait_beats_accepted();
+    repeat (4) @(negedge core_clk);
+    seen = cin_accepted;
+    beat_queue.push_back(stim[pc + 1][111:0]);
+    beat_op_queue.push_back(pc + 1);
+    while (cin_accepted == seen) @(negedge core_clk);
+    taken.push_back(cin_accept_time);
+
+    // Queue the rest once the pause has passed
+    // The driver raises cin_valid at the next edge, so that the second beat meets its first
+    // possible edge when pause is 0.
+    repeat (pause) @(negedge core_clk);
+    for (int i = 2; i <= count; i++) begin
+      beat_queue.push_back(stim[pc + i][111:0]);
+      beat_op_queue.push_back(pc + i);
+    end
+    while (taken.size() < count) begin
+      @(negedge core_clk);
+      if (cin_accepted > seen + taken.size()) taken.push_back(cin_accept_time);
+    end
+
+    // Judge each beat offered at once
+    wrong = 1'b0;
+    apart = "";
+    for (int i = 1; i < count; i++) begin
+      cycles = int'((taken[i] - taken[i - 1]) / core_period);
+      apart = {apart, $sformatf(" %0d", cycles)};
+      if (cycles < 2 || (i > 1 && cycles != 2)) wrong = 1'b1;
+    end
+    pause_groups++;
+    if (wrong) pause_wrong++;
+    $display("[%0t] pause of %0d cycle%s, beats %s: taken%s cycles after the one before, expected %0d then 2%s",
+             $time, pause, pause == 1 ? "" : "s", kinds, apart, pause + 2, wrong ? ", WRONG" : "");
+    last_progress_cycle = core_cycle;
+    pc += count;
+  endtask
+
+  task automatic pause_report();
+    $display("[%0t] input pause: %0d groups, %0d with a beat offered at once and not taken two cycles after the one before",
+             $time, pause_groups, pause_wrong);
+    if (pause_groups == 0) fail("input pause: no group was sent");
+    if (pause_wrong > 0) fail($sformatf("input pause: %0d of %0d groups took a beat late, listed above as WRONG",
+                                        pause_wrong, pause_groups));
+  endtask
+
   // Op interpreter
   task automatic wait_beats_accepted();
     while ((beat_queue.size() > 0 || cin_valid) && !aborted()) @(posedge core_clk);
@@ -1221,6 +1288,8 @@ module sgm_tb;
             3: back_to_back();
             4: scan_mode_reset();
             5: replay_regions(int'(payload[39:8]), int'(payload[55:40]), int'(payload[71:56]));
+            8: pause_beats(int'(payload[15:8]), int'(payload[23:16]));
+            9: pause_report();
             default: fail("unknown hook");
           endcase
         end
