@@ -34,7 +34,7 @@ def main():
         words += ["-I", folder]
     for folder in bench.get("inc") or []:
         words += ["-I", folder]
-    for name in (design.get("defines") or []) + (bench.get("defines") or []):
+    for name in (design.get("defines") or []) + (bench.get("defines") or []) + (bench.get("rtl_defines") or []):
         words += ["-D", name]
     if bench.get("timescale"):
         words += ["--timescale", bench["timescale"]]
