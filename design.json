@@ -51,6 +51,9 @@
     "defines": [
       "SGM_MACRO_CHECKS"
     ],
+    "rtl_defines": [
+      "SGM_RTL_PROBES"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -67,7 +70,8 @@
       "+test=reset_sweep +seed=1",
       "+test=directed +seed=1",
       "+test=order_free +seed=1",
-      "+test=input_pause +seed=1"
+      "+test=input_pause +seed=1",
+      "+test=reset_crossing +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

@@ -31,8 +31,8 @@
 +HOOK_REG_WINDOW = 7
  HOOK_PAUSE = 8
  HOOK_PAUSE_REPORT = 9
- 
-@@ -66,6 +68,9 @@
+ HOOK_CROSSING = 10
+@@ -67,6 +69,9 @@
  # Reset rounds in each reset run, each at new random positions
  RESET_ROUNDS = 4
  
@@ -42,7 +42,7 @@
  # Regions that the wrap run sends again and again, enough that no open waits for its last pass
  BODY_REGIONS = 8
  
-@@ -158,6 +163,9 @@
+@@ -159,6 +164,9 @@
          for word in words:
              self.beat(word)
  
@@ -52,7 +52,7 @@
      def meet(self, kind, offset, address, data, word, field=0):
          """Write and beat at a set distance. The model takes the beat first, and the bench allows both orders."""
          self.add(OP_MEET, (field << 60) | (kind << 56) | ((offset & 0xFFFF) << 40) | (address << 32) | data)
-@@ -810,6 +818,48 @@
+@@ -829,6 +837,48 @@
      return case
  
  
@@ -101,12 +101,12 @@
  def regions_wrap(seed, disparities):
      """REGIONS through 65535, 0 and 1, from eight regions sent again and again"""
      case = Case("regions_wrap", seed, disparities)
-@@ -836,7 +886,7 @@
- 
+@@ -856,7 +906,7 @@
  RUNS = [
      (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
--    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
-+    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1), (power_up, 1),
+     (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
+-    (reset_crossing, 1),
++    (reset_crossing, 1), (power_up, 1),
  ]
  
  # Runs outside the bench of design.json, for a long make target
@@ -173,7 +173,7 @@
          outcome.data = '0;
          outcome.completed = 1'b0;
          outcome.done_cycle = reg_cycle;
-@@ -614,12 +629,13 @@
+@@ -663,12 +678,13 @@
  
    // Register accesses
    task automatic register_start(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -188,7 +188,7 @@
      access_queue.push_back(access);
    endtask
  
-@@ -919,6 +935,296 @@
+@@ -968,6 +984,296 @@
      $display("[%0t] core reset in scan mode done", $time);
    endtask
  
@@ -485,7 +485,7 @@
    task automatic read_value(input logic [7:0] address, output logic [31:0] data);
      bit completed;
      register_access(1'b0, address, '0, data, completed);
-@@ -1288,6 +1594,8 @@
+@@ -1487,6 +1793,8 @@
              3: back_to_back();
              4: scan_mode_reset();
              5: replay_regions(int'(payload[39:8]), int'(payload[55:40]), int'(payload[71:56]));
@@ -493,8 +493,8 @@
 +            7: sweep_reg_window();
              8: pause_beats(int'(payload[15:8]), int'(payload[23:16]));
              9: pause_report();
-             default: fail("unknown hook");
-@@ -1325,7 +1633,7 @@
+             10: sweep_crossing();
+@@ -1525,7 +1833,7 @@
    // Load the cases of this run
    task automatic load_cases();
      string stem;
@@ -503,7 +503,7 @@
      for (int i = 0; i < INFO_WORDS + 2 * PASS_LIMIT; i++) info[i] = '0;
      $readmemh({stem, ".info"}, info);
      $readmemh({stem, ".stim"}, stim);
-@@ -1372,21 +1680,38 @@
+@@ -1572,21 +1880,38 @@
      int regions;
      #0.1;
      $display("[%0t] %s, seed %0d, core_clk %0.4f ns, reg_clk %0.1f ns", $time, test_name, seed, core_period, reg_period);
@@ -553,7 +553,7 @@
      $display("[%0t] a register access takes %0d reg_clk cycles", $time, access_latency);
      disparities = int'(id_value[7:0]);
      $display("[%0t] ID %08x, DISPARITIES %0d", $time, id_value, disparities);
-@@ -1403,6 +1728,7 @@
+@@ -1603,6 +1928,7 @@
      read_expect(ADDRESS_ERRORS, info[3], 32'hFFFF_FFFF, "final ERRORS");
      read_expect(ADDRESS_REGIONS, eor_count & 32'hFFFF, 32'hFFFF_FFFF, "final REGIONS");
      if (beat_queue.size() > 0 || cin_valid) fail("beats left unsent");
@@ -563,12 +563,12 @@
      if (test_name == "workload") begin
 --- a/design.json
 +++ b/design.json
-@@ -67,7 +67,8 @@
-       "+test=reset_sweep +seed=1",
+@@ -71,7 +71,8 @@
        "+test=directed +seed=1",
        "+test=order_free +seed=1",
--      "+test=input_pause +seed=1"
-+      "+test=input_pause +seed=1",
+       "+test=input_pause +seed=1",
+-      "+test=reset_crossing +seed=1"
++      "+test=reset_crossing +seed=1",
 +      "+test=power_up +seed=1"
      ]
    },

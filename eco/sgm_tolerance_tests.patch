@@ -131,7 +131,7 @@
  
  TRIGGER_CORE_LONG = 1
  TRIGGER_CORE_SHORT = 2
-@@ -89,6 +91,7 @@
+@@ -90,6 +92,7 @@
          self.ops = []
          self.passes = []
          self.segment = 0
@@ -139,7 +139,7 @@
          self.notes = 0
          self.run_limit = RUN_LIMIT_DEFAULT
  
-@@ -107,9 +110,11 @@
+@@ -108,9 +111,11 @@
          self.model.beat(word)
          for entry in self.model.passes[before:]:
              self.passes.append({"region": entry["region"], "segment": self.segment, "beats": entry["beats"],
@@ -152,7 +152,7 @@
          self.add(OP_WRITE, (address << 32) | data, flags)
          self.model.write(address, data)
  
-@@ -124,6 +129,7 @@
+@@ -125,6 +130,7 @@
  
      def drain(self):
          self.add(OP_DRAIN, len(self.passes))
@@ -160,7 +160,7 @@
          self.model.drained()
  
      def ready(self, percent, hold_low=0):
-@@ -176,6 +182,29 @@
+@@ -177,6 +183,29 @@
              self.passes.append(dict(primary, beats=beats, flags=PASS_ALTERNATIVE))
          self.model.write(address, data)
  
@@ -190,7 +190,7 @@
      def new_segment(self):
          self.segment += 1
          self.model.reset()
-@@ -253,6 +282,24 @@
+@@ -254,6 +283,24 @@
                  opened.remove(region)
                  done.append(region)
  
@@ -215,7 +215,7 @@
      def random_table(self):
          low = self.random.getrandbits(32)
          high = self.random.getrandbits(32)
-@@ -422,12 +469,13 @@
+@@ -423,12 +470,13 @@
          model.ADDRESS_STATUS: 0,
          model.ADDRESS_ERRORS: 0,
          model.ADDRESS_REGIONS: 0,
@@ -230,7 +230,7 @@
          case.read(address, 0)
  
      case.note()
-@@ -445,9 +493,10 @@
+@@ -446,9 +494,10 @@
      case.read(model.ADDRESS_COST_LOW + 1)
  
      case.note()
@@ -243,7 +243,7 @@
      for address in range(0, 0x100, 4):
          case.read(address)
  
-@@ -810,6 +859,108 @@
+@@ -829,6 +878,108 @@
      return case
  
  
@@ -352,12 +352,12 @@
  def regions_wrap(seed, disparities):
      """REGIONS through 65535, 0 and 1, from eight regions sent again and again"""
      case = Case("regions_wrap", seed, disparities)
-@@ -836,7 +987,7 @@
- 
+@@ -856,7 +1007,7 @@
  RUNS = [
      (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
--    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
-+    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1), (tolerance, 1),
+     (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
+-    (reset_crossing, 1),
++    (reset_crossing, 1), (tolerance, 1),
  ]
  
  # Runs outside the bench of design.json, for a long make target
@@ -420,7 +420,7 @@
  
      if (pass_received[p] == 0) begin
        pass_first_beat_time[p] = $realtime;
-@@ -1079,6 +1093,98 @@
+@@ -1128,6 +1142,98 @@
        $display("[%0t] CONTROL meetings: %0d beats accepted before reg_ack, %0d held until enable was set", $time,
                 meet_tally[MEET_CONTROL][1], meet_tally[MEET_CONTROL][0]);
      end
@@ -519,7 +519,7 @@
    endtask
  
    // Send the regions of ops first to last again, count regions in all, cycling through them
-@@ -1294,8 +1400,11 @@
+@@ -1494,8 +1600,11 @@
            endcase
          end
          OP_TRIGGER: trigger_queue.push_back(int'(payload[7:0]));
@@ -533,7 +533,7 @@
          OP_SLOTS: begin
            wait_beats_accepted();
            check_slots(int'(payload[7:0]));
-@@ -1325,7 +1434,7 @@
+@@ -1525,7 +1634,7 @@
    // Load the cases of this run
    task automatic load_cases();
      string stem;
@@ -542,7 +542,7 @@
      for (int i = 0; i < INFO_WORDS + 2 * PASS_LIMIT; i++) info[i] = '0;
      $readmemh({stem, ".info"}, info);
      $readmemh({stem, ".stim"}, stim);
-@@ -1342,6 +1451,7 @@
+@@ -1542,6 +1651,7 @@
        pass_segment[p] = int'(info[INFO_WORDS + 2 * p][23:16]);
        pass_close_op[p] = int'(info[INFO_WORDS + 2 * p + 1]);
        pass_alternative[p] = -1;
@@ -550,7 +550,7 @@
        pass_pending[p] = 0;
        pass_completions[p] = 0;
        close_accepted[p] = 0;
-@@ -1354,6 +1464,7 @@
+@@ -1554,6 +1664,7 @@
        if ((info[INFO_WORDS + 2 * p][31:24] & PASS_ALTERNATIVE) != 0) begin
          if (p == 0) fail("case files start with an alternative pass");
          pass_alternative[p - 1] = p;
@@ -558,7 +558,7 @@
          pass_done[p] = 1'b1;
        end else begin
          pass_next[p] = region_head[pass_region[p]];
-@@ -1386,7 +1497,7 @@
+@@ -1586,7 +1697,7 @@
      read_value(ADDRESS_STATUS, data);
      if (data !== 32'h0001_0000) fail($sformatf("first STATUS read gave %08x, expected 00010000", data));
      read_timed(ADDRESS_ID, id_value, access_latency);
@@ -569,12 +569,12 @@
      $display("[%0t] ID %08x, DISPARITIES %0d", $time, id_value, disparities);
 --- a/design.json
 +++ b/design.json
-@@ -67,7 +67,8 @@
-       "+test=reset_sweep +seed=1",
+@@ -71,7 +71,8 @@
        "+test=directed +seed=1",
        "+test=order_free +seed=1",
--      "+test=input_pause +seed=1"
-+      "+test=input_pause +seed=1",
+       "+test=input_pause +seed=1",
+-      "+test=reset_crossing +seed=1"
++      "+test=reset_crossing +seed=1",
 +      "+test=tolerance +seed=1"
      ]
    },

@@ -49,6 +49,7 @@ HOOK_SCAN_RESET = 4
 HOOK_REPLAY = 5
 HOOK_PAUSE = 8
 HOOK_PAUSE_REPORT = 9
+HOOK_CROSSING = 10
 
 INFO_WORDS = 8
 
@@ -600,6 +601,24 @@ def reset_sweep(seed, disparities):
     return case
 
 
+def reset_crossing(seed, disparities):
+    case = Case("reset_crossing", seed, disparities)
+    case.note()
+    case.ready(100)
+    case.mixed_traffic(2, events_high=30)
+    case.drain()
+
+    # Sweep the core reset across a read and a write of PENALTY
+    case.note()
+    case.hook(HOOK_CROSSING)
+    case.new_segment()
+    case.note()
+    case.read(model.ADDRESS_PENALTY, model.RESET_PENALTY)
+    case.mixed_traffic(2, events_high=30)
+    case.idle_checks()
+    return case
+
+
 def directed(seed, disparities):
     case = Case("directed", seed, disparities)
     d = disparities
@@ -837,6 +856,7 @@ def regions_wrap(seed, disparities):
 RUNS = [
     (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
     (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
+    (reset_crossing, 1),
 ]
 
 # Runs outside the bench of design.json, for a long make target

@@ -588,6 +588,20 @@ module sgm_tb;
   int reg_reset_edges = 0;
   int core_reset_reg_edges = 0;
   bit previous_ack = 1'b0;
+  longint reg_ack_count = 0;
+
+  // Port faults that a sweep counts, so that it can list every wrong position before it fails
+  bit tally_port = 1'b0;
+  int port_faults = 0;
+
+  task automatic port_fault(input string reason);
+    if (tally_port) begin
+      port_faults++;
+      $display("[%0t] WRONG: %s", $time, reason);
+    end else begin
+      fail(reason);
+    end
+  endtask
 
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
@@ -598,19 +612,54 @@ module sgm_tb;
     end
     if (!core_rst_n) begin
       core_reset_reg_edges++;
-      if (core_reset_reg_edges > CORE_RESET_ACK_EDGES && reg_ack === 1'b1) fail("register access served while the core is in reset");
+      if (core_reset_reg_edges > CORE_RESET_ACK_EDGES && reg_ack === 1'b1) port_fault("register access served while the core is in reset");
     end else begin
       core_reset_reg_edges = 0;
     end
     if (armed && reg_rst_n) begin
       if ($isunknown(reg_ack)) fail("reg_ack unknown after reset");
-      if (reg_ack && previous_ack) fail("reg_ack high for two cycles in a row");
-      if (reg_ack && !reg_req) fail("reg_ack without a request");
-      if (!reg_ack && reg_rdata !== '0) fail($sformatf("reg_rdata %08x outside reg_ack", reg_rdata));
-      if (reg_ack && reg_write && reg_rdata !== '0) fail($sformatf("reg_rdata %08x on a write", reg_rdata));
+      if (reg_ack) reg_ack_count++;
+      if (reg_ack && previous_ack) port_fault("reg_ack high for two cycles in a row");
+      if (reg_ack && !reg_req) port_fault("reg_ack without a request");
+      if (!reg_ack && reg_rdata !== '0) port_fault($sformatf("reg_rdata %08x outside reg_ack", reg_rdata));
+      if (reg_ack && reg_write && reg_rdata !== '0) port_fault($sformatf("reg_rdata %08x on a write", reg_rdata));
     end
     previous_ack = reg_ack && reg_rst_n;
   end
+
+  // Register crossing probes
+  // A netlist has neither this hierarchy nor these names, so only the RTL bench defines
+  // SGM_RTL_PROBES. Elsewhere probes stays 0 and the sweep judges the pins alone.
+  bit probes = 1'b0;
+  bit crossing_watch = 1'b0;
+  int hold_changes = 0;
+  int reset_completions = 0;
+
+`ifdef SGM_RTL_PROBES
+  bit regs_reset_seen = 1'b0;
+
+  initial probes = 1'b1;
+
+  always @(posedge dut.u_regs.core_reset) regs_reset_seen = 1'b1;
+
+  // Count a completion if the core side's reset was high at any time in the reg_clk cycle that
+  // the completing edge ends, since reg_ack must fall a cycle before that logic enters reset.
+  always @(posedge reg_clk) begin
+    if (crossing_watch && reg_ack === 1'b1 && (regs_reset_seen || dut.u_regs.core_reset === 1'b1)) begin
+      reset_completions++;
+      $display("[%0t] WRONG: an access completes while the core side of the register port is in reset", $time);
+    end
+    regs_reset_seen = dut.u_regs.core_reset === 1'b1;
+  end
+
+  // Hold the read data while the synchronized acknowledge qualifies it
+  always @(dut.u_regs.read_hold) begin
+    if (crossing_watch && dut.u_regs.ack_synced === 1'b1) begin
+      hold_changes++;
+      $display("[%0t] WRONG: read_hold changes to %08x while ack_synced is high", $time, dut.u_regs.read_hold);
+    end
+  end
+`endif
 
   // Register accesses
   task automatic register_start(input bit write, input logic [7:0] address, input logic [31:0] data,
@@ -1202,6 +1251,156 @@ module sgm_tb;
                                         pause_wrong, pause_groups));
   endtask
 
+  // Core reset across a PENALTY access
+  // Each position asserts core_rst_n a set time after the reg_clk edge that raises reg_req, for the
+  // shortest core reset. The positions run in 0.25 ns steps from that edge to one reg_clk period
+  // past the completion of an undisturbed access, across the request's crossing, the acknowledge's
+  // rise in the core and its crossing, and its fall.
+  localparam logic [31:0] CROSSING_VALUE = 32'h0000_0A05;
+  localparam real CROSSING_STEP = 0.25;
+  localparam int CROSSING_QUIET_EDGES = 20;
+
+  task automatic sweep_crossing();
+    logic [31:0] data;
+    logic [31:0] penalty;
+    bit completed;
+    longint done_cycle;
+    longint issue_count;
+    longint fall_cycle;
+    longint acks_before;
+    realtime raise_time;
+    real offset;
+    real window;
+    int positions;
+    int after;
+    int acks;
+    bit penalty_right;
+    int holds_before;
+    int resets_before;
+    int faults_before;
+    int positions_wrong [2] = '{0, 0};
+    int wrong_word = 0;
+    int wrong_hold = 0;
+    int wrong_reset = 0;
+    int wrong_once = 0;
+    int wrong_pins = 0;
+    int reads_old = 0;
+    int reads_reset = 0;
+    int writes_landed = 0;
+    int writes_undone = 0;
+    string checks;
+    string outcome;
+
+    // Time an undisturbed read from the edge that raises reg_req
+    write_value(ADDRESS_PENALTY, CROSSING_VALUE);
+    repeat (5) @(posedge reg_clk);
+    take_port(1'b1);
+    issue_count = reg_issued_count;
+    register_start(1'b0, ADDRESS_PENALTY, '0);
+    wait (reg_issued_count != issue_count);
+    raise_time = issue_time;
+    register_finish(data, completed, done_cycle);
+    reg_lock = 1'b0;
+    if (!completed || data !== CROSSING_VALUE) fail($sformatf("reset crossing: the undisturbed read gave %08x", data));
+    window = last_outcome.done_time - raise_time + reg_period;
+    positions = int'($ceil(window / CROSSING_STEP));
+    $display("[%0t] reset crossing: reg_ack completes an access %0.1f ns after the edge that raises reg_req", $time,
+             last_outcome.done_time - raise_time);
+    $display("[%0t] reset crossing: core_rst_n falls %0.3f to %0.3f ns after that edge, %0d positions for a read and a write",
+             $time, CROSSING_STEP / 2.0, CROSSING_STEP / 2.0 + (positions - 1) * CROSSING_STEP, positions);
+    if (!probes) $display("[%0t] reset crossing: no RTL probes, so read_hold and the core side's reset are not watched", $time);
+
+    tally_port = 1'b1;
+    crossing_watch = 1'b1;
+    for (int write = 0; write < 2; write++) begin
+      for (int position = 0; position < positions; position++) begin
+        offset = CROSSING_STEP / 2.0 + position * CROSSING_STEP;
+        holds_before = hold_changes;
+        resets_before = reset_completions;
+        faults_before = port_faults;
+        if (!write) write_value(ADDRESS_PENALTY, CROSSING_VALUE);
+
+        // Raise the access with the port idle, and assert the core reset at the offset
+        repeat (5) @(posedge reg_clk);
+        take_port(1'b1);
+        acks_before = reg_ack_count;
+        issue_count = reg_issued_count;
+        register_start(write[0], ADDRESS_PENALTY, CROSSING_VALUE);
+        wait (reg_issued_count != issue_count);
+        raise_time = issue_time;
+        fork
+          begin
+            #(raise_time + offset - $realtime);
+            assert_core_reset();
+            fall_cycle = reg_cycle;
+            hold_core_reset();
+          end
+          register_finish(data, completed, done_cycle);
+        join
+        reg_lock = 1'b0;
+
+        // Count the completions, then read PENALTY back
+        repeat (CROSSING_QUIET_EDGES) @(posedge reg_clk);
+        acks = int'(reg_ack_count - acks_before);
+        after = int'(done_cycle - fall_cycle);
+        read_value(ADDRESS_PENALTY, penalty);
+
+        // Judge the position
+        checks = "";
+        if (!write) begin
+          if (data === CROSSING_VALUE) reads_old++;
+          if (data === RESET_PENALTY) reads_reset++;
+          if (!completed || (data !== CROSSING_VALUE && data !== RESET_PENALTY) || (after <= 0 && data !== CROSSING_VALUE)) begin
+            checks = {checks, " a"};
+            wrong_word++;
+          end
+        end
+        if (hold_changes != holds_before) begin
+          checks = {checks, " b"};
+          wrong_hold++;
+        end
+        if (reset_completions != resets_before) begin
+          checks = {checks, " c"};
+          wrong_reset++;
+        end
+        if (penalty === CROSSING_VALUE) writes_landed += write;
+        if (penalty === RESET_PENALTY) writes_undone += write;
+        if (!write || after <= 0) penalty_right = penalty === RESET_PENALTY;
+        else if (after <= CORE_RESET_ACK_EDGES) penalty_right = penalty === CROSSING_VALUE || penalty === RESET_PENALTY;
+        else penalty_right = penalty === CROSSING_VALUE;
+        if (acks != 1 || !completed || !penalty_right) begin
+          checks = {checks, " d"};
+          wrong_once++;
+        end
+        if (port_faults != faults_before) begin
+          checks = {checks, " pins"};
+          wrong_pins++;
+        end
+        if (checks != "") positions_wrong[write]++;
+        outcome = write ? "" : $sformatf("read %08x, ", data);
+        $display("[%0t] reset crossing, %s, core_rst_n falls %0.3f ns after the edge: completed %0d time%s, at reg_clk edge %0d %s the fall, %sPENALTY %08x%s",
+                 $time, write ? "write" : "read", offset, acks, acks == 1 ? "" : "s", after > 0 ? after : 1 - after,
+                 after > 0 ? "after" : "before", outcome, penalty, checks != "" ? {", WRONG:", checks} : "");
+        last_progress_cycle = core_cycle;
+      end
+    end
+    tally_port = 1'b0;
+    crossing_watch = 1'b0;
+    write_value(ADDRESS_PENALTY, RESET_PENALTY);
+
+    // Sum up both sweeps
+    $display("[%0t] reset crossing: reads gave %08x %0d times and %08x %0d times; writes landed %0d times and were undone %0d times",
+             $time, CROSSING_VALUE, reads_old, RESET_PENALTY, reads_reset, writes_landed, writes_undone);
+    $display("[%0t] reset crossing: %0d of %0d read positions and %0d of %0d write positions wrong", $time,
+             positions_wrong[0], positions, positions_wrong[1], positions);
+    $display("[%0t] reset crossing: positions failing (a) the read word %0d, (b) read_hold under ack_synced %0d, (c) completion in the core side's reset %0d, (d) one completion and PENALTY after it %0d, pin checks %0d",
+             $time, wrong_word, wrong_hold, wrong_reset, wrong_once, wrong_pins);
+    if (positions_wrong[0] + positions_wrong[1] > 0) begin
+      fail($sformatf("reset crossing: %0d of %0d positions wrong, listed above as WRONG",
+                     positions_wrong[0] + positions_wrong[1], 2 * positions));
+    end
+  endtask
+
   // Op interpreter
   task automatic wait_beats_accepted();
     while ((beat_queue.size() > 0 || cin_valid) && !aborted()) @(posedge core_clk);
@@ -1290,6 +1489,7 @@ module sgm_tb;
             5: replay_regions(int'(payload[39:8]), int'(payload[55:40]), int'(payload[71:56]));
             8: pause_beats(int'(payload[15:8]), int'(payload[23:16]));
             9: pause_report();
+            10: sweep_crossing();
             default: fail("unknown hook");
           endcase
         end
