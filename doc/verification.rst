@@ -59,6 +59,12 @@ Runs
    * - ``order_free``
      - The three cases where the interface leaves the order free, each swept
        over the cycles where the two requests meet
+   * - ``input_pause``
+     - Beats offered as soon as ``cin_ready`` allows after a pause of 0 to
+       4 cycles, events and closes, timed at the pins
+   * - ``reset_crossing``
+     - The shortest core reset swept in 0.25 ns steps across a read and a
+       write of ``PENALTY``
    * - ``workload``
      - 25 regions of 112 event beats with the next open as soon as
        ``cin_ready`` allows. Prints ``FIGURE cycles_per_region``, which
@@ -66,16 +72,21 @@ Runs
 
 Each reset run draws a new random position for every reset it makes, so
 the four reset runs together try 96 reset positions and a scan-mode reset
-in one seed each. ``make bench`` runs all eleven runs at 24 disparities in
-the simulator in about 4 s. In sign-off's bench check they take 1.10 s of
-simulation together (figure ``rtl_simulation_s``), against the 40 s that
+in one seed each. ``make bench`` runs all thirteen runs at 24 disparities in
+the simulator in about 7 s on four cores. In sign-off's bench check they take
+2.35 s of simulation together (figure ``rtl_simulation_s``), against the 40 s that
 sign-off allows, and the workload measures 256 cycles a region. The bench
 steps time in femtoseconds, so every period given by ``+period_ns`` runs
 as given, and each run prints the core period it ran.
 
 At power-up the testbench holds ``core_rst_n`` low until ``reg_rst_n`` has
 been low for 5 edges of ``reg_clk``, as the interface description requires
-(design review finding P1).
+(design review finding P1). Every other core reset that it makes lasts at
+least the shortest core reset of the interface description, 8 rising edges
+of ``core_clk`` and 5 of ``reg_clk``, which the testbench sets in one place.
+An access that the core has served may still complete up to the 5th
+``reg_clk`` edge of a core reset, and a write that does may have been
+undone; after that edge none completes until the release.
 
 Where a result depends on the slot that a region took, ``STATUS`` is checked
 in full only where the model knows the slot. After a drain the testbench
@@ -164,6 +175,86 @@ offset of 10.8 cycles. With P1 taken from the register at each pixel instead
 of from the region's start, a region's beats matched neither pass. With the
 enable reaching ``cin_ready`` 48 cycles late, ``cin_ready`` was high after
 ``reg_ack``.
+
+Input rate after a pause
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``input_pause`` checks the rule of the interface description,
+section Streams, that a beat offered as soon as ``cin_ready`` allows is taken
+two cycles after the previous one. Each of its 25 groups opens a region of
+its own and sends four events into it, so that no open meets the pause. The
+testbench then offers a first beat with the port idle, holds the second back
+0 to 4 cycles past the first edge that could take it, and offers the other
+two back to back behind it. The groups differ in where a close stands among
+the four beats, and events after a close are dropped and counted. Each
+acceptance is timed at ``cin_valid`` and ``cin_ready``, each group prints its
+spacing, and once the results are checked the run fails if a beat offered at
+once was taken later than two cycles after the one before.
+
+On the RTL of commit 51b5cbf the run fails in 4 of the 25 groups. After a
+one-cycle pause that follows an event into a filling region, the beat behind
+the pause is held a cycle, and the next one is taken three cycles after it.
+The fill unit that opens the input in the cycle before a kept beat leaves
+passes all 25 groups.
+
+Core reset across the register crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The run ``reset_crossing`` writes ``PENALTY`` = 0x0000_0A05 and then asserts
+``core_rst_n`` for the shortest core reset at 240 positions of a read of
+``PENALTY`` and at 240 of a write. The positions run in 0.25 ns steps from
+the ``reg_clk`` edge that raises ``reg_req`` to one ``reg_clk`` period past
+the completion of an undisturbed access, which comes 50 ns after that edge,
+so they cover the request's crossing and the acknowledge from its rise in
+the core to its fall.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Check
+     - Rule at each position
+   * - (a)
+     - A read returns 0x0000_0A05 or the reset value 0x0000_1004, and one
+       that completed before the fall returns 0x0000_0A05
+   * - (b)
+     - ``read_hold`` of ``sgm_regs`` does not change while ``ack_synced`` is
+       high (specification, section Crossing)
+   * - (c)
+     - No access completes at a ``reg_clk`` edge that ends a cycle in which
+       the core side's reset of ``sgm_regs`` was high, since ``reg_ack``
+       must fall a cycle before that logic enters reset (interface
+       description, section Resets)
+   * - (d)
+     - The access completes exactly once. ``PENALTY`` then reads the reset
+       value, or after a write the written value if the write completed
+       after the 5th ``reg_clk`` edge of the reset, and either value if it
+       completed up to that edge
+
+Checks (b) and (c) reach inside the design, so they stand under the define
+``SGM_RTL_PROBES``, which ``tools/bench.py`` takes from ``rtl_defines`` of
+the bench in ``design.json``. Sign-off's bench, gate-level and mutant runs
+leave it out and judge the pins alone. During the sweep the port monitor
+counts its faults instead of stopping the run, and the run fails at the end
+with the number of positions that fail each check.
+
+On the RTL of commit 51b5cbf, 249 of the 480 positions fail (c): an access
+whose acknowledge is already crossing completes after the core side has
+entered reset. Checks (a), (b) and (d) pass there, and each was seen to fail
+on a scratch copy of that RTL or testbench. With the old shortest core reset
+of 8 ``core_clk`` edges, the core serves the read again after the release
+and reloads ``read_hold`` with 0x0000_1004 while ``ack_synced`` is high, and
+(b) failed at 52 positions. With ``read_hold`` cleared by the core reset, (a)
+failed at 78 positions and (b) at 120. With ``PENALTY`` kept through a core
+reset that meets a request, (d) failed at 32 positions. With the port
+monitor's limit set to the 3rd edge, its check failed at 28 positions.
+
+The RTL that holds the core side's reset while an acknowledge is on its way
+still fails (c), at 294 positions, and passes (a), (b) and (d). Its core
+side enters reset in the cycle after the synchronized request falls, which
+is one ``reg_clk`` cycle before ``reg_ack`` completes the access at the
+pins, so a configuration register can already be back at its reset value
+when the access completes.
 
 Row-buffer access checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
