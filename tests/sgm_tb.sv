@@ -14,7 +14,7 @@ module sgm_tb;
 
   // Shortest core reset, which must span edges of both clocks
   localparam int CORE_RESET_CORE_EDGES = 8;
-  localparam int CORE_RESET_REG_EDGES = 5;
+  localparam int CORE_RESET_REG_EDGES = 6;
 
   // An access may still complete up to this reg_clk edge of a core reset, and a write that does
   // may have been undone by it
