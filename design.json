@@ -69,9 +69,7 @@
       "+test=both_resets +seed=1",
       "+test=reset_sweep +seed=1",
       "+test=directed +seed=1",
-      "+test=order_free +seed=1",
-      "+test=input_pause +seed=1",
-      "+test=reset_crossing +seed=1"
+      "+test=order_free +seed=1"
     ]
   },
   "spec": "doc/specification.rst",

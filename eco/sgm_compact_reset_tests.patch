@@ -52,7 +52,7 @@
      def meet(self, kind, offset, address, data, word, field=0):
          """Write and beat at a set distance. The model takes the beat first, and the bench allows both orders."""
          self.add(OP_MEET, (field << 60) | (kind << 56) | ((offset & 0xFFFF) << 40) | (address << 32) | data)
-@@ -829,6 +837,48 @@
+@@ -816,6 +824,48 @@
      return case
  
  
@@ -101,12 +101,12 @@
  def regions_wrap(seed, disparities):
      """REGIONS through 65535, 0 and 1, from eight regions sent again and again"""
      case = Case("regions_wrap", seed, disparities)
-@@ -856,7 +906,7 @@
+@@ -842,7 +892,7 @@
+ 
  RUNS = [
      (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
-     (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
--    (reset_crossing, 1),
-+    (reset_crossing, 1), (power_up, 1),
+-    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1),
++    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (power_up, 1),
  ]
  
  # Runs outside the bench of design.json, for a long make target
@@ -563,12 +563,12 @@
      if (test_name == "workload") begin
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,8 @@
+@@ -69,7 +69,8 @@
+       "+test=both_resets +seed=1",
+       "+test=reset_sweep +seed=1",
        "+test=directed +seed=1",
-       "+test=order_free +seed=1",
-       "+test=input_pause +seed=1",
--      "+test=reset_crossing +seed=1"
-+      "+test=reset_crossing +seed=1",
+-      "+test=order_free +seed=1"
++      "+test=order_free +seed=1",
 +      "+test=power_up +seed=1"
      ]
    },

@@ -243,7 +243,7 @@
      for address in range(0, 0x100, 4):
          case.read(address)
  
-@@ -829,6 +878,108 @@
+@@ -816,6 +865,108 @@
      return case
  
  
@@ -352,12 +352,12 @@
  def regions_wrap(seed, disparities):
      """REGIONS through 65535, 0 and 1, from eight regions sent again and again"""
      case = Case("regions_wrap", seed, disparities)
-@@ -856,7 +1007,7 @@
+@@ -842,7 +993,7 @@
+ 
  RUNS = [
      (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
-     (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
--    (reset_crossing, 1),
-+    (reset_crossing, 1), (tolerance, 1),
+-    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1),
++    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (tolerance, 1),
  ]
  
  # Runs outside the bench of design.json, for a long make target
@@ -569,12 +569,12 @@
      $display("[%0t] ID %08x, DISPARITIES %0d", $time, id_value, disparities);
 --- a/design.json
 +++ b/design.json
-@@ -71,7 +71,8 @@
+@@ -69,7 +69,8 @@
+       "+test=both_resets +seed=1",
+       "+test=reset_sweep +seed=1",
        "+test=directed +seed=1",
-       "+test=order_free +seed=1",
-       "+test=input_pause +seed=1",
--      "+test=reset_crossing +seed=1"
-+      "+test=reset_crossing +seed=1",
+-      "+test=order_free +seed=1"
++      "+test=order_free +seed=1",
 +      "+test=tolerance +seed=1"
      ]
    },

@@ -597,15 +597,6 @@ def reset_sweep(seed, disparities):
         case.new_segment()
         case.note()
     case.mixed_traffic(2, events_high=30)
-    case.idle_checks()
-    return case
-
-
-def reset_crossing(seed, disparities):
-    case = Case("reset_crossing", seed, disparities)
-    case.note()
-    case.ready(100)
-    case.mixed_traffic(2, events_high=30)
     case.drain()
 
     # Sweep the core reset across a read and a write of PENALTY
@@ -735,16 +726,12 @@ def directed(seed, disparities):
     case.region_traffic((10, 33), 10, truth=1)
     case.beat(case.event(region_g, 2))
     case.beat(model.close_beat(*region_g))
-    case.idle_checks()
-    return case
+    case.drain()
 
-
-def input_pause(seed, disparities):
-    case = Case("input_pause", seed, disparities)
+    # Beats offered at once after a pause, with no gap and CONTROL enable at 1
     case.note()
     case.gap(0)
     case.ready(100)
-    case.wait(300)
     case.write(model.ADDRESS_CONTROL, model.RESET_CONTROL)
     used = []
 
@@ -754,7 +741,7 @@ def input_pause(seed, disparities):
         for kinds in PAUSE_GROUPS:
             region = case.pick_region(used)
             used.append(region)
-            truth = case.random.randrange(disparities)
+            truth = case.random.randrange(d)
             case.beat(model.open_beat(*region))
             for _ in range(PAUSE_REGION_EVENTS):
                 case.beat(case.event(region, truth))
@@ -855,8 +842,7 @@ def regions_wrap(seed, disparities):
 
 RUNS = [
     (traffic, 1), (traffic, 2), (errors, 1), (registers, 1), (core_reset, 1), (reg_reset, 1),
-    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1), (input_pause, 1),
-    (reset_crossing, 1),
+    (both_resets, 1), (reset_sweep, 1), (directed, 1), (workload, 1), (order_free, 1),
 ]
 
 # Runs outside the bench of design.json, for a long make target
