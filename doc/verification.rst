@@ -49,41 +49,41 @@ Runs
        mode
    * - ``reset_sweep``
      - Four rounds of each reset at its minimum length in each cycle of a
-       register write
+       register write, then the shortest core reset swept in 0.25 ns steps
+       across a read and a write of ``PENALTY``
    * - ``directed``
      - Beats for one pixel back to back and with one beat between, long
        ``res_ready`` stalls in mid-row and over several rounds, with
        ``STATUS`` bit 17 read inside a stall, P1 = P2 = 31 with costs of 15,
-       the diagonal edge cases, and a region opened again while queued and
-       while aggregating
+       the diagonal edge cases, a region opened again while queued and
+       while aggregating, and then beats offered as soon as ``cin_ready``
+       allows after a pause of 0 to 4 cycles, timed at the pins
    * - ``order_free``
      - The three cases where the interface leaves the order free, each swept
        over the cycles where the two requests meet
-   * - ``input_pause``
-     - Beats offered as soon as ``cin_ready`` allows after a pause of 0 to
-       4 cycles, events and closes, timed at the pins
-   * - ``reset_crossing``
-     - The shortest core reset swept in 0.25 ns steps across a read and a
-       write of ``PENALTY``
    * - ``workload``
      - 25 regions of 112 event beats with the next open as soon as
        ``cin_ready`` allows. Prints ``FIGURE cycles_per_region``, which
        must be 256 or less, and gives the activity for power
 
-Each reset run draws a new random position for every reset it makes, so
-the four reset runs together try 96 reset positions and a scan-mode reset
-in one seed each. ``make bench`` runs all thirteen runs at 24 disparities in
-the simulator in about 7 s on four cores. In sign-off's bench check they take
-2.35 s of simulation together (figure ``rtl_simulation_s``), against the 40 s that
-sign-off allows, and the workload measures 256 cycles a region. The bench
-steps time in femtoseconds, so every period given by ``+period_ns`` runs
-as given, and each run prints the core period it ran.
+Each reset run draws a new random position for every reset it makes, so the
+four reset runs together try 96 reset positions and a scan-mode reset in one
+seed each. ``make bench`` runs all eleven runs at 24 disparities in the
+simulator in about 5 s on four cores. In sign-off's bench check they take
+1.6 s of simulation together (figure ``rtl_simulation_s``), against the 40 s
+that sign-off allows, and the workload measures 256 cycles a region.
+Sign-off allows twelve runs, so the input pause groups close ``directed``
+and the crossing sweep closes ``reset_sweep``, each with its own progress
+lines and its own verdict. The longest run, ``reset_sweep``, takes under a
+second in that check and 240,000 core cycles, within the testbench's limit
+of 400,000. The bench steps time in femtoseconds, so every period given by
+``+period_ns`` runs as given, and each run prints the core period it ran.
 
 At power-up the testbench holds ``core_rst_n`` low until ``reg_rst_n`` has
 been low for 5 edges of ``reg_clk``, as the interface description requires
 (design review finding P1). Every other core reset that it makes lasts at
 least the shortest core reset of the interface description, 8 rising edges
-of ``core_clk`` and 5 of ``reg_clk``, which the testbench sets in one place.
+of ``core_clk`` and 6 of ``reg_clk``, which the testbench sets in one place.
 An access that the core has served may still complete up to the 5th
 ``reg_clk`` edge of a core reset, and a write that does may have been
 undone; after that edge none completes until the release.
@@ -179,34 +179,35 @@ enable reaching ``cin_ready`` 48 cycles late, ``cin_ready`` was high after
 Input rate after a pause
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run ``input_pause`` checks the rule of the interface description,
-section Streams, that a beat offered as soon as ``cin_ready`` allows is taken
-two cycles after the previous one. Each of its 25 groups opens a region of
-its own and sends four events into it, so that no open meets the pause. The
-testbench then offers a first beat with the port idle, holds the second back
-0 to 4 cycles past the first edge that could take it, and offers the other
-two back to back behind it. The groups differ in where a close stands among
-the four beats, and events after a close are dropped and counted. Each
-acceptance is timed at ``cin_valid`` and ``cin_ready``, each group prints its
-spacing, and once the results are checked the run fails if a beat offered at
-once was taken later than two cycles after the one before.
+The last part of the run ``directed`` checks the rule of the interface
+description, section Streams, that a beat offered as soon as ``cin_ready``
+allows is taken two cycles after the previous one. It sends no gap and keeps
+``res_ready`` high. Each of its 25 groups opens a region of its own and
+sends four events into it, so that no open meets the pause. The testbench
+then offers a first beat with the port idle, holds the second back 0 to 4
+cycles past the first edge that could take it, and offers the other two back
+to back behind it. The groups differ in where a close stands among the four
+beats, and events after a close are dropped and counted. Each acceptance is
+timed at ``cin_valid`` and ``cin_ready``, each group prints its spacing, and
+once the run's results and counters are checked, it fails if a beat offered
+at once was taken later than two cycles after the one before.
 
-On the RTL of commit 51b5cbf the run fails in 4 of the 25 groups. After a
-one-cycle pause that follows an event into a filling region, the beat behind
-the pause is held a cycle, and the next one is taken three cycles after it.
-The fill unit that opens the input in the cycle before a kept beat leaves
-passes all 25 groups.
+On the RTL of commit 51b5cbf the run fails in 4 of the 25 groups, with every
+earlier check of ``directed`` passed. After a one-cycle pause that follows
+an event into a filling region, the beat behind the pause is held a cycle,
+and the next one is taken three cycles after it. The fill unit that opens
+the input in the cycle before a kept beat leaves passes all 25 groups.
 
 Core reset across the register crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The run ``reset_crossing`` writes ``PENALTY`` = 0x0000_0A05 and then asserts
-``core_rst_n`` for the shortest core reset at 240 positions of a read of
-``PENALTY`` and at 240 of a write. The positions run in 0.25 ns steps from
-the ``reg_clk`` edge that raises ``reg_req`` to one ``reg_clk`` period past
-the completion of an undisturbed access, which comes 50 ns after that edge,
-so they cover the request's crossing and the acknowledge from its rise in
-the core to its fall.
+The last part of the run ``reset_sweep``, in a segment of its own, writes
+``PENALTY`` = 0x0000_0A05 and then asserts ``core_rst_n`` for the shortest
+core reset at 240 positions of a read of ``PENALTY`` and at 240 of a write.
+The positions run in 0.25 ns steps from the ``reg_clk`` edge that raises
+``reg_req`` to one ``reg_clk`` period past the completion of an undisturbed
+access, which comes 50 ns after that edge, so they cover the request's
+crossing and the acknowledge from its rise in the core to its fall.
 
 .. list-table::
    :header-rows: 1
@@ -236,25 +237,59 @@ Checks (b) and (c) reach inside the design, so they stand under the define
 the bench in ``design.json``. Sign-off's bench, gate-level and mutant runs
 leave it out and judge the pins alone. During the sweep the port monitor
 counts its faults instead of stopping the run, and the run fails at the end
-with the number of positions that fail each check.
+of the sweep with the number of positions that fail each check.
 
-On the RTL of commit 51b5cbf, 249 of the 480 positions fail (c): an access
-whose acknowledge is already crossing completes after the core side has
-entered reset. Checks (a), (b) and (d) pass there, and each was seen to fail
-on a scratch copy of that RTL or testbench. With the old shortest core reset
-of 8 ``core_clk`` edges, the core serves the read again after the release
-and reloads ``read_hold`` with 0x0000_1004 while ``ack_synced`` is high, and
-(b) failed at 52 positions. With ``read_hold`` cleared by the core reset, (a)
-failed at 78 positions and (b) at 120. With ``PENALTY`` kept through a core
-reset that meets a request, (d) failed at 32 positions. With the port
-monitor's limit set to the 3rd edge, its check failed at 28 positions.
+The table gives the number of positions that fail each check on three
+versions of the RTL, with the testbench as it is now.
 
-The RTL that holds the core side's reset while an acknowledge is on its way
-still fails (c), at 294 positions, and passes (a), (b) and (d). Its core
-side enters reset in the cycle after the synchronized request falls, which
-is one ``reg_clk`` cycle before ``reg_ack`` completes the access at the
-pins, so a configuration register can already be back at its reset value
-when the access completes.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 14 14 14 22
+
+   * - RTL
+     - (a)
+     - (b)
+     - (c)
+     - (d)
+     - Positions that fail
+   * - Commit 51b5cbf
+     - 0
+     - 0
+     - 249
+     - 0
+     - 249 of 480
+   * - Commit e642932
+     - 0
+     - 0
+     - 296
+     - 0
+     - 296 of 480
+   * - Commit cba2ae2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0 of 480
+
+On the RTL of commit 51b5cbf an access whose acknowledge is already
+crossing completes after the core side has entered reset. The RTL of commit
+e642932 holds the core side's reset while an acknowledge is on its way, but
+its core side enters reset in the cycle after the synchronized request
+falls. That is one ``reg_clk`` cycle before ``reg_ack`` completes the access
+at the pins, so a configuration register can already be back at its reset
+value when the access completes. The RTL of commit cba2ae2 drops the
+request at the edge that completes the access, so the core side enters
+reset only after that edge, and every position passes.
+
+Checks (a), (b) and (d) and the port monitor's limit were each seen to fail
+on a scratch copy of the RTL of commit 51b5cbf or of the testbench. With
+the old shortest core reset of 8 ``core_clk`` edges alone, the core serves
+the read again after the release and reloads ``read_hold`` with 0x0000_1004
+while ``ack_synced`` is high, and (b) failed at 55 positions. With
+``read_hold`` cleared by the core reset, (a) failed at 80 positions and (b)
+at 120. With ``PENALTY`` kept through a core reset that meets a request,
+(d) failed at 30 positions. With the port monitor's limit set to the 3rd
+edge, its check failed at 30 positions.
 
 Row-buffer access checks
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -312,7 +347,7 @@ with the model and ``make bench`` compiles ahead of it. The testbench reads
 the counter at every falling edge of ``core_clk``, when each rising edge of
 the cycle has reached all nine row buffers, and holds the bounds of the
 specification, section Clocks. The counts below are from the eleven runs of
-``make bench``:
+``make bench``, counted in a scratch copy of the testbench:
 
 .. list-table::
    :header-rows: 1
@@ -322,12 +357,12 @@ specification, section Clocks. The counts below are from the eleven runs of
      - Where it is checked
    * - From the fifth edge of a core reset until its release, every edge
        reaches every row buffer
-     - 64 core resets, the initial one of each run among them, most of
-       them in ``core_reset``, ``both_resets`` and ``reset_sweep``
+     - 548 core resets, the initial one of each run among them, most of
+       them in ``reset_sweep``
    * - While no region is in the array, no row buffer sees an edge after
        the last result beat, nor after the fifth edge after a core reset
        ends
-     - 144 idle stretches, together 104,000 of the 233,000 cycles, among
+     - 630 idle stretches, together 285,000 of the 454,000 cycles, among
        them the end of every run
 
 The testbench counts a region as in the array from the acceptance of its
@@ -344,8 +379,8 @@ sign-off's bench on that copy. With the reset part of the check switched
 off in a scratch copy of the testbench, every run failed at core cycle 249
 or 250, when the cases are loaded, with ``array clock: 9 row-buffer edges
 at core cycle 249, with the array idle since cycle 15``. With the gate held
-open 18 cycles longer after a round, 9 of the 11 runs failed on the idle
-bound.
+open 18 cycles longer after a round, 9 of the 11 runs that the bench had
+then failed on the idle bound.
 
 Four-state reset test
 ---------------------
@@ -449,8 +484,11 @@ a pin of a macro that a stated rule governs:
        covers every cycle in which one of them changes. No macro is on the
        fill clock, so neither a port nor a macro pin changes.
 
-Sign-off's coverage check gives 100% of lines (701 of 701) and of branches
-(201 of 201) over all runs, against a bar of 90%.
+Sign-off's coverage check gives 100% of lines (703 of 703) and of branches
+(201 of 201) over all runs, against a bar of 90%. On the RTL of commit
+cba2ae2 its mutant check caught 30 of 30 drawn mutants and 19 of 20 in
+control logic, and the survivor is again the released slot's state stuck
+at 0.
 
 Check-tolerance revision
 ------------------------
@@ -505,8 +543,8 @@ waiting at the output. In the run 672 of 1,088 beats told the two T apart.
 Of the waiting beats 16 kept the old T and 10 took the new, and three
 meetings had all three waiting beats on the old T.
 
-``make bench-tolerance`` runs the twelve runs in the simulator in 5.7 s, and
-in sign-off's bench check they take 1.32 s of simulation. The run was seen
+``make bench-tolerance`` runs the twelve runs in the simulator in 5.6 s, and
+in sign-off's bench check they take 2.3 s of simulation. The run was seen
 to fail on the base RTL (``ID reads 53470118, expected revision 02``) and on
 scratch copies of the revision's RTL with T sampled every 128 cycles, with
 a core reset that leaves T, with a register reset that clears T, with
@@ -823,6 +861,10 @@ Known weaknesses
 * The order-free checks take the window of a write from the rise of
   ``reg_req`` to the rise of ``reg_ack``. The interface states that window
   for reads and for the cost table but not for every write.
+* The bench does not show that a core reset needs all 6 ``reg_clk`` edges
+  of the interface description. On the RTL of commit cba2ae2 every run
+  passes with the shortest core reset cut to 4 edges, and only at 3 does
+  the crossing sweep fail, on (d) at 38 positions.
 * Each reset run uses one seed and one phase of ``reg_clk`` against
   ``core_clk``. The phase drifts through every value within a run, because
   the periods are not multiples of each other.
