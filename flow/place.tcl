@@ -51,7 +51,8 @@ if {$spare_pitch ne ""} {
         }
         set near 0
         foreach site $sites {
-            if {hypot([lindex $site 0] - $target_x, [lindex $site 1] - $target_y) <= $spare_target_distance} {
+            set reach [expr {$spare_target_distance - $spare_target_shift}]
+            if {hypot([lindex $site 0] - $target_x, [lindex $site 1] - $target_y) <= $reach} {
                 incr near
             }
         }

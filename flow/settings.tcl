@@ -148,6 +148,9 @@ set spare_region_clocks {}
 set spare_targets {}
 set spare_target_groups 2
 set spare_target_distance 10.0
+# A planned group counts as near a target only this much inside the distance, in um, since
+# legalization moved one from 9.9 to 10.1 um
+set spare_target_shift 2.0
 
 # Macros of the volume slots and the row buffers
 # The row buffers of each downward path stand as one row against the east edge, the paths
