@@ -1,6 +1,84 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 repairs two faults at the ports that every configuration
+carried, and lays all ten configurations out again from the repaired RTL
+(run repair-1, ``runs/r028-rtl-repair.rst``). A beat taken three cycles
+after the previous one no longer makes the next back-to-back beat wait
+three cycles, and a register access cut by a short core reset is no longer
+served twice nor completed while the registers behind the port are in
+reset. At commit df53477, on the layouts of run repair-1, all ten
+configurations pass the whole sign-off with ``--release`` and their own
+checks apart from the project's clock tree check, which fails on the
+rebuilt layouts of the base family, the low-power revisions and the
+16-disparity derivative (run release-1.9, ``runs/r029-release-1.9.rst``). The run reused
+the build that made the layouts, so it claims no rebuild from an empty
+folder, and ``make handoff`` was not run for this release.
+
+What changed
+~~~~~~~~~~~~
+
+* ``sgm_fill`` opens ``cin_ready`` in the cycle in which a kept beat is
+  sure to leave at the next edge, and keeps two cycles between takes. A
+  beat offered as soon as ``cin_ready`` allows is taken two cycles after
+  the previous one.
+* ``sgm_regs`` holds the core reset off its handshake, configuration
+  registers and counters while an acknowledge is on its way and the
+  register side is out of reset, as a new two-flop synchronizer of
+  ``reg_rst_n`` in ``core_clk`` sees it. The register side drops its
+  request at the edge that completes the access. Back-to-back register
+  accesses take one ``reg_clk`` cycle more.
+* ``core_rst_n`` must now stay low for 8 rising edges of ``core_clk`` and
+  6 of ``reg_clk``. A write that completes at one of the first 5 rising
+  edges of ``reg_clk`` after ``core_rst_n`` falls may have been served and
+  then undone by the reset.
+* The power-up fix revision and the derivative take the base's new
+  synchronizer for their access gate. The power-up fix's spare patch
+  shrinks to 14 cells on 2 rewired endpoints.
+* The bench's ``directed`` run times 25 groups of beats after pauses at
+  the pins, and its ``reset_sweep`` run sweeps a minimum-length core reset
+  across a read and a write of ``PENALTY`` at 480 positions with checks on
+  the crossing. Every core reset in the bench lasts the new minimum.
+* The flow mends five faults that the new netlists met: the register
+  port's synchronizer is timed as a reset synchronizer, the tolerance ECO's
+  clean-up skips nets it already swept and its timing stage mends slew on
+  the logic stage's wires, two ECO scripts name the flops as synthesis now
+  maps them, the leaf-by-leaf scan stitching keeps each chain's head and
+  every flop's output net, and a spare group counts as near its target
+  only 2 um inside the reach.
+* The interface description answers nine open points: which beat waits
+  behind a stalling open, when ``cin_ready`` is high, the order of
+  regions' first and last beats, when ``REGIONS`` counts, the rejected
+  open, what ``STATUS`` [17] waits for, and when an access cut by either
+  reset is acknowledged.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The bench does not show that the sixth ``reg_clk`` edge of the core
+  reset is needed. Every run still passes with 4 or 5, and the crossing
+  sweep fails only at 3. The minimum rests on the specification's
+  derivation.
+* The crossing checks on ``read_hold`` and on completion in reset look
+  inside the design, so they run on the RTL only and not on the netlists.
+* The power-up fix revision's own power-up run holds the core reset for
+  about 3 to 4 ``reg_clk`` edges, under the new minimum.
+* The project's clock tree check fails on the rebuilt layouts of the base,
+  its three ECO revisions, the low-power revision and the 16-disparity
+  derivative: the register skew at FF is 21.3 to 28.5 ps against its 19 ps
+  bound, and the 1.1 GHz revision's insertion delay 378.8 ps at SS against
+  363.6 ps. Only the compact derivative and its power-up fix pass. The
+  failure stopped ``make signoff`` in the derivative's own checks.
+* Setup at SS is thin in the tolerance revision (+0.8 ps) and the 1.1 GHz
+  revision (+6.3 ps), and hold at FF in the derivative (+0.7 ps).
+* ``make handoff`` was not run for this release, so no hand-off folder has
+  been written or checked on the rebuilt layouts.
+* The open points of release 1.8 below still hold, apart from its
+  figures, which this release replaces.
+
 Release 1.8
 -----------
 
@@ -605,7 +683,9 @@ Targets by configuration
 ------------------------
 
 The table gives each target with its limit, the figure measured and the
-run that made it, as they stood at release 1.8. Figures on
+run that made it, as they stood at release 1.8. Release 1.9 built every
+layout again, and the README's table and ``runs/r029-release-1.9.rst``
+give its setup, hold, cells, SLVT share, power and drop. Figures on
 paths that touch the SRAMs, and the power and drop, rest on the SRAMs'
 typical-only views and are estimates.
 

@@ -516,3 +516,37 @@ are placed standard cells, taps and macros excluded.
      - 52,729, 52,795, 52,796, 53,101, 53,687, 53,687, 50,855, 50,867,
        43,010, 43,014
      - `r027-release-1.8 <r027-release-1.8.rst>`__
+   * - repair-1
+     - 27fac80 to e78890c
+     - every layout and ECO built again from the repaired RTL, with five
+       flow mends and the spare-group reach; figures from the recording
+       run at df53477; setup at SS, sgm, ghz, 1100, tolerance, compact,
+       compact_reset, low_power, low_power_ghz, d16, d16_ghz
+     - +108.3, +66.7, +6.3, +0.8, +153.2, +153.2, +140.7, +111.4, +171.4,
+       +129.8
+     - 0
+     - +16.5, +16.5, +16.5, +16.5, +15.6, +15.6, +24.8, +24.8, +4.3, +4.3
+     - 0
+     - 0
+     - 8,030, 8,033, 8,033, 8,041, 8,107, 8,107, 7,742, 7,743, 6,736,
+       6,737
+     - 52,967, 53,008, 53,008, 53,101, 53,246, 53,246, 51,222, 51,240,
+       43,216, 43,231
+     - `r028-rtl-repair <r028-rtl-repair.rst>`__
+   * - release-1.9
+     - df53477
+     - ``make signoff SIGNOFF_FLAGS=--release`` on the build of run
+       repair-1: ten configurations PASS with their own checks, the clock
+       tree check FAILED on the base family and the low-power revision,
+       hand-off not run; setup at SS in the order above
+     - +108.3, +66.7, +6.3, +0.8, +153.2, +153.2, +140.7, +111.4, +171.4,
+       +129.8
+     - 0
+     - +16.5, +16.5, +16.5, +16.5, +15.6, +15.6, +24.8, +24.8, +4.3, +4.3
+     - 0
+     - 0
+     - 8,030, 8,033, 8,033, 8,041, 8,107, 8,107, 7,742, 7,743, 6,736,
+       6,737
+     - 52,967, 53,008, 53,008, 53,101, 53,246, 53,246, 51,222, 51,240,
+       43,216, 43,231
+     - `r029-release-1.9 <r029-release-1.9.rst>`__
