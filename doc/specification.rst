@@ -443,7 +443,23 @@ hold uncertainty. From the kit's SDFHx1 views the bounds are:
      - 19
 
 Skew is the latest less the earliest clock arrival over every flip-flop of
-one clock, in one mode and corner. The tree is built for 20 ps.
+one clock, in one mode and corner. The tree is built for 20 ps on
+estimated wires. Once it is routed and extracted, the branches whose delay
+lies mostly in long wires come early and the deeper branches behind the
+unit clock gates late, so the routing stage evens the tree out by
+threshold flavour, which keeps each cell's footprint and wires. From the
+root down, a clock buffer or gate whose registers all come late takes the
+next faster flavour, one whose registers all come early the next slower
+one, and one whose registers span both leaves the choice to the cells
+below it. A flavour step moves the arrivals about three times as far at SS
+as at FF, so a faster cell may take no register before the earliest at FF
+nor spread the registers over more than 42 ps at SS, and a slower one may
+take no register past the latest at either corner (in the low-power
+revisions and the derivative, past 380 ps of late arrival at SS). Since an
+SRAM pin may come no later than the latest flip-flop, the branches that
+clock SRAMs alone take faster flavours while their pins come near it, and
+no step may take the latest flip-flop before an SRAM pin. Hold is repaired
+after it.
 
 The port budgets count from the mean clock arrival, so the chip must
 deliver each clock to the block's pin ahead of its own registers by the
@@ -675,17 +691,14 @@ Clock tree
 The tree starts from the base's recipe: one tree for the flip-flops and
 the SRAM clock pins, the SRAM pins tapped two levels above their nearest
 leaf. Register skew at FF binds it (19 ps), and the derivative aims at
-about 18 ps. Two steps were added to the flow, and the base's layout is
-unchanged by them:
+about 18 ps. Two steps serve it:
 
 - A register that the tree builder leaves on a leaf of its own, below a
   buffer that drives only that leaf, joins the nearest leaf of the same
   branch. One such register in a volume channel came 2 ps after every
   other, and the SRAM tapped above it 7 ps after that.
-- On the routed wires, with a window set (17 ps for the derivative, none
-  for the base), a leaf whose registers' early arrivals at FF lie outside
-  the window takes a faster or slower flavour of its buffer, which keeps
-  its footprint and wires. Hold is repaired after it.
+- The routed tree is evened out by threshold flavour, as in the base
+  (see Clock tree bounds).
 
 With the spare cells the placement changed, and the tree builder made
 436 leaves where it had made 290, so the SRAM branches were set again

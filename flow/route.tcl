@@ -90,78 +90,27 @@ route_in_detail
 # hold margin are padded here, and only the nets of new cells are routed again.
 extract_layout $build/route.spef
 
-# Even out the leaves of the clock tree at the fast corner
-# Register skew at FF binds the tree (the specification's clock tree bounds). With a window
-# set, a leaf whose registers come more than the window after the clock's earliest register
-# takes the faster flavour of its buffer, and a leaf whose registers come more than the
-# window before the latest the slower one. Flavours share a footprint, so no wire moves, and
-# hold is repaired below with the new arrivals. The arrivals are the early ones at FF, which
-# are the least of the session's scenes.
-proc clock_leaf_arrivals {} {
-    set leaves [dict create]
-    foreach inst [$::block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} continue
-        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
-        if {$output eq "" || [set net [$output getNet]] eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set arrivals {}
-        foreach iterm [$net getITerms] {
-            set cell [$iterm getInst]
-            if {![$iterm isInputSignal] || ![[$cell getMaster] isSequential] || [[$cell getMaster] isBlock]
-                || [string match ICG* [[$cell getMaster] getName]]} continue
-            set arrival [get_property [get_pins [$cell getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
-            if {[string is double -strict $arrival]} {
-                lappend arrivals $arrival
-            }
-        }
-        if {[llength $arrivals] == 0} continue
-        dict set leaves $inst [list [clock_port $net] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
-    }
-    return $leaves
-}
-
-proc clock_spread {leaves} {
-    set spread [dict create]
-    dict for {inst entry} $leaves {
-        lassign $entry clock low high
-        if {[dict exists $spread $clock]} {
-            lassign [dict get $spread $clock] old_low old_high
-            set low [expr {min($low, $old_low)}]
-            set high [expr {max($high, $old_high)}]
-        }
-        dict set spread $clock [list $low $high]
-    }
-    return $spread
-}
-
-for {set pass 1} {$clock_leaf_window ne "" && $pass <= $clock_leaf_passes} {incr pass} {
-    set leaves [clock_leaf_arrivals]
-    set spread [clock_spread $leaves]
-    set flavour_order {R L SL}
-    set swaps {}
-    dict for {inst entry} $leaves {
-        lassign $entry clock low high
-        lassign [dict get $spread $clock] earliest latest
-        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem flavour]} continue
-        set index [lsearch $flavour_order $flavour]
-        if {$high > $earliest + $clock_leaf_window && $index < [llength $flavour_order] - 1} {
-            incr index
-        } elseif {$low < $latest - $clock_leaf_window && $index > 0} {
-            incr index -1
-        } else {
-            continue
-        }
-        lappend swaps $inst ${stem}[lindex $flavour_order $index]
-    }
-    foreach {inst master} $swaps {
-        replace_cell [get_cells [$inst getName]] [get_lib_cells */$master]
-    }
-    dict for {clock range} [clock_spread [clock_leaf_arrivals]] {
-        lassign [dict get $spread $clock] before_low before_high
-        lassign $range low high
-        puts [format "Clock leaves of %s at FF, early arrivals: %.1f to %.1f ps before, %.1f to %.1f ps after" \
-            $clock $before_low $before_high $low $high]
-    }
-    puts "Clock leaves: [expr {[llength $swaps] / 2}] buffers given another flavour, window $clock_leaf_window ps"
+# Even out the clock tree on the extracted wires
+# The tree builder balances the tree on estimated wires. Once routed and extracted, branches
+# whose delay lies mostly in long wires come early and the deeper branches behind the unit
+# clock gates late: in the base, the registers of core_clk spread over 27 ps of early
+# arrivals at FF, against the specification's bound of 19 ps, with the fill unit's gated
+# branch last at FF and SS. Clock cells take a faster or slower flavour here, from the root
+# down: a cell whose registers all come late takes the next faster flavour, one whose
+# registers all come early the next slower one, and one whose registers span both leaves
+# the choice to the cells below it. Flavours share a footprint, so no wire moves.
+# A flavour step moves a cell's registers about three times as far at SS as at FF, so both
+# corners are watched: the early arrivals at FF and the late ones at SS, the least and the
+# most of the session's scenes. A faster cell may take no register before the clock's
+# earliest at FF, nor widen the spread at SS past its limit here; a slower one may take no
+# register past the clock's latest at either corner, or past the latest that the settings
+# allow. An SRAM pin may come no later than the latest register, so branches that clock
+# SRAMs alone take faster flavours while their pins come near it, and a pass that would take
+# the latest register before an SRAM pin is taken back, as is one that narrows no clock's
+# spread at FF. Hold is repaired below with the new arrivals.
+source [file join [file dirname [info script]] clock_even.tcl]
+if {$clock_even_passes ne ""} {
+    even_clock_tree
 }
 
 puts "Timing on extracted wires before the repair:"

@@ -275,10 +275,20 @@ set setup_margin 40.0
 set hold_margin -0.1
 set hold_beyond 5.1
 
-# Leaves of the clock tree evened out on the routed wires, a window in ps at FF, or none,
-# and the passes, each of which moves a leaf's buffer by one flavour
-set clock_leaf_window {}
-set clock_leaf_passes 1
+# Clock tree evened out by flavours on the extracted wires
+# The most passes in each direction, or none. On the base's routed tree a flavour step moved
+# a cell's registers by up to 2.6 ps at FF and 9.2 ps at SS to the faster side, and by up
+# to 5.5 ps and 15.1 ps to the slower; each step below is the least room that a cell's
+# registers need for one, in ps. A branch that clocks SRAMs alone takes a faster flavour
+# while its pins come within the last two of the clock's latest register, since an SRAM pin
+# may come no later than that register. Faster cells may leave the registers spread over
+# this much at SS (late arrivals), under the specification's bound of 55 ps.
+set clock_even_passes 8
+set clock_even_steps {faster 3.0 faster_ss 10.0 slower 6.0 slower_ss 15.5 sram 3.0 sram_ss 10.0}
+set clock_even_ss_spread 42.0
+# Latest arrival at SS (late) up to which slower cells may take registers, within that
+# spread, or none to keep the latest where it stands
+set clock_even_ss_latest {}
 
 # Hold margin on extracted wires after routing
 # With sign-off's extraction the flow read the worst hold end 0.75 ps above sign-off on the

@@ -31,15 +31,6 @@ set region_units {
 # volume row by 3.4 um and gives that room to the array region.
 set channel_density 0.62
 
-# Clock tree
-# With the base's tap recipe and the lone register folded into its neighbour's leaf, the
-# compact placement spread the registers over 19.8 ps at FF, against the bound of 19 ps:
-# the WTA's store came first and the volume channels and the fill unit last, all at the
-# same depth. On the routed wires, the leaves outside this window of early arrivals at FF
-# take a faster or slower flavour of their buffer. In compact-r3 that was 21 of the 294
-# leaves that clock registers, and the spread of early arrivals fell from 18.7 to 15.3 ps.
-set clock_leaf_window 17.0
-
 # Spare cells
 # The derivative's base layers are to serve a metal-only fix, so it carries spare groups on
 # a 20 um grid, about one group for every 400 um2 of rows (see the specification's floorplan

@@ -41,9 +41,9 @@ set sram_trunk_pad_cell BUFx4_ASAP7_75t_L
 # after the latest register at FF, 54 ps of it on the trunk's wire and the gate.
 set sram_trunk_reach 80.0
 
-# Leaves of the clock tree evened out on the routed wires
-# In the first routed layout the registers behind the array clock gate came up to 20 ps
-# after the WTA's gated banks at FF, over the 19 ps bound. A second layout spread them over
-# 29 ps, and one pass of flavours brought that only to 23 ps.
-set clock_leaf_window 17.0
-set clock_leaf_passes 3
+# Clock tree evened out on the extracted wires
+# The volume slots' request registers behind their SRAM gates, which take the fastest
+# flavour, come last at FF and among the first at SS, so no flavour below those gates brings
+# them in, and the rest of the tree is taken later instead. Its latest arrival at SS may rise
+# to 380 ps (late), some 355 ps midway, under the 400 ps insertion bound at 1.0 GHz.
+set clock_even_ss_latest 380.0
