@@ -454,8 +454,11 @@ one, and one whose registers span both leaves the choice to the cells
 below it. A flavour step moves the arrivals about three times as far at SS
 as at FF, so a faster cell may take no register before the earliest at FF
 nor spread the registers over more than 42 ps at SS, and a slower one may
-take no register past the latest at either corner (in the low-power
-revisions and the derivative, past 380 ps of late arrival at SS). Since an
+take no register past the latest at either corner. The low-power
+revisions and the derivative run the slower passes first and allow 50 ps
+at SS and a latest late arrival at SS of 380 ps, since the volume slots'
+request registers, behind SRAM gates of the fastest flavour, come last at
+FF and among the first at SS. Since an
 SRAM pin may come no later than the latest flip-flop, the branches that
 clock SRAMs alone take faster flavours while their pins come near it, and
 no step may take the latest flip-flop before an SRAM pin. Hold is repaired

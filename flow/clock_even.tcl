@@ -191,7 +191,7 @@ proc swap_clock_cells {swaps side} {
 proc even_clock_tree {} {
     set roots [clock_tree_cells]
     set swapped [dict create]
-    foreach direction {faster slower faster slower} {
+    foreach direction $::clock_even_order {
         for {set pass 1} {$pass <= $::clock_even_passes} {incr pass} {
             set before [clock_tree_ranges $roots]
             set kept {}

@@ -284,6 +284,8 @@ set hold_beyond 5.1
 # may come no later than that register. Faster cells may leave the registers spread over
 # this much at SS (late arrivals), under the specification's bound of 55 ps.
 set clock_even_passes 8
+# Directions of the passes in turn
+set clock_even_order {faster slower faster slower}
 set clock_even_steps {faster 3.0 faster_ss 10.0 slower 6.0 slower_ss 15.5 sram 3.0 sram_ss 10.0}
 set clock_even_ss_spread 42.0
 # Latest arrival at SS (late) up to which slower cells may take registers, within that

@@ -44,6 +44,11 @@ set sram_trunk_reach 80.0
 # Clock tree evened out on the extracted wires
 # The volume slots' request registers behind their SRAM gates, which take the fastest
 # flavour, come last at FF and among the first at SS, so no flavour below those gates brings
-# them in, and the rest of the tree is taken later instead. Its latest arrival at SS may rise
-# to 380 ps (late), some 355 ps midway, under the 400 ps insertion bound at 1.0 GHz.
+# them in, and the rest of the tree is taken later instead, slower passes first. Its latest
+# arrival at SS may rise to 380 ps (late), some 355 ps midway, under the 400 ps insertion
+# bound at 1.0 GHz, and its registers may spread over 50 ps at SS (late), some 45 ps midway,
+# under the bound of 55 ps. With the base's order and 42 ps, the routed low-power tree kept
+# 17.9 ps of register skew at FF; with these, 15.7 ps.
+set clock_even_order {slower faster slower faster}
+set clock_even_ss_spread 50.0
 set clock_even_ss_latest 380.0
