@@ -716,8 +716,9 @@ With the spare cells the placement changed, and the tree builder made
   buffer there loaded the gated tree's upper levels and spread the
   registers over 19.3 ps at FF.
 
-Register skew is then 16.9, 14.7 and 18.0 ps at SS, TT and FF, and the
-SRAM pins come before the latest register at every corner.
+With the routed tree evened out, register skew is 34.8, 14.2 and 9.2 ps
+at SS, TT and FF (run clock-tree-1), and the SRAM pins come before the
+latest register at every corner.
 
 Low-power revision
 ------------------

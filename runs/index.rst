@@ -550,3 +550,21 @@ are placed standard cells, taps and macros excluded.
      - 52,967, 53,008, 53,008, 53,101, 53,246, 53,246, 51,222, 51,240,
        43,216, 43,231
      - `r029-release-1.9 <r029-release-1.9.rst>`__
+   * - clock-tree-1
+     - adfdcc8, 5e48c10
+     - every layout and ECO built again with the routed clock tree evened
+       out by flavour; clock tree check passed in all ten; figures from
+       the recording run at 5e48c10; setup at SS, sgm, ghz, 1100,
+       tolerance, compact, compact_reset, low_power, low_power_ghz, d16,
+       d16_ghz
+     - +96.3, +54.4, +5.3, +2.6, +149.5, +149.5, +145.8, +117.9, +163.7,
+       +122.1
+     - 0
+     - +11.7, +11.7, +11.7, +10.8, +20.7, +20.7, +14.6, +14.6, +8.0, +8.0
+     - 0
+     - 0
+     - 8,032, 8,036, 8,036, 8,044, 8,118, 8,118, 7,748, 7,751, 6,741,
+       6,742
+     - 53,003, 53,075, 53,075, 53,163, 53,438, 53,438, 51,323, 51,378,
+       43,299, 43,311
+     - `r030-clock-tree <r030-clock-tree.rst>`__
