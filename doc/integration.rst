@@ -75,8 +75,8 @@ budgets count from the mean clock arrival at the block's registers, so the
 chip's tree must deliver each clock to the block's pin ahead of its own
 registers by the block's insertion delay. The figures below are arrivals
 midway between early and late, with the sign-off derates and parasitics,
-from ``make clock-tree`` (runs closure-1, eco-2 and eco1100-1). Both modes
-give the same figures.
+from ``make clock-tree`` (run clock-tree-1). Both modes give the same
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -89,46 +89,47 @@ give the same figures.
      - Register skew (ps)
    * - ``core_clk``
      - SS
-     - 333.0
-     - 344.8
-     - 355.3
-     - 22.4
+     - 324.7
+     - 338.5
+     - 348.2
+     - 23.5
    * - ``core_clk``
      - TT
-     - 250.0
-     - 261.0
-     - 268.9
-     - 18.9
+     - 250.9
+     - 258.0
+     - 264.3
+     - 13.4
    * - ``core_clk``
      - FF
-     - 201.4
-     - 212.7
-     - 219.7
-     - 18.3
+     - 207.7
+     - 211.9
+     - 223.3
+     - 15.6
    * - ``reg_clk``
      - SS
-     - 99.2
-     - 99.6
-     - 100.0
-     - 0.9
+     - 83.9
+     - 84.5
+     - 85.1
+     - 1.2
    * - ``reg_clk``
      - TT
-     - 73.9
-     - 74.4
-     - 75.0
-     - 1.1
+     - 59.6
+     - 60.3
+     - 61.0
+     - 1.4
    * - ``reg_clk``
      - FF
-     - 59.2
-     - 59.8
-     - 60.5
-     - 1.2
+     - 46.4
+     - 47.0
+     - 47.9
+     - 1.5
 
 The timing ECO revisions keep the base's tree, and their figures equal
-these to within 0.1 ps. At 1.1 GHz the latest arrival at SS, 355.3 ps,
-stays under the insertion bound of 40% of the period (363.6 ps) by 8.3 ps. The SRAM clock pins of ``core_clk`` arrive 322.4 to 350.6 ps
-at SS and 195.7 to 218.8 ps at FF, ahead of or with the latest register, as
-the specification's clock tree bounds require. The tolerance revision adds
+these to within 0.1 ps. At 1.1 GHz the latest arrival at SS, 348.2 ps,
+stays under the insertion bound of 40% of the period (363.6 ps) by
+15.4 ps. The SRAM clock pins of ``core_clk`` arrive 326.7 to 340.6 ps at
+SS and 200.1 to 218.3 ps at FF, ahead of the latest register, as the
+specification's clock tree bounds require. The tolerance revision adds
 two flip-flops to the ``core_clk`` tree, as its section below describes.
 
 Resets
@@ -523,46 +524,46 @@ clock-tree`` on its sign-off parasitics, midway between early and late
      - Register skew (ps)
    * - ``core_clk``
      - SS
-     - 331.3
-     - 340.2
-     - 348.3
-     - 16.9
+     - 278.3
+     - 298.5
+     - 313.1
+     - 34.8
    * - ``core_clk``
      - TT
-     - 247.1
-     - 254.0
-     - 261.8
-     - 14.7
+     - 218.3
+     - 226.1
+     - 232.5
+     - 14.2
    * - ``core_clk``
      - FF
-     - 197.8
-     - 204.6
-     - 215.8
-     - 18.0
+     - 181.6
+     - 184.9
+     - 190.8
+     - 9.2
    * - ``reg_clk``
      - SS
-     - 105.2
-     - 106.2
-     - 107.7
-     - 2.5
+     - 94.4
+     - 95.7
+     - 97.1
+     - 2.7
    * - ``reg_clk``
      - TT
-     - 78.6
-     - 79.5
-     - 80.9
-     - 2.2
+     - 70.4
+     - 71.8
+     - 73.1
+     - 2.7
    * - ``reg_clk``
      - FF
-     - 63.3
-     - 64.2
-     - 65.5
-     - 2.2
+     - 56.6
+     - 58.0
+     - 59.3
+     - 2.7
 
-The ``core_clk`` insertion delay is 4.6 ps shorter than the base's at SS
-(mean 340.2 against 344.8 ps), within the bound of 416.6 ps, so a chip
+The ``core_clk`` insertion delay is 40.0 ps shorter than the base's at SS
+(mean 298.5 against 338.5 ps), within the bound of 416.6 ps, so a chip
 tree balanced to the base must be balanced again for the derivative. The
-SRAM clock pins arrive 286.3 to 323.4 ps at SS and 180.5 to 198.1 ps at
-FF, before the registers.
+SRAM clock pins arrive 263.4 to 292.7 ps at SS and 168.9 to 183.0 ps at
+FF, before the latest register (run clock-tree-1).
 
 What else differs for chip integration:
 
@@ -641,9 +642,9 @@ limits (23,850 to 23,920 um2).
      - 0.81%
 
 The pins keep their order, edges and layers, so the matcher still abuts
-the north edge. The ``core_clk`` insertion delay is 311.1 ps at SS on
-average (320.6 ps at the latest register), against the low-power
-revision's 389.4 ps at the latest, so a chip tree balanced to another
+the north edge. The ``core_clk`` insertion delay is 325.8 ps at SS on
+average (348.1 ps at the latest register, run clock-tree-1), against the
+low-power revision's 351.3 ps at the latest, so a chip tree balanced to another
 revision must be balanced again for the derivative. The scan chains are
 the derivative's own, ordered by clock leaf: 1,642 flip-flops on chains 0
 to 2, 1,641 on chains 3 to 6 and 78 on chain 7.
@@ -684,7 +685,7 @@ so nothing was swapped, resized or moved, and the stage padded the four
 hold ends under its 3 ps margin with four hold buffers (0.01% of the
 derivative's 43,010 standard cells). Both revisions share the pins and
 their order, the die of 212.652 by 112.320 um, the macros and their
-places, the grid, the clock tree and its insertion delay (320.6 ps at the
+places, the grid, the clock tree and its insertion delay (348.1 ps at the
 latest register at SS), the scan chains, ``ID`` and the resets' rule: no
 order at power-up. A chip built with the derivative's LEF, pins and clock
 insertion takes the 1.0 GHz revision without change, apart from its

@@ -1,6 +1,72 @@
 Releases
 ========
 
+Release 1.10
+------------
+
+Release 1.10 brings every clock tree back within the specification's
+bounds. The routing stage now evens the routed tree out by threshold
+flavour, from the root down, and every configuration was laid out again
+(run clock-tree-1, ``runs/r030-clock-tree.rst``). From a clean checkout of
+commit 0bbbc58 with an empty build folder, ``make signoff`` with
+``--release`` gives SIGNOFF PASS in all ten configurations with ``release:
+true``, and every own check passes, the clock tree check among them; ``make
+handoff`` then wrote the hand-off folders of eight configurations. The
+derivative's two folders were not written: their views time the worst hold
+at SS 3.50 ps off sign-off, over the 3 ps bound, and stand in
+``signoff/pending`` (run release-1.10, ``runs/r031-release-1.10.rst``).
+
+What changed
+~~~~~~~~~~~~
+
+* The tree builder balanced the tree on estimated wires. Once routed and
+  extracted, its wire-heavy branches came early and the deeper gated
+  branches late, by up to 28.5 ps of register skew at FF against the
+  bound of 19 ps. The routing stage now moves clock buffers and gates one
+  threshold flavour at a time, judged by the early arrivals at FF and the
+  late ones at SS, and speeds the branches that clock SRAMs alone so that
+  no SRAM pin comes after the latest register (``flow/clock_even.tcl``).
+  Flavours share a footprint, so no wire moves, and the routed hold repair
+  follows it.
+* The low-power revisions and the derivative run the slower passes first,
+  with more room at SS, because their volume request registers, behind
+  SRAM gates of the fastest flavour, come last at FF and among the first
+  at SS.
+* The leaf-window pass that the compact derivative and the low-power
+  revision used is gone; the new stage does its work.
+* Register skew at FF is now 15.6 ps in the base family, 15.0 ps in the
+  tolerance revision, 9.2 ps in the compact pair, 15.7 ps in the
+  low-power revisions and 8.5 ps in the derivative, and the 1.1 GHz
+  revision's insertion delay 348.2 ps at SS against 363.6 ps (run
+  clock-tree-1).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The hand-off folders of the derivative and its 1.0 GHz revision were not
+  written. Their views time the worst hold at SS, from ``scan_in[6]``
+  into ``u_fill.c_disparity[6][3]``, at +4.48 ps against sign-off's
+  +7.98 ps, 3.50 ps apart over the hand-off check's 3 ps bound. The
+  hand-off constraints are written from all three corners at once, so
+  each port budget counts from the register nearest the mean arrival at
+  every corner, and sign-off, one corner at a time, picks another at SS
+  now that the derivative's evened tree spreads its registers over 40 ps
+  there. Both stand in ``signoff/pending``.
+* Hold at FF is thin in the base (+0.3 ps), and setup at SS in the
+  1.1 GHz revision (+5.3 ps) and the tolerance revision (+2.6 ps) (run
+  clock-tree-1).
+* The clock tree stage's steps and limits were read off the base's and
+  the low-power revision's routed trees; the project's clock tree check,
+  run on every configuration, is what judges them.
+* The figures in the integration notes, apart from the clock arrivals,
+  name the runs that made them, some of them before this release.
+* The bench does not show that the sixth ``reg_clk`` edge of the core
+  reset is needed, the crossing checks inside the design run on the RTL
+  only, and the power-up fix revision's own power-up run holds the core
+  reset for about 3 to 4 ``reg_clk`` edges (release 1.9).
+* The open points of release 1.8 below still hold, apart from its
+  figures.
+
 Release 1.9
 -----------
 

@@ -568,3 +568,21 @@ are placed standard cells, taps and macros excluded.
      - 53,003, 53,075, 53,075, 53,163, 53,438, 53,438, 51,323, 51,378,
        43,299, 43,311
      - `r030-clock-tree <r030-clock-tree.rst>`__
+   * - release-1.10
+     - 0bbbc58
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout with
+       an empty build folder: ten configurations PASS with every own
+       check, the clock tree check among them; ``make handoff`` wrote
+       eight folders, the derivative's two FAILED its timing comparison
+       (3.50 ps over 3 ps at SS); setup at SS in the order above
+     - +96.3, +54.4, +5.3, +2.6, +149.5, +149.5, +145.8, +117.9, +163.7,
+       +122.1
+     - 0
+     - +11.7, +11.7, +11.7, +10.8, +20.7, +20.7, +14.6, +14.6, +8.0, +8.0
+     - 0
+     - 0
+     - 8,032, 8,036, 8,036, 8,044, 8,118, 8,118, 7,748, 7,751, 6,741,
+       6,742
+     - 53,003, 53,075, 53,075, 53,163, 53,438, 53,438, 51,323, 51,378,
+       43,299, 43,311
+     - `r031-release-1.10 <r031-release-1.10.rst>`__
