@@ -212,11 +212,10 @@ the released project and the macro sizes. Its findings are K1 to K4.
      - medium
      - The tree starts from the base's tap recipe and aims at about 18 ps
        at FF. A register left on a leaf of its own joins its nearest
-       leaf, and on the routed wires leaves outside a 17 ps window of
-       early arrivals take a faster or slower flavour of their buffer.
-     - ``make clock-tree`` on the derivative: 20.7 ps at FF with the
-       base's recipe alone (run compact-r1), 19.8 ps with the folded
-       leaf (compact-r2), 16.4 ps with the window (compact-r3)
+       leaf, and the routed tree is evened out by threshold flavour from
+       the root down (specification, section Clock tree bounds).
+     - ``make clock-tree`` on the derivative, which ``make signoff``
+       runs: 9.2 ps at FF (run clock-tree-1)
    * - K4
      - The lock check fails in every configuration until the project
        holds a copy of the derivative's locked limits, and release 1.2's

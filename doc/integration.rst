@@ -22,10 +22,11 @@ writes the views of each revision into ``build/handoff/base``,
 ``build/handoff/ghz``, ``build/handoff/1100``,
 ``build/handoff/tolerance``, ``build/handoff/low_power`` and
 ``build/handoff/low_power_ghz``, those of the
-compact derivative into ``build/handoff/compact``, those of its
-power-up fix into ``build/handoff/compact_reset`` and those of the
-16-disparity derivative into ``build/handoff/d16`` and, for its 1.0 GHz
-revision, ``build/handoff/d16_ghz``. The README in each folder lists its files.
+compact derivative into ``build/handoff/compact`` and those of its
+power-up fix into ``build/handoff/compact_reset``. The README in each
+folder lists its files. Release 1.10 writes no folder for the
+16-disparity derivative or its 1.0 GHz revision: their views fail the
+hand-off timing comparison, as ``signoff/pending`` records.
 
 Outline and pins
 ----------------
@@ -168,8 +169,8 @@ The streams leave 40% of the core period to the outside, the register port
 all counted from the mean clock arrival. The hand-off folders hold the
 constraints of each mode with every budget resolved into numbers and a
 reference pin, so that you can time the block's netlist with its SPEF
-without this repository. In the three 1.0 GHz folders (``ghz``,
-``low_power_ghz`` and ``d16_ghz``) ``core_clk`` is timed at 1000 ps, and in the 1.1 GHz
+without this repository. In the two 1.0 GHz folders (``ghz`` and
+``low_power_ghz``) ``core_clk`` is timed at 1000 ps, and in the 1.1 GHz
 folder at 909.1 ps. The project's own
 constraints are in ``constraints/``:
 
@@ -192,94 +193,49 @@ Setup uncertainty stays at 31.25 ps in every revision.
 Figures by revision
 -------------------
 
+The README's table gives each configuration's setup and hold slack,
+cells or changed cells, die, SLVT share, power and static drop, all from
+sign-off in run release-1.10. The hold buffers that each layout carries
+come from the project's hold buffer report of the same run:
+
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Base, 960 MHz (closure-1)
-     - 1.0 GHz (eco-2)
-     - 1.1 GHz (eco1100-1)
-     - Tolerance, 960 MHz (tolerance-1)
-     - Compact, 960 MHz (compact-s13)
-     - Power-up fix, 960 MHz (reset-1)
-     - Low-power, 960 MHz (low-power-2)
-     - Low-power, 1.0 GHz (low-power-ghz-2)
-     - 16-disparity, 960 MHz (d16-1)
-     - 16-disparity, 1.0 GHz (d16-ghz-1)
-   * - Setup slack, SS, functional mode
-     - +113.1 ps
-     - +71.5 ps
-     - +5.6 ps
-     - +34.7 ps
-     - +145.6 ps
-     - +145.6 ps
-     - +111.0 ps
-     - +69.4 ps
-     - +117.5 ps
-     - +75.9 ps
-   * - Hold slack, worst corner (FF)
-     - +1.4 ps
-     - +2.0 ps
-     - +2.4 ps
-     - +2.2 ps
-     - +1.7 ps
-     - +1.7 ps
-     - +1.8 ps
-     - +1.7 ps
-     - +1.5 ps
-     - +1.8 ps
-   * - Power on the bench's workload, TT
-     - 111.8 mW
-     - 114.8 mW
-     - 122.0 mW
-     - 111.9 mW
-     - 112.5 mW
-     - 112.5 mW
-     - 94.1 mW
-     - 96.35 mW
-     - 74.3 mW
-     - 75.98 mW
-   * - Static drop, worst rail
-     - 1.07% (7.5 mV)
-     - 1.09% (7.7 mV)
-     - 1.16% (8.1 mV)
-     - 1.07% (7.5 mV)
-     - 1.15% (8.0 mV)
-     - 1.15% (8.0 mV)
-     - 1.01% (7.1 mV)
-     - 1.03% (7.2 mV)
-     - 0.81% (5.7 mV)
-     - 0.83% (5.8 mV)
-   * - Placed standard cells
-     - 52,729
-     - 52,795
-     - 52,796
-     - 53,101
-     - 53,687
-     - 53,687
-     - 50,855
-     - 50,867
-     - 43,010
-     - 43,014
-   * - Hold buffers
-     - 567
-     - 633
-     - 634
-     - 625
-     - 268
-     - 268
-     - 265
-     - 277
-     - 116
-     - 120
+   * - Configuration
+     - Hold buffers
+     - Share of the standard cells
+   * - ``sgm``
+     - 1,099
+     - 2.07%
+   * - ``sgm_ghz``
+     - 1,171
+     - 2.21%
+   * - ``sgm_1100``
+     - 1,171
+     - 2.21%
+   * - ``sgm_tolerance``
+     - 1,164
+     - 2.19%
+   * - ``sgm_compact`` and ``sgm_compact_reset``
+     - 856
+     - 1.60%
+   * - ``sgm_low_power``
+     - 428
+     - 0.83%
+   * - ``sgm_low_power_ghz``
+     - 483
+     - 0.94%
+   * - ``sgm_d16``
+     - 228
+     - 0.53%
+   * - ``sgm_d16_ghz``
+     - 240
+     - 0.55%
 
 Power and drop rest on the SRAMs' typical-only views and on the power that
-the specification assigns to them, so they are estimates. The 1.1 GHz power
-was measured again in run tolerance-1, once the workload ran at 909.1 ps
-instead of 910 ps (121.9 mW before). Both low-power revisions take their
-power from the bench's workload run, the 1.0 GHz one at 1.0 ns; run
-low-power-1, with the power recovery stage that the revision no longer
-has, measured 94.1 mW and 1,000 hold buffers.
+the specification assigns to them, so they are estimates. Each
+configuration's power comes from the bench's workload run at its own
+core period.
 
 SRAM timing
 -----------
@@ -290,12 +246,10 @@ both), and every figure on a path that touches an SRAM is an estimate. No
 SRAM pin reaches a block pin, so the chip's own timing never crosses an
 SRAM. What the estimate leaves to the chip is the block as a whole: if the
 SRAMs' real views are slower than the derated ones, the block's internal
-setup slack (113 ps at 960 MHz, 72 ps at 1.0 GHz, 6 ps at 1.1 GHz, 35 ps in
-the tolerance revision, 146 ps in the compact derivative, 111 ps in the
-low-power revision, 69 ps in its 1.0 GHz revision, 118 ps in the
-16-disparity derivative and 76 ps in its 1.0 GHz revision) is what absorbs it, and the block must be timed again
-with those views. The 1.1 GHz
-revision has almost none of that room left.
+setup slack at SS (the README's table) is what absorbs it, and the block
+must be timed again with those views. The tolerance revision, at +2.6 ps,
+and the 1.1 GHz revision, at +5.3 ps, have almost none of that room left
+(run release-1.10); every other configuration keeps more than 50 ps.
 
 Test
 ----
@@ -310,10 +264,10 @@ high and both resets high while shifting.
    * - Chain
      - Clock
      - Flip-flops
-   * - 0 and 1
+   * - 0 to 4
      - ``core_clk``
      - 1,820 each
-   * - 2 to 6
+   * - 5 and 6
      - ``core_clk``
      - 1,819 each
    * - 7
@@ -329,10 +283,11 @@ chain list in each hand-off folder gives chain, clock, position, flip-flop
 and the inversion between that position and the previous one (1 at every
 position). The 1.0 GHz and 1.1 GHz revisions have the same chains as the
 base. The tolerance revision adds one flip-flop to each of two chains of
-1,819, which then hold 1,820 like chains 0 and 1, and its chain list names
+1,819, which then hold 1,820 like chains 0 to 4, and its chain list names
 the two. The low-power revision has chains of its own, ordered by clock
-leaf: its five more flip-flops (the slots' ``read_done``) make chains 0 to
-6 hold 1,820 each. Its 1.0 GHz revision has the same chains.
+leaf: with its five more flip-flops (the slots' ``read_done``), chains 0
+to 2 hold 1,821 each and chains 3 to 6 1,820. Its 1.0 GHz revision has the
+same chains.
 
 Telling the revisions apart
 ---------------------------
@@ -402,29 +357,28 @@ The 1.0 GHz revision
 --------------------
 
 The ECO stage ``eco/ghz.tcl`` runs on the base's routed database and only
-adds cells. At 1000 ps the base meets setup by 64.9 ps on the flow's timing,
-so no cell was resized, swapped or moved, and the stage pads the hold ends
-under its 3 ps margin with 66 hold buffers (0.13% of the standard cells,
-run eco-2). Ports, pins, outline, grid, clock tree and every register are
-those of the base, as the sign-off's frozen check confirms, and the change
-list in the 1.0 GHz folder names every added cell with its place. A chip
-built with the base's LEF, pins and clock insertion takes the 1.0 GHz
-revision without change, apart from its timing views and GDS.
+adds cells. At 1000 ps the base meets setup by 54.0 ps on the flow's timing,
+so no cell was resized, swapped or moved, and the stage pads the 65 hold
+ends under its 3 ps margin with 72 hold buffers (0.14% of the standard
+cells, run release-1.10). Ports, pins, outline, grid, clock tree and every
+register are those of the base, as the sign-off's frozen check confirms,
+and the change list in the 1.0 GHz folder names every added cell with its
+place. A chip built with the base's LEF, pins and clock insertion takes
+the 1.0 GHz revision without change, apart from its timing views and GDS.
 
 The 1.1 GHz revision
 --------------------
 
 The ECO stage ``eco/sgm_1100.tcl`` runs the same steps as the 1.0 GHz one at
-909.1 ps. There the base missed setup at 15 ends, by 26 ps at worst, mostly
-in the path units' recursion. The stage swapped 23 cells on the paths that
-those ends share to a faster threshold flavour of the same footprint (21 to
-LVT, 2 to SLVT), which keeps their place and wires, and padded hold with 67
-buffers: 90 changed cells, 0.17% (run eco1100-1, ``runs/r009-sgm-1100.rst``).
-Nothing was resized or moved. As for the 1.0 GHz revision, the chip takes it
-with the base's LEF, pins and clock insertion; only its timing views and GDS
-differ. Its worst setup slack at SS is +5.6 ps, inside the block; its
-worst output path keeps +140.4 ps within the 60% of the period that its
-budget leaves the block.
+909.1 ps. There the base missed setup at 54 ends on the flow's timing, by
+36.9 ps at worst, in the path units' recursion and the winner-take-all
+unit. The stage swapped 36 cells on the paths that those ends share to a
+faster threshold flavour of the same footprint (25 to LVT, 11 to SLVT),
+which keeps their place and wires, and padded hold with 72 buffers: 108
+changed cells, 0.20% (run release-1.10). Nothing was resized or moved. As
+for the 1.0 GHz revision, the chip takes it with the base's LEF, pins and
+clock insertion; only its timing views and GDS differ. Its setup margin
+at SS is thin, as section SRAM timing says.
 
 The 1.0 GHz low-power revision
 ------------------------------
@@ -433,16 +387,15 @@ The 1.0 GHz low-power revision
 ``eco/sgm_low_power_ghz.tcl`` runs the base's timing ECO steps on the
 low-power revision's routed database, with the clock tree, its SRAM clock
 gates and their trunk pads held. At 1000 ps the revision already met setup
-by 68.7 ps on the flow's timing, so nothing was swapped, resized or moved
-for setup, and the stage padded the 11 hold ends under its 3 ps margin with
-12 hold buffers (0.02% of the revision's standard cells, run
-low-power-ghz-2, ``runs/r021-sgm-low-power-ghz.rst``), one of which it
-moved to LVT to keep the slew limit on its 41 um wire. Ports, pins,
-outline, grid, clock tree and every register are those of the 960 MHz
-low-power layout, as sign-off's frozen check confirms, so a chip built
-with the low-power revision's LEF, pins and clock insertion takes it
-without change, apart from its timing views and GDS. Its scan chains are
-the low-power revision's, and it needs the power-up order of the resets.
+by 117.8 ps on the flow's timing, so nothing was swapped, resized or moved
+for setup, and the stage padded the 50 hold ends under its 3 ps margin with
+55 hold buffers (0.11% of the revision's standard cells, run
+release-1.10). Ports, pins, outline, grid, clock tree and every register
+are those of the 960 MHz low-power layout, as sign-off's frozen check
+confirms, so a chip built with the low-power revision's LEF, pins and
+clock insertion takes it without change, apart from its timing views and
+GDS. Its scan chains are the low-power revision's, and it needs the
+power-up order of the resets.
 
 The tolerance revision
 ----------------------
@@ -473,11 +426,10 @@ that needs the area back. Its function, registers and ``ID`` (revision
 0x01) are the base's, and it runs ``core_clk`` at 960 MHz with the base's
 constraints, budgets and drivers. It is a layout of its own, not an ECO, so
 its GDS, LEF, netlist, timing views, clock insertion and scan chains are
-its own (run compact-s13, ``runs/r015-sgm-compact-spares.rst``, which
-replaced compact-r3 of release 1.3). The power-up fix revision
-(``sgm_compact_reset``) is a metal-only ECO of it: the same cells in the
-same places, the same pins, tree and chains, and new wires on M2 to M4 (run
-reset-1, ``runs/r016-sgm-compact-reset.rst``).
+its own (laid out in run clock-tree-1 and signed off in run
+release-1.10). The power-up fix revision (``sgm_compact_reset``) is a
+metal-only ECO of it: the same cells in the same places, the same pins,
+tree and chains, and new wires on M2 to M4.
 
 .. list-table::
    :header-rows: 1
@@ -491,9 +443,6 @@ reset-1, ``runs/r016-sgm-compact-reset.rst``).
    * - Core, 2.16 um inside the die
      - 256.014 by 129.600 um
      - 229.014 by 116.640 um
-   * - Utilization, routed
-     - 53.2%
-     - 66.5%
    * - ``cin_*`` on the north edge, west half
      - 4.33 to 125.87 um, 1.08 um apart
      - 4.33 to 112.33 um, 0.96 um apart
@@ -509,7 +458,7 @@ the matcher still abuts the north edge; only their positions scale with
 the edges. Supplies are on the M9 straps as in the base, and the power
 grid is the base's on the smaller core.
 
-Clock arrivals of the derivative (run compact-s13), from ``make
+Clock arrivals of the derivative (run clock-tree-1), from ``make
 clock-tree`` on its sign-off parasitics, midway between early and late
 (both modes give the same, and the power-up fix revision keeps the tree):
 
@@ -563,21 +512,18 @@ The ``core_clk`` insertion delay is 40.0 ps shorter than the base's at SS
 (mean 298.5 against 338.5 ps), within the bound of 416.6 ps, so a chip
 tree balanced to the base must be balanced again for the derivative. The
 SRAM clock pins arrive 263.4 to 292.7 ps at SS and 168.9 to 183.0 ps at
-FF, before the latest register (run clock-tree-1).
+FF, before the latest register.
 
 What else differs for chip integration:
 
 - The scan chains are stitched from the derivative's placement and
-  ordered by clock leaf, and hold its spare flip-flops (1,839, then six
-  of 1,838 on ``core_clk`` and 84 on ``reg_clk``): use the chain list in
-  ``build/handoff/compact`` or ``build/handoff/compact_reset``.
+  ordered by clock leaf, and hold its spare flip-flops (1,839 on each of
+  the seven ``core_clk`` chains and 84 on ``reg_clk``): use the chain
+  list in ``build/handoff/compact`` or ``build/handoff/compact_reset``.
 - The derivative carries 61 spare groups (870 cells), listed by name
-  (``spare_*``); the power-up fix revision uses 17 of them.
-- Hold at FF is +1.7 ps against the base's +1.4 ps, and setup at SS
-  +145.6 ps against +113.1 ps.
-- Power on the bench's workload is 112.5 mW against 111.8 mW, and the
-  worst static drop 1.15% (8.0 mV) against 1.07%, on a grid with the
-  base's pitches.
+  (``spare_*``); the power-up fix revision uses 14 cells of 5 of them.
+- Its utilization, timing, power and static drop stand in the README's
+  table beside the base's; its grid has the base's pitches.
 - Firmware cannot tell the derivative from the base: both read revision
   0x01 in ``ID`` and behave alike.
 
@@ -596,13 +542,14 @@ base's, ``ID`` reads 0x5347_0310, and the resets may be released in any
 order at power-up. Event pairs with a disparity of 16 or more are ignored,
 as pairs at or above ``DISPARITIES`` are in every revision.
 
-The derivative is signed off with ``--release`` (run d16-2,
-``runs/r024-sgm-d16-release.rst``, and run release-1.7), and its views are
-in ``build/handoff/d16`` under the top's name: ``quartzite_sgm_d16.gds``,
-``.lef``, ``.v``, ``.def`` and ``.spef``, Liberty at SS, TT and FF, and
-constraints by mode. The layout is that of its first pass (run d16-1,
-``runs/r023-sgm-d16.rst``), and its die is the die-area goal of its
-limits (23,850 to 23,920 um2).
+The derivative's layout is that of run clock-tree-1, signed off with
+``--release`` in run release-1.10, and its die is the die-area goal of its
+limits (23,850 to 23,920 um2). Its views are named after the top:
+``quartzite_sgm_d16.gds``, ``.lef``, ``.v``, ``.def`` and ``.spef``,
+Liberty at SS, TT and FF, and constraints by mode. Release 1.10 writes no
+hand-off folder for it or for its 1.0 GHz revision, since their views
+fail the hand-off timing comparison; ``signoff/pending`` gives the
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -631,23 +578,15 @@ limits (23,850 to 23,920 um2).
    * - SRAM power that the grid carries
      - 4 mW a volume SRAM, 2 mW a row buffer, 38 mW in all
      - 4 mW a volume SRAM, 2 mW a row buffer, 32 mW in all
-   * - Standard cells, placed and routed
-     - 52,729
-     - 43,010
-   * - Power on the bench's workload, TT
-     - 111.8 mW
-     - 74.3 mW
-   * - Static drop, worst rail
-     - 1.07%
-     - 0.81%
 
 The pins keep their order, edges and layers, so the matcher still abuts
-the north edge. The ``core_clk`` insertion delay is 325.8 ps at SS on
+the north edge. Its standard cells, power and static drop stand in the
+README's table beside the base's. The ``core_clk`` insertion delay is 325.8 ps at SS on
 average (348.1 ps at the latest register, run clock-tree-1), against the
 low-power revision's 351.3 ps at the latest, so a chip tree balanced to another
 revision must be balanced again for the derivative. The scan chains are
 the derivative's own, ordered by clock leaf: 1,642 flip-flops on chains 0
-to 2, 1,641 on chains 3 to 6 and 78 on chain 7.
+to 3, 1,641 on chains 4 to 6 and 78 on chain 7.
 
 The supplies are ``VDD`` and ``VSS`` on the M9 straps, as in every
 revision, and signals stay on M2 to M7. Sign-off's drop analysis draws
@@ -671,24 +610,23 @@ them at:
      - Run
    * - ``sgm_d16``
      - 960 MHz (1041.6 ps)
-     - ``build/handoff/d16``
-     - d16-1, signed off in d16-2
+     - None in release 1.10 (``signoff/pending``)
+     - clock-tree-1, signed off in release-1.10
    * - ``sgm_d16_ghz``
      - 1.0 GHz (1000 ps)
-     - ``build/handoff/d16_ghz``
-     - d16-ghz-1
+     - None in release 1.10 (``signoff/pending``)
+     - clock-tree-1, signed off in release-1.10
 
 ``sgm_d16_ghz`` is a timing ECO of the derivative's routed database
-(``eco/sgm_d16_ghz.tcl``, run d16-ghz-1, ``runs/r026-sgm-d16-ghz.rst``). At
-1000 ps the derivative already met setup by 75.2 ps on the flow's timing,
-so nothing was swapped, resized or moved, and the stage padded the four
-hold ends under its 3 ps margin with four hold buffers (0.01% of the
-derivative's 43,010 standard cells). Both revisions share the pins and
-their order, the die of 212.652 by 112.320 um, the macros and their
-places, the grid, the clock tree and its insertion delay (348.1 ps at the
-latest register at SS), the scan chains, ``ID`` and the resets' rule: no
-order at power-up. A chip built with the derivative's LEF, pins and clock
-insertion takes the 1.0 GHz revision without change, apart from its
-timing views and GDS. At 1.0 GHz it draws 75.98 mW on the bench's
-workload, against 74.3 mW at 960 MHz; the SRAM power that the grid
-carries stays 32 mW.
+(``eco/sgm_d16_ghz.tcl``). At 1000 ps the derivative already met setup by
+121.6 ps on the flow's timing, so nothing was swapped, resized or moved,
+and the stage padded the 12 hold ends under its 3 ps margin with 12 hold
+buffers (0.03% of the derivative's 43,299 standard cells, run
+release-1.10). Both revisions share the pins and their order, the die of
+212.652 by 112.320 um, the macros and their places, the grid, the clock
+tree and its insertion delay, the scan chains, ``ID`` and the resets'
+rule: no order at power-up. A chip built with the derivative's LEF, pins
+and clock insertion takes the 1.0 GHz revision without change, apart from
+its timing views and GDS. Its power on the bench's workload at 1.0 GHz
+stands in the README's table; the SRAM power that the grid carries stays
+32 mW.

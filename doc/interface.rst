@@ -494,5 +494,4 @@ netlist, is ``build/eco-tolerance/scan_chains.txt`` and the chain list in
 its hand-off folder. The compact derivative carries spare scan flip-flops
 on its chains (six of them on chain 7), and orders each chain by clock
 leaf, so its list (``build/compact/scan_chains.txt``) differs from the
-base's. The power-up fix revision keeps the derivative's chains, two of
-whose spare flip-flops form its new synchronizer.
+base's. The power-up fix revision keeps the derivative's chains.

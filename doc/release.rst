@@ -58,8 +58,6 @@ What stays open
 * The clock tree stage's steps and limits were read off the base's and
   the low-power revision's routed trees; the project's clock tree check,
   run on every configuration, is what judges them.
-* The figures in the integration notes, apart from the clock arrivals,
-  name the runs that made them, some of them before this release.
 * The bench does not show that the sixth ``reg_clk`` edge of the core
   reset is needed, the crossing checks inside the design run on the RTL
   only, and the power-up fix revision's own power-up run holds the core

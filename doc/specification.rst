@@ -666,7 +666,7 @@ an ungated register of its clock gets no flip-flops: 15 of the 61 groups.
 Spare flip-flops join their clock's chains, with the scan enable on
 ``scan_en`` and only D tied.
 
-The 61 groups hold 870 cells, 1.6% of the 53,687 standard cells and
+The 61 groups hold 870 cells, 1.6% of the 53,438 standard cells and
 102 um2, 1.3% of the cell area. That is more than the 400 cells the plan
 expected, since the 20 um grid over 26,700 um2 of core gives about 60
 points and a group is 15 cells.
@@ -682,7 +682,7 @@ in the order of their flip-flops' mean position on the chain, and each
 leaf's flip-flops keep their order. Consecutive flip-flops then share a
 leaf, and its arrival, wherever the chain holds more than one flip-flop
 of that leaf. Chains stay in one clock domain and balanced per clock
-(1,838 to 1,839 flip-flops on ``core_clk``, 84 on ``reg_clk``), may cross
+(1,839 flip-flops on each ``core_clk`` chain, 84 on ``reg_clk``), may cross
 from one clock gate's leaves to another's, because ``scan_en`` opens
 every gate in shift, and never end on a synchronizer's first stage.
 Along the chains, 6,567 changes of leaf fell to 617, and the hold buffers
@@ -835,11 +835,11 @@ more than a tenth of its SRAMs' data inputs miss hold at FF, and where the
 level above leads too far it goes back to that level behind LVT clock
 buffers (``BUFx4_ASAP7_75t_L``, the register tree's flavour), one more each
 round until it no longer leads too far, at most four. The volume SRAMs so
-come 24 to 34 ps before the request flip-flops that feed them at FF, and
-the revision needs 265 hold buffers where the base needs 567 (run
-low-power-2). On the routed wires, up to three passes of leaf flavours hold
-the registers' early arrivals at FF in a 17 ps window. The chains are
-ordered by clock leaf, as in the compact derivative.
+come before the request flip-flops that feed them at FF, and the revision
+needs 428 hold buffers where the base needs 1,099 (run release-1.10). The
+routed tree is evened out by threshold flavour as section Clock tree
+bounds describes. The chains are ordered by clock leaf, as in the compact
+derivative.
 
 The revision has no power recovery stage. Run low-power-1 had one after
 routing, which moved 3,779 cells to a slower flavour or a smaller drive,
@@ -924,9 +924,9 @@ winner-take-all unit grows, because at 16 disparities it checks the right
 pixels 0 to 16 of each row. The first synthesis gave 39,620 cells against
 the low-power revision's 46,396, and placement 42,030 standard cells and
 3,766 taps (run d16-1). Placed, routed and repaired, the derivative has
-43,010 standard cells. That is about 7% under the plan's estimate of 46,000
-cells, which this section replaces, and well inside the ceiling of
-92,000.
+43,299 standard cells (run release-1.10). That is about 6% under the
+plan's estimate of 46,000 cells, which this section replaces, and well
+inside the ceiling of 92,000.
 
 Outline
 ~~~~~~~
@@ -1054,7 +1054,7 @@ under the same top ``quartzite_sgm_d16``. It is the base's timing ECO stage
 (``eco/timing_eco.tcl``, called by ``eco/sgm_d16_ghz.tcl`` with the
 derivative's settings) on the derivative's routed database: sizing,
 buffering and flavour swaps, with the clock tree's cells, the SRAM clock
-gates and the trunk pads held, and at most 3% of the derivative's 43,010
+gates and the trunk pads held, and at most 3% of the derivative's 43,299
 standard cells added, resized or moved. Its function, pins, pin order,
 outline, die, macros, grid and clock tree are those of the 960 MHz
 derivative, which sign-off holds by its [frozen] table, and it keeps the
