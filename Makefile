@@ -608,11 +608,14 @@ $(HANDOFF_TARGETS): handoff-%:
 	@python3 scripts/handoff_manifest.py $(HANDOFF_NEW) $(handoff_signoff) --check-only
 
 	@while IFS=$$'\t' read -r mode files variables; do \
-	    echo "handoff: $$mode constraints from $$files, log in $(HANDOFF_LOGS)/constraints_$$mode.log"; \
-	    env $$variables VIEW_MODE=$$mode VIEW_SDC="$$files" $(handoff_session) > $(HANDOFF_LOGS)/constraints_$$mode.log 2>&1 \
-	        || { tail -n 5 $(HANDOFF_LOGS)/constraints_$$mode.log; echo "handoff: the $$mode constraints failed"; exit 1; }; \
-	    python3 scripts/handoff_sdc.py $(HANDOFF_LOGS)/written_$$mode.sdc --source $$files --label "$($*_LABEL)" \
-	        -o $(HANDOFF_NEW)/$(TOP)_$$mode.sdc; \
+	    for corner in $(VIEW_CORNERS); do \
+	        log=$(HANDOFF_LOGS)/constraints_$${mode}_$$corner.log; \
+	        echo "handoff: $$mode constraints at $$corner from $$files, log in $$log"; \
+	        env $$variables VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEW_SDC="$$files" $(handoff_session) > $$log 2>&1 \
+	            || { tail -n 5 $$log; echo "handoff: the $$mode constraints at $$corner failed"; exit 1; }; \
+	        python3 scripts/handoff_sdc.py $(HANDOFF_LOGS)/written_$${mode}_$$corner.sdc --source $$files \
+	            --label "$($*_LABEL)" --corner $$corner -o $(HANDOFF_NEW)/$(TOP)_$${mode}_$$corner.sdc || exit 1; \
+	    done; \
 	done < $(HANDOFF_LOGS)/modes.tsv
 
 	@IFS=$$'\t' read -r mode files variables < $(HANDOFF_LOGS)/modes.tsv; \
@@ -629,7 +632,7 @@ $(HANDOFF_TARGETS): handoff-%:
 	python3 scripts/handoff_chains.py $(HANDOFF_NEW)/scan_chains.txt --netlist $(HANDOFF_NEW)/$(TOP).v --top $(TOP) \
 	    --clocks $(SCAN_CHAINS) | tee $(HANDOFF_NEW)/checks/scan_chains.txt
 	python3 scripts/handoff_timing.py $(HANDOFF_NEW) --report $($*_SIGNOFF)/report.json --liberty $(HANDOFF_LOGS)/liberty \
-	    --modes $$(cut -f1 $(HANDOFF_LOGS)/modes.tsv) --top $(TOP) --bound $(HANDOFF_TIMING_BOUND_PS) \
+	    --modes $$(cut -f1 $(HANDOFF_LOGS)/modes.tsv) --corners $(VIEW_CORNERS) --top $(TOP) --bound $(HANDOFF_TIMING_BOUND_PS) \
 	    --work $(HANDOFF_LOGS)/timing --table $(HANDOFF_NEW)/checks/timing.tsv -- $(HANDOFF_TIMER) \
 	    | tee $(HANDOFF_NEW)/checks/timing.txt
 	python3 scripts/handoff_manifest.py $(HANDOFF_NEW) $(handoff_signoff) --timing $(HANDOFF_NEW)/checks/timing.tsv

@@ -6,17 +6,17 @@ file mkdir $out $work
 source [file join [file dirname [info script]] settings.tcl]
 set_thread_count 4
 
-# Pick the views of this session
-# A timing model is written at one corner a session, because with several corners loaded
-# the fast view takes the slow clock-to-output. The constraints of a mode are written from
-# all three corners at once, so that each port budget counts from the register nearest the
-# mean clock arrival at every corner.
+# Pick the view of this session
+# Every view is written with one corner loaded, as sign-off times one corner a session.
+# With several corners loaded, the fast timing model takes the slow clock-to-output, and a
+# port budget counts from the register that is nearest the mean clock arrival at all
+# corners together rather than at this one. A session writes either the constraints of
+# one mode at this corner, or the functional timing model and, at SS, the abstract.
+set view_corner $::env(VIEW_CORNER)
 if {[info exists ::env(VIEW_MODE)]} {
     set mode $::env(VIEW_MODE)
-    set view_corners {ss tt ff}
 } else {
     set mode func
-    set view_corners [list $::env(VIEW_CORNER)]
     set views_without_drivers 1
 }
 
@@ -44,32 +44,27 @@ proc without_gate_condition {file folder} {
 # A SEQ file that the settings already give as a copy is traced back to the kit by name.
 set kit_dir $platform_dir/lib/NLDM
 file mkdir $work/liberty
-foreach corner $view_corners {
-    set kit_files {}
-    set timed_files {}
-    foreach file $liberty($corner) {
-        set kit_file [file join $kit_dir [file tail $file]]
-        if {![file exists $kit_file]} {
-            error "$file has no counterpart in $kit_dir"
-        }
-        lappend kit_files $kit_file
-        lappend timed_files [without_gate_condition $kit_file $work/liberty]
+set kit_files {}
+set timed_files {}
+foreach file $liberty($view_corner) {
+    set kit_file [file join $kit_dir [file tail $file]]
+    if {![file exists $kit_file]} {
+        error "$file has no counterpart in $kit_dir"
     }
-    set timed($corner) $timed_files
-    if {[info exists ::env(VIEW_MODE)]} {
-        foreach {name files} [list kit $kit_files signoff $timed_files] {
-            set channel [open $work/liberty/${name}_$corner.txt w]
-            puts $channel [join $files "\n"]
-            close $channel
-        }
+    lappend kit_files $kit_file
+    lappend timed_files [without_gate_condition $kit_file $work/liberty]
+}
+if {[info exists ::env(VIEW_MODE)]} {
+    foreach {name files} [list kit $kit_files signoff $timed_files] {
+        set channel [open $work/liberty/${name}_$view_corner.txt w]
+        puts $channel [join $files "\n"]
+        close $channel
     }
 }
 
 # Read the signed-off layout
-foreach corner $view_corners {
-    foreach file $timed($corner) {
-        read_liberty $file
-    }
+foreach file $timed_files {
+    read_liberty $file
 }
 read_lef $tech_lef
 foreach file [concat $cell_lefs $macro_lefs] {
@@ -81,38 +76,20 @@ read_def $::env(VIEW_DEF)
 # The port budgets find their reference register from the wires, and a load set after the
 # parasitics is timed wrongly until they are read again, so the parasitics are read on
 # both sides of the constraints.
-if {[llength $view_corners] > 1} {
-    set_mode $mode
-    foreach corner $view_corners {
-        define_scene ${mode}_$corner -mode $mode -liberty $timed($corner)
-    }
-}
-proc read_parasitics {} {
-    if {[llength $::view_corners] == 1} {
-        read_spef $::env(VIEW_SPEF)
-        return
-    }
-    foreach corner $::view_corners {
-        read_spef -corner ${::mode}_$corner $::env(VIEW_SPEF)
-    }
-}
-read_parasitics
+read_spef $::env(VIEW_SPEF)
 set clock_tree_built 1
 foreach file $::env(VIEW_SDC) {
     read_sdc $file
 }
 set_propagated_clock [all_clocks]
-read_parasitics
+read_spef $::env(VIEW_SPEF)
 
 # Write the constraints with every budget as a number, or the timing model and abstract
 if {[info exists ::env(VIEW_MODE)]} {
-    foreach corner $view_corners {
-        puts [format "Timing of %s at %s: setup %.1f ps, hold %.1f ps" $mode $corner \
-                  [worst_slack -max -scene ${mode}_$corner] [worst_slack -min -scene ${mode}_$corner]]
-    }
-    write_sdc -mode $mode -digits 4 $work/written_$mode.sdc
+    puts [format "Timing of %s at %s: setup %.1f ps, hold %.1f ps" $mode $view_corner \
+              [worst_slack -max] [worst_slack -min]]
+    write_sdc -digits 4 $work/written_${mode}_$view_corner.sdc
 } else {
-    set view_corner [lindex $view_corners 0]
     write_timing_model -library_name ${design_top}_$view_corner -cell_name $design_top \
         $out/${design_top}_$view_corner.lib
     if {$view_corner eq "ss"} {

@@ -193,7 +193,7 @@ def main():
     written = datetime.datetime.fromtimestamp(args.report.stat().st_mtime, datetime.timezone.utc)
     run = f"{report.get('name')} (signoff {report.get('version')}), report.json written {written:%Y-%m-%d %H:%M} UTC"
     periods = dict(re.findall(r"create_clock -name (\S+) -period ([\d.]+)",
-                              (folder / f"{args.top}_func.sdc").read_text()))
+                              (folder / f"{args.top}_func_ss.sdc").read_text()))
     size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", (folder / f"{args.top}.lef").read_text())
     chains = {}
     for line in (folder / "scan_chains.txt").read_text().splitlines()[1:]:
@@ -229,8 +229,10 @@ def main():
         (f"``{top}.spef``", "Parasitics that sign-off timed, for every corner"),
         (f"``{top}_ss.lib``, ``{top}_tt.lib``, ``{top}_ff.lib``",
          "Timing models of the functional mode at SS, TT and FF"),
-        (f"``{top}_func.sdc``", "Constraints of the functional mode, ``scan_en`` = ``scan_mode`` = 0"),
-        (f"``{top}_shift.sdc``", "Constraints of the scan shift mode, ``scan_en`` = ``scan_mode`` = 1"),
+        (f"``{top}_func_ss.sdc``, ``{top}_func_tt.sdc``, ``{top}_func_ff.sdc``",
+         "Constraints of the functional mode at SS, TT and FF, ``scan_en`` = ``scan_mode`` = 0"),
+        (f"``{top}_shift_ss.sdc``, ``{top}_shift_tt.sdc``, ``{top}_shift_ff.sdc``",
+         "Constraints of the scan shift mode at SS, TT and FF, ``scan_en`` = ``scan_mode`` = 1"),
         ("``scan_chains.txt``", "Scan chains, one line a flip-flop"),
         ("``signoff/summary.txt``", "Check summary and verdict of the sign-off run"),
         ("``signoff/report.json``", "Sign-off report with every figure and item"),
@@ -279,15 +281,17 @@ def main():
         table(("Clock", "Period"), clock_rows),
         "Timing\n------",
         "Read the kit's Liberty for one corner, that is the NLDM views of the RVT, LVT and SLVT cells and "
-        "of the two SRAMs, then the netlist, the constraints of one mode and the SPEF. Read the cell views "
+        "of the two SRAMs, then the netlist, the constraints of one mode at that corner and the SPEF. Read "
+        "the cell views "
         "before the SRAM views, because the first library sets the units and the SRAM views are in ns, "
         "while the constraints give ps and fF. The constraints need no other file and set no variable. "
         "The fill and tap cells of the netlist have no timing view and connect to no signal.",
         "ASAP7 has one set of extraction rules, and sign-off times the SS, TT and FF corners on one "
         "extraction, so the single SPEF serves every corner.",
         "Each port budget counts from the clock arrival at a reference register (``-reference_pin``), "
-        "the one nearest the mean arrival at the registers, so the budgets follow the clock tree at "
-        "every corner.",
+        "the one nearest the mean arrival at the registers at that corner, so the budgets follow the "
+        "clock tree. The register may differ from corner to corner, so each corner has constraints of "
+        "its own, written in a session that loaded that corner alone, as sign-off times it.",
         "Timers differ in the clock arrival that they take at a reference register. The fresh session "
         "used OpenSTA, which reads it as sign-off does. A timer that takes the early arrival there, with "
         "pessimism removal, reads every port path lower by about the early to late spread of the clock "

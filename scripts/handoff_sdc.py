@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Stand-alone constraints of one mode, from the timer's write_sdc and the project's SDC"""
+"""Stand-alone constraints of one mode at one corner, from the timer's write_sdc and the project's SDC"""
 
 import argparse
 import itertools
@@ -104,6 +104,7 @@ def main():
     parser.add_argument("written", type=Path, help="SDC from write_sdc")
     parser.add_argument("--source", type=Path, nargs="+", required=True, help="the mode's SDC files in the project")
     parser.add_argument("--label", default="", help="revision named in the title")
+    parser.add_argument("--corner", required=True, help="the corner that the session loaded, such as ss")
     parser.add_argument("-o", "--output", type=Path, required=True)
     args = parser.parse_args()
 
@@ -113,6 +114,7 @@ def main():
     title = files[0].read_text().splitlines()[0].lstrip("# ").strip()
     if args.label:
         title += f", {args.label}"
+    title += f", {args.corner.upper()} corner"
 
     # Sort the written commands into groups
     grouped = {name: [] for name in ("design", "clocks", "budgets", "exceptions", "derates", "ports", "rules")}
@@ -168,7 +170,7 @@ def main():
              "\n# Clocks\n", *grouped["clocks"],
              "\n# Port budgets\n",
              "# Each budget counts from the clock arrival at its reference register, the one nearest\n",
-             "# the mean arrival at the block's registers at every corner.\n",
+             f"# the mean arrival at the block's registers at {args.corner.upper()}. Other corners have files of their own.\n",
              *grouped["budgets"],
              *exceptions,
              "\n# Derates\n", *grouped["derates"],

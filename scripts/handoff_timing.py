@@ -8,7 +8,6 @@ import subprocess
 import sys
 from pathlib import Path
 
-CORNERS = ("ss", "tt", "ff")
 ENDPOINT = re.compile(r"^(\S+)(?: \(([^)]*)\))?\s+-?[\d.]+\s+-?[\d.]+\s+(-?[\d.]+) \((?:MET|VIOLATED)\)\s*$")
 SESSION = """\
 foreach file {{{libraries}}} {{
@@ -42,19 +41,25 @@ def worst_ends(path):
     return worst, len(ends)
 
 
-def session(command, work, libraries, folder, mode, top):
+def constraints_file(folder, top, mode, corner):
+    """The folder's constraints of one mode at one corner"""
+    return folder / f"{top}_{mode}_{corner}.sdc"
+
+
+def session(command, work, libraries, folder, mode, corner, top):
     """Run one session, giving the worst setup and hold slack by kind of end"""
     work.mkdir(parents=True, exist_ok=True)
     script = work / "session.tcl"
+    constraints = constraints_file(folder, top, mode, corner)
     script.write_text(SESSION.format(
         libraries=" ".join(str(file) for file in libraries), netlist=folder / f"{top}.v", top=top,
-        constraints=folder / f"{top}_{mode}.sdc", parasitics=folder / f"{top}.spef", work=work.resolve()))
+        constraints=constraints, parasitics=folder / f"{top}.spef", work=work.resolve()))
     log = work / "session.log"
     with log.open("w") as channel:
         result = subprocess.run(f"{command} {script}", shell=True, stdout=channel, stderr=subprocess.STDOUT)
     text = log.read_text()
     problems = [line for line in text.splitlines()
-                if re.search(r"\berror\b", line, re.I) or (f"{top}_{mode}.sdc" in line and "warning" in line.lower())]
+                if re.search(r"\berror\b", line, re.I) or (constraints.name in line and "warning" in line.lower())]
     if result.returncode != 0 or "session finished" not in text or problems:
         raise RuntimeError(f"the session in {work} failed (exit {result.returncode}): "
                            + ("; ".join(problem[:160] for problem in problems[:3]) or f"see {log}"))
@@ -95,6 +100,7 @@ def main():
     parser.add_argument("--report", type=Path, required=True, help="sign-off's report.json")
     parser.add_argument("--liberty", type=Path, required=True, help="folder of the Liberty lists by corner")
     parser.add_argument("--modes", nargs="+", required=True, help="modes, the main one first")
+    parser.add_argument("--corners", nargs="+", required=True, help="corners, each with constraints of its own")
     parser.add_argument("--top", default="quartzite_sgm")
     parser.add_argument("--bound", type=float, default=3.0, help="largest difference in ps")
     parser.add_argument("--work", type=Path, required=True)
@@ -107,23 +113,29 @@ def main():
     report = json.loads(args.report.read_text())
     failures = []
 
-    # Check the periods of the main mode
+    # Check the periods of the main mode at every corner
     main_mode = args.modes[0]
-    for clock, period in periods(args.folder / f"{args.top}_{main_mode}.sdc").items():
-        figure = report["figures"].get(f"period_{clock}_ns")
-        if figure is None:
-            failures.append(f"report.json gives no period for {clock}")
-        elif abs(figure * 1000.0 - period) > 0.01:
-            failures.append(f"{clock} is timed at {period} ps, and sign-off timed it at {figure * 1000.0} ps")
-        else:
-            print(f"handoff_timing: {clock} at {period:g} ps in {main_mode}, as signed off")
+    for corner in args.corners:
+        constraints = constraints_file(args.folder, args.top, main_mode, corner)
+        found = periods(constraints)
+        if not found:
+            failures.append(f"{constraints.name} creates no clock")
+        for clock, period in found.items():
+            figure = report["figures"].get(f"period_{clock}_ns")
+            if figure is None:
+                failures.append(f"report.json gives no period for {clock}")
+            elif abs(figure * 1000.0 - period) > 0.01:
+                failures.append(f"{clock} is timed at {period} ps in {constraints.name}, and sign-off timed it at "
+                                f"{figure * 1000.0} ps")
+            else:
+                print(f"handoff_timing: {clock} at {period:g} ps in {main_mode} at {corner}, as signed off")
 
     # Time every mode and corner with both sets of Liberty
     # The kit's own files stop the clock at the gates in the shift mode, so only the files
     # that sign-off times with are held to the bound there.
     rows = []
     for mode in args.modes:
-        for corner in CORNERS:
+        for corner in args.corners:
             try:
                 reference = signed_off(report, mode, corner)
             except KeyError as error:
@@ -135,7 +147,7 @@ def main():
                 print(f"handoff_timing: {mode} at {corner} with the {libraries} Liberty")
                 try:
                     fresh[libraries] = session(command, args.work / f"{mode}_{corner}_{libraries}",
-                                               files, args.folder, mode, args.top)
+                                               files, args.folder, mode, corner, args.top)
                     print(f"handoff_timing: {fresh[libraries]['ends']} ends timed for setup")
                 except RuntimeError as error:
                     failures.append(str(error))
