@@ -22,11 +22,11 @@ writes the views of each revision into ``build/handoff/base``,
 ``build/handoff/ghz``, ``build/handoff/1100``,
 ``build/handoff/tolerance``, ``build/handoff/low_power`` and
 ``build/handoff/low_power_ghz``, those of the
-compact derivative into ``build/handoff/compact`` and those of its
-power-up fix into ``build/handoff/compact_reset``. The README in each
-folder lists its files. Release 1.10 writes no folder for the
-16-disparity derivative or its 1.0 GHz revision: their views fail the
-hand-off timing comparison, as ``signoff/pending`` records.
+compact derivative into ``build/handoff/compact``, those of its
+power-up fix into ``build/handoff/compact_reset`` and those of the
+16-disparity derivative into ``build/handoff/d16`` and, for its 1.0 GHz
+revision, ``build/handoff/d16_ghz``. The README in each folder lists its
+files.
 
 Outline and pins
 ----------------
@@ -167,11 +167,14 @@ Timing budgets
 The streams leave 40% of the core period to the outside, the register port
 50% of the register period, and the scan port 50% of its clock's period,
 all counted from the mean clock arrival. The hand-off folders hold the
-constraints of each mode with every budget resolved into numbers and a
+constraints of each mode at each corner (``<top>_func_ss.sdc`` to
+``<top>_shift_ff.sdc``), with every budget resolved into numbers and a
 reference pin, so that you can time the block's netlist with its SPEF
-without this repository. In the two 1.0 GHz folders (``ghz`` and
-``low_power_ghz``) ``core_clk`` is timed at 1000 ps, and in the 1.1 GHz
-folder at 909.1 ps. The project's own
+without this repository. The reference pin is the register nearest the
+mean arrival at that corner, as sign-off takes it, and it can differ from
+corner to corner, so time each corner with its own file. In the three
+1.0 GHz folders (``ghz``, ``low_power_ghz`` and ``d16_ghz``) ``core_clk``
+is timed at 1000 ps, and in the 1.1 GHz folder at 909.1 ps. The project's own
 constraints are in ``constraints/``:
 
 .. list-table::
@@ -544,12 +547,10 @@ as pairs at or above ``DISPARITIES`` are in every revision.
 
 The derivative's layout is that of run clock-tree-1, signed off with
 ``--release`` in run release-1.10, and its die is the die-area goal of its
-limits (23,850 to 23,920 um2). Its views are named after the top:
-``quartzite_sgm_d16.gds``, ``.lef``, ``.v``, ``.def`` and ``.spef``,
-Liberty at SS, TT and FF, and constraints by mode. Release 1.10 writes no
-hand-off folder for it or for its 1.0 GHz revision, since their views
-fail the hand-off timing comparison; ``signoff/pending`` gives the
-figures.
+limits (23,850 to 23,920 um2). Its views are in ``build/handoff/d16``
+under the top's name: ``quartzite_sgm_d16.gds``, ``.lef``, ``.v``,
+``.def`` and ``.spef``, Liberty at SS, TT and FF, and constraints by mode
+and corner.
 
 .. list-table::
    :header-rows: 1
@@ -610,11 +611,11 @@ them at:
      - Run
    * - ``sgm_d16``
      - 960 MHz (1041.6 ps)
-     - None in release 1.10 (``signoff/pending``)
+     - ``build/handoff/d16``
      - clock-tree-1, signed off in release-1.10
    * - ``sgm_d16_ghz``
      - 1.0 GHz (1000 ps)
-     - None in release 1.10 (``signoff/pending``)
+     - ``build/handoff/d16_ghz``
      - clock-tree-1, signed off in release-1.10
 
 ``sgm_d16_ghz`` is a timing ECO of the derivative's routed database
