@@ -198,7 +198,7 @@ Figures by revision
 
 The README's table gives each configuration's setup and hold slack,
 cells or changed cells, die, SLVT share, power and static drop, all from
-sign-off in run release-1.10. The hold buffers that each layout carries
+sign-off in run release-1.11. The hold buffers that each layout carries
 come from the project's hold buffer report of the same run:
 
 .. list-table::
@@ -252,7 +252,7 @@ SRAMs' real views are slower than the derated ones, the block's internal
 setup slack at SS (the README's table) is what absorbs it, and the block
 must be timed again with those views. The tolerance revision, at +2.6 ps,
 and the 1.1 GHz revision, at +5.3 ps, have almost none of that room left
-(run release-1.10); every other configuration keeps more than 50 ps.
+(run release-1.11); every other configuration keeps more than 50 ps.
 
 Test
 ----
@@ -363,7 +363,7 @@ The ECO stage ``eco/ghz.tcl`` runs on the base's routed database and only
 adds cells. At 1000 ps the base meets setup by 54.0 ps on the flow's timing,
 so no cell was resized, swapped or moved, and the stage pads the 65 hold
 ends under its 3 ps margin with 72 hold buffers (0.14% of the standard
-cells, run release-1.10). Ports, pins, outline, grid, clock tree and every
+cells, run release-1.11). Ports, pins, outline, grid, clock tree and every
 register are those of the base, as the sign-off's frozen check confirms,
 and the change list in the 1.0 GHz folder names every added cell with its
 place. A chip built with the base's LEF, pins and clock insertion takes
@@ -378,7 +378,7 @@ The ECO stage ``eco/sgm_1100.tcl`` runs the same steps as the 1.0 GHz one at
 unit. The stage swapped 36 cells on the paths that those ends share to a
 faster threshold flavour of the same footprint (25 to LVT, 11 to SLVT),
 which keeps their place and wires, and padded hold with 72 buffers: 108
-changed cells, 0.20% (run release-1.10). Nothing was resized or moved. As
+changed cells, 0.20% (run release-1.11). Nothing was resized or moved. As
 for the 1.0 GHz revision, the chip takes it with the base's LEF, pins and
 clock insertion; only its timing views and GDS differ. Its setup margin
 at SS is thin, as section SRAM timing says.
@@ -393,7 +393,7 @@ gates and their trunk pads held. At 1000 ps the revision already met setup
 by 117.8 ps on the flow's timing, so nothing was swapped, resized or moved
 for setup, and the stage padded the 50 hold ends under its 3 ps margin with
 55 hold buffers (0.11% of the revision's standard cells, run
-release-1.10). Ports, pins, outline, grid, clock tree and every register
+release-1.11). Ports, pins, outline, grid, clock tree and every register
 are those of the 960 MHz low-power layout, as sign-off's frozen check
 confirms, so a chip built with the low-power revision's LEF, pins and
 clock insertion takes it without change, apart from its timing views and
@@ -430,7 +430,7 @@ that needs the area back. Its function, registers and ``ID`` (revision
 constraints, budgets and drivers. It is a layout of its own, not an ECO, so
 its GDS, LEF, netlist, timing views, clock insertion and scan chains are
 its own (laid out in run clock-tree-1 and signed off in run
-release-1.10). The power-up fix revision (``sgm_compact_reset``) is a
+release-1.11). The power-up fix revision (``sgm_compact_reset``) is a
 metal-only ECO of it: the same cells in the same places, the same pins,
 tree and chains, and new wires on M2 to M4.
 
@@ -546,7 +546,7 @@ order at power-up. Event pairs with a disparity of 16 or more are ignored,
 as pairs at or above ``DISPARITIES`` are in every revision.
 
 The derivative's layout is that of run clock-tree-1, signed off with
-``--release`` in run release-1.10, and its die is the die-area goal of its
+``--release`` in run release-1.11, and its die is the die-area goal of its
 limits (23,850 to 23,920 um2). Its views are in ``build/handoff/d16``
 under the top's name: ``quartzite_sgm_d16.gds``, ``.lef``, ``.v``,
 ``.def`` and ``.spef``, Liberty at SS, TT and FF, and constraints by mode
@@ -612,18 +612,18 @@ them at:
    * - ``sgm_d16``
      - 960 MHz (1041.6 ps)
      - ``build/handoff/d16``
-     - clock-tree-1, signed off in release-1.10
+     - clock-tree-1, signed off in release-1.11
    * - ``sgm_d16_ghz``
      - 1.0 GHz (1000 ps)
      - ``build/handoff/d16_ghz``
-     - clock-tree-1, signed off in release-1.10
+     - clock-tree-1, signed off in release-1.11
 
 ``sgm_d16_ghz`` is a timing ECO of the derivative's routed database
 (``eco/sgm_d16_ghz.tcl``). At 1000 ps the derivative already met setup by
 121.6 ps on the flow's timing, so nothing was swapped, resized or moved,
 and the stage padded the 12 hold ends under its 3 ps margin with 12 hold
 buffers (0.03% of the derivative's 43,299 standard cells, run
-release-1.10). Both revisions share the pins and their order, the die of
+release-1.11). Both revisions share the pins and their order, the die of
 212.652 by 112.320 um, the macros and their places, the grid, the clock
 tree and its insertion delay, the scan chains, ``ID`` and the resets'
 rule: no order at power-up. A chip built with the derivative's LEF, pins

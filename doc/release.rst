@@ -1,6 +1,57 @@
 Releases
 ========
 
+Release 1.11
+------------
+
+Release 1.11 hands off all ten configurations. Its layouts are those of
+release 1.10 (run clock-tree-1), and only the hand-off changed: each
+mode's constraints are now written at each corner in a session that loads
+that corner alone, as sign-off times it. From a clean checkout of commit
+e6ad95c with an empty build folder, ``make signoff`` with ``--release``
+gives SIGNOFF PASS in all ten configurations with ``release: true`` and
+every own check, and ``make handoff`` writes all ten folders, each within
+the 3 ps bound of sign-off (run release-1.11,
+``runs/r032-release-1.11.rst``). ``signoff/pending`` is empty again.
+
+What changed
+~~~~~~~~~~~~
+
+* The hand-off wrote each mode's constraints from a session with SS, TT
+  and FF loaded together, so each port budget counted from the register
+  nearest the mean clock arrival at all three corners at once. Sign-off,
+  one corner a session, takes the register nearest the mean at each
+  corner. On the derivative's evened tree the two lay 3.50 ps apart at SS,
+  and its two folders failed the timing comparison. Each folder now holds
+  ``<top>_<mode>_<corner>.sdc`` for the functional and shift modes at SS,
+  TT and FF, in place of one file a mode.
+* The hand-off timing check times each mode and corner with that corner's
+  file and checks the clock periods in every functional file. Given the
+  three-corner constraints of release 1.10 in their place, it fails with
+  the same 9 differences as release 1.10 did.
+* A failed clean-up of the written constraints now stops the hand-off
+  target; before, a failure in any mode but the last went unnoticed.
+* The integration notes, the specification and the design review state
+  the figures of the current layouts, or refer to the README's table.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The hand-off session's timer and sign-off's may take different
+  registers as the port budgets' reference where several lie equally near
+  the mean arrival. The largest difference that this leaves in a folder is
+  2.22 ps (the low-power revision's setup at FF), within the 3 ps bound.
+* Hold at FF is thin in the base (+0.3 ps), and setup at SS in the
+  1.1 GHz revision (+5.3 ps) and the tolerance revision (+2.6 ps).
+* The clock tree stage's steps and limits were read off the base's and
+  the low-power revision's routed trees; the project's clock tree check,
+  run on every configuration, is what judges them.
+* The bench does not show that the sixth ``reg_clk`` edge of the core
+  reset is needed, the crossing checks inside the design run on the RTL
+  only, and the power-up fix revision's own power-up run holds the core
+  reset for about 3 to 4 ``reg_clk`` edges (release 1.9).
+* The open points of release 1.8 still hold, apart from its figures.
+
 Release 1.10
 ------------
 

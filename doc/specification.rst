@@ -836,7 +836,7 @@ level above leads too far it goes back to that level behind LVT clock
 buffers (``BUFx4_ASAP7_75t_L``, the register tree's flavour), one more each
 round until it no longer leads too far, at most four. The volume SRAMs so
 come before the request flip-flops that feed them at FF, and the revision
-needs 428 hold buffers where the base needs 1,099 (run release-1.10). The
+needs 428 hold buffers where the base needs 1,099 (run release-1.11). The
 routed tree is evened out by threshold flavour as section Clock tree
 bounds describes. The chains are ordered by clock leaf, as in the compact
 derivative.
@@ -924,7 +924,7 @@ winner-take-all unit grows, because at 16 disparities it checks the right
 pixels 0 to 16 of each row. The first synthesis gave 39,620 cells against
 the low-power revision's 46,396, and placement 42,030 standard cells and
 3,766 taps (run d16-1). Placed, routed and repaired, the derivative has
-43,299 standard cells (run release-1.10). That is about 6% under the
+43,299 standard cells (run release-1.11). That is about 6% under the
 plan's estimate of 46,000 cells, which this section replaces, and well
 inside the ceiling of 92,000.
 

@@ -586,3 +586,22 @@ are placed standard cells, taps and macros excluded.
      - 53,003, 53,075, 53,075, 53,163, 53,438, 53,438, 51,323, 51,378,
        43,299, 43,311
      - `r031-release-1.10 <r031-release-1.10.rst>`__
+   * - release-1.11
+     - e6ad95c
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout with
+       an empty build folder: ten configurations PASS with every own
+       check, the same layouts and figures as release-1.10; ``make
+       handoff`` wrote all ten folders with constraints a corner at a
+       time, each within 2.22 ps of sign-off; setup at SS in the order
+       above
+     - +96.3, +54.4, +5.3, +2.6, +149.5, +149.5, +145.8, +117.9, +163.7,
+       +122.1
+     - 0
+     - +11.7, +11.7, +11.7, +10.8, +20.7, +20.7, +14.6, +14.6, +8.0, +8.0
+     - 0
+     - 0
+     - 8,032, 8,036, 8,036, 8,044, 8,118, 8,118, 7,748, 7,751, 6,741,
+       6,742
+     - 53,003, 53,075, 53,075, 53,163, 53,438, 53,438, 51,323, 51,378,
+       43,299, 43,311
+     - `r032-release-1.11 <r032-release-1.11.rst>`__
